@@ -381,3 +381,196 @@ Slice ports
      - out
      - 5
      - One-cycle pulse for each detected error, bits as in ``ERROR``; registered
+
+Lane requests
+-------------
+
+A lane port accepts an operation at a rising edge of ``clk_core`` at which ``lane_req_valid`` and ``lane_req_ready`` are both high, and at most one per cycle. ``lane_req_ready`` comes from a register and never depends on ``lane_req_valid`` in the same cycle. The unit places no rule on ``lane_req_valid`` or the payload in cycles without a transfer, so the array may withdraw or change an offer that has not been accepted.
+
+``lane_req_ready`` is low on a lane while its slice's lane buffer has no room, and on every lane during a switch point, while the age guard holds, after a fatal link error, and from a core reset until the reload has been applied. It is high in every other cycle. The stamp of an accepted operation is defined in the specification, Stamps.
+
+The ready round trip passes two registers. The slice registers its ``lane_req_ready`` and the top registers it again, while an accepted operation reaches the slice one cycle after the port. When the slice shows ``lane_req_ready`` low from cycle ``x``, it still receives the operations accepted at the port in cycles ``x-1`` and ``x``, in cycles ``x`` and ``x+1``. The slice therefore lowers its ready while its lane buffer still has room for two operations.
+
+Lane responses
+--------------
+
+A response is offered with ``lane_rsp_valid`` high and taken at a rising edge at which ``lane_rsp_ready`` is also high. Once ``lane_rsp_valid`` is high, it stays high with ``lane_rsp_tag``, ``lane_rsp_data`` and ``lane_rsp_error`` unchanged until the response is taken. A lane gives at most one response per cycle, and one in every cycle while ``lane_rsp_ready`` stays high and responses are ready.
+
+Every accepted operation, a store included, gets exactly one response, with its own tag and the data field of its return. ``lane_rsp_error`` is the bank's error bit of the return, or 1 if the return's data parity was wrong. Operations dropped by a core reset, and any operation whose return was dropped as fatal, get no response.
+
+On one lane the responses of one class come in stamp order, which on one lane is acceptance order. Responses of different classes may come in any order. ``lane_rsp_ready`` may stay low for any bounded time, provided that it never waits for a response or an acceptance on another lane (see the specification, Obligations of the array and the cache banks).
+
+Link requests and credits
+-------------------------
+
+A request is sent by holding ``link_req_valid`` high for one cycle with its payload. There is no ready signal, because the unit sends a request only with a credit in hand. A link sends at most one request per cycle.
+
+Each link holds 24 credits after a core reset. A request uses one, and every cycle with ``link_req_credit`` high returns one, so at the ports a link holds 24 credits less the requests shown at ``link_req_valid`` plus the credits received. A credit that would raise this above 24 is ignored and sets ``ERROR.CREDIT_OVERFLOW``, and is not fatal. The unit debits a request when it releases it, up to 3 cycles before the request shows at the port, and counts a credit up to 2 cycles after it arrives. An excess credit is therefore recorded at once when no request shows on its link in the 6 cycles after it. Otherwise the unit may take it as the credit of that request, and the excess is recorded only when a later credit finds the count at 24.
+
+Requests leave each link in release order, and the bank must serve them in that order. Release order obeys the ordering rules of the specification: a request of class ``c`` follows, in a strictly earlier cycle, the request of every older operation of its slice whose class is set in ``CLASS_ORDER[c]``. For a spanning class, it also follows the return at ``link_rsp_valid`` of every older class-``c`` operation of the other slices, in a strictly earlier cycle. The link of an operation is address bit 6. The address, data, strobe and store fields are the lane's, unchanged for loads and stores alike, and the slot is unique among the link's requests that have not yet returned.
+
+Link returns
+------------
+
+A return is taken in every cycle in which ``link_rsp_valid`` is high, without back-pressure, because every request owns the return-buffer word of its slot. Returns on one link may come in any order. Each is matched by its slot to the request outstanding on that link, and a slot is outstanding from its request at ``link_req_valid`` until its return. The return data is held until the response is next in class order on its lane. For a store the data field is passed to the lane as the bank sent it.
+
+Errors
+------
+
+Parity is even. Every return is checked as below. Each failing check sets its own ``ERROR`` bit, so one return can set several, and the data parity of a dropped return is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome at the ports
+     - ``ERROR`` bit
+     - Fatal
+   * - Error bit (78) set by the bank
+     - ``lane_rsp_error`` high in the response
+     - none
+     - no
+   * - Data parity (70:64) wrong, control checks pass
+     - ``lane_rsp_error`` high, data passed as received
+     - ``DATA_PARITY``
+     - no
+   * - Control parity (71) wrong
+     - Return dropped
+     - ``CONTROL_PARITY``
+     - yes
+   * - Slot not outstanding on that link
+     - Return dropped
+     - ``UNKNOWN_SLOT``
+     - yes
+   * - Kind differs from the operation in the slot
+     - Return dropped
+     - ``KIND``
+     - yes
+   * - Credit beyond 24 (see Link requests and credits)
+     - Credit ignored
+     - ``CREDIT_OVERFLOW``
+     - no
+
+After a fatal return at ``link_rsp_valid`` in cycle ``t``, ``lane_req_ready`` is low on all 24 lanes from cycle ``t+6`` at the latest and stays low until a core reset. Operations accepted until then go on where they can. The operation in the slot of a dropped return, when there is one, never completes, and no response is given for it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two operations of one slice to one address
+     - Both use one link. If the later one's ``CLASS_ORDER`` holds the earlier one's class, the earlier one is released first and the bank sees them in that order. Otherwise the order is free.
+   * - Two operations to one address from different slices
+     - They use different links. They are ordered only across slices, when both are of the same spanning class. Otherwise the order is free.
+   * - One slot
+     - A slot is given to one request at a time per link and reused only after its response has been read out. A return for a slot with no request outstanding is fatal. A second return for one request is fatal if it arrives before the slot carries a new request. Later, it cannot be told from the new request's return, and the outcome is undefined because the bank has broken its obligation.
+   * - One lane, one class
+     - Responses in acceptance order. Requests in acceptance order while ``CLASS_ORDER[c]`` holds bit ``c`` (its reset value), otherwise free.
+   * - One lane, different classes
+     - Requests ordered as ``CLASS_ORDER`` says. Response order free.
+   * - Acceptances on several lanes in one cycle
+     - All get one time value, and the lower lane is older. They are allocated in that order.
+   * - Returns in one cycle on both links of a slice, or on all 12 links
+     - All taken. Their responses follow the class order of each lane.
+   * - Two returns in one cycle for operations of one lane
+     - Both taken. The responses come one per cycle, in stamp order for one class and in any order for different classes.
+   * - A credit and a request in one cycle on one link
+     - Both counted. The link's credit count is unchanged.
+   * - One configuration register written twice
+     - The second write waits with ``ahb_hreadyout`` low until the first write's transfer has finished. Each value is applied at its own switch point, in the order written, and operations accepted between the two switch points use the first value. Reads return the second value from the end of its data phase.
+   * - A write while a transfer is pending
+     - The write waits with ``ahb_hreadyout`` low until the fabric side sees the acknowledge low. It then updates its register and starts a transfer that carries all current values.
+   * - A write during a core reset, or after a fatal error
+     - Completes at once and updates its register. The values reach the core with the reload after the core reset.
+   * - ``ERROR`` cleared in the same ``clk_fab`` cycle as a new detection of that bit
+     - The bit stays set.
+   * - Switch point while operations wait in lane buffers
+     - Those operations keep the masks in force when they were accepted.
+
+Register access
+---------------
+
+An AHB-Lite transfer is sampled at a rising edge of ``clk_fab`` at which ``ahb_hsel`` and ``ahb_hready`` are high and ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY response and have no effect. A transfer is legal when ``ahb_hsize`` is 2, ``ahb_haddr[1:0]`` is 0 and the offset is in the register map (0x00 to 0x4C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Data phase
+   * - Read
+     - One cycle. ``ahb_hrdata`` shows the register during the data phase, so a read sees every write whose data phase ended before it. Unused bits read 0.
+   * - Write to ``CLASS_ORDER[c]`` or ``CLASS_SPAN``, crossing idle
+     - One cycle. The register takes bits 15:0 of ``ahb_hwdata`` at the end of the data phase, and a transfer to the core starts.
+   * - Write to ``CLASS_ORDER[c]`` or ``CLASS_SPAN``, transfer open
+     - ``ahb_hreadyout`` low until the fabric side sees the acknowledge low, then one cycle with it high, at whose end the register is written and a new transfer starts. If the fabric side sees a core reset or a fatal error while the write waits, the write completes at once as in the next row.
+   * - Write while the fabric side sees the core in reset or a fatal error
+     - One cycle. The register is written, and the value waits for the reload after the core reset.
+   * - Write to ``ERROR``
+     - One cycle. Every bit written as 1 is cleared at the end of the data phase.
+   * - Write to ``STATUS`` or ``ID``
+     - One cycle, OKAY, no effect.
+   * - Illegal transfer
+     - Two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. No effect.
+
+STATUS and ERROR
+----------------
+
+``STATUS`` and ``ERROR`` report conditions of the core domain through synchronizers on ``clk_fab``. Each bit crosses on its own, so one read can show bits from different core cycles. A read sees a change at the latest in a transfer whose address phase ends 12 ``clk_fab`` cycles (34.3 ns) after the ``clk_core`` cycle of the change at the ports. A ``STATUS`` condition that lasts less than two ``clk_fab`` cycles may not be seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - High while
+   * - ``IDLE``
+     - The core domain is out of reset and holds no operation: every accepted operation has had its response taken.
+   * - ``CONFIG_PENDING``
+     - A write to ``CLASS_ORDER`` or ``CLASS_SPAN``, a reload after a core reset, or the reset values after a fabric reset, has not yet been applied and acknowledged. It rises at the end of the write's data phase or when the fabric side sees the core reset or leaves its own reset, and falls when the fabric side sees the acknowledge of the transfer fall. After a fatal error it stays high from a write until the reload after the core reset.
+   * - ``CORE_RESET``
+     - The fabric side sees the core domain in reset. It rises at most 3 ``clk_fab`` edges after ``rst_core_n`` falls and falls at most 3 ``clk_fab`` edges after the core logic leaves reset, which is 2 or 3 ``clk_core`` edges after ``rst_core_n`` rises.
+   * - ``AGE_HOLD``
+     - The age guard holds the lanes closed.
+   * - ``FATAL[s]``
+     - Slice ``s`` has had a fatal link error since the last core reset.
+
+An ``ERROR`` bit is set by every detection of its kind, at the latest 12 ``clk_fab`` cycles after the cycle of the return or credit at the link port. No detection is lost: one that arrives after a clear sets the bit again, and detections made while an earlier one of the same kind is still crossing are merged with it. ``ERROR`` is kept through a core reset and cleared by a fabric reset. A detection made less than 12 ``clk_fab`` cycles before a fabric reset ends may still set its bit after the reset.
+
+Resets at the ports
+-------------------
+
+No transfer happens on a port while the logic behind it is in reset. The reset synchronizers assert asynchronously, and their outputs force ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` low, and ``ahb_hreadyout`` high with ``ahb_hresp`` low, as soon as the reset pin falls, so no handshake completes at any edge of a reset. Inputs are ignored at every edge at which the logic behind them is held in reset, which includes the two edges of the synchronous release. Each reset must be held low for at least 16 ns with both clocks running (derived in the specification, Reset length).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a core reset
+     - After a core reset ends
+   * - ``lane_req_ready``
+     - Low from the fall of ``rst_core_n``
+     - Low until the reload has been applied
+   * - ``lane_rsp_valid``, ``link_req_valid``
+     - Low from the fall of ``rst_core_n``
+     - Low until an operation has been accepted and has come that far
+   * - ``link_req_credit``, ``link_rsp_valid``
+     - Ignored. The bank is reset too and must send nothing.
+     - Ignored at the first two ``clk_core`` edges after ``rst_core_n`` rises, checked from the fourth, either at the third. Each link holds 24 credits.
+   * - AHB-Lite
+     - Works. Writes complete at once while the fabric side sees the core in reset. ``STATUS.CORE_RESET`` is set.
+     - Works. ``STATUS.CONFIG_PENDING`` stays high until the reload has been applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a fabric reset
+     - After a fabric reset ends
+   * - AHB-Lite
+     - From the fall of ``rst_fab_n``, transfers are ignored, ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero. A write that was waiting is abandoned.
+     - Transfers sampled at the first two ``clk_fab`` edges after ``rst_fab_n`` rises are ignored in the same way, those from the fourth are served, and one at the third either. Registers and ``ERROR`` read their reset values.
+   * - Lane and link ports
+     - Unaffected. Operations go on with the masks in force.
+     - Unaffected, until the reset values arrive in the core and are applied at a switch point.
