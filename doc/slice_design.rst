@@ -1,0 +1,231 @@
+Slice micro-architecture
+========================
+
+``mou_slice`` takes the operations of four lanes, orders them in a table of ``OT_ENTRIES`` entries and issues them on two cache links. It returns one response per operation on the lane that issued it. The slice is built from five units, all on ``clk_core`` with a synchronous reset (``rst_n``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - ``mou_ingress``
+     - Four lane buffers, the arrival order, allocation and one staging buffer per link
+   * - Ordering table
+     - ``mou_order_table``
+     - Entries, dependency and age matrices, release, per-class heads, watermark and cross-slice check
+   * - Request queue
+     - ``mou_request_queue``
+     - Two ``mou_sram_64x64`` per link (address and control, data) and a free list of 64 slots per link
+   * - Return buffer
+     - ``mou_return_buffer``
+     - One ``mou_sram_64x64`` per link indexed by slot, response order per lane and class, and the lane outputs
+   * - Link port
+     - ``mou_link_port``
+     - One per link: credits, request payload with parity, return checks
+
+The shared sizes, payload field positions and the stamp comparison are in ``mou_pkg``. Memories and clock gates are only used through ``mou_sram_64x64`` and ``mou_clock_gate``. The clock gates load registers that are written by an enable (lane buffer and staging words, the fields of an entry, link payloads and lane outputs), and their test enable is ``scan_en``.
+
+Pipeline
+--------
+
+Cycles are counted at the ports of ``mou_top``, with the top's edge registers in place. Cycle 0 is the cycle of the event at the top's port. A stage listed in cycle *n* is registered at the end of that cycle.
+
+.. list-table:: Request path
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Transfer at the lane port, top edge register
+   * - 1
+     - Operation at the slice, written into its lane buffer with the stamp
+   * - 2
+     - Allocation: entry written, payload written into the staging buffer of its link
+   * - 3
+     - Staging buffer writes the request queue, payload-written bit set
+   * - 4
+     - Release decision, queue memory read address
+   * - 5
+     - Queue memory read, parity, link request register
+   * - 6
+     - Top edge register
+   * - 7
+     - ``link_req_valid`` at the port
+
+.. list-table:: Return path
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Return at the link port, top edge register
+   * - 1
+     - Return checks and slot lookup, completion registered
+   * - 2
+     - Completion marked, return buffer written, ranks and class heads updated, watermark registered
+   * - 3
+     - Response pick, return buffer read address
+   * - 4
+     - Return buffer read, lane output register
+   * - 5
+     - Top response buffer
+   * - 6
+     - ``lane_rsp_valid`` at the port
+
+A return in one slice reaches a dependent spanning-class operation in another slice as follows: watermark registered in cycle 2, top merge in cycle 3, watermark input register in cycle 4, cross-slice check in cycle 5, release in cycle 6 and ``link_req_valid`` at the port in cycle 9. An entry lives from allocation (cycle 2) until its response is picked (cycle 3 of the return path). With the cache answering 16 cycles after ``link_req_valid`` at the port, the entry lifetime is 25 cycles when nothing waits.
+
+Ingress
+-------
+
+Each lane has a buffer of ``LANE_DEPTH`` (4) operations. ``lane_req_ready`` is registered. A ready that is high in one cycle lets the top take one operation that reaches the slice two cycles later, so the ready for the next cycle is high only when the buffer has room for the operations that the two ready values already given can bring, and for one more:
+
+   occupancy after this cycle + ready now + ready last cycle + 1 <= 4
+
+The buffer therefore sustains one operation per lane per cycle when allocation keeps up. An operation arriving in a cycle is stamped with ``{time_stamp, 4*cfg_slice_index + lane}``.
+
+Every cycle with at least one arrival pushes its lane mask into an arrival-order memory of 16 masks, because all operations that arrive in one cycle carry one time value. The two oldest masks are kept in registers. Allocation takes, in stamp order, the lanes of the oldest mask and then those lanes of the next mask whose operation is already at the head of its buffer, up to the first lane that appears in both masks. It takes the longest prefix of that order for which:
+
+* a free entry is offered (one per quarter of the table, so four at most),
+* the staging buffer of each link has room for the operations of that link.
+
+At most one operation per lane and four per cycle are allocated. The free entry of quarter *q* (entries with index mod 4 equal to *q*) is picked one cycle ahead and held until it is used.
+
+The staging buffer of each link holds ``STAGE_DEPTH`` (4) payloads with their entry number. It writes one payload per cycle into the request queue, at the slot that the free list of the link offers, and the entry then records the slot and sets its payload-written bit. A release can only pick an entry whose payload-written bit is set, so a release never reads a slot before its payload is written.
+
+Ordering table
+--------------
+
+.. list-table:: Entry state
+   :header-rows: 1
+
+   * - Field
+     - Written
+     - Meaning
+   * - valid
+     - allocation, response pick
+     - Entry in use
+   * - class, lane, link, store, tag, time, span
+     - allocation
+     - The operation; span is ``CLASS_SPAN`` of its class in force at allocation
+   * - written, slot
+     - staging write
+     - Payload in the request queue, at this slot of the link
+   * - released
+     - release
+     - Request sent
+   * - returned, error
+     - completion
+     - Return accepted; error is the return's error bit or a data parity error
+   * - cleared
+     - allocation, cross-slice check
+     - Set at allocation for a local class, set by the check for a spanning one
+   * - rank
+     - allocation, completion
+     - Number of older incomplete entries of the same class
+   * - span rank
+     - allocation, cross-slice check
+     - Number of older uncleared spanning entries of the same class
+   * - dependency row
+     - allocation, release
+     - One bit per other entry that must be released first
+   * - age bits
+     - allocation
+     - One bit per pair of entries, set while the lower-numbered entry is older
+
+The dependency row of a new entry of class *c* has a bit for every entry that is valid, not yet released and of a class set in ``CLASS_ORDER[c]``, and for every entry allocated earlier in the same cycle with such a class. The release of an entry clears its column in every row. The masks are read when the entry is allocated, so an entry keeps the dependencies of its allocation through a change of configuration.
+
+Release
+~~~~~~~
+
+An entry is ready when it is valid, written, not released, cleared, its link has a credit, and its dependency row is all zero. For each link the oldest ready entry of that link is released, found through the age bits. A release at the end of cycle *t* clears the dependency column for the decision in cycle *t+1*. This loop is one cycle long, so one class issues at most one operation per cycle per slice, and two operations per cycle need at least two classes ready. The released entry's slot is the read address of the link's queue memories in the same cycle.
+
+Watermark
+~~~~~~~~~
+
+Each class keeps the count of its incomplete entries and the stamp of the oldest one (the head). The rank of each entry is its place among the incomplete entries of its class. A new entry takes the count as its rank. A completion lowers the rank of every younger entry of its class. When the head completes, the entry of the next rank becomes the head, found by a search on class and rank, one search per link.
+
+The watermark of class *c*, registered at ``token_out_watermark``, is:
+
+* the head stamp of *c*, if *c* has an incomplete entry after this cycle's completions,
+* otherwise the stamp of the oldest operation waiting for allocation, of any class,
+* otherwise the frontier ``{time_stamp, 0}``.
+
+Allocation is in stamp order, so every allocated entry is older than every waiting operation, and the watermark is never later than the oldest incomplete class-*c* operation of the slice. An entry allocated in the current cycle is covered by the waiting operation until the next cycle. Taking the oldest waiting operation of any class keeps the watermark of a class older than it needs to be only while operations wait for allocation.
+
+Cross-slice check
+~~~~~~~~~~~~~~~~~
+
+Each class has one comparator, which checks the stamp of its oldest uncleared spanning entry against ``token_in_watermark`` of that class (through the input register). When the remote watermark is later than the stamp (``mou_pkg::stamp_older``), the entry's cleared bit is set, and the span ranks of the class move down by one. The stamp of the next spanning entry is then loaded by a search on class and span rank. Two classes are loaded per cycle, so a class clears at most one entry every two cycles. A spanning entry allocated into a class with no uncleared entry is loaded directly.
+
+Request queue
+-------------
+
+.. list-table:: Address and control word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:0
+     - Address
+   * - 47:40
+     - Strobe
+   * - 48
+     - Store
+   * - 63:49
+     - 0
+
+The data memory holds the 64 data bits. The free list of each link offers its lowest free slot one cycle ahead. A slot is taken by the staging write and freed when the response of its operation is picked. The link port computes both parities from the memory outputs.
+
+Return buffer and response order
+--------------------------------
+
+A return is written into the return buffer of its link at its slot in the cycle after its checks. Each lane and class keeps a count of operations whose response is still due, and each entry keeps its place among those of its lane and class. An entry's response can be picked once it is returned and its place is 0. Each link picks one response per cycle, from a lane that has room, with the lanes shared out between the two links from a rotating start. So each lane receives its responses in class order, and responses of different classes may pass each other.
+
+Each lane has an output register and one register behind it. A response is picked only if both can still hold it when its data arrives one cycle later, so ``lane_rsp_ready`` may stay low for any time.
+
+Link port
+---------
+
+Each link starts with 24 credits after reset. A release takes one credit, and ``link_req_credit`` returns one. A credit that would raise the count above 24 is ignored and reported as a credit overflow.
+
+.. list-table:: Return checks
+   :header-rows: 1
+
+   * - Condition
+     - Action
+     - ``status_error`` bit
+   * - Control parity (bits 79:71) is odd
+     - Return dropped, fatal
+     - 2
+   * - Control parity good, no released and not returned entry of the link has the slot
+     - Return dropped, fatal
+     - 0
+   * - Control parity good, slot found, kind differs from the entry
+     - Return dropped, fatal
+     - 1
+   * - Return accepted and a data parity group is odd
+     - Response error bit set
+     - 3
+
+Only the control parity bit is reported for a return with bad control parity, because its slot and kind cannot be trusted. After a fatal error the slice holds ``lane_req_ready`` low and keeps working on the operations that it holds.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Meaning
+   * - ``status_drained``
+     - No operation was waiting for allocation or arriving in the previous cycle
+   * - ``status_idle``
+     - As drained, and no entry, response or lane output was held in the previous cycle
+   * - ``status_fatal``
+     - A fatal link error was seen since reset
+   * - ``status_error``
+     - One-cycle pulse per detected error, bits as in ``ERROR``, both links combined
+
+Scan chains are stitched in the layout, so ``scan_out`` is tied low in the RTL and ``scan_in`` and ``test_mode`` are not read.
