@@ -1,0 +1,322 @@
+Stonewall-MOU floorplan and power grid
+======================================
+
+The layout is built at two levels. ``mou_slice`` is hardened once, as a rectangle with its six memories in two columns, and placed six times in one row along the south edge of ``mou_top``, whose outline is an L. Both floorplans are computed by the floorplan stage from the synthesized netlist, so that the outlines follow the design until RTL freeze. Each stage script under ``flow/scripts/`` reads the checkpoint of the stage before it, and the settings of each level, grouped by stage, are in ``flow/mou_slice.tcl`` and ``flow/mou_top.tcl``. Flow defaults that both levels share are in ``flow/scripts/defaults.tcl``.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Reads
+     - Writes
+   * - Floorplan
+     - ``floorplan.tcl`` with ``floorplan_slice.tcl`` or ``floorplan_top.tcl``
+     - ``synth.v``
+     - ``2_floorplan``
+   * - Power grid
+     - ``pdn.tcl``
+     - ``2_floorplan``
+     - ``3_pdn``, ``feed_points.toml``
+   * - Placement
+     - ``place.tcl``
+     - ``3_pdn``
+     - ``4_place``
+   * - Clock tree
+     - ``cts.tcl``
+     - ``4_place``
+     - ``5_cts``
+   * - Routing
+     - ``route.tcl``
+     - ``5_cts``
+     - ``6_route``
+   * - Finish
+     - ``finish.tcl``
+     - ``6_route``
+     - ``7_final``, ``7_final.spef``
+   * - Slice views
+     - ``abstract.tcl``
+     - the slice checkpoint named by ``ABSTRACT_STAGE``
+     - ``mou_slice.lef``, ``mou_slice_<corner>.lib``
+
+Each checkpoint is written as ``.odb`` and ``.def`` in ``build/<level>/``, and reports go to ``build/<level>/reports/``. ``picture.tcl`` draws a DEF as ``build/<level>/reports/<stage>.png``. The tools that run each script are named in ``tools/``.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice is a rectangle at 62% starting utilization. Its core area is
+
+   A_core = (A_cells + A_memories) / 0.62
+
+where ``A_memories`` is 6 x 8.36 x 28 = 1,404 um2 and ``A_cells`` is the standard-cell area of the synthesized netlist with every flip-flop counted at the area of its scan twin. The flip-flops are swapped for scan flip-flops at the end of the floorplan stage, so this is the cell area with which placement starts. The core is ``H / W = 1.78`` high (the plan's 160 / 90). Width and height are rounded up to the site (0.054 um) and to a pair of rows (0.54 um), and the die adds a margin of 1.08 um (20 sites, 4 rows) on each side.
+
+The aspect ratio is held by the pins. The heaviest side edge takes 624 pins at two M4 tracks each (60 um), which must fit above the memory column (84 um), its keep-out and the corner keep-outs, so the core must be at least 151 um high. The north edge takes 808 lane pins at two M5 tracks each (78 um). At the plan's 40,000 cells the rule gives about 90 x 160 um.
+
+.. list-table:: Slice outline from the current netlist (84,762 cells)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Netlist cell area
+     - 10,627 um2
+   * - Cell area with scan twins
+     - 11,882 um2
+   * - Memory area
+     - 1,404 um2
+   * - Core
+     - 109.728 x 195.480 um
+   * - Die
+     - 111.888 x 197.640 um
+   * - Starting utilization
+     - 61.9%
+
+Memory columns
+~~~~~~~~~~~~~~
+
+The floorplan finds the memories by their master, ``fakeregfile_64x64``, and sorts them by hierarchical name. In that order they are the request queue of link 0 (address and control, then data), of link 1, and the return buffer of link 0 and of link 1. Link 0 stands in the west column and link 1 in the east column. In each column the address and control memory is at the south edge, the data memory above it and the return buffer on top, so that the request path runs south to the link pins and the return path north to the lane pins.
+
+The memories have all their pins on one edge on M4. The west column is mirrored (``MY``) so that both columns face the logic. Each column stands flush with the core's side edge, because a row under 14 um beside a macro gets no tap. A memory's pins lie on M4 tracks only if it starts on a multiple of the M4 pitch (0.048 um): the column starts at the first such multiple above the core edge, and the memories stand 28.08 um apart: 28 um plus the 0.04 um spacing of wide M4, which their M4 obstructions need, rounded up to the pitch. Memories stacked at 28 um left the router no access to the pins of the upper two in each column, and a 0.032 um gap broke M4 spacing between the obstructions.
+
+Keep-outs and taps
+~~~~~~~~~~~~~~~~~~
+
+Rows are cut 2.16 um from a column's pin edge and 1.08 um above its top memory. The 2.16 um strip leaves the router room to take the 208 pins of each memory out on M4 and up to M5 without cells in the way. Hold buffers on the memory inputs (about five an input) are placed just outside it. Taps are placed every 25 um along the rows, so that every cell lies within 30 um of a tap along both wells.
+
+Pins
+~~~~
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - North
+     - Lanes 0 to 3, each lane's request and response fields together, west to east
+     - 808
+     - M5
+   * - South
+     - Link 0, then link 1
+     - 422
+     - M5
+   * - West, above the column
+     - ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``cfg_slice_index``, ``time_stamp``, ``token_in_watermark``
+     - 367
+     - M4
+   * - East, above the column
+     - ``scan_out``, ``status_*``, ``cfg_class_span``, ``cfg_class_order``, ``token_out_watermark``
+     - 624
+     - M4
+
+Pins are spread evenly over the tracks of their stretch, at least two tracks apart and 2 um from the corners. The side pins fill the edge from the north end down to the top of the memory column.
+
+The slice routes signals on M2 to M5 and clocks on M4 and M5. Its abstract blocks M1 to M5 over the whole outline, so the top routes over it on M6 and M7 alone.
+
+Slice power grid
+----------------
+
+The standard cells are fed by M1 and M2 rails on every row. Over the logic, M5 straps of 0.312 um stand in VDD and VSS pairs on a 5.4 um pitch and are joined to the rails by stacked vias. Over each memory column, three pairs of 0.696 um straps on a 2.4 um pitch give 2.09 um of M5 for each rail across the 8.36 um column, and join the memories' M4 supply pins. They keep at least 1 um clear of the pin edge, so that every pin can be reached by a via to M5. Every strap runs the full height of the core and is a pin of the slice. Nothing of the slice's grid lies above M5.
+
+The top feeds the slice through stacked vias where its M8 straps cross the slice's M5 straps. The rows of those stacks are fixed in slice coordinates, shared by both levels in ``flow/scripts/defaults.tcl``: VDD at y = 3 + 12k um and VSS at y = 9 + 12k um. Over the memory columns the stacks of each rail therefore stand 12 um apart. The power-grid stage writes every such site on every M5 strap to ``build/mou_slice/feed_points.toml``:
+
+.. code-block:: toml
+
+   [power]
+   sources.VDD = [
+     ["M5", 1.848, 3.000],
+     ...
+   ]
+   sources.VSS = [ ... ]
+
+The file is a sign-off configuration fragment. Included beside the slice's limits, it makes the slice's drop analysis feed the grid only at those sites.
+
+Drop derivation
+~~~~~~~~~~~~~~~
+
+The slice's share of the drop is 1.5% of 0.70 V, 10.5 mV per rail. M5 has 0.463 ohm a square.
+
+A column of three memories at 3 mW draws 12.9 mA. With feeds 12 um apart along a strap, each 12 um of column draws 12.9 x 12 / 84 = 1.84 mA between two feeds, and the 2.09 um of M5 over that length has 0.463 x 12 / 2.09 = 2.66 ohm. For current drawn evenly between two feeds the drop at the middle is I x R / 8, 0.61 mV (0.09%). The same column fed from stacks 40 um apart through one 0.12 um strap per rail would drop about 76 mV.
+
+Over the logic, the first placement of the slice gives 36 mW of standard-cell power at the typical corner, with an ideal clock and 10% activity. Allowing 50 mW for the clock tree, that is 2.4 uW/um2. One 0.312 um strap collects from a strip 5.4 um wide: 0.22 mA between two feeds, through 1.48 ohm/um x 12 um = 17.8 ohm, 0.5 mV at the middle. An M2 rail between straps of its net (5.4 um, 250 ohm) carries 5 uA and drops 0.16 mV. The slice's drop is therefore about 1.3 mV (0.2%) by this estimate, well inside its share. The core straps could be narrower; they are kept at 0.312 um for the dense flip-flop rows of the ordering table, whose power the estimate averages away.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top's outline is an L: a polygon die of six corners with the notch at the north-east corner. Every size follows from the slice outline and the synthesized top.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Size
+     - Rule
+   * - Slice pitch ``p``
+     - slice width + channel ``c``, rounded up to 0.432 um
+   * - Die width ``W``
+     - 6 p + c + 2 x 1.08 um
+   * - Link band height
+     - link edge cells / 0.62 x 1.10 / core width, rounded up to 2.16 um
+   * - Slice row
+     - at the top of the link band
+   * - Notch west edge ``xn``
+     - west edge of slice 1
+   * - Lane band height
+     - (lane edge cells of lanes 4 to 23 + merge + stamp counter) / 0.62 x 1.10 / (W - xn - 1.08 um)
+   * - Notch south edge ``yn``
+     - slice top + lane band + 1.08 um, rounded up to 2.16 um
+   * - Notch height ``hn``
+     - 0.25 W yn / (0.75 W - xn), so that (W - xn) hn = 0.25 W (yn + hn)
+   * - Die height ``H``
+     - yn + hn, rounded up to 2.16 um
+
+Band areas are the cell areas, with scan twins, of the registers named for each band and of the gates next to them, at the slices' starting utilization of 62% and with 10% margin. The slice origins fall on multiples of 0.432 um in x and 2.16 um in y, which are common multiples of the site, the row and the M4 and M5 pitches, so that every slice pin lies on a track of the top.
+
+The channel between slices is 10.8 um. The slice pitch is rounded up by as much as 0.432 um, and 10.8 um is the largest number of rows (40) that stays under the 12 um limit after that. A channel at each end of the row leaves the side pins of slices 0 and 5 the same room. About 1,000 side pins of two facing slices come out into each channel on M4, and its 690 vertical tracks on M3, M5 and M7 take most of them up to the lane band. The rest climb to M6 and M7 over the slices.
+
+With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. With the current netlists (slice of 84,762 cells, top of 47,863 cells) the rules give the figures below.
+
+.. list-table:: Top outline from the current netlists
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Link band cells (all 12 links)
+     - 1,036 um2
+   * - Lane band cells (lanes 4 to 23, stamp counter)
+     - 2,804 um2
+   * - Token merge cells
+     - 2,179 um2
+   * - West arm cells (lanes 0 to 3, AHB registers, crossing, reset synchronizers)
+     - 1,048 um2
+   * - Link band, lane band
+     - 4.32 um, 15.12 um
+   * - Bounding box
+     - 749.088 x 317.520 um
+   * - Notch
+     - from x = 134.784 um and y = 220.320 um, 25.1% of the bounding box
+   * - Channels
+     - 10.8 um
+
+Bands and fences
+~~~~~~~~~~~~~~~~
+
+Rows exist only where the plan puts logic. The link band holds every link edge register, and each slice's link registers sit below it, between its link pins and the top's. The lane band runs along the notch's south edge, from the west edge of slice 1 to the east edge of the core. The channels between slices have no rows: each slice cuts the rows for one channel width on either side.
+
+The west arm is far larger than its own logic, because the notch takes a fixed share of the outline. Its rows keep to the north end, beside the lane pins of lanes 0 to 3 and the AHB pins, in a block as high as its cells need at the band utilization. The rest of the arm has no rows and carries only wires, so that the lane band cannot spill into it.
+
+The token merge register has a fence at the middle of the lane band, in its lower half, beside the slices' watermark pins. The placer closes a fence to every other cell, including clock and repair buffers, so the edge bands are not fenced; their registers find their bands by their pins. Across the full band height the merge fence pushed the lane registers beneath it out of the band, so the lanes keep the upper half above it.
+
+Pins
+~~~~
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - North, west arm
+     - Lanes 0 and 1, west to east
+     - M5, M7
+   * - Notch west edge
+     - Lanes 2 and 3, north to south
+     - M4, M6
+   * - Notch south edge
+     - Lanes 4 to 23, west to east
+     - M5, M7
+   * - South
+     - Links ``2s`` and ``2s+1`` under slice ``s``
+     - M5, M7
+   * - West, west arm
+     - Clocks, resets, test, scan, AHB-Lite
+     - M4, M6
+
+The lanes follow the outline in lane order. On each edge the pins are dealt out over the two layers in turn and spread evenly, at least two tracks apart.
+
+The top routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only.
+
+Outline in the database
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is written as a polygon (``initialize_floorplan -die_area`` with six corners, core likewise), which the placer, the grid generator, the global router and the layout viewer take. A rectangle of the bounding box with the notch obstructed on every routing layer and cleared of rows was tried beside it. The global router found the same congestion in both (section Known issues), and its overflow at the notch's inner corner fell from 2,062% to 1,369% of capacity. The polygon is kept because it is the outline that the array reserves. ``floorplan(outline)`` in the top's settings selects the other form. Sign-off has not yet read a routed top, so whether it takes the polygon is still to be seen.
+
+Top power grid
+--------------
+
+The top's rails are M1 and M2, joined to M5 straps (0.312 um, 5.4 um pair pitch) in its own rows. M8 straps of 1.6 um run east to west on a 12 um pitch, VDD and VSS alternating every 6 um, with the VDD straps on the slices' feed rows (slice origin + 3 um + 12k). Stacked vias join them to every M5 strap of the top and of the slices that they cross. The stacks are three cuts tall, at a cut pitch of 0.114 um, so that they take few of the M6 tracks over the slices. M9 straps of 1.6 um run north to south on a 40 um pitch, one rail every 20 um, and are the top's supply pins. The bumps stand on a 40 um pitch, and the power-grid stage writes one feed point where each M9 strap crosses a bump row (y = 20 + 40k um) to ``build/mou_top/feed_points.toml`` in the format above.
+
+The top's drop has not been measured yet. At the estimated power (six slices at 50 mW of cells and 18 mW of memories, about 2.6 W/mm2 over the outline), one bump carries about 6 mA, and the 1.6 um M9 strap between two bumps would drop about 8 mV, close to the top's 10.5 mV share. Feeding each bump over its pad rather than at one point, or wider M9 straps, may be needed.
+
+Scan
+----
+
+At the end of the floorplan stage every plain flip-flop is replaced by its ASAP7 scan twin of the same drive and threshold (``DFFHQNx*`` by ``SDFHx*``). The scan flip-flops have only ``QN``, as the plain ones do. A ``DFFHQx4`` would become an ``SDFHx4`` with an inverter behind it, and the register keeps its polarity. The reset synchronizers' flip-flops have an asynchronous reset, have no scan twin and stay off the chains.
+
+After the first global placement the chains are stitched by place:
+
+- Each level has 8 chains. Every clock port gets at least one chain and the rest go to the clock with the most flip-flops per chain; the top has 7 chains on ``clk_core`` and one on ``clk_fab``. A flip-flop's clock is found by following its clock pin back through buffers, inverters and clock gates to a port.
+- The flip-flops of a clock are cut into groups of equal size by halving the longer side of their spread, and each group is ordered in stripes 4.32 um high, alternately west to east and east to west.
+- Falling-edge flip-flops come first in a chain, and a ``DLLx1`` lockup latch on the chain's clock stands where the chain changes edge.
+- A synchronizer's first stage (``stage1`` of a ``mou_sync2``) never ends a chain.
+- Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` at both levels; the top's ports 8 and up belong to the slices. The tie cells that held ``scan_out`` low are removed.
+- ``scan_en`` drives a buffer tree: ``BUFx4`` leaves of at most 32 pins each, grouped by place, then levels of at most 16.
+
+Every ``SDFH`` inverts, so a chain of ``n`` flip-flops returns its input inverted ``n`` times, and repair may add inverter pairs or single inverters on a chain net. The chain lists are written to ``build/<level>/reports/scan_chains.txt``. A shift test must take the polarity of each chain from the netlist of the stage that it tests.
+
+Margins by stage
+----------------
+
+Each stage repairs toward a margin beyond the constraints, set in ``flow/scripts/defaults.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Reason
+   * - Placement
+     - 40 ps
+     -
+     - The clock tree adds about 25 ps of skew at the worst pairs, and routed wires run about 15 ps longer than the placement estimate on the longest paths. Neither is seen yet.
+   * - Clock tree
+     - 20 ps
+     - 10 ps
+     - Setup: the routed wires are still unknown, and 20 ps covers their detours and the coupling that global routing sees on long nets. Hold: flat timing across the hierarchy read hold inside a block 4 to 6 ps worse than the block alone, and the rest covers the router's detours on short paths.
+   * - Global route
+     - 10 ps
+     - 10 ps
+     - Global-route parasitics must fall within 40 ps of extraction. 10 ps keeps the usual half of that error on the safe side without paying for the full spread.
+
+The synthesis margin is set with the synthesis options.
+
+Slice views for the top
+-----------------------
+
+``abstract.tcl`` writes one view a session, named by ``VIEW``: ``lef`` writes ``build/mou_slice/mou_slice.lef`` with every layer in use blocked over the outline (``write_abstract_lef -bloat_occupied_layers``), and ``SS``, ``TT`` or ``FF`` write ``build/mou_slice/mou_slice_<corner>.lib`` from that corner alone. With several corners loaded, every view would carry the slow clock-to-output and hide hold at the top. The timing views are written from the slice's views SDC, which has no driving cells, because the model would otherwise count the clock port's driver into every arc and the top would see it twice. Behind the clock tree the clocks are propagated, and a routed checkpoint is extracted.
+
+Checks
+------
+
+``tests/check_floorplan.tcl`` holds a placed level to the floorplan and scan targets. It reads ``4_place.def`` and ``2_floorplan.def`` (or the files named by ``CHECK_DEF`` and ``CHECK_FLOORPLAN_DEF``) and the level's settings, and fails on any of these:
+
+- slice: starting utilization within 0.5 points of 62%, memories flush with the side edges in the column of their link, pins facing the logic, return buffer above the request queue, no cell or row within a memory's keep-out, lane pins north and link pins south in order, side pins above the columns, signal pins, wires and grid at or below M5;
+- top: an L of six corners with the notch at the north-east, notch share within 1 point of 25%, six slices in one row in lane order with slice 0 in the west arm, channels of at most 12 um with no cells in them, lane pins around the notch in lane order, link pins under their slices, the rest on the west edge, edge registers in their bands (one in a hundred may be legalized just outside), signal pins and wires at or below M7 and a grid on M8 and M9;
+- both: 8 chains from ``scan_in[i]`` to ``scan_out[i]`` covering every scan flip-flop, each on one clock, none ending on a synchronizer's first stage, and ``scan_en`` driving at most 16 pins.
+
+``tests/cases/floorplan_mirrored_column.def`` is a small slice floorplan with its south-west memory facing the die edge and a lane pin on the south edge; the check must fail on it.
+
+Known issues
+------------
+
+These were seen on the current netlists, with the slice abstract and timing views written from the slice's placement, and are open.
+
+- The top's placement repair adds about 41% to the top's cell area in repeaters on the long nets between the bands and the slices (2,046 um2 on 4,975 um2). The bands are sized from the synthesized cells with 10% margin, which does not cover them. With the west arm fenced as well, legalization fell 18,105 sites short, so the arm is not fenced.
+- 233 of the top's 12,193 band registers were placed outside their bands: 209 of the crossing's core side and 21 of the AHB registers, which drive every slice and are pulled out of the west arm. The floorplan check fails on it.
+- The top's worst paths end at the merge register (-3.8 ns at placement): the watermarks of all six slices (4,032 nets) converge on it across the die. On a stand-in slice of the same ports, global routing overflowed in the lane band: about 5,700 nets had to cross the band's edge above slice 4 against about 3,200 tracks. The band is sized by cell area alone (15 um); the routing needs more horizontal tracks there, or fewer nets converging on one place.

@@ -1,0 +1,68 @@
+# libraries
+set flow(macros) {
+  {fakeregfile_64x64 $platform_dir/lef/fakeregfile_64x64.lef {TT $platform_dir/lib/NLDM/fakeregfile_64x64.lib}}
+}
+set flow(signal_layers) M2-M5
+set flow(clock_layers) M4-M5
+
+# floorplan
+set floorplan(plan) floorplan_slice.tcl
+set floorplan(utilization) 0.62
+set floorplan(aspect_ratio) 1.78
+set floorplan(memory_master) fakeregfile_64x64
+
+# memories in sorted-name order: request queue link 0 (address, data), link 1 (address, data),
+# then the return buffer for link 0 and link 1; each is {column place}, place 0 at the south end
+set floorplan(memory_slots) {{west 0} {west 1} {east 0} {east 1} {west 2} {east 2}}
+set floorplan(memory_units) {u_request_queue u_request_queue u_request_queue u_request_queue u_return_buffer u_return_buffer}
+
+set floorplan(memory_gap) 0.04
+
+# keep-out beside the pin edge of a memory column and above it
+set floorplan(macro_halo_x) 2.16
+set floorplan(macro_halo_y) 1.08
+
+set floorplan(lanes) 4
+set floorplan(lane_fields) {
+  lane_req_valid 1 lane_req_ready 1 lane_req_store 1 lane_req_class 4 lane_req_tag 8
+  lane_req_strobe 8 lane_req_addr 40 lane_req_data 64
+  lane_rsp_valid 1 lane_rsp_ready 1 lane_rsp_error 1 lane_rsp_tag 8 lane_rsp_data 64
+}
+set floorplan(links) 2
+set floorplan(link_fields) {
+  link_req_valid 1 link_req_credit 1 link_req_payload 128 link_rsp_valid 1 link_rsp_payload 80
+}
+set floorplan(west_ports) {
+  clk_core rst_n test_mode scan_en scan_in cfg_slice_index time_stamp token_in_watermark
+}
+set floorplan(east_ports) {
+  scan_out status_drained status_idle status_fatal status_error cfg_class_span cfg_class_order
+  token_out_watermark
+}
+set floorplan(horizontal_pin_layers) M4
+set floorplan(vertical_pin_layers) M5
+
+# power grid
+set pdn(pin_layers) M5
+set pdn(rail_layers) {M1 M2}
+set pdn(memory_master) fakeregfile_64x64
+set pdn(core_strap) {M5 0.312 0.096 5.4}
+set pdn(column_strap) {M5 0.696 0.072 2.4 3}
+set pdn(column_pin_clearance) 1.0
+set pdn(column_gap) 2.16
+set pdn(source_layer) M5
+set pdn(source_pitch) $pdn(feed_pitch)
+set pdn(source_offset,VDD) $pdn(feed_offset,VDD)
+set pdn(source_offset,VSS) $pdn(feed_offset,VSS)
+
+# placement
+set place(density) 0.72
+
+# clock tree
+set cts(memories) fakeregfile_64x64
+
+# scan
+set scan(in_port) {scan_in[%d]}
+set scan(out_port) {scan_out[%d]}
+set scan(stripe) 4.32
+set scan(sync_first_stage) {^$}

@@ -1,0 +1,256 @@
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set tech_dir $::env(TECH_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+source [file join $flow_dir scripts defaults.tcl]
+source [file join $flow_dir $design.tcl]
+
+set_thread_count $::env(THREADS)
+
+proc read_technology {} {
+  global flow platform_dir
+  read_lef [file join $platform_dir lef $flow(tech_lef)]
+  foreach vt $flow(vt_lefs) {
+    read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach lef [macro_views lef] {
+    read_lef $lef
+  }
+}
+
+# each entry of flow(macros) is {cell lef {corner lib ...}}; a corner without a view of its own
+# takes the typical one, which the SDC derates
+proc macro_views {kind {corner ""}} {
+  global flow platform_dir build_dir
+  set views {}
+  foreach macro $flow(macros) {
+    lassign $macro cell lef libs
+    if {$kind eq "lef"} {
+      lappend views [subst $lef]
+    } elseif {[dict exists $libs $corner]} {
+      lappend views [subst [dict get $libs $corner]]
+    } else {
+      lappend views [subst [dict get $libs TT]]
+    }
+  }
+  return $views
+}
+
+# the technology set-up may carry a macro's view already; it is then read from there alone
+proc read_libraries {corners} {
+  global tech_dir
+  set option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set option [list -corner $corner]
+    }
+    set files [lsort [glob -directory [file join $tech_dir lib $corner] *.lib]]
+    set names [lmap lib $files {file tail $lib}]
+    foreach lib [macro_views lib $corner] {
+      if {[file tail $lib] ni $names} {
+        lappend files $lib
+      }
+    }
+    foreach lib $files {
+      read_liberty {*}$option $lib
+    }
+  }
+}
+
+proc apply_constraints {} {
+  global tech_dir
+  read_sdc $::env(SDC)
+  source [file join $tech_dir layer_rc.tcl]
+  set patterns {}
+  foreach line [split [read_text [file join $tech_dir dont_use.txt]] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend patterns $line
+    }
+  }
+  set_dont_use $patterns
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# behind the clock tree the SDC counts port budgets from the tree's mean arrival
+proc open_stage {previous corners {tree_built 0}} {
+  global build_dir
+  set ::clock_tree_built $tree_built
+  read_db [file join $build_dir $previous.odb]
+  read_libraries $corners
+  apply_constraints
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc clock_cells {pattern} {
+  global tech_dir
+  set cells {}
+  foreach line [split [read_text [file join $tech_dir clock_cells.txt]] \n] {
+    set line [string trim $line]
+    if {[string match $pattern $line]} {
+      lappend cells $line
+    }
+  }
+  return $cells
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db [file join $build_dir $name.odb]
+  write_def [file join $build_dir $name.def]
+}
+
+proc stage_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+      source $hook
+    }
+  }
+}
+
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc inst_centre {inst} {
+  return [inst_centre_of_box [$inst getBBox]]
+}
+
+proc inst_centre_of_box {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc write_report {name text} {
+  global report_dir
+  set channel [open [file join $report_dir $name] w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# bits of the ports named by fields {port width ...}, for one lane or link
+proc unit_bits {fields unit} {
+  set bits {}
+  foreach {port width} $fields {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend bits "$port\[[expr {$unit * $width + $bit}]\]"
+    }
+  }
+  return $bits
+}
+
+proc port_bits {port} {
+  set block [block]
+  if {[$block findBTerm $port] ne "NULL"} {
+    return [list $port]
+  }
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string first "$port\[" $name] == 0 && [regexp {\[(\d+)\]$} $name -> index]} {
+      lappend bits [list $index $name]
+    }
+  }
+  if {![llength $bits]} {
+    error "no port $port"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# spread pins evenly between two points of an edge, dealing them out over the given layers in
+# turn; the edge is given by its fixed coordinate and the side on which the die lies (inward is
+# 1 or -1), and a stretch runs west to east or south to north
+proc place_edge_pins {names layer_names fixed inward from to {reverse 0}} {
+  global floorplan
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  if {$reverse} {
+    set names [lreverse $names]
+  }
+  set layer_count [llength $layer_names]
+  set index 0
+  foreach layer_name $layer_names {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[block] findTrackGrid $layer]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set tracks {}
+    foreach position [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+      set position [microns $position]
+      if {$position >= $from && $position <= $to} {
+        lappend tracks $position
+      }
+    }
+    set mine {}
+    for {set pin $index} {$pin < $count} {incr pin $layer_count} {
+      lappend mine [lindex $names $pin]
+    }
+    set step [expr {double([llength $tracks]) / [llength $mine]}]
+    if {$step < $floorplan(pin_min_tracks)} {
+      error "[llength $mine] pins do not fit on $layer_name between $from and $to"
+    }
+    set width [microns [$layer getWidth]]
+    set length [expr {max(0.24, 2.0 * [microns [microns [$layer getArea]]] / $width)}]
+    set depth [expr {$fixed + $inward * $length / 2}]
+    set slot 0
+    foreach name $mine {
+      set position [lindex $tracks [expr {int(($slot + 0.5) * $step)}]]
+      if {$vertical} {
+        place_pin -pin_name $name -layer $layer_name -location [list $position $depth] -pin_size [list $width $length]
+      } else {
+        place_pin -pin_name $name -layer $layer_name -location [list $depth $position] -pin_size [list $length $width]
+      }
+      incr slot
+    }
+    incr index
+  }
+}
+
+proc write_timing_report {name} {
+  set text ""
+  foreach command {
+    report_design_area
+    report_worst_slack
+    report_wns
+    report_tns
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded}
+    {report_checks -path_delay min -group_path_count 3}
+  } {
+    with_output_to_variable output {uplevel #0 $command}
+    append text "$output\n"
+  }
+  write_report $name $text
+}

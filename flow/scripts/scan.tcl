@@ -1,0 +1,362 @@
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "no cell $name in the libraries"
+  }
+  return $master
+}
+
+# plain flop to its scan twin; DFFHQx4 has Q, its twin only QN, so it takes an inverter behind
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx([123])_(ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
+    return [list SDF${edge}x${drive}_$suffix 0]
+  }
+  if {[regexp {^DFF([HL])Qx4_(ASAP7_75t_\w+)$} $master_name -> edge suffix]} {
+    return [list SDF${edge}x4_$suffix 1]
+  }
+  return {}
+}
+
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+}
+
+proc iterm_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc connect_pin {inst pin net} {
+  if {$net ne "NULL"} {
+    [$inst findITerm $pin] connect $net
+  }
+}
+
+proc swap_scan_flops {} {
+  global scan
+  set block [block]
+  set swapped 0
+  set inverted 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    lassign $twin twin_name needs_inverter
+    set name [$inst getName]
+    set region [$inst getRegion]
+    set data [iterm_net $inst D]
+    set clock [iterm_net $inst CLK]
+    if {$needs_inverter} {
+      set output [iterm_net $inst Q]
+    } else {
+      set output [iterm_net $inst QN]
+    }
+    odb::dbInst_destroy $inst
+
+    set flop [odb::dbInst_create $block [find_master $twin_name] $name]
+    if {$region ne "NULL"} {
+      $region addInst $flop
+    }
+    connect_pin $flop D $data
+    connect_pin $flop CLK $clock
+    if {$needs_inverter} {
+      set inverted_net [odb::dbNet_create $block ${name}_inverted]
+      set inverter [odb::dbInst_create $block [find_master $scan(inverter)] ${name}_output]
+      if {$region ne "NULL"} {
+        $region addInst $inverter
+      }
+      connect_pin $flop QN $inverted_net
+      connect_pin $inverter A $inverted_net
+      connect_pin $inverter Y $output
+      incr inverted
+    } else {
+      connect_pin $flop QN $output
+    }
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to scan flops, $inverted of them with an output inverter"
+  return $swapped
+}
+
+# follow a clock pin back through buffers, inverters and clock gates to its port
+proc clock_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inverted]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(CK)?INV} $master]} {
+      set inverted [expr {!$inverted}]
+      set net [iterm_net $inst A]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [iterm_net $inst A]
+    } elseif {[regexp {^ICG} $master]} {
+      set net [iterm_net $inst CLK]
+    } else {
+      break
+    }
+  }
+  return [list unknown 0]
+}
+
+# split items {x y payload} into groups of near-equal size by cutting the longer side
+proc bisect {items groups} {
+  if {$groups <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set left_groups [expr {$groups / 2}]
+  set cut [expr {int(round([llength $sorted] * double($left_groups) / $groups))}]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $left_groups] \
+                 [bisect [lrange $sorted $cut end] [expr {$groups - $left_groups}]]]
+}
+
+# serpentine order: rows of stripe height, alternating direction
+proc snake_order {items stripe} {
+  set rows [dict create]
+  foreach item $items {
+    dict lappend rows [expr {[lindex $item 1] / $stripe}] $item
+  }
+  set order {}
+  set reverse 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    set cells [lsort -integer -index 0 [dict get $rows $row]]
+    if {$reverse} {
+      set cells [lreverse $cells]
+    }
+    lappend order {*}$cells
+    set reverse [expr {!$reverse}]
+  }
+  return $order
+}
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# drive an output port from a net; the ties and buffers that held it low go once nothing reads them
+proc drive_port {name net} {
+  set bterm [[block] findBTerm $name]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old ne "NULL" && $old ne $net} {
+    remove_unread $old
+  }
+}
+
+proc remove_unread {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver ne "" && ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unread $input
+  }
+}
+
+# at least one chain a clock, each further chain to the clock with the longest chains
+proc chain_share {counts total} {
+  set shares [dict create]
+  set left $total
+  dict for {clock count} $counts {
+    dict set shares $clock 1
+    incr left -1
+  }
+  while {$left > 0} {
+    set best ""
+    dict for {clock count} $counts {
+      set load [expr {double($count) / [dict get $shares $clock]}]
+      if {$best eq "" || $load > $best_load} {
+        set best $clock
+        set best_load $load
+      }
+    }
+    dict incr shares $best
+    incr left -1
+  }
+  return $shares
+}
+
+proc stitch_scan_chains {} {
+  global scan report_dir
+  set block [block]
+  set stripe [dbu $scan(stripe)]
+
+  # flops by clock
+  set by_clock [dict create]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    lassign [clock_source [$inst findITerm CLK]] clock inverted
+    if {$clock eq "unknown"} {
+      error "scan: no clock port found for [$inst getName]"
+    }
+    set falling [expr {[string match SDFL* [[$inst getMaster] getName]] != $inverted}]
+    lassign [inst_centre $inst] x y
+    dict lappend by_clock $clock [list $x $y $inst $falling]
+    dict incr counts $clock
+  }
+  set shares [chain_share $counts $scan(chains)]
+
+  # chains by place, falling-edge flops first
+  set chains {}
+  foreach clock [lsort [dict keys $by_clock]] {
+    foreach group [bisect [dict get $by_clock $clock] [dict get $shares $clock]] {
+      set falling [lsearch -all -inline -index 3 $group 1]
+      set rising [lsearch -all -inline -index 3 $group 0]
+      set order [concat [snake_order $falling $stripe] [snake_order $rising $stripe]]
+      lappend chains [list $clock [lmap item $order {list [lindex $item 2] [lindex $item 3]}]]
+    }
+  }
+
+  set enable [port_net $scan(enable_port)]
+  set lockups 0
+  set text ""
+  set index 0
+  foreach chain $chains {
+    lassign $chain clock members
+
+    # a synchronizer's first stage never ends a chain
+    set last [expr {[llength $members] - 1}]
+    set step $last
+    while {$step > 0 && [regexp $scan(sync_first_stage) [[lindex $members $step 0] getName]]} {
+      incr step -1
+    }
+    if {$step != $last} {
+      set member [lindex $members $step]
+      set members [concat [lreplace $members $step $step] [list $member]]
+    }
+
+    set previous [port_net [format $scan(in_port) $index]]
+    set previous_falling -1
+    set names {}
+    foreach member $members {
+      lassign $member inst falling
+      if {$previous_falling == 1 && $falling == 0} {
+        set lockup [odb::dbInst_create $block [find_master $scan(lockup)] scan_lockup_$index]
+        set lockup_net [odb::dbNet_create $block scan_lockup_${index}_out]
+        connect_pin $lockup D $previous
+        connect_pin $lockup CLK [iterm_net $inst CLK]
+        connect_pin $lockup Q $lockup_net
+        $lockup setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+        $lockup setPlacementStatus PLACED
+        set previous $lockup_net
+        lappend names [$lockup getName]
+        incr lockups
+      }
+      connect_pin $inst SI $previous
+      connect_pin $inst SE $enable
+      set previous [iterm_net $inst QN]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        connect_pin $inst QN $previous
+      }
+      set previous_falling $falling
+      lappend names [$inst getName]
+    }
+    drive_port [format $scan(out_port) $index] $previous
+    append text "chain $index clock $clock length [llength $members]\n"
+    foreach name $names {
+      append text "  $name\n"
+    }
+    incr index
+  }
+  write_report scan_chains.txt $text
+  puts "scan: [llength $chains] chains, $lockups lockup latches"
+  return $chains
+}
+
+# buffer tree on the scan enable: leaves of scan(leaf_fanout) pins, then levels of scan(tree_fanout)
+proc buffer_scan_enable {} {
+  global scan
+  set block [block]
+  set net [port_net $scan(enable_port)]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set fanout $scan(leaf_fanout)
+  set level 0
+  while {[llength $loads] > $scan(tree_fanout)} {
+    set groups [bisect $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]]
+    set drivers {}
+    set count 0
+    foreach group $groups {
+      set name scan_enable_${level}_$count
+      set buffer [odb::dbInst_create $block [find_master $scan(buffer)] $name]
+      set branch [odb::dbNet_create $block $name]
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      connect_pin $buffer Y $branch
+      connect_pin $buffer A $net
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend drivers [list $x $y [$buffer findITerm A]]
+      incr count
+    }
+    puts "scan: enable tree level $level has $count buffers"
+    set loads $drivers
+    set fanout $scan(tree_fanout)
+    incr level
+  }
+}
