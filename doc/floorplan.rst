@@ -161,13 +161,13 @@ The top's outline is an L: a polygon die of six corners with the notch at the no
    * - Die width ``W``
      - 6 p + c + 2 x 1.08 um
    * - Link band height
-     - link edge cells / 0.62 x 1.10 / core width, rounded up to 2.16 um
+     - link edge cells / 0.62 x 1.50 / core width, rounded up to 2.16 um
    * - Slice row
      - at the top of the link band
    * - Notch west edge ``xn``
      - west edge of slice 1
    * - Lane band height
-     - (lane edge cells of lanes 4 to 23 + merge + stamp counter) / 0.62 x 1.10 / (W - xn - 1.08 um)
+     - (lane edge cells of lanes 4 to 23 + merge + stamp counter + configuration copies) / 0.62 x 1.50 / (W - 2 x 1.08 um)
    * - Notch south edge ``yn``
      - slice top + lane band + 1.08 um, rounded up to 2.16 um
    * - Notch height ``hn``
@@ -206,11 +206,13 @@ With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. With 
 Bands and fences
 ~~~~~~~~~~~~~~~~
 
-Rows exist only where the plan puts logic. The link band holds every link edge register, and each slice's link registers sit below it, between its link pins and the top's. The lane band runs along the notch's south edge, from the west edge of slice 1 to the east edge of the core. The channels between slices have no rows: each slice cuts the rows for one channel width on either side.
+Rows exist only where the plan puts logic. The link band holds every link edge register, and each slice's link registers sit below it, between its link pins and the top's. The lane band runs along the top of the slice row, from the west edge of the core to its east edge, so that it also passes over slice 0 in the west arm. Beside the lane edge registers of lanes 4 to 23 it holds the two merge stages, the stamp counter copies and the configuration copies of each slice, which all sit near the side pins of their slices. The channels between slices have no rows: each slice cuts the rows for one channel width on either side.
 
-The west arm is far larger than its own logic, because the notch takes a fixed share of the outline. Its rows keep to the north end, beside the lane pins of lanes 0 to 3 and the AHB pins, in a block as high as its cells need at the band utilization. The rest of the arm has no rows and carries only wires, so that the lane band cannot spill into it.
+Band room is the cell area at the starting utilization with 50% margin. The margin covers the repair buffers on the long nets between the bands and the slices, which came to about 40% of the top's synthesized cell area at the first placement. With 10%, the bands overflowed and legalization moved cells by up to 296 um.
 
-The token merge register has a fence at the middle of the lane band, in its lower half, beside the slices' watermark pins. The placer closes a fence to every other cell, including clock and repair buffers, so the edge bands are not fenced; their registers find their bands by their pins. Across the full band height the merge fence pushed the lane registers beneath it out of the band, so the lanes keep the upper half above it.
+The west arm is far larger than its own logic, because the notch takes a fixed share of the outline. Apart from the lane band over slice 0, its rows keep to the north end, beside the lane pins of lanes 0 to 3 and the AHB pins, in a block as high as its cells need at the band utilization. The rest of the arm has no rows and carries only wires.
+
+The configuration crossing, the register block and the reset synchronizers are fenced at the west end of those rows, beside the AHB pins, so that the core side of the crossing stays within reach of the transmit register. The placer closes a fence to every cell outside it, repair and clock buffers too, so the fence is sized for its own cells at the starting utilization, and the arm's rows get its room in addition to their own. Nothing else is fenced. The edge registers find their bands by their pins, and the merge stages follow the slices' watermark pins.
 
 Pins
 ~~~~
@@ -317,6 +319,5 @@ Known issues
 
 These were seen on the current netlists, with the slice abstract and timing views written from the slice's placement, and are open.
 
-- The top's placement repair adds about 41% to the top's cell area in repeaters on the long nets between the bands and the slices (2,046 um2 on 4,975 um2). The bands are sized from the synthesized cells with 10% margin, which does not cover them. With the west arm fenced as well, legalization fell 18,105 sites short, so the arm is not fenced.
-- 233 of the top's 12,193 band registers were placed outside their bands: 209 of the crossing's core side and 21 of the AHB registers, which drive every slice and are pulled out of the west arm. The floorplan check fails on it.
-- The top's worst paths end at the merge register (-3.8 ns at placement): the watermarks of all six slices (4,032 nets) converge on it across the die. On a stand-in slice of the same ports, global routing overflowed in the lane band: about 5,700 nets had to cross the band's edge above slice 4 against about 3,200 tracks. The band is sized by cell area alone (15 um); the routing needs more horizontal tracks there, or fewer nets converging on one place.
+- The slice drives its side pins from cells too weak for the wire that the top needs to reach them. ``token_out_watermark`` lies 57 to 115 um below the top of the slice, in a channel without rows, and its pins show slews of about 450 ps at the top of the channel before the first cell of the top. The first merge stage misses by up to 0.77 ns at placement, about 0.55 ns of it on that stretch.
+- Global routing of the placed top overflows across the die, well beyond what the merge alone can explain.

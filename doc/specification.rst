@@ -86,7 +86,7 @@ Structure
      - A plain register on each link signal.
    * - Token merge
      - ``mou_token_merge``
-     - One register stage computing, for each slice and class, the oldest watermark of the other five slices.
+     - Two register stages computing, for each slice and class, the oldest watermark of the other five slices.
    * - Time and age guard
      - ``mou_time``
      - The stamp counter, its broadcast register and the age guard.
@@ -120,9 +120,9 @@ Latencies are counted in ``clk_core`` cycles at the ports of ``mou_top``. The fi
    * - ``link_rsp_valid`` to ``lane_rsp_valid``
      - 6
    * - Return in one slice to ``link_req_valid`` of a dependent spanning-class operation in another slice
-     - 9
+     - 10
 
-The requirement for the cross-slice path is 10 cycles, and the plan for it is 9:
+The cross-slice path takes 10 cycles, which is the requirement. The merge network has two register stages, because the watermarks of six slices cannot be brought together and compared within one cycle across the row:
 
 .. list-table::
    :header-rows: 1
@@ -136,21 +136,23 @@ The requirement for the cross-slice path is 10 cycles, and the plan for it is 9:
    * - 2
      - Completion marked, head pointer advanced, watermark registered at the slice output
    * - 3
-     - Top merge register
+     - Top merge register, first stage (oldest within each half of the row)
    * - 4
-     - Slice watermark input register
+     - Top merge register, second stage (older of the slice's own half result and the other half's oldest)
    * - 5
-     - Cross-slice ready bit registered in the entry
+     - Slice watermark input register
    * - 6
-     - Release decision, request-queue read address registered
+     - Cross-slice ready bit registered in the entry
    * - 7
-     - Request-queue read, slice request output register
+     - Release decision, request-queue read address registered
    * - 8
-     - Top link edge register
+     - Request-queue read, slice request output register
    * - 9
+     - Top link edge register
+   * - 10
      - Request valid at ``link_req_*``
 
-The spanning-class bound of 10 cycles follows from the same stages. An operation accepted in cycle ``t`` reaches its slice in ``t+1``. The other slices publish a frontier past its stamp in ``t+2`` at the latest, which takes the place of cycle 2 above, so the request is at the port by ``t+9``. The bound of 10 keeps one cycle of margin on that count.
+The spanning-class bound of 10 cycles follows from the same stages. An operation accepted in cycle ``t`` reaches its slice in ``t+1``. The other slices publish a frontier past its stamp in ``t+2`` at the latest, which takes the place of cycle 2 above, so the request is at the port by ``t+10``. Both cross-slice bounds are therefore met with no cycle to spare.
 
 Entry lifetime
 ~~~~~~~~~~~~~~
@@ -180,7 +182,7 @@ Between 24 and 56 the rate is ``OT_ENTRIES/28``. ``OT_ENTRIES`` is fixed after t
 
 Two per cycle also needs at least two local classes ready and operations on both links. A release in cycle ``t`` clears its column in the dependency matrix for the decision in ``t+1``, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. The throughput workload therefore uses several local classes spread over both links.
 
-Spanning classes are rated separately. A spanning-class operation whose next older operation of the class lies in another slice waits for that operation's return and then for the 9-cycle cross-slice path. A spanning class used in turn by lanes of two slices therefore moves one operation per ``L + 9`` cycles, where ``L`` is the bank's time from ``link_req_valid`` to ``link_rsp_valid`` (25 cycles with the testbench's cache model, whose ``L`` is 16). Operations of a spanning class that follow each other in one slice issue at one per cycle once the first has cleared.
+Spanning classes are rated separately. A spanning-class operation whose next older operation of the class lies in another slice waits for that operation's return and then for the 10-cycle cross-slice path. A spanning class used in turn by lanes of two slices therefore moves one operation per ``L + 10`` cycles, where ``L`` is the bank's time from ``link_req_valid`` to ``link_rsp_valid`` (26 cycles with the testbench's cache model, whose ``L`` is 16). Operations of a spanning class that follow each other in one slice issue at one per cycle once the first has cleared.
 
 Credits and slots
 ~~~~~~~~~~~~~~~~~

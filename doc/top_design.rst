@@ -18,6 +18,12 @@ Top-level design
    * - ``mou_token_merge``
      - ``u_token_merge``
      - Oldest watermark of the other five slices, per slice and class
+   * - ``mou_token_half``
+     - ``u_token_merge.u_half_west``, ``u_token_merge.u_half_east``
+     - First merge stage for slices 0 to 2 and 3 to 5
+   * - ``mou_token_pick``
+     - ``u_token_merge.g_slice[0..5].u_pick``
+     - Second merge stage for one slice
    * - ``mou_time``
      - ``u_time``
      - Stamp counter, its copies to the slices, and the age guard
@@ -54,18 +60,20 @@ Each link has plain registers for the request valid and payload, the credit and 
 Token merge
 -----------
 
-Each slice publishes a 21-bit watermark ``{time, lane}`` per class. For each slice and class, the merge register holds the oldest watermark of the other five slices, 96 results of 21 bits in one register stage.
+Each slice publishes a 21-bit watermark ``{time, lane}`` per class. For each slice and class, the merge network gives the oldest watermark of the other five slices, 96 results of 21 bits, in two register stages.
 
 Stamps compare modulo 2^16 on time with ties broken by the lower lane. Because the lane field is below 32, this order is the sign of a single 21-bit subtraction: ``a`` is older than or equal to ``b`` when ``b - a`` has bit 20 clear. The age guard keeps all live stamps within 2^15 of each other, which is the range where this holds.
 
-For each class the network compares the 15 pairs of slices once, in parallel, and keeps one bit per pair (equal stamps go to the lower slice). The result for slice ``s`` is picked one-hot: slice ``j`` is chosen when it beats each of the four others apart from ``s``. The path is one 21-bit comparison, a four-input AND and a five-input AND-OR. A tree of pairwise minima needs only 12 comparators per class, but three comparisons in series, and in trial synthesis it was both larger (26,300 cells against 19,900 alone) and about 100 ps slower. The merge register is placed at the middle of the lane band, so each slice's watermarks travel at most half the row before it and half after it.
+The row is split into two halves, slices 0 to 2 and slices 3 to 5. In the first stage each half (``mou_token_half``) compares its three watermarks pairwise and registers, per class, the older of the other two for each of its slices (``others_q``) and its own oldest (``oldest_q``). In the second stage each slice's ``mou_token_pick`` registers the older of its own half's result and the other half's ``oldest_q`` (``merged_q``). Equal stamps are equal values, so the choice between them does not matter.
+
+A single stage at one place needs all 4,032 watermark and result nets to meet there, and a comparison across the whole row in one cycle. With the split, each first stage collects the watermarks of three neighbouring slices, and only the two ``oldest_q`` registers (336 bits each) cross the row. The second stage of a slice sits beside its own ``token_in_watermark`` pins. The extra stage brings the cross-slice latency to the specification's limit of 10 cycles.
 
 Stamp counter and age guard
 ---------------------------
 
 The 16-bit counter ``counter_q`` advances at the end of every cycle in which any ``lane_req_ready`` port bit is high. Its enable is the OR of the 24 port bits themselves, so the counter cannot stop while a port is open. It is cleared by the core reset. Six copies of the counter, one for each slice, are registered as ``time_stamp`` so that each can be placed beside its slice.
 
-The guard compares the counter with the merged watermarks of slices 0 and 1. Those two results together contain the oldest watermark of every class: if the oldest lies in slice 0, it is in the result for slice 1, and otherwise in the result for slice 0. Since every watermark lies within 2^15 behind the counter while the guard works, the oldest one has the largest lag, and checking two results per class is the same as checking all six. A class lags when ``(counter - W.time) mod 2^16`` is 2^14 or more, which is a nonzero top two bits of the difference.
+The guard compares the counter with the first-stage ``oldest_q`` of the two halves, which together contain the oldest watermark of every class and are registered in the same cycle as the single merge register that they replace. Since every watermark lies within 2^15 behind the counter while the guard works, the oldest one has the largest lag, and checking two results per class is the same as checking all six. A class lags when ``(counter - W.time) mod 2^16`` is 2^14 or more, which is a nonzero top two bits of the difference.
 
 .. list-table:: Age guard timing
    :header-rows: 1
@@ -116,7 +124,7 @@ The core side is a state machine on ``clk_core``.
      - Open
      - The request is seen low, to ``READY``, and the acknowledge falls
 
-The set is applied in ``DRAIN`` once ``settle_q`` has counted four cycles and the registered drain flag is high (all six ``status_drained`` and no valid in the lane edge request registers). On that edge ``cfg_class_order`` and ``cfg_class_span`` take the transmit register for all six slices, and ``lanes_open`` and the acknowledge rise. The transmit register is read only while the synchronized request is high, so it has been stable for at least two ``clk_core`` cycles. A fabric reset during ``DRAIN`` drops the request, and the core returns to ``READY`` without applying anything.
+The set is applied in ``DRAIN`` once ``settle_q`` has counted four cycles and the registered drain flag is high (all six ``status_drained`` and no valid in the lane edge request registers). On that edge ``class_order_q`` and ``class_span_q`` take the transmit register and the acknowledge rises. Each slice reads the masks from a copy register of its own (``g_config[s]``), placed beside the slice, which takes them one edge later for all six slices at once. ``lanes_open`` rises on that second edge, so the first operation accepted after the switch reaches its slice two cycles after the slice has registered the new set, as it would without the copies. The core side of the crossing therefore drives six loads instead of the slices' 1,632 mask pins, and stays beside the fabric side. The transmit register is read only while the synchronized request is high, so it has been stable for at least two ``clk_core`` cycles. A fabric reset during ``DRAIN`` drops the request, and the core returns to ``READY`` without applying anything.
 
 The four settle cycles cover the last operation that a port can accept. ``lanes_open`` is low from cycle ``n``, so the last acceptance is at the end of ``n``. That operation is in the edge register in ``n+1`` and in the slice's lane buffer in ``n+2``. The slice's registered ``status_drained`` shows it in ``n+3`` and the top's drain flag in ``n+4``, which is the first cycle in which the set can be applied. The slice must therefore lower ``status_drained`` at most two cycles after an operation is at its ``lane_req_valid`` input.
 
@@ -132,9 +140,11 @@ The four settle cycles cover the last operation that a port can accept. ``lanes_
    * - then +1
      - ``lane_req_ready`` low on every lane
    * - ``DRAIN`` + 5
-     - Set applied, ``lanes_open`` and the acknowledge high
+     - Set applied, the acknowledge high
    * - then +1
-     - ``lane_req_ready`` high, after five closed cycles
+     - Copy registers loaded, ``lanes_open`` high
+   * - then +1
+     - ``lane_req_ready`` high, after six closed cycles
    * - 2 or 3 ``clk_fab`` later
      - ``u_sync2_acknowledge`` shows the acknowledge, ``request_q`` falls on the next edge
    * - 2 or 3 ``clk_core`` later
@@ -189,6 +199,8 @@ Latency through the top
    * - Link port return or credit to slice
      - 1
    * - Slice watermark to ``token_in_watermark``
+     - 2
+   * - Applied mask set to ``cfg_class_order`` and ``cfg_class_span``
      - 1
    * - Counter to ``time_stamp``
      - 1
@@ -198,7 +210,7 @@ Latency through the top
 Size
 ----
 
-Trial synthesis at the slow corner (SS, 0.63 V, 100 C) with 952 ps and 2857 ps clocks, the port delays of the specification and the slices as black boxes gives the figures below. They are estimates: the black box's outputs are taken to arrive at 40% of the period, and registers that equal each other (the six counter copies) were merged.
+Trial synthesis at the slow corner (SS, 0.63 V, 100 C) with 952 ps and 2857 ps clocks, the port delays of the specification and the slices as black boxes gives the figures below. They are estimates, because the black box's outputs are taken to arrive at 40% of the period. Registers are kept as written, so the six counter copies stay apart. The glue is mostly the inverters behind the flops at the top level.
 
 .. list-table::
    :header-rows: 1
@@ -209,35 +221,39 @@ Trial synthesis at the slow corner (SS, 0.63 V, 100 C) with 952 ps and 2857 ps c
      - Flops
    * - Lane edge
      - 24
-     - 20,553
+     - 18,816
      - 6,624
    * - Link edge
      - 12
-     - 5,124
+     - 2,594
      - 2,532
    * - Token merge
      - 1
-     - 21,161
-     - 2,016
+     - 18,349
+     - 4,704
+   * - Configuration copies
+     - 6
+     - 1,632
+     - 1,632
    * - Configuration crossing
      - 1
-     - 2,036
+     - 1,884
      - 622
    * - Register block
      - 1
-     - 1,207
+     - 360
      - 286
    * - Counter and age guard
      - 1
-     - 886
-     - 33
+     - 739
+     - 113
    * - Reset synchronizers and glue
-     -
-     - 61
+     - 
+     - 7,672
      - 6
    * - Total
-     -
-     - 51,028
-     - 12,119
+     - 
+     - 52,046
+     - 16,519
 
-Every ASAP7 flop without scan has only an inverted output, so each register bit costs a flop and an inverter, and the register-only edge units come to about two cells per flop. The merge holds most of the logic: 240 comparators of 21 bits and 96 five-way selects. The longest paths are the merge (slice watermark to ``merged_q``) and the port reset gates, whose release edge never changes an output because the gated registers are still low when it arrives.
+Every ASAP7 flop without scan has only an inverted output, so each register bit costs a flop and an inverter, and the register-only edge units come to about two cells per flop. The merge holds most of the logic: 192 comparators of 21 bits and their selects. The longest paths at placement are the first merge stage (slice watermark to ``oldest_q``) and the port reset gates, whose release edge never changes an output because the gated registers are still low when it arrives.

@@ -12,21 +12,25 @@ set floorplan(slice_master) mou_slice
 set floorplan(slices) 6
 set floorplan(outline) polygon
 set floorplan(utilization) 0.62
-set floorplan(band_margin) 0.10
+# Band room covers the repair buffers of the long nets between the bands and the slices, which
+# came to about 40% of the top's synthesized cell area at the first placement.
+set floorplan(band_margin) 0.50
 set floorplan(notch_share) 0.25
 set floorplan(channel) 10.8
 set floorplan(slice_halo) 1.08
 
 # cells of each band, by instance name; the lanes of the west arm are picked out by number
 set floorplan(band,link) {^g_link\[}
-set floorplan(band,lane) {^(g_lane\[|u_token_merge\.|u_time\.)}
+set floorplan(band,lane) {^(g_lane\[|g_config\[|u_token_merge\.|u_time\.)}
 set floorplan(band,west) {^(u_ahb_regs\.|u_config_sync\.|u_reset_sync_)}
 set floorplan(west_lanes) 4
 set floorplan(merge) {^u_token_merge\.}
 
-# A fence is closed to every cell outside it, repair and clock buffers too, so only the merge
-# register is fenced; the edge registers find their bands by their pins.
-set floorplan(fences) {merge}
+set floorplan(crossing) {^(u_ahb_regs\.|u_config_sync\.|u_reset_sync_)}
+
+# Only the crossing is fenced, so that its core side stays beside its fabric side. The edge
+# registers find their bands by their pins, and the token merge follows the slices' pins.
+set floorplan(fences) {crossing}
 
 set floorplan(lanes) 24
 set floorplan(lane_fields) {

@@ -231,7 +231,7 @@ module mou_config_sync (
         loaded_q <= 1'b1;
       end
       acknowledge_q <= state_next == ACKNOWLEDGE;
-      open_q <= (loaded_q | apply) & ~core_age_hold & ~(|core_fatal) & ((state_next == READY) | (state_next == ACKNOWLEDGE));
+      open_q <= loaded_q & ~apply & ~core_age_hold & ~(|core_fatal) & ((state_next == READY) | (state_next == ACKNOWLEDGE));
     end
   end
 

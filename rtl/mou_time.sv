@@ -35,7 +35,7 @@ module mou_time (
   assign time_stamp = time_stamp_q;
 
   // age guard
-  // The merged watermarks of slices 0 and 1 together hold the oldest watermark of every
+  // The oldest watermarks of the two halves of the row together hold the oldest of every
   // class, and while the guard works every watermark lies within 2^15 behind the counter,
   // so checking those two is the same as checking all six.
   logic [15:0] late;

@@ -152,10 +152,13 @@ module mou_top (
   logic [5:0][15:0][20:0]  token_out;
   logic [5:0][15:0][20:0]  token_in;
 
+  logic [1:0][15:0][20:0]  half_oldest;
+
   mou_token_merge u_token_merge (
-    .clk_core  (clk_core),
-    .watermark (token_out),
-    .merged    (token_in)
+    .clk_core    (clk_core),
+    .watermark   (token_out),
+    .merged      (token_in),
+    .half_oldest (half_oldest)
   );
 
   // stamp counter and age guard
@@ -166,8 +169,8 @@ module mou_top (
     .clk_core      (clk_core),
     .rst_n         (core_rst_n),
     .any_ready     (|lane_req_ready),
-    .oldest_first  (token_in[0]),
-    .oldest_second (token_in[1]),
+    .oldest_first  (half_oldest[0]),
+    .oldest_second (half_oldest[1]),
     .time_stamp    (time_stamp),
     .age_hold      (age_hold)
   );
@@ -246,6 +249,26 @@ module mou_top (
 
   assign core_idle = (&status_idle) & ~(|lane_busy) & ~(|link_busy);
 
+  // configuration copies
+  // Each slice takes the masks from a copy register of its own, placed beside it, so that the
+  // crossing's core side stays small. The crossing reopens the lanes one cycle after a switch
+  // to cover this stage.
+  logic [5:0][15:0][15:0]  slice_class_order;
+  logic [5:0][15:0]        slice_class_span;
+
+  for (genvar s = 0; s < 6; s++) begin : g_config
+    logic [15:0][15:0] class_order_q;
+    logic [15:0]       class_span_q;
+
+    always_ff @(posedge clk_core) begin
+      class_order_q <= cfg_class_order;
+      class_span_q  <= cfg_class_span;
+    end
+
+    assign slice_class_order[s] = class_order_q;
+    assign slice_class_span[s]  = class_span_q;
+  end
+
   // scan
   // The top's own chains are stitched in the layout, so their outputs are tied low here.
   logic [5:0][7:0]         slice_scan_out;
@@ -283,8 +306,8 @@ module mou_top (
     .time_stamp          (time_stamp[0]),
     .token_out_watermark (token_out[0]),
     .token_in_watermark  (token_in[0]),
-    .cfg_class_order     (cfg_class_order),
-    .cfg_class_span      (cfg_class_span),
+    .cfg_class_order     (slice_class_order[0]),
+    .cfg_class_span      (slice_class_span[0]),
     .status_drained      (status_drained[0]),
     .status_idle         (status_idle[0]),
     .status_fatal        (status_fatal[0]),
@@ -320,8 +343,8 @@ module mou_top (
     .time_stamp          (time_stamp[1]),
     .token_out_watermark (token_out[1]),
     .token_in_watermark  (token_in[1]),
-    .cfg_class_order     (cfg_class_order),
-    .cfg_class_span      (cfg_class_span),
+    .cfg_class_order     (slice_class_order[1]),
+    .cfg_class_span      (slice_class_span[1]),
     .status_drained      (status_drained[1]),
     .status_idle         (status_idle[1]),
     .status_fatal        (status_fatal[1]),
@@ -357,8 +380,8 @@ module mou_top (
     .time_stamp          (time_stamp[2]),
     .token_out_watermark (token_out[2]),
     .token_in_watermark  (token_in[2]),
-    .cfg_class_order     (cfg_class_order),
-    .cfg_class_span      (cfg_class_span),
+    .cfg_class_order     (slice_class_order[2]),
+    .cfg_class_span      (slice_class_span[2]),
     .status_drained      (status_drained[2]),
     .status_idle         (status_idle[2]),
     .status_fatal        (status_fatal[2]),
@@ -394,8 +417,8 @@ module mou_top (
     .time_stamp          (time_stamp[3]),
     .token_out_watermark (token_out[3]),
     .token_in_watermark  (token_in[3]),
-    .cfg_class_order     (cfg_class_order),
-    .cfg_class_span      (cfg_class_span),
+    .cfg_class_order     (slice_class_order[3]),
+    .cfg_class_span      (slice_class_span[3]),
     .status_drained      (status_drained[3]),
     .status_idle         (status_idle[3]),
     .status_fatal        (status_fatal[3]),
@@ -431,8 +454,8 @@ module mou_top (
     .time_stamp          (time_stamp[4]),
     .token_out_watermark (token_out[4]),
     .token_in_watermark  (token_in[4]),
-    .cfg_class_order     (cfg_class_order),
-    .cfg_class_span      (cfg_class_span),
+    .cfg_class_order     (slice_class_order[4]),
+    .cfg_class_span      (slice_class_span[4]),
     .status_drained      (status_drained[4]),
     .status_idle         (status_idle[4]),
     .status_fatal        (status_fatal[4]),
@@ -468,8 +491,8 @@ module mou_top (
     .time_stamp          (time_stamp[5]),
     .token_out_watermark (token_out[5]),
     .token_in_watermark  (token_in[5]),
-    .cfg_class_order     (cfg_class_order),
-    .cfg_class_span      (cfg_class_span),
+    .cfg_class_order     (slice_class_order[5]),
+    .cfg_class_span      (slice_class_span[5]),
     .status_drained      (status_drained[5]),
     .status_idle         (status_idle[5]),
     .status_fatal        (status_fatal[5]),

@@ -40,6 +40,10 @@ dict for {band insts} $band_cells {
   }
 }
 set band_area [dict create link 0.0 lane 0.0 merge 0.0 west 0.0]
+set crossing_cells [lmap inst [dict get $band_cells west] {
+  if {![regexp $floorplan(crossing) [$inst getName]]} continue
+  set inst
+}]
 proc cell_area {inst} {
   set master [$inst getMaster]
   set twin [scan_twin [$master getName]]
@@ -50,6 +54,10 @@ proc cell_area {inst} {
 }
 dict for {inst band} $named {
   dict set band_area $band [expr {[dict get $band_area $band] + [cell_area $inst]}]
+}
+set crossing_area 0.0
+foreach inst $crossing_cells {
+  set crossing_area [expr {$crossing_area + [cell_area $inst]}]
 }
 proc neighbour_band {inst named} {
   foreach iterm [$inst getITerms] {
@@ -103,7 +111,7 @@ set core_width [expr {$die_width - 2 * $margin}]
 set link_height [snap_up [expr {[band_room [dict get $band_area link]] / $core_width}] $slice_step_y]
 set slice_y [expr {$margin + $link_height}]
 set notch_x [snap_up [expr {$margin + $channel + $pitch}] $slice_step_x]
-set band_width [expr {$die_width - $margin - $notch_x}]
+set band_width $core_width
 set lane_area [expr {[dict get $band_area lane] + [dict get $band_area merge]}]
 set lane_height [snap_up [expr {[band_room $lane_area] / $band_width}] [expr {2 * $row_height}]]
 set notch_y [snap_up [expr {$slice_y + $slice_height + $lane_height + $margin}] $slice_step_y]
@@ -172,9 +180,13 @@ proc clear_rows {x1 y1 x2 y2} {
 # outline. Its rows keep to the north end, beside its pins, and the rest of the arm carries only
 # wires; the lane band then has no rows beside it to spill into.
 set arm_width [expr {$notch_x - 2 * $margin}]
-set arm_height [snap_up [expr {[band_room [dict get $band_area west]] / $arm_width}] [expr {2 * $row_height}]]
+# The crossing is fenced at the west end of these rows, beside the AHB pins. A fence is closed to
+# repair buffers, so it is sized at the starting utilization alone and the rows get its room on
+# top of the band's own.
+set crossing_room [expr {$crossing_area / $floorplan(utilization)}]
+set arm_height [snap_up [expr {([band_room [dict get $band_area west]] + $crossing_room) / $arm_width}] [expr {2 * $row_height}]]
 set arm_bottom [expr {$die_height - $margin - $arm_height}]
-clear_rows 0 [expr {$slice_y + $slice_height}] $notch_x $arm_bottom
+clear_rows 0 [expr {$notch_y - $margin}] $notch_x $arm_bottom
 
 if {$floorplan(outline) ne "polygon"} {
   clear_rows [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] $die_width $die_height
@@ -190,21 +202,17 @@ tapcell -distance $floorplan(tap_distance) \
   -tapcell_master $flow(tap_cell) -endcap_master $flow(tap_cell) \
   -halo_width_x $channel -halo_width_y $floorplan(slice_halo)
 
-# bands; the merge register holds the middle of the lane band
+# bands
 set link_box [list $margin $margin [expr {$die_width - $margin}] [expr {$slice_y - $floorplan(slice_halo)}]]
 set band_bottom [expr {$slice_y + $slice_height + $floorplan(slice_halo)}]
 set band_top [expr {$notch_y - $margin}]
-# The merge fence takes the lower half of the band, beside the slices' token pins, and leaves the
-# upper half to the lanes above it; across the full height it would push their registers out.
-set merge_top [snap_up [expr {($band_bottom + $band_top) / 2}] $row_height]
-set merge_width [snap_up [expr {[band_room [dict get $band_area merge]] / ($merge_top - $band_bottom)}] $site_width]
-set middle [expr {($notch_x + $die_width - $margin) / 2.0}]
-set merge_box [list [expr {$middle - $merge_width / 2}] $band_bottom [expr {$middle + $merge_width / 2}] $merge_top]
-set lane_boxes [list \
-  [list $notch_x $band_bottom [lindex $merge_box 0] $band_top] \
-  [list [lindex $merge_box 2] $band_bottom [expr {$die_width - $margin}] $band_top]]
+set lane_boxes [list [list $margin $band_bottom [expr {$die_width - $margin}] $band_top]]
 set west_box [list $margin $arm_bottom [expr {$notch_x - $margin}] [expr {$die_height - $margin}]]
-set band_boxes [dict create link [list $link_box] lane $lane_boxes merge [list $merge_box] west [list $west_box]]
+set crossing_width [snap_up [expr {$crossing_room / $arm_height}] $site_width]
+set crossing_box [list $margin $arm_bottom [expr {$margin + $crossing_width}] [expr {$die_height - $margin}]]
+set band_boxes [dict create link [list $link_box] lane $lane_boxes west [list $west_box] \
+  crossing [list $crossing_box]]
+dict set band_cells crossing $crossing_cells
 foreach band $floorplan(fences) {
   set boxes [dict get $band_boxes $band]
   set region [odb::dbRegion_create [block] $band]
@@ -261,7 +269,7 @@ append text [format "notch_share %.4f\n" \
   [expr {($die_width - $notch_x) * ($die_height - $notch_y) / ($die_width * $die_height)}]]
 append text [format "link_band_height_um %.3f\nlane_band_height_um %.3f\nchannel_um %.3f\n" \
   $link_height [expr {$band_top - $band_bottom}] [expr {$pitch - $slice_width}]]
-append text [format "west_arm_room_um2 %.0f\nwest_rows_bottom_um %.3f\nmerge_box %s\n" $arm_room $arm_bottom $merge_box]
+append text [format "west_arm_room_um2 %.0f\nwest_rows_bottom_um %.3f\ncrossing_box %s\n" $arm_room $arm_bottom $crossing_box]
 foreach name $slices box $slice_boxes {
   append text [format "slice %s %.3f %.3f\n" $name [lindex $box 0] $slice_y]
 }
