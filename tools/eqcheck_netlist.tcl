@@ -1,0 +1,2 @@
+read_db $::env(CHECKPOINT)
+write_verilog $::env(OUTPUT)
