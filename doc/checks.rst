@@ -1,0 +1,116 @@
+Stonewall-MOU checks
+====================
+
+Both levels are judged by the sign-off command, each with its own configuration under ``signoff/``. A few targets of the specification lie outside what that command measures, and each of them has a short check of its own under ``tests/checks/``. A check prints one verdict line, ``PASS`` or ``FAIL`` with its figure and limit, followed by the rows behind the figure. It exits 0 on a pass, 1 on a figure over the limit and 2 when it could not run. A missing input, an unread report line or a session that stops without a result is a failure to run, never a pass. Files that a check writes go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 32 20
+
+   * - Target
+     - Limit
+     - Inputs
+     - Bad case
+   * - ``check-slvt``
+     - The specification's Vt mix: SLVT cells at most 32% of the cells of the unit
+     - Final DEF of both levels
+     - ``checks_slvt_over.def``
+   * - ``check-flat-timing``
+     - No negative setup or hold slack across the hierarchy, in ``func`` and ``shift``, at the slow and the fast corner
+     - Final netlist and parasitics of both levels from the sign-off runs, the top's mode SDCs
+     - ``checks_flat_timing_*``
+   * - ``check-layer-rc``
+     - The specification's layer RC target: each layer's pre-route resistance and capacitance within 5% of extraction on a routed slice
+     - The flow's table ``build/tech/layer_rc.tcl``, the routed slice, and the routed top if there is one
+     - ``checks_layer_rc_*``
+   * - ``check-correlation``
+     - The specification's correlation target: the slice's worst setup slack after global routing within 40 ps of the extracted figure
+     - The global-route report of the slice, the slice's sign-off report
+     - ``checks_correlation_*``
+   * - ``check-xprop``
+     - No control output of ``mou_top`` unknown after reset
+     - The RTL, the register file model and the kit's model of the clock gate cell
+     - ``checks_xprop_unreset.sv``
+
+``make checks`` runs every check and fails if any of them does. The limits and the default inputs are make variables in ``tests/checks/checks.mk`` and can be pointed at another build on the command line.
+
+Self-tests
+----------
+
+Each check has a target ``check-NAME-selftest`` that runs it on a small bad case under ``tests/cases/`` and passes only if the check gives its ``FAIL`` verdict with a figure and exits 1. A check that stops with exit 2 on its bad case does not count as a catch. Where a clean variant of the case is cheap, the self-test also runs it and requires a pass, so that a check that always fails is caught as well. ``make check-selftests`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Self-test
+     - Bad case
+     - Verdict on it
+   * - ``check-slvt-selftest``
+     - A DEF with 10 cells of which 4 are SLVT, and 8 fillers, taps and decaps that would bring the share to 22% if they were counted
+     - FAIL, SLVT 40.00% of 10 cells
+   * - ``check-flat-timing-selftest``
+     - Two copies of a small block under a small top. In the bad parasitics one net inside the block carries 80 fF, which only a flat reading of the block's parasitics shows. The clean parasitics must pass.
+     - FAIL, worst setup -565.20 ps (``func`` at SS); the clean case passes with 85.35 ps
+   * - ``check-layer-rc-selftest``
+     - Eight straight wires on M2 to M5 are extracted and fitted. The fitted table must pass, and a table with the M4 capacitance 8% high must fail.
+     - FAIL, M4 capacitance +8.0%
+   * - ``check-correlation-selftest``
+     - A global-route report with a worst slack of -0.012 ns and a sign-off report with -0.071 ns
+     - FAIL, 59.0 ps
+   * - ``check-xprop-selftest``
+     - A stand-in ``mou_top`` whose link request register has no reset
+     - FAIL, 12 unknown control output bits
+
+Vt mix
+------
+
+A cell is counted when its master is defined in one of the kit's standard cell libraries and its LEF class is plain ``CORE``. Fillers and decaps (class ``CORE SPACER``) and taps (``CORE WELLTAP``) are physical only and are left out, and so are the register file macros. Tie cells are counted. The threshold group of a cell is that of the library that defines its master (``asap7sc7p5t_28_SL`` for SLVT). The limit binds the whole unit, so the top's netlist counts each slice netlist once for every instance of it: with both levels given, the share is taken over six slices and the top. Each netlist must be a DEF with its components or a flat Verilog netlist of one module.
+
+Flat timing
+-----------
+
+The sign-off runs time each level alone, and the top sees the slice only through its timing views. This check links both final netlists into one design, reads the top's parasitics and then the slice's parasitics once for each instance of ``mou_slice`` (``read_spef -path``), and times the result with the top's constraints. Every driver must carry parasitics, or the check fails to run, because a partly annotated design gives optimistic slack.
+
+Each mode and corner is timed in a session of its own, with that corner's libraries and parasitics only. A session that loads several corners and reads the parasitics once annotates one corner alone. The two corners are SS with maximum RC and FF with minimum RC, as in sign-off. ASAP7 has one set of extraction rules, so both parasitics files of a level come from the same extraction and only the libraries differ. Clocks are propagated, and the port budgets of the top's SDC count from the mean clock arrival over every register of the flat design, the slices' included. The 10% derate on the register file, which the slice's SDC applies, is applied here as well. The setup figure is the worst slack of the late checks (setup and recovery), and the hold figure that of the early checks (hold and removal).
+
+The sign-off command's notes on ASAP7 (closing) report hold inside a block 4 to 6 ps worse in flat timing than in the block's own run, and the flow keeps that margin in the slice (``cts(hold_margin)``). This check is where such a loss shows.
+
+The inputs are ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` under ``build/signoff/mou_slice/`` and ``build/signoff/mou_top/``, which a whole sign-off run of each level leaves. The sessions run in the router's timer, which links the netlists without cell abstracts and took 17 s on six copies of a routed slice of 70,000 cells under a synthesized top. OpenSTA's ``sta`` can stand in (``FLAT_TIMER``), but it ran out of 32 GB on the same design. The worst paths of each session are written to ``build/checks/flat_timing/MODE_CORNER.rpt``.
+
+Layer RC
+--------
+
+The flow estimates wire parasitics before routing from a table of resistance and capacitance per micron for each layer (``build/tech/layer_rc.tcl``). The check compares that table with the extraction of a routed slice, layer by layer.
+
+The routed slice is read from its DEF and extracted with OpenRCX and the platform's rules, as in sign-off, except that resistors are not merged. Every resistor then belongs to one wire segment or one via, and the net totals are those of a merged extraction. Each wire segment is given to its layer with its centre-line length, which is the length that global routing and the estimate count. A segment's capacitance is its share of the net's ground and coupling capacitance. For each layer, the extracted resistance per micron is the layer's total resistance over its total length, and the capacitance per micron likewise. Via resistance is kept apart, because the table gives vias their own values. Both tables are in kOhm/um and fF/um, the units of the ASAP7 libraries.
+
+A layer is judged when it carries at least 1% of the slice's routed length. Fewer microns than that give no stable figure, and such a layer enters the estimate of few nets. The slice routes signals on M2 to M5, so M1 is listed with its length and not judged. Once the top is routed, M6 and M7 are judged on the top's layout in the same way. The layers below them stay judged on the slice, since the specification names a routed slice. Resistors that fall on no wire segment or via fail the check when they hold more than 1% of the resistance or capacitance.
+
+Fitted table
+~~~~~~~~~~~~
+
+``flow/tech/fit_layer_rc.tcl`` performs this measurement and writes the fitted table from it: one ``set_layer_rc`` line for each judged layer, and the measurement beside it as a ``.tsv`` file. With ``LAYERS`` it fits only the layers named, and with ``BASE`` it keeps the other lines of an earlier table, so the top's fit of M6 and M7 can be added to the slice's. It runs in OpenROAD:
+
+.. code-block:: sh
+
+   env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 TECH_DIR=build/tech DEF=build/mou_slice/7_final.def \
+       LEFS=$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef \
+       openroad -no_init -exit flow/tech/fit_layer_rc.tcl
+
+This writes ``build/tech/layer_rc_fitted.tcl`` and ``build/tech/layer_rc_fitted.tsv``. The flow's technology generator takes the fitted table as its source (``make tech LAYER_RC_SOURCE=build/tech/layer_rc_fitted.tcl``) and replaces the platform's figures of every layer that it names. A fit is only as good as the layout it came from, so the table is fitted on a routed slice and the check is run again on the next routed slice, which was placed and routed with the fitted values.
+
+Correlation
+-----------
+
+The figure is the difference between the slice's worst setup slack at the slow corner on the final global routes and the same figure after extraction. The global-route stage writes the first one as the ``wns_ns`` line of ``build/mou_slice/reports/grt_timing.rpt``, unclipped at zero. The extracted figure is ``setup_slack_func_SS_ns`` of the slice's sign-off report (``build/signoff/mou_slice/report.json``). A flow report with a ``wns_ns`` line, such as ``reports/route.rpt`` from the router's own extraction, can be given instead.
+
+Four-state simulation after reset
+---------------------------------
+
+The simulator runs ``mou_top`` from its RTL in four states. Both resets are held for 32 ns, twice the specification's least reset length, and then released. Every handshake input is idle and every payload input is unknown throughout, so that an unknown control output can also come from data that reaches control logic while no transfer is offered. For 200 ``clk_core`` cycles after reset the testbench counts the unknown bits of ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` between clock edges, and for 70 ``clk_fab`` cycles those of ``ahb_hreadyout`` and ``ahb_hresp``. The figure is the worst count, and it must be 0. The testbench is ``tests/checks/xprop_tb.sv``, and its make rule stands with the simulator's other commands under ``tools/``.
+
+Clock-path slew
+---------------
+
+No check is written for the slew on clock paths. The constraints set no ``set_max_transition -clock_path`` limit, and the clock-pin slew limit of the sign-off command applies at each level.

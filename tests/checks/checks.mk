@@ -1,0 +1,128 @@
+CHECKS := check-slvt check-flat-timing check-layer-rc check-correlation check-xprop
+CHECK_SELFTESTS := $(addsuffix -selftest,$(CHECKS))
+CHECK_DIR := build/checks
+
+.PHONY: checks check-selftests $(CHECKS) $(CHECK_SELFTESTS)
+
+# every check runs, and the target fails if any did
+checks:
+	@failed=""; for target in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+check-selftests:
+	@failed=""; for target in $(CHECK_SELFTESTS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "check self-tests failed:$$failed"; exit 1; fi
+
+# A self-test runs a check on its bad case. The check must give its verdict FAIL with a figure and
+# exit 1; a check that could not run exits 2, which is no catch.
+# $(call expect_fail,NAME,COMMAND)
+define expect_fail
+	@mkdir -p $(CHECK_DIR)
+	@$(2) > $(CHECK_DIR)/$(1)-selftest.out 2>&1; status=$$?; cat $(CHECK_DIR)/$(1)-selftest.out; \
+	if [ $$status -eq 1 ] && grep -q '^check-$(1): FAIL [^(]' $(CHECK_DIR)/$(1)-selftest.out; then \
+	    echo "check-$(1)-selftest: PASS (the bad case fails)"; \
+	else echo "check-$(1)-selftest: FAIL (exit $$status, where a FAIL verdict with exit 1 was expected)"; exit 1; fi
+endef
+
+# $(call expect_pass,NAME,COMMAND)
+define expect_pass
+	@mkdir -p $(CHECK_DIR)
+	@$(2) > $(CHECK_DIR)/$(1)-selftest-clean.out 2>&1 || { cat $(CHECK_DIR)/$(1)-selftest-clean.out; \
+	    echo "check-$(1)-selftest: FAIL (the clean case fails)"; exit 1; }; \
+	cat $(CHECK_DIR)/$(1)-selftest-clean.out
+endef
+
+# Vt mix
+# The specification's share counts the cells of the whole unit, each slice copy included.
+SLVT_LIMIT_PCT ?= 32
+SLVT_NETLISTS ?= build/mou_slice/7_final.def build/mou_top/7_final.def
+
+check-slvt:
+	@tclsh tests/checks/slvt_share.tcl $(SLVT_LIMIT_PCT) $(PLATFORM_DIR)/lef $(SLVT_NETLISTS)
+
+check-slvt-selftest:
+	$(call expect_fail,slvt,tclsh tests/checks/slvt_share.tcl $(SLVT_LIMIT_PCT) $(PLATFORM_DIR)/lef tests/cases/checks_slvt_over.def)
+
+# flat timing
+# Both levels' final netlists and parasitics come from the sign-off runs. Each mode and corner is
+# timed in a session of its own, because with several corners loaded one session reads each
+# parasitics file into one corner only. The router's timer links the netlists without abstracts;
+# sta serves as well but ran out of 32 GB on six full slices.
+FLAT_TOP_DIR ?= build/signoff/mou_top
+FLAT_SLICE_DIR ?= build/signoff/mou_slice
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/parasitics/{corner}.spef
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_DIR)/parasitics/{corner}.spef
+FLAT_LIBERTY ?= $(TECH_DIR)/lib/{corner}/*.lib
+FLAT_MODES ?= func=constraints/mou_top_func.sdc shift=constraints/mou_top_shift.sdc
+FLAT_CORNERS ?= SS FF
+# the register file has a typical view only
+FLAT_DERATE ?= fakeregfile_64x64 0.10
+FLAT_TIMER ?= $(ROUTER)
+
+flat_timing = tclsh tests/checks/flat_timing.tcl -timer "$(FLAT_TIMER)" -top $(1) -block $(2) \
+    -top_netlist $(3) -block_netlist $(4) -top_spef "$(5)" -block_spef "$(6)" -liberty "$(FLAT_LIBERTY)" \
+    -modes "$(7)" -corners "$(FLAT_CORNERS)" -derate "$(FLAT_DERATE)" -out $(8)
+
+check-flat-timing:
+	@$(call flat_timing,mou_top,mou_slice,$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_MODES),$(CHECK_DIR)/flat_timing)
+
+FLAT_CASE := tests/cases/checks_flat_timing
+flat_case = $(call flat_timing,checks_flat_top,checks_flat_block,$(FLAT_CASE)_top.v,$(FLAT_CASE)_block.v,$(FLAT_CASE)_top.spef,$(1),func=$(FLAT_CASE).sdc,$(CHECK_DIR)/flat_timing_selftest)
+
+check-flat-timing-selftest:
+	$(call expect_pass,flat-timing,$(call flat_case,$(FLAT_CASE)_block.spef))
+	$(call expect_fail,flat-timing,$(call flat_case,$(FLAT_CASE)_block_loaded.spef))
+
+# layer RC
+# The slice is measured on every layer that it routes. The top adds only the layers above the
+# slice, and only once it is routed.
+LAYER_RC_LIMIT_PCT ?= 5
+LAYER_RC_TABLE ?= $(TECH_DIR)/layer_rc.tcl
+LAYER_RC_SLICE_DEF ?= build/mou_slice/7_final.def
+LAYER_RC_TOP_DEF ?= build/mou_top/7_final.def
+LAYER_RC_SLICE_LEFS ?= $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+LAYER_RC_TOP_LEFS ?= $(LAYER_RC_SLICE_LEFS) build/mou_slice/mou_slice.lef
+LAYER_RC_TOP_LAYERS ?= M6 M7
+LAYER_RC_EXTRACTOR ?= $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# $(call fit_layer_rc,DEF,LEFS,OUTPUT,LAYERS,BASE)
+fit_layer_rc = env PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) DEF=$(1) LEFS="$(2)" OUTPUT=$(3) \
+    LAYERS="$(4)" BASE=$(5) $(LAYER_RC_EXTRACTOR) flow/tech/fit_layer_rc.tcl > $(basename $(3)).log 2>&1 \
+    || { tail -n 5 $(basename $(3)).log; echo "check-layer-rc: FAIL (could not run) the fit of $(1) stopped"; exit 2; }
+
+check-layer-rc:
+	@mkdir -p $(CHECK_DIR)/layer_rc
+	@[ -f $(LAYER_RC_SLICE_DEF) ] || { echo "check-layer-rc: FAIL (could not run) no routed slice $(LAYER_RC_SLICE_DEF)"; exit 2; }
+	@$(call fit_layer_rc,$(LAYER_RC_SLICE_DEF),$(LAYER_RC_SLICE_LEFS),$(CHECK_DIR)/layer_rc/mou_slice.tcl,,)
+	@measured="mou_slice=$(CHECK_DIR)/layer_rc/mou_slice.tsv"; \
+	if [ -f $(LAYER_RC_TOP_DEF) ]; then \
+	    $(call fit_layer_rc,$(LAYER_RC_TOP_DEF),$(LAYER_RC_TOP_LEFS),$(CHECK_DIR)/layer_rc/mou_top.tcl,$(LAYER_RC_TOP_LAYERS),$(CHECK_DIR)/layer_rc/mou_slice.tcl); \
+	    measured="$$measured mou_top=$(CHECK_DIR)/layer_rc/mou_top.tsv"; \
+	else echo "check-layer-rc: the top is not routed ($(LAYER_RC_TOP_DEF)), so $(LAYER_RC_TOP_LAYERS) are not judged"; fi; \
+	tclsh tests/checks/layer_rc.tcl $(LAYER_RC_LIMIT_PCT) $(LAYER_RC_TABLE) $$measured
+
+LAYER_RC_CASE := tests/cases/checks_layer_rc
+
+check-layer-rc-selftest:
+	@mkdir -p $(CHECK_DIR)/layer_rc_selftest
+	@$(call fit_layer_rc,$(LAYER_RC_CASE)_wires.def,,$(CHECK_DIR)/layer_rc_selftest/wires.tcl,,)
+	$(call expect_pass,layer-rc,tclsh tests/checks/layer_rc.tcl $(LAYER_RC_LIMIT_PCT) $(CHECK_DIR)/layer_rc_selftest/wires.tcl case=$(CHECK_DIR)/layer_rc_selftest/wires.tsv)
+	$(call expect_fail,layer-rc,tclsh tests/checks/layer_rc.tcl $(LAYER_RC_LIMIT_PCT) $(LAYER_RC_CASE)_table.tcl case=$(CHECK_DIR)/layer_rc_selftest/wires.tsv)
+
+# correlation
+CORRELATION_LIMIT_PS ?= 40
+CORRELATION_GLOBAL_ROUTE ?= build/mou_slice/reports/grt_timing.rpt
+CORRELATION_EXTRACTED ?= build/signoff/mou_slice/report.json
+CORRELATION_FIGURE ?= setup_slack_func_SS_ns
+
+check-correlation:
+	@tclsh tests/checks/correlation.tcl $(CORRELATION_LIMIT_PS) $(CORRELATION_GLOBAL_ROUTE) $(CORRELATION_EXTRACTED) $(CORRELATION_FIGURE)
+
+check-correlation-selftest:
+	$(call expect_fail,correlation,tclsh tests/checks/correlation.tcl $(CORRELATION_LIMIT_PS) \
+	    tests/cases/checks_correlation_grt_timing.rpt tests/cases/checks_correlation_report.json $(CORRELATION_FIGURE))
+
+# four-state simulation after reset
+include tools/checks_sim.mk
