@@ -26,7 +26,7 @@ Plan review
      - ``CLASS_SPAN`` resets to 0, and spanning-class rates are stated on their own (specification, Throughput).
      - ``+test=workload`` from the reset configuration, ``+test=cross_latency`` for the spanning rate
    * - R3
-     - Four lanes of one class with balanced links give exactly one release per cycle, because a release clears its column only for the next decision.
+     - Four lanes of one class with balanced links give exactly one release per cycle, because a release frees its dependants only for the next decision.
      - serious
      - Two per cycle is specified with at least two local classes ready, and one class at one per cycle. A second pick inside the loop would double its depth at 0.952 ns and is not taken.
      - ``+test=workload`` with several classes, ``+test=review_cases`` asserting one per cycle for one class

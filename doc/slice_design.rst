@@ -25,7 +25,7 @@ Slice micro-architecture
      - ``mou_link_port``
      - One per link: credits, request payload with parity, return checks
 
-The shared sizes, payload field positions and the stamp comparison are in ``mou_pkg``. Memories and clock gates are only used through ``mou_sram_64x64`` and ``mou_clock_gate``. The clock gates load registers that are written by an enable (lane buffer and staging words, the fields of an entry, link payloads and lane outputs), and their test enable is ``scan_en``.
+The shared sizes, payload field positions and the stamp comparison are in ``mou_pkg``. Memories and clock gates are only used through ``mou_sram_64x64`` and ``mou_clock_gate``. The clock gates load registers that are written by an enable (lane buffer and staging words, the fields and the dependency row of an entry, link payloads and lane outputs), and their test enable is ``scan_en``.
 
 Pipeline
 --------
@@ -128,18 +128,22 @@ Ordering table
      - allocation, cross-slice check
      - Number of older uncleared spanning entries of the same class
    * - dependency row
-     - allocation, release
-     - One bit per other entry that must be released first
+     - one cycle after allocation
+     - One bit per other entry whose class is set in the mask of the entry's class
    * - age bits
      - allocation
      - One bit per pair of entries, set while the lower-numbered entry is older
 
-The dependency row of a new entry of class *c* has a bit for every entry that is valid, not yet released and of a class set in ``CLASS_ORDER[c]``, and for every entry allocated earlier in the same cycle with such a class. The release of an entry clears its column in every row. The masks are read when the entry is allocated, so an entry keeps the dependencies of its allocation through a change of configuration.
+The ``CLASS_ORDER`` mask of a new entry's class is read at allocation and registered with its port. In the next cycle the entry's dependency row is written through its own clock gate, with a bit for every entry whose current class is set in that mask. A bit counts only while its entry is older, by the age bits, and not yet released::
+
+   dep[e][x] = row[e][x] and older[e][x] and valid[x] and not released[x]
+
+Every entry that was older and pending at allocation, including one allocated earlier in the same cycle, is therefore waited for, and no other. A release clears nothing, because the released bit masks the column. An entry that is released and then allocated again is younger than every row that still holds its bit, so the row needs no clearing. The row is written one cycle late, but an entry cannot be ready before its payload-written bit is set, which is one cycle after allocation at the earliest. Because the mask is taken at allocation, an entry keeps the dependencies of its allocation through a change of configuration.
 
 Release
 ~~~~~~~
 
-An entry is ready when it is valid, written, not released, cleared, its link has a credit, and its dependency row is all zero. For each link the oldest ready entry of that link is released, found through the age bits. A release at the end of cycle *t* clears the dependency column for the decision in cycle *t+1*. This loop is one cycle long, so one class issues at most one operation per cycle per slice, and two operations per cycle need at least two classes ready. The released entry's slot is the read address of the link's queue memories in the same cycle.
+An entry is ready when it is valid, written, not released, cleared, its link has a credit, and no bit of its dependency row counts. For each link the oldest ready entry of that link is released, found through the age bits. A release at the end of cycle *t* sets the released bit, which frees the entries that waited for it in the decision of cycle *t+1*. This loop is one cycle long, so one class issues at most one operation per cycle per slice, and two operations per cycle need at least two classes ready. The released entry's slot is the read address of the link's queue memories in the same cycle.
 
 Watermark
 ~~~~~~~~~
@@ -157,7 +161,7 @@ Allocation is in stamp order, so every allocated entry is older than every waiti
 Cross-slice check
 ~~~~~~~~~~~~~~~~~
 
-Each class has one comparator, which checks the stamp of its oldest uncleared spanning entry against ``token_in_watermark`` of that class (through the input register). When the remote watermark is later than the stamp (``mou_pkg::stamp_older``), the entry's cleared bit is set, and the span ranks of the class move down by one. The stamp of the next spanning entry is then loaded by a search on class and span rank. Two classes are loaded per cycle, so a class clears at most one entry every two cycles. A spanning entry allocated into a class with no uncleared entry is loaded directly.
+Each class has one comparator, which checks the stamp of its oldest uncleared spanning entry against ``token_in_watermark`` of that class (through the input register). When the remote watermark is later than the stamp (``mou_pkg::stamp_older``), the entry's cleared bit is set, and the span ranks of the class move down by one. The stamp of the next spanning entry is then loaded by a search on class and span rank. Two classes are loaded per cycle, the lowest and the highest numbered class that wait for a load, so a class clears at most one entry every two cycles. A spanning entry allocated into a class with no uncleared entry is loaded directly. The stamp compares use the slice index through a register of the slice, because ``cfg_slice_index`` arrives late at the slice pins.
 
 Request queue
 -------------
@@ -176,7 +180,7 @@ Request queue
    * - 63:49
      - 0
 
-The data memory holds the 64 data bits. The free list of each link offers its lowest free slot one cycle ahead. A slot is taken by the staging write and freed when the response of its operation is picked. The link port computes both parities from the memory outputs.
+The data memory holds the 64 data bits. The free list of each link offers its lowest free slot one cycle ahead, and the slot leaves the list when it is offered, so the search does not depend on the slot being offered. The offered slot is used by the next staging write, and it returns to the list when the response of its operation is picked. The link port computes both parities from the memory outputs.
 
 Return buffer and response order
 --------------------------------
@@ -188,7 +192,7 @@ Each lane has an output register and one register behind it. A response is picke
 Link port
 ---------
 
-Each link starts with 24 credits after reset. A release takes one credit, and ``link_req_credit`` returns one. A credit that would raise the count above 24 is ignored and reported as a credit overflow.
+Each link starts with 24 credits after reset. A release takes one credit, and ``link_req_credit`` returns one. A credit that would raise the count above 24 is ignored and reported as a credit overflow. The data and slot of every return are loaded into the registers that write the return buffer, and the write is enabled only for an accepted return, because the slot lookup comes too late in the cycle for a clock gate enable.
 
 .. list-table:: Return checks
    :header-rows: 1

@@ -61,7 +61,7 @@ Structure
      - Four lane buffers deep enough for the ready round trip, stamping, and allocation of up to four entries per cycle in stamp order. Payloads go to a staging buffer per link, which writes the request queue at one entry per link per cycle.
    * - Ordering table
      - ``mou_order_table``
-     - ``OT_ENTRIES`` entries. A dependency matrix written at allocation from ``CLASS_ORDER`` and cleared by release, an age matrix, per-class head pointers for the watermark, and the one-cycle release loop: a masked AND over each row, then the oldest ready entry per link. An entry is ready only once its payload-written bit is set, so a release never reads a queue slot before the staging buffer has written it.
+     - ``OT_ENTRIES`` entries. A dependency row written once per entry from ``CLASS_ORDER`` at allocation and read through the age matrix and the unreleased bits, an age matrix, per-class head pointers for the watermark, and the one-cycle release loop: a masked AND over each row, then the oldest ready entry per link. An entry is ready only once its payload-written bit is set, so a release never reads a queue slot before the staging buffer has written it.
    * - Request queue
      - ``mou_request_queue``
      - Four ``mou_sram_64x64``, one for address and control and one for data on each link. 64 slots per link, taken from a free list per link.
@@ -180,7 +180,7 @@ A slice releases at most two operations per cycle, one per link, and only with a
 
 Between 24 and 56 the rate is ``OT_ENTRIES/28``. ``OT_ENTRIES`` is fixed after the first synthesis of the slice, within 24 to 80, to bring the slice nearest 40,000 cells.
 
-Two per cycle also needs at least two local classes ready and operations on both links. A release in cycle ``t`` clears its column in the dependency matrix for the decision in ``t+1``, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. The throughput workload therefore uses several local classes spread over both links.
+Two per cycle also needs at least two local classes ready and operations on both links. A release in cycle ``t`` drops the entry from every dependency row from the decision in ``t+1`` on, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. The throughput workload therefore uses several local classes spread over both links.
 
 Spanning classes are rated separately. A spanning-class operation whose next older operation of the class lies in another slice waits for that operation's return and then for the 10-cycle cross-slice path. A spanning class used in turn by lanes of two slices therefore moves one operation per ``L + 10`` cycles, where ``L`` is the bank's time from ``link_req_valid`` to ``link_rsp_valid`` (26 cycles with the testbench's cache model, whose ``L`` is 16). Operations of a spanning class that follow each other in one slice issue at one per cycle once the first has cleared.
 

@@ -122,9 +122,10 @@ module mou_link_port
   logic [SLOT_W-1:0] write_slot_q;
   logic [DATA_W-1:0] write_data_q;
 
+  // the hold registers load every return, because the slot lookup is too late for the gate enable
   mou_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (return_accept),
+    .enable      (link_rsp_valid),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
   );

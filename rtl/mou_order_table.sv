@@ -106,8 +106,7 @@ module mou_order_table
   logic [1:0]         new_before [LANES];
   logic [CW-1:0]      new_rank [LANES];
   logic [CW-1:0]      new_span_rank [LANES];
-  logic [LANES-1:0]   same_cycle [LANES];
-  logic [ENTRIES-1:0] new_dep [LANES];
+  logic [CLASSES-1:0] new_mask [LANES];
 
   for (genvar q = 0; q < LANES; q++) begin : g_port
     assign new_class[q] = alloc_class[q*CLASS_W +: CLASS_W];
@@ -119,9 +118,7 @@ module mou_order_table
   // per lane, from the heads of the lane buffers, ahead of the allocation decision
   logic [CLASS_W-1:0] head_class [LANES];
   logic [CLASSES-1:0] head_mask [LANES];
-  logic [LANES-1:0]   head_waits [LANES];
   logic [LANES-1:0]   head_same [LANES];
-  logic [ENTRIES-1:0] head_dep [LANES];
 
   logic [LANES-1:0]   lane_taken [LANES];
   logic [LANES-1:0]   head_span;
@@ -155,49 +152,51 @@ module mou_order_table
 
   assign pending = valid & ~released;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int m = 0; m < LANES; m++) begin
-        head_waits[l][m] = head_mask[l][head_class[m]];
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      for (int m = 0; m < LANES; m++)
         head_same[l][m] = head_class[l] == head_class[m];
-      end
-      for (int x = 0; x < ENTRIES; x++)
-        head_dep[l][x] = pending[x] && head_mask[l][class_of[x]];
-    end
-  end
 
   // earlier operations of the same allocation cycle
   always_comb begin
     for (int q = 0; q < LANES; q++) begin
       new_before[q] = '0;
       for (int p = 0; p < LANES; p++) begin
-        logic waits;
         logic same;
-        waits = 1'b0;
         same = 1'b0;
         for (int l = 0; l < LANES; l++)
           for (int m = 0; m < LANES; m++)
-            if (new_source[q][l] && new_source[p][m]) begin
-              waits = waits | head_waits[l][m];
+            if (new_source[q][l] && new_source[p][m])
               same = same | head_same[l][m];
-            end
-        same_cycle[q][p] = alloc_use[p] && new_order[p] < new_order[q] && waits;
         if (alloc_use[p] && new_order[p] < new_order[q] && same)
           new_before[q] = new_before[q] + 2'd1;
       end
     end
   end
 
-  // dependency row of a new entry
-  always_comb begin
+  // dependency rows are written one cycle after allocation, from the class mask of each port
+  // An entry cannot be ready before its payload is written, which is one cycle after allocation
+  // at the earliest, so the late row is never missed. Bits for entries that were not older and
+  // pending at allocation are masked when the row is read.
+  logic [CLASSES-1:0] row_mask_q [LANES];
+  logic [ENTRIES-1:0] new_row [LANES];
+
+  always_comb
+    for (int q = 0; q < LANES; q++) begin
+      new_mask[q] = '0;
+      for (int l = 0; l < LANES; l++)
+        if (new_source[q][l])
+          new_mask[q] = new_mask[q] | head_mask[l];
+    end
+
+  always_ff @(posedge clk)
     for (int q = 0; q < LANES; q++)
-      for (int x = 0; x < ENTRIES; x++) begin
-        new_dep[q][x] = alloc[x] && same_cycle[q][x % LANES];
-        for (int l = 0; l < LANES; l++)
-          if (new_source[q][l] && head_dep[l][x])
-            new_dep[q][x] = 1'b1;
-      end
-  end
+      row_mask_q[q] <= new_mask[q];
+
+  always_comb
+    for (int q = 0; q < LANES; q++)
+      for (int x = 0; x < ENTRIES; x++)
+        new_row[q][x] = row_mask_q[q][class_of[x]];
 
   // free entry offered by each quarter
   logic [EW-1:0] candidate [LANES];
@@ -411,22 +410,27 @@ module mou_order_table
       else if (pass[class_q] && span_rank_q != '0)
         span_rank_q <= span_rank_q - CW'(1);
 
-    // dependency row: cleared by each release, rewritten at allocation
-    for (genvar x = 0; x < ENTRIES; x++) begin : g_dep
-      if (x == e) begin : g_self
-        assign dep[e][x] = 1'b0;
-      end else begin : g_bit
-        logic bit_q;
+    // dependency row
+    // A bit counts while its entry is older and not yet released. An entry that has been released
+    // and allocated again is younger, so the row needs no clearing.
+    logic               row_load_q;
+    logic               row_clk;
+    logic [ENTRIES-1:0] dep_q;
 
-        always_ff @(posedge clk)
-          if (alloc[e])
-            bit_q <= new_dep[QUARTER][x] && !grant[x];
-          else
-            bit_q <= bit_q && !grant[x];
+    always_ff @(posedge clk)
+      row_load_q <= alloc[e];
 
-        assign dep[e][x] = bit_q;
-      end
-    end
+    mou_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_load_q),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk)
+      dep_q <= new_row[QUARTER];
+
+    assign dep[e] = dep_q & older[e] & pending;
 
     assign valid[e] = valid_q;
     assign released[e] = released_q;
@@ -577,6 +581,7 @@ module mou_order_table
   logic [TIME_W-1:0]  refill_time [LINKS];
   logic [1:0]         refill_lane [LINKS];
 
+  // the lowest and the highest class in need are found side by side
   always_comb begin
     refill_valid = '0;
     refill_class[0] = '0;
@@ -587,7 +592,7 @@ module mou_order_table
         refill_class[0] = CLASS_W'(c);
       end
     for (int c = 0; c < CLASSES; c++)
-      if (refill_need[c] && CLASS_W'(c) != refill_class[0]) begin
+      if (refill_need[c]) begin
         refill_valid[1] = 1'b1;
         refill_class[1] = CLASS_W'(c);
       end

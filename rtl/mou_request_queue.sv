@@ -25,35 +25,41 @@ module mou_request_queue
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     logic [SLOTS-1:0]  free_q;
-    logic [SLOTS-1:0]  offer;
+    logic [7:0]        group_free;
+    logic [2:0]        group_low [8];
     logic              found;
     logic [SLOT_W-1:0] pick;
+    logic              load;
     logic              slot_valid_q;
     logic [SLOT_W-1:0] slot_q;
     logic [DATA_W-1:0] control;
     logic              queue_valid_q;
     logic [SLOT_W-1:0] queue_slot_q;
 
-    // free list: the lowest free slot is offered one cycle ahead
+    // free list: the lowest free slot is offered one cycle ahead and leaves the list when offered
     always_comb begin
-      offer = free_q;
-      if (slot_valid_q)
-        offer[slot_q] = 1'b0;
-      found = 1'b0;
+      for (int g = 0; g < 8; g++) begin
+        group_free[g] = |free_q[8*g +: 8];
+        group_low[g] = '0;
+        for (int b = 7; b >= 0; b--)
+          if (free_q[8*g + b])
+            group_low[g] = 3'(b);
+      end
+      found = |group_free;
       pick = '0;
-      for (int s = SLOTS - 1; s >= 0; s--)
-        if (offer[s]) begin
-          found = 1'b1;
-          pick = SLOT_W'(s);
-        end
+      for (int g = 7; g >= 0; g--)
+        if (group_free[g])
+          pick = {3'(g), group_low[g]};
     end
+
+    assign load = !slot_valid_q || write_valid[k];
 
     always_ff @(posedge clk)
       if (!rst_n)
         free_q <= '1;
       else
         for (int s = 0; s < SLOTS; s++)
-          if (write_valid[k] && slot_q == SLOT_W'(s))
+          if (load && found && pick == SLOT_W'(s))
             free_q[s] <= 1'b0;
           else if (free_valid[k] && free_slot[k*SLOT_W +: SLOT_W] == SLOT_W'(s))
             free_q[s] <= 1'b1;
@@ -61,11 +67,11 @@ module mou_request_queue
     always_ff @(posedge clk)
       if (!rst_n)
         slot_valid_q <= 1'b0;
-      else if (!slot_valid_q || write_valid[k])
+      else if (load)
         slot_valid_q <= found;
 
     always_ff @(posedge clk)
-      if (!slot_valid_q || write_valid[k])
+      if (load)
         slot_q <= pick;
 
     assign slot_valid[k] = slot_valid_q;

@@ -52,8 +52,11 @@ module mou_slice
   logic [CLASSES*CLASSES-1:0] class_order_q;
   logic [CLASSES-1:0]         class_span_q;
   logic [CLASSES*STAMP_W-1:0] remote_q;
+  logic [2:0]                 slice_index_q;
 
+  // the slice index is static, but it arrives late at the pins and feeds every stamp compare
   always_ff @(posedge clk_core) begin
+    slice_index_q <= cfg_slice_index;
     class_order_q <= cfg_class_order;
     class_span_q <= cfg_class_span;
     remote_q <= token_in_watermark;
@@ -175,7 +178,7 @@ module mou_slice
     .clk              (clk_core),
     .rst_n            (rst_n),
     .test_enable      (scan_en),
-    .slice_index      (cfg_slice_index),
+    .slice_index      (slice_index_q),
     .time_stamp       (time_stamp),
     .class_order      (class_order_q),
     .class_span       (class_span_q),
