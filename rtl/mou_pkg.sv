@@ -1,7 +1,7 @@
 package mou_pkg;
 
   // sizing
-  localparam int OT_ENTRIES = 64;
+  localparam int OT_ENTRIES = 24;
   localparam int LANES = 4;
   localparam int LINKS = 2;
   localparam int CLASSES = 16;
