@@ -39,7 +39,7 @@ set floorplan(east_ports) {
   scan_out status_drained status_idle status_fatal status_error cfg_class_span cfg_class_order
   token_out_watermark
 }
-set floorplan(horizontal_pin_layers) M4
+set floorplan(horizontal_pin_layers) {M4 M2}
 set floorplan(vertical_pin_layers) M5
 
 # power grid
