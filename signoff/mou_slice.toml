@@ -1,0 +1,81 @@
+include = "signoff/mou_slice.limits.toml"
+design = "designs/mou_slice.json"
+
+[files]
+synth = "build/mou_slice/synth.v"
+def = "build/mou_slice/7_final.def"
+gds = "build/mou_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_mode.sdc", "constraints/mou_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_mode.sdc", "constraints/mou_slice_func.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["model/fakeregfile_64x64.v"]
+
+# port budgets of the slice, derived from the top's edge pipeline in the constraints manual
+[[timing.port]]
+name = ["lane_*", "link_*"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["token_in_watermark"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["token_out_watermark"]
+output_ns = [0.0, 0.550]
+load_ff = 8.0
+
+[[timing.port]]
+name = ["time_stamp"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["cfg_*"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["status_*"]
+output_ns = [0.0, 0.550]
+load_ff = 8.0
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk_core"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped after the floorplan and chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[power]
+mode = "func"
+# placeholder: the feed points are the via-stack sites that the top provides over the slice, and
+# come from the floorplan's feed-point list once it is written; until then the grid is fed at its pins

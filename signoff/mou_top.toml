@@ -1,0 +1,111 @@
+include = "signoff/mou_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mou_top/synth.v"
+def = "build/mou_top/7_final.def"
+gds = "build/mou_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_mode.sdc", "constraints/mou_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_mode.sdc", "constraints/mou_top_func.sdc"]
+
+[[macro]]
+name = "mou_slice"
+lef = "build/mou_slice/mou_slice.lef"
+gds = "build/mou_slice/final.gds"
+lib = { slow = "build/mou_slice/mou_slice_SS.lib", typical = "build/mou_slice/mou_slice_TT.lib", fast = "build/mou_slice/mou_slice_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["model/fakeregfile_64x64.v"]
+
+# the locked budgets are for func; shift keeps the same figures
+[[timing.port]]
+name = ["lane_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.3]
+output_ns = [0.0, 1.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6.0
+
+# the project's own ports, on the west edge
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk_core", "clk_fab", "rst_core_n", "rst_fab_n"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through its own mou_reset_sync; test_mode bypasses them outside func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_config_sync*request_q*"]
+reason = "configuration request from the fabric side, through mou_sync2 on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_config_sync*transmit_order_q*", "*u_config_sync*transmit_span_q*"]
+reason = "masks held in the transmit register; the core loads them only while the synchronized request is high and settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_config_sync*acknowledge_q*"]
+reason = "acknowledge of the configuration transfer, through mou_sync2 on clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_reset_sync_core*stage2*"]
+reason = "core reset seen by the fabric side, through mou_sync2 on clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_config_sync*idle_q*", "*u_config_sync*fatal_q*", "*u_time*age_hold_q*"]
+reason = "status levels for the STATUS register, each bit through its own mou_sync2 on clk_fab"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_config_sync*error_toggle_q*"]
+reason = "error events sent as toggles spaced seven core cycles apart, each bit through its own mou_sync2 on clk_fab"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped after the floorplan and chains are stitched by location after global placement; the RTL ties the top's scan_out bits low"
+
+[power]
+mode = "func"
+# placeholder: the feed points are the bump sites on M9 and come from the floorplan's feed-point
+# list once it is written; until then the grid is fed at its top straps
