@@ -167,9 +167,18 @@ flow: finish-slice views-slice finish-top
 # checks on a level
 # early: constraints and taps on the last placed checkpoint, else on the synthesized netlist
 define check_rules
-.PHONY: equiv-$(short_$(1)) early-$(short_$(1)) check-floorplan-$(short_$(1))
+.PHONY: equiv-$(short_$(1)) flow-checks-$(short_$(1)) early-$(short_$(1)) check-floorplan-$(short_$(1))
 equiv-$(short_$(1)): $(TECH_FILES)
 	$$(call prove,$(1),$(SOURCES_$(1)),$(BLACKBOXES_$(1)),$(CLOCKS_$(1)))
+
+# the layout's counts for CI; constraints that match nothing are read off the session's warnings
+flow-checks-$(short_$(1)):
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	$(call stage_env,$(1)) $$(PNR) flow/scripts/flow_checks.tcl > build/$(1)/logs/flow_checks.log 2>&1 \
+	    || { tail -n 30 build/$(1)/logs/flow_checks.log; exit 1; }
+	@echo "unmatched_constraints $$$$(grep -cE 'not found\.|does nothing' build/$(1)/logs/flow_checks.log)" \
+	    >> build/$(1)/reports/flow_checks.txt
+	@cat build/$(1)/reports/flow_checks.txt
 
 early-$(short_$(1)):
 	@design=$$$$(ls build/$(1)/{4_place,3_pdn,2_floorplan}.def build/$(1)/synth.v 2>/dev/null | head -n 1); \
@@ -224,7 +233,7 @@ ci:
 	    $(SIGNOFF) run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) || failed="$$failed signoff-$$level"; \
 	done; \
 	$(MAKE) -k route-slice route-top || failed="$$failed flow"; \
-	for target in early-slice early-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top; do \
+	for target in flow-checks-slice flow-checks-top early-slice early-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top; do \
 	    $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \

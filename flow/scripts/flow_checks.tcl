@@ -1,0 +1,84 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# latest checkpoint of the level
+set stage ""
+foreach candidate {7_final 6_route 5_cts 4_place 3_pdn 2_floorplan} {
+  if {[file exists [file join $build_dir $candidate.odb]]} {
+    set stage $candidate
+    break
+  }
+}
+if {$stage eq ""} {
+  error "flow checks: no checkpoint in $build_dir"
+}
+set tree_built [expr {$stage in {5_cts 6_route 7_final}}]
+open_stage $stage {SS FF} $tree_built
+if {$tree_built} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+set lines [list "stage $stage"]
+
+# endpoints without a timing check
+set setup_file [file join $report_dir flow_check_setup.txt]
+check_setup -unconstrained_endpoints > $setup_file
+set text [string trim [read_text $setup_file]]
+if {$text eq ""} {
+  set unconstrained 0
+} elseif {![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> unconstrained]} {
+  error "flow checks: unread check_setup output: $text"
+}
+lappend lines "unconstrained_endpoints $unconstrained"
+
+# macros inside the core, placed and apart
+set core [[block] getCoreArea]
+set macros {}
+set illegal 0
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr illegal
+  }
+  foreach other $macros {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] \
+          && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      incr illegal
+    }
+  }
+  lappend macros $box
+}
+lappend lines "illegal_macros $illegal"
+
+# supply pins left off a supply net
+set unconnected 0
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+lappend lines "unconnected_supplies $unconnected"
+
+lappend lines [format "setup_wns_ns %.4f" [expr {[sta::worst_slack -max] / 1000.0}]]
+lappend lines [format "hold_wns_ns %.4f" [expr {[sta::worst_slack -min] / 1000.0}]]
+
+# router figures, from the route stage's report
+if {$stage in {6_route 7_final}} {
+  set route_report [read_text [file join $report_dir route.rpt]]
+  foreach {key name} {unrouted_nets unrouted_nets router_violations router_drc} {
+    if {![regexp -line "^$key (\\d+)\$" $route_report -> value]} {
+      error "flow checks: no $key in route.rpt"
+    }
+    lappend lines "$name $value"
+  }
+}
+
+write_report flow_checks.txt "[join $lines \n]\n"
+puts [join $lines \n]
