@@ -22,7 +22,6 @@ SYNTH_EFFORT ?= high
 SYNTH_FAR_MISS ?= fail
 
 LAYER_RC_SOURCE ?= $(firstword $(wildcard flow/tech/layer_rc_fit.tcl) platform)
-FLOORPLAN_CHECK ?= flow/scripts/check_floorplan.tcl
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 OWN_CHECKS ?= $(if $(wildcard tests/checks/checks.mk),checks)
 SIGNOFF = taskset -c $(CPUS) signoff
@@ -187,7 +186,8 @@ early-$(short_$(1)):
 	$(SIGNOFF) run signoff/$(1).toml --early $$$$design --out build/signoff/$(1).early -j $(THREADS)
 
 check-floorplan-$(short_$(1)):
-	$$(call stage_env,$(1)) CHECKPOINT=build/$(1)/4_place.odb $$(PNR) $(FLOORPLAN_CHECK)
+	env DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
@@ -234,7 +234,7 @@ ci:
 	done; \
 	$(MAKE) route-slice || failed="$$failed flow-slice"; \
 	$(MAKE) route-top || echo "ci: the top's flow stopped early; the flow checks judge how far it got"; \
-	for target in flow-checks-selftest flow-checks-slice flow-checks-top early-slice early-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top; do \
+	for target in flow-checks-selftest check-floorplan-selftest flow-checks-slice flow-checks-top early-slice early-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top; do \
 	    $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
@@ -251,3 +251,15 @@ flow-checks-selftest:
 	@if FLOW_CHECKS_FILE=tests/cases/flow_checks_unlisted_slack.txt .ci/flow_checks selftest_level; then \
 	    echo "flow-checks-selftest: FAIL, negative slack passed"; exit 1; \
 	else echo "flow-checks-selftest: PASS, negative slack refused"; fi
+
+# the floorplan check must fail on a slice whose west memory column faces the wrong way
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest:
+	@if env DESIGN=mou_slice BUILD_DIR=build/mou_slice PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CHECK_DEF=tests/cases/floorplan_mirrored_column.def CHECK_FLOORPLAN_DEF=tests/cases/floorplan_mirrored_column.def \
+	    openroad -no_init -no_splash -exit tests/check_floorplan.tcl > build/check_floorplan_selftest.log 2>&1; then \
+	    echo "check-floorplan-selftest: FAIL, the mirrored column passed"; exit 1; \
+	elif grep -q 'memory orientation\|orientation' build/check_floorplan_selftest.log \
+	    && grep -q '^check_floorplan mou_slice: [0-9]* failed' build/check_floorplan_selftest.log; then \
+	    echo "check-floorplan-selftest: PASS, the mirrored column was refused"; \
+	else echo "check-floorplan-selftest: FAIL, the check did not run to its verdict"; exit 1; fi
