@@ -1,0 +1,225 @@
+Stonewall-MOU clock tree, routing and finishing
+===============================================
+
+The back half of the layout flow takes the placed checkpoint of a level (``4_place``) to a routed, filled and streamed layout. It runs the same four scripts at both levels: the slice is taken through them first, its abstract and timing views are written from its final checkpoint, and the top is then built with the six slices as blocks. Every stage reads the checkpoint before it with the slow (SS) and fast (FF) libraries loaded, so that setup is repaired at the slow corner and hold at the fast one in the same session.
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 14 18 12 24 32
+
+   * - Stage
+     - Script
+     - Reads
+     - Writes
+     - Reports in ``build/<level>/reports/``
+   * - Clock tree
+     - ``cts.tcl``
+     - ``4_place``
+     - ``5_cts``
+     - ``cts.rpt``, ``cts_timing.rpt``
+   * - Routing
+     - ``route.tcl``
+     - ``5_cts``
+     - ``6_route``, ``6_route.spef``
+     - ``grt_timing.rpt``, ``grt_layers.rpt``, ``congestion.rpt``, ``antenna_grt.rpt``, ``drc.rpt``, ``route.rpt``, ``route_timing.rpt``
+   * - Finish
+     - ``finish.tcl``
+     - ``6_route``
+     - ``7_final``, ``7_final.spef``, ``final.v``, ``final.gds``
+     - ``final.rpt``, ``final.png``, ``grid_VDD.rpt``, ``grid_VSS.rpt``, ``gds.log``
+   * - ECO
+     - ``eco.tcl``
+     - ``7_final``
+     - ``8_eco``, ``8_eco.spef``
+     - ``eco.rpt``, ``eco_timing.rpt``, ``eco_drc.rpt``
+
+The settings of these stages are flow defaults in ``flow/scripts/defaults.tcl`` and ``flow/scripts/defaults_back.tcl``, which a level's own settings file can override. Each script runs a stage hook (``stage_hook``) at the points named below, through which the router's own commands can be added without changing the scripts.
+
+Clock tree
+----------
+
+Slice
+~~~~~
+
+``clk_core`` has one tree in the slice, built from the ``clk_core`` pin. The tree uses only the buffers of the technology set-up's clock cell list (``build/tech/clock_cells.txt``) that match ``cts(buffers)``, which are the LVT buffers, with ``cts(root_buffer)`` at the root. The 100 clock gates of the slice stay where placement put them and are balanced as branches of the tree. Clock wires are estimated with the resistance and capacitance of M5, the layer on which the tree is routed, and not with the average of the signal layers.
+
+The tree builder is bounded by ``-max_skew`` and ``-max_slew`` (see Margins). Without a skew bound it would spend skew on the data paths, and the port budgets, which count from the mean clock arrival, would then move with each run.
+
+The memories are not sinks of the tree. The tree builder would give them a tree of their own, which clocks them well before the registers that write and read them. Their clock pins (``rclk``, ``wclk``) are taken off the clock net before the tree is built. Afterwards each memory gets a buffer of its own, placed just outside the keep-out on the logic side of its column and fed from the parent net of the register leaf nearest to the memory's clock pins. The buffer is not put on the leaf itself: the two clock pins of a memory load it with 50 fF, which would make the leaf's own registers late. The size of each memory's buffer is chosen among the tree buffers as the one whose arrival at the memory comes nearest the arrival at a register of that leaf, at the slow corner. The choice and the remaining offset are listed in ``cts.rpt``.
+
+Top
+~~~
+
+At the top, ``clk_core`` has one tree that feeds the six slices' ``clk_core`` pins and the top's own registers. The slices are sinks with an insertion delay: the slice's timing view gives its clock pin a ``max_clock_tree_path`` arc, the delay of the slice's own tree, and the tree builder balances the arrival at the slice pin plus that delay against the top's registers. ``cts.rpt`` lists, for each slice and corner, the arrival at its clock pin, the insertion delay read from the view, the mean arrival at the top's registers and the difference. A slice whose difference exceeds ``cts(block_tolerance)`` is marked. The top's tree is only as right as the view, so the view must come from the slice's final checkpoint.
+
+``clk_fab`` has a tree of its own from its port, which reaches only the AHB-Lite registers and the fabric side of the configuration crossing.
+
+Small clocks
+~~~~~~~~~~~~
+
+The tree builder may leave a clock that reaches ``cts(small_clock)`` registers or fewer (ten) without a tree, and sign-off takes such a clock as unbuilt. After the tree, every clock whose source port still drives registers directly gets one buffer (``cts(small_clock_buffer)``) by ``insert_buffer -net``, with its instance and net named ``<clock>_root``. A clock with more registers and no tree stops the stage.
+
+After the tree
+~~~~~~~~~~~~~~
+
+The port budgets follow the tree. The constraints are read again with ``::clock_tree_built`` set, so that every port delay counts from the register whose arrival lies nearest the mean arrival of its clock, and all clocks are propagated. Setup is then repaired with the clock tree margin, hold with its hold margin, and the cells are legalized again.
+
+``cts.rpt`` holds the memory buffers, the cells on each clock network with their count (a cell outside the clock cell list is marked, and ``cells_outside_clock_list`` counts them), the slice balance at the top, and the clock latency and skew. ``cts_timing.rpt`` holds area, slack and the worst paths.
+
+Routing
+-------
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Clocks
+     - Not routed
+   * - ``mou_slice``
+     - M2 to M5
+     - M4 to M5
+     - M6 and above
+   * - ``mou_top``
+     - M2 to M7
+     - M4 to M7
+     - M8 and M9, which carry power only
+
+M1 holds the cells' pins and the rails, and the router reaches it only through pin access. The layer ranges are level settings (``flow(signal_layers)``, ``flow(clock_layers)``), and detailed routing is held to the same range.
+
+Global route
+~~~~~~~~~~~~
+
+Global routing holds back part of each layer's capacity for detailed routing. ``grt(adjustment)`` applies to every signal layer, and ``grt(adjustment,<layer>)`` overrides it for one layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Held back
+     - Reason
+   * - M2
+     - 35%
+     - The M1 pins of every cell are reached by vias to M2, beside the M2 followpin rails.
+   * - M3
+     - 20%
+     - Most short connections and the rest of the pin access.
+   * - M4, M5
+     - 15%
+     - Detours of detailed routing. The memories' pins and the slice's pins are on these layers.
+   * - M6, M7
+     - 10%
+     - Detours of the top's long wires over the slices.
+
+A global route that ends with overflow stops the stage, with the congestion map in ``congestion.rpt``. Global routing within the capacity but above the reserve is reported by the router and does not stop the stage.
+
+On the global routes the parasitics are estimated again. The stage repairs design rules, then setup with the global route margin and hold with its hold margin, legalizes the cells, and routes again only the nets that moved (``global_route -start_incremental`` and ``-end_incremental``).
+
+``grt_timing.rpt`` begins with the figures that later checks read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``wns_ns``
+     - Worst setup slack at the slow corner on the final global routes, in ns, signed and not clipped at zero. The correlation with extraction compares this figure.
+   * - ``tns_ns``
+     - Total negative setup slack at the slow corner, in ns
+   * - ``hold_wns_ns``
+     - Worst hold slack at the fast corner, in ns
+   * - ``before_repair``
+     - The same three figures before the repair at global route
+   * - ``global_route_seconds``
+     - Wall time of global routing and its repair
+
+Clock latency and skew, the limit violators and the worst paths follow. ``grt_layers.rpt`` gives the global route's wire length by layer. With ``GLOBAL_ROUTE_ONLY=1`` in the environment the stage ends here and writes no checkpoint, for judging a change of placement or layer reserves without detailed routing.
+
+Antennas
+~~~~~~~~
+
+``check_antennas`` runs on the global routes and writes ``antenna_grt.rpt``. Nets that break the technology LEF's antenna rules are repaired to ``route(antenna_margin)`` below the limits, with ``route(diode_cell)`` where one is named and with layer jumpers otherwise. The ASAP7 technology LEF has no antenna rules, so the check finds nothing on either level, and no diode cell is named.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+Detailed routing uses the thread count of the run (``THREADS``), on the processors to which make pins it, and a fixed seed (``route(seed)``), so that a run can be repeated. It runs up to ``route(end_iteration)`` iterations. If violations are left, the router is called once more: it starts from the wires that are there and tries new starts on the places that are still open. The violations left are written to ``drc.rpt``.
+
+The checkpoint is written before extraction, which drops the router's metal patches. The stage then extracts the layout with the platform's extraction rules and writes ``6_route.spef``. Extraction refuses a layout with shorts, and the stage then reports no extracted slack.
+
+.. list-table:: ``route.rpt``
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``router_violations``
+     - Violations left by the router
+   * - ``unrouted_nets``
+     - Signal nets with two or more pins and no wire; the first 50 follow as ``unrouted NAME``
+   * - ``antenna_nets_global``
+     - Nets that broke the antenna rules on the global routes
+   * - ``detailed_route_seconds``
+     - Wall time of detailed routing
+   * - ``wns_ns``, ``tns_ns``, ``hold_wns_ns``, ``hold_wns_slow_ns``
+     - Slack on the extracted layout, in ns: setup at the slow corner, hold at the fast and at the slow corner
+   * - ``extraction_failed``
+     - Written in place of the slack when extraction refused the layout
+
+Finish
+------
+
+The finish stage fills every gap in the rows with ``finish(fill_cells)``, connects every supply pin, fill and taps included, to ``VDD`` and ``VSS``, and checks the placement and both supply grids (``grid_VDD.rpt`` and ``grid_VSS.rpt`` are written only where a grid has a fault). It writes the final netlist ``final.v`` without the cells that carry no logic (``finish(physical_cells)``: fill, decap and tap cells), and the checkpoint ``7_final``. It then extracts the layout, writes ``7_final.spef``, from which the slice's timing views are written, and the timing report ``final.rpt``.
+
+The layout picture ``final.png`` is drawn by OpenROAD from ``7_final.def`` with ``picture.tcl``, because the router draws none.
+
+The GDS is streamed by KLayout with ``flow/scripts/gds.py``. The final DEF is read with the platform's layer map and with every LEF named by its full path: the platform's KLayout technology file names its LEF relative to the DEF's folder, and a DEF read from another folder loses its vias with only a warning. Each cell is left as a placeholder and filled from the kit's cell layouts, so the cells stay instances in the GDS. A hardened block is filled from its own ``build/<block>/final.gds``: at the top, each slice instance takes the slice's GDS. Any of the block's via cells whose names the top also uses is renamed after the block before it is read, so that cells of the same name but other geometry never merge. A cell that has no layout stops the stream unless it matches ``finish(gds_allow_empty)``. The memories have no layout in the kit and stay empty cells, which sign-off treats as black boxes. The result is ``build/<level>/final.gds``, and the stream's own messages are in ``gds.log``.
+
+The slice's abstract and its timing views for the top are written after the finish stage by ``abstract.tcl``, from ``7_final``, one corner a session.
+
+ECO
+---
+
+A change after RTL freeze is made by ``eco.tcl`` on the finished checkpoint, so that the frozen scripts still rebuild the database. The stage reads ``7_final`` (``ECO_FROM`` names another) with both corners. Its parasitics are sign-off's own: the files ``SS.spef`` and ``FF.spef`` in ``ECO_SPEF_DIR``, by default ``build/signoff/<level>/parasitics``, each read for its corner. Where they are missing the stage extracts the layout itself and says so.
+
+The stage then:
+
+1. records the cell and place of every instance and the pins of every net;
+2. removes the fill and opens an incremental global route;
+3. sources the edits of ``ECO_EDITS``, when named, and then repairs design rules, setup with ``eco(setup_margin)`` and hold with ``eco(hold_margin)``;
+4. locks every instance that kept its cell, legalizes, so that only new and resized cells move, and unlocks them again;
+5. removes the wires of every net whose pins changed or whose cells moved or changed, and closes the incremental global route;
+6. routes in detail, with the same seed and iterations as the route stage, and writes ``eco_drc.rpt``;
+7. fills the rows again, connects the supplies and writes ``8_eco``.
+
+``eco.rpt`` gives the router's violations, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The ECO checkpoint then goes through the same picture and stream as the finish stage.
+
+Margins
+-------
+
+The repair margins of the clock tree and global route stages are derived with those of placement in the floorplan and power grid manual (Margins by stage). The other bounds of these stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``cts(max_skew)``
+     - 25 ps
+     - Placement repair counted on 25 ps of skew at the worst pairs. Sign-off holds the registers on port paths to 30 ps of the mean arrival on ASAP7, and a tree whose whole skew is 25 ps keeps every register within 25 ps of the mean.
+   * - ``cts(max_slew)``
+     - 60 ps
+     - Sign-off's limit on register clock pins is 60 ps at the typical corner. The tree is built for 60 ps at the slow corner, whose edges are the slowest, so the typical corner meets the limit with room.
+   * - ``cts(block_tolerance)``
+     - 15 ps
+     - Half of the 30 ps that port registers may stand from the mean. The other half is left to the spread of the top's own registers around their mean.
+   * - ``route(antenna_margin)``
+     - 10%
+     - The detailed routes of long nets run somewhat longer on each layer than their global routes.
+   * - ``eco(setup_margin)``, ``eco(hold_margin)``
+     - 5 ps, 5 ps
+     - An ECO repairs against sign-off's own parasitics, so only the wires that it routes again are unknown, and those are short.

@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] defaults_back.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+proc slack_ns {side corner} {
+  return [expr {[worst_slack $side -scene $corner] / 1000.0}]
+}
+
+# the cell and place of every instance, and the pins of every signal net
+proc layout_state {} {
+  set insts [dict create]
+  foreach inst [[block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {list PIN [$bterm getName]}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_final"}]
+open_stage $eco_from {SS FF} 1
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+
+# parasitics: sign-off's own extraction when it is there, else the level's
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : [file join build signoff $design parasitics]}]
+set signoff_spef 1
+foreach corner {SS FF} {
+  if {![file exists [file join $spef_dir $corner.spef]]} {
+    set signoff_spef 0
+  }
+}
+if {$signoff_spef} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner [file join $spef_dir $corner.spef]
+  }
+} else {
+  puts "eco: no sign-off parasitics in $spef_dir, the layout is extracted here"
+  if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
+    puts "eco: extraction refused the layout ($message), so repair goes by placement estimates"
+    estimate_parasitics -placement
+  } else {
+    write_spef [file join $build_dir 8_eco_before.spef]
+    read_spef [file join $build_dir 8_eco_before.spef]
+  }
+}
+set before [format "before wns_ns %.3f hold_wns_ns %.3f" [slack_ns -max SS] [slack_ns -min FF]]
+puts "eco: $before"
+
+lassign [layout_state] insts_before nets_before
+remove_fillers
+global_route -start_incremental
+
+# edits by hand come first, then repair
+if {[info exists ::env(ECO_EDITS)]} {
+  source $::env(ECO_EDITS)
+}
+stage_hook eco
+# Repair runs only where a check fails, because the sizer may otherwise resize cells all over
+# the block for area, and every net of a resized cell is routed again.
+repair_design
+if {[worst_slack -max] < $eco(setup_margin)} {
+  repair_timing -setup -setup_margin $eco(setup_margin)
+}
+if {[worst_slack -min] < $eco(hold_margin)} {
+  repair_timing -hold -hold_margin $eco(hold_margin)
+}
+
+# only new and resized cells move
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name] &&
+      [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of nets whose pins changed or moved are routed again
+lassign [layout_state] insts_after nets_after
+set touched 0
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$changed} {
+    foreach pin [dict get $nets_after $name] {
+      lassign $pin inst
+      if {$inst ne "PIN" && (![dict exists $insts_before $inst] ||
+          [dict get $insts_before $inst] ne [dict get $insts_after $inst])} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: $touched nets routed again"
+global_route -end_incremental
+
+lassign [split $flow(signal_layers) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter $route(end_iteration) \
+  -or_seed $route(seed) -verbose 1
+set violations [detailed_route_num_drvs]
+
+filler_placement $finish(fill_cells)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+save_stage 8_eco
+
+set text [format "router_violations %d\nnets_routed_again %d\n%s\n" $violations $touched $before]
+if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
+  append text "extraction_failed $message\n"
+} else {
+  write_spef [file join $build_dir 8_eco.spef]
+  read_spef [file join $build_dir 8_eco.spef]
+  append text [format "wns_ns %.3f\nhold_wns_ns %.3f\n" [slack_ns -max SS] [slack_ns -min FF]]
+  write_timing_report eco_timing.rpt
+}
+write_report eco.rpt $text
+puts -nonewline $text

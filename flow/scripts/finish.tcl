@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] defaults_back.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 6_route {SS FF} 1
+
+filler_placement $finish(fill_cells)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file [file join $report_dir grid_$net.rpt]
+}
+
+# the netlist leaves out cells that carry no logic
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach pattern $finish(physical_cells) {
+      if {[string match $pattern [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+}
+write_verilog -remove_cells $physical [file join $build_dir final.v]
+
+# the database and DEF go out before extraction, which drops the router's patches
+save_stage 7_final
+
+# picture, drawn by the open tool since the router draws none
+set ::env(STAGE) 7_final
+set ::env(QT_QPA_PLATFORM) offscreen
+exec openroad -exit -no_init -no_splash -threads $::env(THREADS) [file join $flow_dir scripts picture.tcl] \
+  > [file join $report_dir picture.log] 2>@1
+
+# GDS from the final DEF, with the kit's cell layouts and those of hardened blocks
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set command [list $python [file join $flow_dir scripts gds.py] --def [file join $build_dir 7_final.def] \
+  --top $design --lyt [file join $platform_dir KLayout asap7.lyt] --allow-empty $finish(gds_allow_empty) \
+  --out [file join $build_dir final.gds]]
+lappend command --lef [file join $platform_dir lef $flow(tech_lef)]
+foreach vt $flow(vt_lefs) {
+  lappend command --lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef] \
+    --gds [file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds]
+}
+foreach lef [macro_views lef] {
+  lappend command --lef $lef
+}
+set blocks {}
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set layout [file join $build_dir .. $master final.gds]
+  if {[[$inst getMaster] isBlock] && [file exists $layout] && $master ni $blocks} {
+    lappend blocks $master
+    lappend command --block $layout
+  }
+}
+exec {*}$command > [file join $report_dir gds.log] 2>@1
+
+# Extraction refuses a layout with shorts; the report then says so and no SPEF is written.
+if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
+  write_report final.rpt "extraction_failed $message\n"
+} else {
+  write_spef [file join $build_dir 7_final.spef]
+  read_spef [file join $build_dir 7_final.spef]
+  write_timing_report final.rpt
+}
