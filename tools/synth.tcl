@@ -68,7 +68,9 @@ set_design_rules -same_polarity
 # netlist names every cell after the unit that holds it.
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir $env(SDC_READ_DIR) $env(SDC)
+foreach sdc $env(SDC) {
+  read_sdc -read_dir $env(SDC_READ_DIR) $sdc
+}
 
 # margin
 # Synthesis aims at the fastest clock less SYNTH_MARGIN_PS, as a share of its period that holds

@@ -22,7 +22,7 @@ define synthesize
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	rm -rf build/$(1)/stages
 	env DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    THREADS=$(THREADS) SDC=$(4) SDC_READ_DIR=$(SIGNOFF_SDC_DIR) RTL_FILES="$(2)" BLACKBOXES="$(3)" \
+	    THREADS=$(THREADS) SDC="$(strip $(4))" SDC_READ_DIR=$(SIGNOFF_SDC_DIR) RTL_FILES="$(2)" BLACKBOXES="$(3)" \
 	    MACROS="$(MACROS)" SYNTH_CORNER=$(SYNTH_CORNER) SYNTH_VT_ORDER="$(SYNTH_VT_ORDER)" \
 	    SYNTH_MARGIN_PS=$(SYNTH_MARGIN_PS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    $(SYNTHESIS) tools/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
