@@ -51,7 +51,10 @@ CLOCKS_mou_top := clk_core clk_fab
 
 # constraints
 # the level's functional SDC, or its base file
-sdc_of = $(firstword $(wildcard constraints/$(1)_func.sdc constraints/$(1).sdc))
+# The top's flow also reads the functional mode's case analysis, so that the test bypass of the
+# reset synchronizers and the scan enable are not timed as live paths; sign-off reads the same file.
+FLOW_SDC_mou_top := constraints/func_mode.sdc
+sdc_of = $(firstword $(wildcard constraints/$(1)_func.sdc constraints/$(1).sdc)) $(FLOW_SDC_$(1))
 sdc_files = $(sort $(call sdc_of,$(1)) $(wildcard constraints/$(1).sdc))
 
 # content hashes
@@ -121,7 +124,7 @@ SLICE_VIEWS := build/mou_slice/mou_slice.lef $(foreach corner,SS TT FF,build/mou
 EXTRA_INPUTS_mou_top_floorplan := $(SLICE_VIEWS)
 
 stage_env = env DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=build/$(1)/synth.v \
-    SDC=$(call sdc_of,$(1)) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/hooks
+    SDC="$(strip $(call sdc_of,$(1)))" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/hooks
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS)
 define stage_rules

@@ -34,7 +34,7 @@ Top-level design
      - ``u_config_sync``
      - Configuration transfer, switch point, and status and error crossing
    * - ``mou_reset_sync``
-     - ``u_reset_sync_core``, ``u_reset_sync_core_port``, ``u_reset_sync_fab``
+     - ``u_reset_sync_core``, ``u_reset_sync_fab``, ``g_port_reset[0..5].u_reset_sync``
      - Reset synchronizers
    * - ``mou_sync2``
      - ``u_sync2_*`` inside ``u_config_sync``
@@ -66,7 +66,9 @@ Stamps compare modulo 2^16 on time with ties broken by the lower lane. Because t
 
 The row is split into two halves, slices 0 to 2 and slices 3 to 5. In the first stage each half (``mou_token_half``) compares its three watermarks pairwise and registers, per class, the older of the other two for each of its slices (``others_q``) and its own oldest (``oldest_q``). In the second stage each slice's ``mou_token_pick`` registers the older of its own half's result and the other half's ``oldest_q`` (``merged_q``). Equal stamps are equal values, so the choice between them does not matter.
 
-A single stage at one place needs all 4,032 watermark and result nets to meet there, and a comparison across the whole row in one cycle. With the split, each first stage collects the watermarks of three neighbouring slices, and only the two ``oldest_q`` registers (336 bits each) cross the row. The second stage of a slice sits beside its own ``token_in_watermark`` pins. The extra stage brings the cross-slice latency to the specification's limit of 10 cycles.
+A single stage at one place needs all 4,032 watermark and result nets to meet there, and a comparison across the whole row in one cycle. With the split, each first stage collects the watermarks of three neighbouring slices, and only the two ``oldest_q`` registers (336 bits each) cross the row. The second stage of a slice sits beside its own ``token_in_watermark`` pins. The extra stage brings the cross-slice latency to the specification's limit of 10 cycles, so no stage can be added to either path.
+
+Each first stage, with its registers, is held in the lane band above the channel east of its middle slice (slice 1 or 4), where the watermark pins of its three slices are at most about 100 um away. The first cycle then carries the wire from the slice pins and the compare, and the second carries the wire across the row and the pick. Without that bound, the placer drew ``oldest_q`` toward its loads in the other half and left the wire and the compare in the same cycle.
 
 Stamp counter and age guard
 ---------------------------
@@ -162,7 +164,9 @@ Error pulses from the six slices are ORed per bit and registered, then collected
 Resets
 ------
 
-Each clock has a ``mou_reset_sync``: two flops with an asynchronous clear and a synchronous release, bypassed when ``test_mode`` is high. These are the only asynchronous flops in the design. A second core synchronizer, ``u_reset_sync_core_port``, drives only the gates on ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid``, so that those outputs close at the fall of ``rst_core_n`` and their path to the ports has a small fanout. The two core synchronizers may release one edge apart, which has no effect at the ports because the registers behind the gates are still low then. The fabric synchronizer's output forces ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` to zero in the same way.
+Each clock has a ``mou_reset_sync``: two flops with an asynchronous clear and a synchronous release, bypassed when ``test_mode`` is high. These are the only asynchronous flops in the design. The bypass is written as ``stage2 | (test_mode & rst_in_n)``, which equals the select of the pin in test mode because ``stage2`` is low whenever the pin is low. With ``test_mode`` low the pin then reaches the output only through the asynchronous clear, and no timing arc runs from the pin around the flops.
+
+The gates on ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` are driven by six further core synchronizers, ``g_port_reset[s].u_reset_sync``, one for the four lanes and two links of each slice. Each is placed in the lane band over the middle of its slice, so that those outputs close at the fall of ``rst_core_n`` and the path from the synchronizer to each gate is at most about 200 um. The core synchronizers may release one edge apart, which has no effect at the ports because the registers behind the gates are still low then. The fabric synchronizer's output forces ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` to zero in the same way.
 
 The ``mou_sync2`` flops are not reset. They keep sampling through a reset, so the core side sees the true level of the request as soon as it leaves reset, and the fabric side sees the true acknowledge.
 
@@ -256,4 +260,4 @@ Trial synthesis at the slow corner (SS, 0.63 V, 100 C) with 952 ps and 2857 ps c
      - 52,046
      - 16,519
 
-Every ASAP7 flop without scan has only an inverted output, so each register bit costs a flop and an inverter, and the register-only edge units come to about two cells per flop. The merge holds most of the logic: 192 comparators of 21 bits and their selects. The longest paths at placement are the first merge stage (slice watermark to ``oldest_q``) and the port reset gates, whose release edge never changes an output because the gated registers are still low when it arrives.
+Every ASAP7 flop without scan has only an inverted output, so each register bit costs a flop and an inverter, and the register-only edge units come to about two cells per flop. The merge holds most of the logic: 192 comparators of 21 bits and their selects. The longest paths at placement are the first merge stage, from a slice's ``token_out_watermark`` pin to ``oldest_q`` and ``others_q`` of its half, where the slice's pin drivers and the wire out of the channel take about 300 ps of the cycle.

@@ -28,9 +28,25 @@ set floorplan(merge) {^u_token_merge\.}
 
 set floorplan(crossing) {^(u_ahb_regs\.|u_config_sync\.|u_reset_sync_)}
 
-# Only the crossing is fenced, so that its core side stays beside its fabric side. The edge
-# registers find their bands by their pins, and the token merge follows the slices' pins.
-set floorplan(fences) {crossing}
+# The first merge stage of each half is fenced over the east edge of the middle slice of its
+# three, where the watermark pins come out. Left free, its registers were drawn toward their
+# loads in the other half, up to 240 um from the compare that feeds them. The fence takes the
+# lower half of the lane band, so that the lane edge registers above it stay by their pins.
+set floorplan(merge_halves) {
+  {half_west {^u_token_merge\.u_half_west\.} 1}
+  {half_east {^u_token_merge\.u_half_east\.} 4}
+}
+set floorplan(merge_band_share) 0.5
+
+# Each slice's port reset synchronizer and its bypass gate are fenced in the lane band over the
+# middle of the slice, just above the merge fences. Left free, they were drawn toward the reset
+# and test pins on the west edge, up to 300 um from the outputs that they close.
+set floorplan(port_reset) {^g_port_reset\[(\d+)\]\.}
+set floorplan(port_reset_width) 4.32
+
+# The crossing is fenced so that its core side stays beside its fabric side. The edge registers
+# find their bands by their pins, and the second merge stage follows the slices' pins.
+set floorplan(fences) {crossing half_west half_east}
 
 set floorplan(lanes) 24
 set floorplan(lane_fields) {

@@ -19,6 +19,8 @@ module mou_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // An OR rather than a select, so that with test_mode low the reset pin reaches the output only
+  // through the asynchronous clear. The two agree, because stage2 is low while rst_in_n is low.
+  assign rst_out_n = stage2 | (test_mode & rst_in_n);
 
 endmodule

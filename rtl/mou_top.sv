@@ -44,7 +44,6 @@ module mou_top (
 
   // resets
   logic core_rst_n;
-  logic core_port_rst_n;
   logic fab_rst_n;
 
   mou_reset_sync u_reset_sync_core (
@@ -54,19 +53,26 @@ module mou_top (
     .rst_out_n (core_rst_n)
   );
 
-  mou_reset_sync u_reset_sync_core_port (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_port_rst_n)
-  );
-
   mou_reset_sync u_reset_sync_fab (
     .clk       (clk_fab),
     .rst_in_n  (rst_fab_n),
     .test_mode (test_mode),
     .rst_out_n (fab_rst_n)
   );
+
+  // port resets
+  // Each slice's lane and link outputs are closed by a core reset synchronizer of their own,
+  // placed beside them, because one copy in the west arm cannot reach the far ports in a cycle.
+  logic [5:0] port_rst_n;
+
+  for (genvar s = 0; s < 6; s++) begin : g_port_reset
+    mou_reset_sync u_reset_sync (
+      .clk       (clk_core),
+      .rst_in_n  (rst_core_n),
+      .test_mode (test_mode),
+      .rst_out_n (port_rst_n[s])
+    );
+  end
 
   // lane edge
   logic                    lanes_open;
@@ -89,7 +95,7 @@ module mou_top (
     mou_lane_edge u_lane_edge (
       .clk_core         (clk_core),
       .rst_n            (core_rst_n),
-      .port_rst_n       (core_port_rst_n),
+      .port_rst_n       (port_rst_n[l / 4]),
       .lanes_open       (lanes_open),
       .port_req_valid   (lane_req_valid[l]),
       .port_req_ready   (lane_req_ready[l]),
@@ -133,7 +139,7 @@ module mou_top (
     mou_link_edge u_link_edge (
       .clk_core          (clk_core),
       .rst_n             (core_rst_n),
-      .port_rst_n        (core_port_rst_n),
+      .port_rst_n        (port_rst_n[k / 2]),
       .slice_req_valid   (edge_link_req_valid[k]),
       .slice_req_payload (edge_link_req_payload[k]),
       .slice_req_credit  (edge_link_req_credit[k]),

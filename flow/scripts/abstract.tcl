@@ -18,7 +18,7 @@ read_libraries $view
 if {[info exists ::env(VIEWS_SDC)]} {
   set views_sdc $::env(VIEWS_SDC)
 } else {
-  set views_sdc [regsub {_func\.sdc$} $::env(SDC) _views.sdc]
+  set views_sdc [regsub {_func\.sdc$} [lindex $::env(SDC) 0] _views.sdc]
 }
 read_sdc $views_sdc
 source [file join $tech_dir layer_rc.tcl]

@@ -66,7 +66,9 @@ proc read_libraries {corners} {
 
 proc apply_constraints {} {
   global tech_dir
-  read_sdc $::env(SDC)
+  foreach sdc $::env(SDC) {
+    read_sdc $sdc
+  }
   source [file join $tech_dir layer_rc.tcl]
   set patterns {}
   foreach line [split [read_text [file join $tech_dir dont_use.txt]] \n] {

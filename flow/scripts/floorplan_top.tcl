@@ -213,6 +213,54 @@ set crossing_box [list $margin $arm_bottom [expr {$margin + $crossing_width}] [e
 set band_boxes [dict create link [list $link_box] lane $lane_boxes west [list $west_box] \
   crossing [list $crossing_box]]
 dict set band_cells crossing $crossing_cells
+
+# first merge stages, at the foot of the lane band over the watermark pins of their own slices
+set merge_height [snap_up [expr {$floorplan(merge_band_share) * ($band_top - $band_bottom)}] [expr {2 * $row_height}]]
+foreach half $floorplan(merge_halves) {
+  lassign $half name pattern middle
+  set cells [lmap inst [dict get $band_cells merge] {
+    if {![regexp $pattern [string map {\\ ""} [$inst getName]]]} continue
+    set inst
+  }]
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + [cell_area $inst]}]
+  }
+  set width [snap_up [expr {$area / $floorplan(utilization) / $merge_height}] $site_width]
+  set centre [lindex $slice_boxes $middle 1]
+  set west [snap_up [expr {$centre - $width / 2}] $site_width]
+  dict set band_boxes $name [list [list $west $band_bottom [expr {$west + $width}] [expr {$band_bottom + $merge_height}]]]
+  dict set band_cells $name $cells
+}
+
+# port reset synchronizers, with the gate behind their second stage, over the middle of their
+# slices and above the merge fences
+set port_resets {}
+foreach inst [[block] getInsts] {
+  if {[regexp $floorplan(port_reset) [string map {\\ ""} [$inst getName]] -> index]} {
+    dict lappend port_resets $index $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![regexp $floorplan(port_reset) [string map {\\ ""} [[$load getInst] getName]]]} {
+          dict lappend port_resets $index [$load getInst]
+        }
+      }
+    }
+  }
+}
+dict for {index cells} $port_resets {
+  lassign [lindex $slice_boxes $index] slice_west slice_east
+  set west [snap_up [expr {($slice_west + $slice_east) / 2 - $floorplan(port_reset_width) / 2}] $site_width]
+  set name port_reset_$index
+  set bottom [expr {$band_bottom + $merge_height}]
+  dict set band_boxes $name [list [list $west $bottom [expr {$west + $floorplan(port_reset_width)}] \
+    [expr {$bottom + 4 * $row_height}]]]
+  dict set band_cells $name [lsort -unique $cells]
+  lappend floorplan(fences) $name
+}
+
 foreach band $floorplan(fences) {
   set boxes [dict get $band_boxes $band]
   set region [odb::dbRegion_create [block] $band]
@@ -270,6 +318,10 @@ append text [format "notch_share %.4f\n" \
 append text [format "link_band_height_um %.3f\nlane_band_height_um %.3f\nchannel_um %.3f\n" \
   $link_height [expr {$band_top - $band_bottom}] [expr {$pitch - $slice_width}]]
 append text [format "west_arm_room_um2 %.0f\nwest_rows_bottom_um %.3f\ncrossing_box %s\n" $arm_room $arm_bottom $crossing_box]
+foreach name [lsearch -all -inline -glob $floorplan(fences) {[hp]*}] {
+  append text [format "%s_box %s %d cells\n" $name [lindex [dict get $band_boxes $name] 0] \
+    [llength [dict get $band_cells $name]]]
+}
 foreach name $slices box $slice_boxes {
   append text [format "slice %s %.3f %.3f\n" $name [lindex $box 0] $slice_y]
 }
