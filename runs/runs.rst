@@ -1,0 +1,107 @@
+Run table
+=========
+
+Each run that decided something has a record beside this table. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, scan flops and clock gates in. Overflow is the global router's. Area is the standard-cell area reported by the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - ``OT_ENTRIES``
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - Router markers
+     - Area (um2)
+     - Record
+   * - synth-01
+     - slice
+     - 64
+     - synthesis
+     - -299 (estimate)
+     -
+     -
+     -
+     -
+     - 11,605 with memories
+     - ``synth-01.rst``
+   * - place-01
+     - slice
+     - 64
+     - placement
+     - -225
+     - -155.7
+     -
+     -
+     -
+     - 14,607
+     - ``place-01.rst``
+   * - place-01
+     - top
+     - 64
+     - placement
+     - -3,808
+     - -2,935.7
+     -
+     - overflow (stand-in slice)
+     -
+     - 143,785 with slices
+     - ``place-01.rst``
+   * - place-02
+     - top
+     - 64
+     - placement
+     - -769
+     - -144
+     -
+     - 454,555 tracks over
+     -
+     -
+     - ``place-01.rst``
+   * - synth-03
+     - slice
+     - 24
+     - synthesis
+     - +61 (estimate)
+     -
+     -
+     -
+     -
+     - 5,221 cells only
+     - ``synth-01.rst``
+   * - route-01
+     - slice
+     - 24
+     - final (GDS)
+     - +27 at route, +10 final
+     - 0
+     - +8
+     - none
+     - 0
+     - 7,725 at placement
+     - ``route-01.rst``
+   * - route-top-01
+     - top
+     - 24
+     - global route (failed)
+     - -291 at placement
+     - -84.6
+     -
+     - 26% of the die over capacity
+     -
+     - 84,985 with slices
+     - ``route-01.rst``
+   * - place-04
+     - top
+     - 24
+     - placement (scratch)
+     - -62
+     - -2.2
+     -
+     - not routed
+     -
+     -
+     - ``route-01.rst``
