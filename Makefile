@@ -183,7 +183,7 @@ flow-checks-$(short_$(1)):
 	@cat build/$(1)/reports/flow_checks.txt
 
 early-$(short_$(1)):
-	@design=$$$$(ls build/$(1)/{4_place,3_pdn,2_floorplan}.def build/$(1)/synth.v 2>/dev/null | head -n 1); \
+	@design=$$$$(for file in build/$(1)/{4_place,3_pdn,2_floorplan}.def build/$(1)/synth.v; do [ -f $$$$file ] && echo $$$$file; done | head -n 1); \
 	[ -n "$$$$design" ] || { echo "early-$(short_$(1)): nothing synthesized or placed"; exit 1; }; \
 	echo "early-$(short_$(1)): $$$$design"; \
 	$(SIGNOFF) run signoff/$(1).toml --early $$$$design --out build/signoff/$(1).early -j $(THREADS)

@@ -113,6 +113,10 @@ proc clock_cells {pattern} {
 
 proc save_stage {name} {
   global build_dir
+  # cells added by repair and the clock tree join the supplies before every checkpoint
+  if {[llength [[block] getGlobalConnects]] > 0} {
+    global_connect
+  }
   write_db [file join $build_dir $name.odb]
   write_def [file join $build_dir $name.def]
 }

@@ -13,7 +13,7 @@ if {$stage eq ""} {
 }
 set tree_built [expr {$stage in {5_cts 6_route 7_final}}]
 open_stage $stage {SS FF} $tree_built
-if {$tree_built} {
+if {$stage in {6_route 7_final}} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
