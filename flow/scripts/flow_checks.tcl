@@ -21,14 +21,33 @@ if {$stage in {6_route 7_final}} {
 set lines [list "stage $stage"]
 
 # endpoints without a timing check
+# An input port that drives nothing is listed by the timer as an endpoint. Those are counted
+# apart as unread inputs, which sign-off's structure check judges against its allow list.
 set setup_file [file join $report_dir flow_check_setup.txt]
-check_setup -unconstrained_endpoints > $setup_file
+check_setup -verbose -unconstrained_endpoints > $setup_file
 set text [string trim [read_text $setup_file]]
-if {$text eq ""} {
-  set unconstrained 0
-} elseif {![regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> unconstrained]} {
-  error "flow checks: unread check_setup output: $text"
+set unconstrained 0
+set unread {}
+if {$text ne ""} {
+  set listed [split $text \n]
+  if {![regexp {There (?:are|is) (\d+) unconstrained endpoints?} [lindex $listed 0] -> count]} {
+    error "flow checks: unread check_setup output: [lindex $listed 0]"
+  }
+  foreach name [lrange $listed 1 end] {
+    set name [string trim $name]
+    set bterm [[block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" \
+          && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      lappend unread $name
+    } else {
+      incr unconstrained
+    }
+  }
+  if {$unconstrained + [llength $unread] != $count} {
+    error "flow checks: check_setup counted $count endpoints and listed [expr {$unconstrained + [llength $unread]}]"
+  }
 }
+lappend lines "unread_inputs [llength $unread]"
 lappend lines "unconstrained_endpoints $unconstrained"
 
 # macros inside the core, placed and apart
