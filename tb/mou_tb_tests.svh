@@ -1,0 +1,834 @@
+`include "latency_pairs.svh"
+`include "config_writes.svh"
+`include "return_errors.svh"
+
+  localparam bit [9:0] STATUS_ALL = 10'h3ff;
+  localparam bit [9:0] BIT_IDLE = 10'h001;
+  localparam bit [9:0] BIT_PENDING = 10'h002;
+  localparam bit [9:0] BIT_CORE_RESET = 10'h004;
+  localparam bit [9:0] BIT_AGE_HOLD = 10'h008;
+  localparam bit [9:0] BITS_FATAL = 10'h3f0;
+
+  function automatic mou_config config_of(bit [15:0] span, int row_a, bit [15:0] value_a, int row_b = -1,
+                                          bit [15:0] value_b = 0);
+    mou_config values = new();
+    values.span = span;
+    if (row_a >= 0) values.order[row_a] = value_a;
+    if (row_b >= 0) values.order[row_b] = value_b;
+    return values;
+  endfunction
+
+  function automatic void random_traffic(int rate, bit [15:0] classes, int pool = 0);
+    random_classes = classes;
+    random_pool = pool;
+    traffic(TRAFFIC_RANDOM, rate);
+  endfunction
+
+  // a reset asserted at a random point within the clock period
+  task automatic random_phase();
+    @(negedge clk_core);
+    #(core_period_ns * (0.05 + 0.9 * below(1000) / 1000.0));
+  endtask
+
+  // read STATUS until it shows the wanted bits, or give up
+  task automatic wait_status(bit [9:0] ones, bit [9:0] zeros, int limit, string label);
+    bit [31:0] value;
+    int tries = 0;
+    do begin
+      read_status(value);
+      tries++;
+    end while (((value[9:0] & ones) != ones || (value[9:0] & zeros) != 0) && tries < limit);
+    if ((value[9:0] & ones) != ones || (value[9:0] & zeros) != 0)
+      fail($sformatf("%s: STATUS reads %03h, waited for ones %03h and zeros %03h", label, value[9:0], ones, zeros));
+  endtask
+
+  // an AHB access whose address phase is the first clk_fab edge after rst_fab_n rises
+  task automatic fab_release_with_access(bit write_access, bit [7:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    int served;
+    @(negedge clk_fab);
+    #(fab_period_ns / 8);
+    rst_fab_n = 1;
+    ahb_hsel = 1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write_access;
+    ahb_hsize = 3'd2;
+    @(posedge clk_fab);
+    #(fab_period_ns / 8);
+    if (fab_release_edges != 1) fail($sformatf("bench: access at edge %0d after the fabric reset", fab_release_edges));
+    @(negedge clk_fab);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    @(posedge clk_fab);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("access at the first edge after a fabric reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    fab_step(4);
+  endtask
+
+  task automatic test_workload();
+    real rate;
+    real lowest;
+    real start_ns;
+    expect_status(BIT_IDLE, STATUS_ALL & ~BIT_IDLE, "after reset");
+    check_registers("after reset");
+
+    traffic(TRAFFIC_WORKLOAD);
+    step(400);
+    expect_status(0, BIT_IDLE | BIT_PENDING | BIT_CORE_RESET | BIT_AGE_HOLD | BITS_FATAL, "under load");
+    start_ns = $realtime;
+    measure(2000, rate, lowest);
+    $display("FIGURE steady_start_ns %0d", int'(start_ns));
+    $display("FIGURE steady_end_ns %0d", int'($realtime));
+    $display("FIGURE ot_entries %0d", ot_entries);
+    $display("FIGURE ops_per_kcycle_per_slice %0d", int'(rate));
+    $display("FIGURE lowest_slice_ops_per_kcycle %0d", int'(lowest));
+    if (rate < 0.99 * target_rate())
+      fail($sformatf("workload: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
+
+    drain(600, "workload");
+    fab_step(12);
+    expect_status(BIT_IDLE, STATUS_ALL & ~BIT_IDLE, "after the workload");
+  endtask
+
+  task automatic test_cross_latency();
+    int worst = 0;
+    int lanes [6] = '{0, 5, 10, 15, 20, 23};
+    real rate;
+    real lowest;
+    int previous;
+    set_config(config_of(16'h000f, -1, 0), "spanning classes");
+
+    // uncontended paths, one operation in the unit at a time
+    foreach (lanes[i]) begin
+      mou_op local_op = make_op(lanes[i], i % 2, line_address(i % 2), 8 + i);
+      mou_op span_op = make_op(lanes[i], (i + 1) % 2, line_address((i + 1) % 2), i % 4);
+      lane_queue[lanes[i]].push(local_op);
+      drain(100, "local latency");
+      if (local_op.release_cycle - local_op.accept_cycle > 7)
+        fail($sformatf("acceptance to request %0d cycles for %s", local_op.release_cycle - local_op.accept_cycle, local_op.text()));
+      if (local_op.response_cycle - local_op.return_cycle > 6)
+        fail($sformatf("return to response %0d cycles for %s", local_op.response_cycle - local_op.return_cycle, local_op.text()));
+      lane_queue[lanes[i]].push(span_op);
+      drain(100, "spanning latency");
+      if (span_op.release_cycle - span_op.accept_cycle > 10)
+        fail($sformatf("acceptance to request %0d cycles for spanning %s", span_op.release_cycle - span_op.accept_cycle, span_op.text()));
+    end
+
+    // return in one slice to the dependent request in another
+    foreach (LATENCY_PAIRS[i]) begin
+      int source = LATENCY_PAIRS[i][0];
+      int target = LATENCY_PAIRS[i][1];
+      int source_lane = 4 * source + LATENCY_PAIRS[i][2];
+      int target_lane = 4 * target + (LATENCY_PAIRS[i][2] + 1) % 4;
+      mou_op first = make_op(source_lane, LATENCY_PAIRS[i][3], line_address(i % 2), 1);
+      mou_op second = make_op(target_lane, 0, line_address((i + 1) % 2), 1);
+      int waited = 0;
+      first.hold = 1;
+      lane_queue[source_lane].push(first);
+      wait_accepted(source_lane, source_lane, 50, "latency pair");
+      lane_queue[target_lane].push(second);
+      wait_accepted(target_lane, target_lane, 50, "latency pair");
+      step(30);
+      if (second.release_cycle >= 0) fail($sformatf("%s released before %s returned", second.text(), first.text()));
+      first.hold = 0;
+      while (second.release_cycle < 0 && waited < 60) begin
+        step();
+        waited++;
+      end
+      if (second.release_cycle < 0) fail($sformatf("%s not released after %s returned", second.text(), first.text()));
+      else begin
+        int latency = int'(second.release_cycle - first.return_cycle);
+        $display("cross-slice %0d to %0d: %0d cycles", source, target, latency);
+        if (latency > worst) worst = latency;
+      end
+      drain(100, "latency pair");
+    end
+    $display("FIGURE cross_slice_latency_cycles %0d", worst);
+    if (worst > 10) fail($sformatf("cross-slice latency %0d cycles, specified at most 10", worst));
+
+    // one spanning class used in turn by lanes of two slices
+    lane_class[0] = 2;
+    lane_class[4] = 2;
+    lane_room[0] = 4;
+    lane_room[4] = 4;
+    traffic(TRAFFIC_FIXED, 100, 0, 0);
+    traffic(TRAFFIC_FIXED, 100, 4, 4);
+    step(200);
+    previous = lane_responses[0] + lane_responses[4];
+    step(2000);
+    rate = (lane_responses[0] + lane_responses[4] - previous) / 2.0;
+    $display("FIGURE span_pair_ops_per_kcycle %0d", int'(rate));
+    if (rate < 0.97 * 1000.0 / (bank_latency + 10))
+      fail($sformatf("spanning class over two slices: %0.1f operations per 1000 cycles, specified one per %0d cycles",
+                     rate, bank_latency + 10));
+    drain(2000, "spanning pair");
+    lane_room[0] = 48;
+    lane_room[4] = 48;
+
+    // one spanning class used by a single slice
+    for (int l = 8; l < 12; l++) lane_class[l] = 3;
+    traffic(TRAFFIC_FIXED, 100, 8, 11);
+    step(200);
+    previous = slice_responses[2];
+    step(1000);
+    rate = slice_responses[2] - previous;
+    $display("FIGURE span_local_ops_per_kcycle %0d", int'(rate));
+    if (rate < 0.99 * one_per_cycle())
+      fail($sformatf("spanning class in one slice: %0.1f operations per 1000 cycles, specified %0.1f", rate, one_per_cycle()));
+    drain(400, "spanning single slice");
+  endtask
+
+  task automatic test_reset_core();
+    mou_op first;
+    mou_op second;
+    mou_op third;
+    int waits;
+    bit [31:0] value;
+    set_config(config_of(16'h0001, 1, 16'h0003), "before the reset");
+
+    // mid-traffic reset at the minimum length; the array keeps offering through it
+    random_traffic(70, 16'h00ff);
+    bank_shuffle = 1;
+    bank_extra_max = 8;
+    responses_ready(80, 8);
+    step(300);
+    random_phase();
+    rst_core_n = 0;
+    for (int l = 0; l < 8; l++) lane_offer[l] = null;
+    traffic(TRAFFIC_OFF, 100, 0, 7);
+    first = make_op(0, 1, line_address(0), 0);
+    second = make_op(4, 0, line_address(1), 0);
+    third = make_op(5, 0, line_address(0), 1);
+    first.hold = 1;
+    lane_queue[0].push(first);
+    lane_queue[4].push(second);
+    lane_queue[5].push(third);
+    #16;
+    rst_core_n = 1;
+    wait_lanes_open(200, "mid-traffic core reset");
+    step(2);
+    if (first.accept_cycle != reload_cycle || second.accept_cycle != reload_cycle || third.accept_cycle != reload_cycle)
+      fail("operations offered through the core reset were not accepted in the first open cycle");
+    step(60);
+    first.hold = 0;
+    step(300);
+    drain(5000, "after the mid-traffic core reset");
+    bank_shuffle = 0;
+    bank_extra_max = 0;
+    responses_ready(100);
+    probe_config("after the mid-traffic core reset");
+
+    // registers written and read throughout a long core reset
+    random_traffic(40, 16'hffff);
+    step(100);
+    random_phase();
+    rst_core_n = 0;
+    fab_step(4);
+    for (int i = 0; i < 6; i++) begin
+      expect_status(BIT_CORE_RESET, BIT_IDLE, "during a core reset");
+      reg_write(8'(4 * (2 + i % 3)), 32'h0000_0100 << i, waits);
+      if (waits != 0) fail($sformatf("write during a core reset took %0d wait states", waits));
+      reg_read(8'(4 * (2 + i % 3)), value);
+      if (value != 32'h0000_0100 << i) fail($sformatf("CLASS_ORDER read back %08h during a core reset", value));
+    end
+    reg_write(REG_CLASS_SPAN, 32'h0000_0006, waits);
+    if (waits != 0) fail($sformatf("write during a core reset took %0d wait states", waits));
+    rst_core_n = 1;
+    traffic(TRAFFIC_OFF);
+    wait_lanes_open(300, "long core reset");
+    fab_step(12);
+    expect_status(0, BIT_CORE_RESET | BITS_FATAL, "after the long core reset");
+    settle_config("after the long core reset");
+    drain(400, "after the long core reset");
+    probe_config("after writes during a core reset");
+
+    // a minimum core reset at each point of a configuration transfer
+    for (int offset = 0; offset < 24; offset += 2) begin
+      bit [15:0] row = offset % 4 == 0 ? 16'hffc0 : 16'h0040;
+      write(8'h18, {16'h0, row});
+      step(offset);
+      #(core_period_ns * 0.37);
+      core_reset_pulse(16.0);
+      wait_lanes_open(300, $sformatf("core reset %0d cycles into a transfer", offset));
+      settle_config("transfer sweep");
+      probe_row(6, $sformatf("core reset %0d cycles into a transfer", offset));
+    end
+    check_registers("after the core reset sweep");
+  endtask
+
+  task automatic test_reset_fab();
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    int served;
+    set_config(config_of(16'h0008, 3, 16'h000f), "before the reset");
+
+    // mid-traffic reset at the minimum length, with accesses during and at once after it
+    random_traffic(60, 16'hffff);
+    responses_ready(80, 8);
+    step(200);
+    begin
+      realtime asserted = $realtime;
+      fab_reset_assert();
+      fab_step(3);
+      ahb_transfer(1, 8'h1c, 32'h0000_ffff, 3'd2, 2'b10, rdata, error, waits, served);
+      if (served != 0) fail("bench: access meant for the fabric reset was served");
+      if ($realtime < asserted + 16.0) #(asserted + 16.0 - $realtime);
+      fab_release_with_access(1, 8'h24, 32'h0000_ffff);
+    end
+    step(50);
+    settle_config("after the mid-traffic fabric reset");
+    step(200);
+    drain(5000, "after the mid-traffic fabric reset");
+    responses_ready(100);
+    check_registers("after the mid-traffic fabric reset");
+    probe_config("after the mid-traffic fabric reset");
+
+    // the fabric reset in each cycle of a transfer; the core must end with the reset values
+    for (int offset = 0; offset < 14; offset++) begin
+      write(8'h14, 32'h0000_ffff);
+      fab_step(offset);
+      #(fab_period_ns * 0.29 * (offset % 3));
+      fab_reset_assert();
+      #16;
+      if (offset % 2 == 0) fab_release_with_access(0, REG_CLASS_SPAN, 0);
+      else fab_release_with_access(1, 8'h14, 32'h0000_0f0f);
+      settle_config($sformatf("fabric reset %0d cycles into a transfer", offset));
+      reg_read(8'h14, value);
+      if (value != 32'h0000_0020) fail($sformatf("CLASS_ORDER[5] reads %08h after a fabric reset", value));
+      probe_row(5, $sformatf("fabric reset %0d cycles into a transfer", offset));
+    end
+    check_registers("after the fabric reset sweep");
+    probe_span("after the fabric reset sweep");
+  endtask
+
+  task automatic test_reset_both();
+    set_config(config_of(16'h0030, 4, 16'h00ff, 9, 16'hff00), "before the resets");
+
+    // both resets together at the minimum length, in mid-traffic
+    random_traffic(70, 16'hffff);
+    responses_ready(80, 8);
+    step(200);
+    random_phase();
+    fab_reset_assert();
+    rst_core_n = 0;
+    #16;
+    rst_core_n = 1;
+    fab_release_with_access(1, 8'h10, 32'h0000_ffff);
+    wait_lanes_open(300, "both resets");
+    settle_config("both resets");
+    step(200);
+    drain(5000, "both resets");
+    responses_ready(100);
+    check_registers("after both resets");
+    probe_config("after both resets");
+
+    // both resets at each point of a transfer
+    for (int offset = 0; offset < 10; offset++) begin
+      write(8'h14, 32'h0000_f0f0);
+      fab_step(offset / 2);
+      #(fab_period_ns * 0.41 * (offset % 2));
+      fab_reset_assert();
+      rst_core_n = 0;
+      #16;
+      rst_core_n = 1;
+      #0.5;
+      rst_fab_n = 1;
+      wait_lanes_open(300, $sformatf("both resets %0d into a transfer", offset));
+      fab_step(4);
+      settle_config("both resets sweep");
+      probe_row(5, $sformatf("both resets %0d into a transfer", offset));
+    end
+
+    // staggered releases
+    write(8'h20, 32'h0000_0f00);
+    settle_config("before staggered resets");
+    fab_reset_assert();
+    rst_core_n = 0;
+    #16;
+    rst_core_n = 1;
+    #7;
+    rst_fab_n = 1;
+    wait_lanes_open(300, "core released first");
+    fab_step(4);
+    settle_config("core released first");
+    write(8'h20, 32'h0000_0f00);
+    settle_config("before staggered resets");
+    rst_core_n = 0;
+    fab_reset_assert();
+    #16;
+    rst_fab_n = 1;
+    #9;
+    rst_core_n = 1;
+    wait_lanes_open(300, "fabric released first");
+    fab_step(4);
+    settle_config("fabric released first");
+    check_registers("after staggered resets");
+    probe_config("after staggered resets");
+  endtask
+
+  task automatic test_config_switch();
+    bit [31:0] value;
+    // full tables in slices 0 to 4; slice 5 stays light
+    random_traffic(100, 16'hffff, 48);
+    traffic(TRAFFIC_RANDOM, 15, 20, 23);
+    responses_ready(75, 10);
+    bank_shuffle = 1;
+    bank_extra_max = 30;
+    step(300);
+    for (int i = 0; i < CONFIG_WRITE_COUNT; i++) begin
+      write(CONFIG_WRITES[i][39:32], CONFIG_WRITES[i][31:0]);
+      read_status(value);
+      if (!value[STATUS_CONFIG_PENDING]) fail("CONFIG_PENDING low straight after a configuration write");
+      settle_config($sformatf("configuration write %0d", i));
+      step(150 + below(150));
+    end
+
+    // two writes back to back: the second waits for the first transfer
+    write(8'h14, 32'h0000_0080);
+    write(8'h14, 32'h0000_0020);
+    settle_config("back-to-back writes");
+    step(200);
+    drain(6000, "configuration switches");
+    bank_shuffle = 0;
+    bank_extra_max = 0;
+    responses_ready(100);
+    check_registers("after configuration switches");
+    probe_config("after configuration switches");
+  endtask
+
+  task automatic inject_fatal(int code, int k);
+    int first_lane = 4 * (k / 2);
+    if (code != 0) begin
+      inject_next[k].push(code);
+      return;
+    end
+    // a return for a slot with no request, sent once the link is quiet
+    traffic(TRAFFIC_OFF, 100, first_lane, first_lane + 3);
+    for (int waited = 0; waited < 300; waited++) begin
+      if (model.unreleased(k / 2) == 0 && bank_queue[k].size() == 0 && lanes_quiet(first_lane, first_lane + 3)) break;
+      step();
+    end
+    step(8);
+    begin
+      int slot = below(SLOTS);
+      while (model.outstanding[k][slot] != null) slot = (slot + 1) % SLOTS;
+      extra_returns[k].push(return_payload(random64(), 6'(slot), 0, 0));
+    end
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    int served;
+    bit [31:0] value;
+    int sizes [3] = '{0, 1, 3};
+    bit [7:0] bad_addresses [4] = '{8'h50, 8'hfc, 8'h06, 8'h41};
+
+    // data and bank errors: only the response is marked
+    random_traffic(40, 16'h00ff);
+    step(100);
+    for (int i = 0; i < DATA_ERROR_COUNT; i++) begin
+      inject_next[DATA_ERRORS[i][1]].push(DATA_ERRORS[i][0]);
+      step(40);
+    end
+    expect_error("data errors");
+    expect_status(0, BITS_FATAL | BIT_AGE_HOLD, "after data errors");
+    write(REG_ERROR, 32'h0000_0000);
+    expect_error("ERROR written with zeros");
+    clear_errors();
+    expect_error("ERROR cleared");
+
+    // an excess credit on a quiet link is recorded and ignored
+    traffic(TRAFFIC_OFF, 100, 12, 15);
+    wait_accepted(12, 15, 200, "quiet slice 3");
+    step(60);
+    extra_credits[6] = 1;
+    step(20);
+    expect_error("credit overflow");
+    credit_withhold[6] = 1;
+    for (int i = 0; i < 30; i++) lane_queue[12 + i % 4].push(make_op(12 + i % 4, 0, line_address(0), 4 + i % 4));
+    step(80);
+    if (model.credits[6] != 0) fail("link 6 did not use its 24 credits");
+    credit_withhold[6] = 0;
+    step(80);
+    clear_errors();
+    expect_error("ERROR cleared after the overflow");
+
+    // illegal and idle transfers get their responses and change nothing
+    foreach (sizes[i]) begin
+      ahb_transfer(1, 8'h08, 32'h0000_ffff, 3'(sizes[i]), 2'b10, rdata, error, waits, served);
+      if (!error) fail($sformatf("write with hsize %0d was not refused", sizes[i]));
+    end
+    foreach (bad_addresses[i]) begin
+      ahb_transfer(i % 2, bad_addresses[i], 32'h0000_ffff, 3'd2, 2'b10, rdata, error, waits, served);
+      if (!error) fail($sformatf("access to %02h was not refused", bad_addresses[i]));
+    end
+    for (int trans = 0; trans < 2; trans++) begin
+      ahb_transfer(1, 8'h08, 32'h0000_ffff, 3'd2, 2'(trans), rdata, error, waits, served);
+      if (error || waits != 0) fail($sformatf("htrans %0d: error %0b waits %0d", trans, error, waits));
+    end
+    write(REG_STATUS, 32'hffff_ffff);
+    write(REG_ID, 32'hffff_ffff);
+    other_slave_busy = 1;
+    fork
+      begin
+        fab_step(3);
+        other_slave_busy = 0;
+      end
+      write(8'h08, 32'h0000_0006);
+    join
+    settle_config("write behind another slave's wait states");
+    write(8'h08, 32'h0000_0004);
+    settle_config("CLASS_ORDER[2] back");
+    check_registers("after illegal transfers");
+    drain(600, "before fatal errors");
+
+    // one fatal return per slice, each followed by a minimum core reset
+    for (int s = 0; s < SLICES; s++) begin
+      int code = FATAL_ERRORS[s][0];
+      int k = FATAL_ERRORS[s][1];
+      int row = 10 + s % 6;
+      random_traffic(50, 16'hffff);
+      responses_ready(90, 4);
+      step(80);
+      if (s == 1) begin
+        // a write already waiting when the fatal error arrives must complete
+        fork
+          write(8'h2c, 32'h0000_0801);
+          inject_fatal(code, k);
+        join
+      end else inject_fatal(code, k);
+      for (int waited = 0; waited < 300 && model.fatal_slices == 0; waited++) step();
+      if (model.fatal_slices == 0) fail($sformatf("fatal return on link %0d was not sent", k));
+      step(FATAL_CLOSE_CYCLES + 40);
+      traffic(TRAFFIC_OFF);
+      fab_step(12);
+      expect_status(10'(1) << (STATUS_FATAL + k / 2), BITS_FATAL & ~(10'(1) << (STATUS_FATAL + k / 2)),
+                    $sformatf("fatal return on link %0d", k));
+      expect_error($sformatf("fatal return on link %0d", k));
+      reg_write(8'(4 * row), 32'h0000_ffff, waits);
+      if (waits != 0) fail($sformatf("configuration write after a fatal error took %0d wait states", waits));
+      expect_status(BIT_PENDING, 0, "write after a fatal error");
+      expect_error("ERROR after a fatal error");
+      random_phase();
+      core_reset_pulse(16.0);
+      for (int l = 0; l < LANES; l++) lane_offer[l] = null;
+      wait_lanes_open(300, "core reset after a fatal error");
+      fab_step(12);
+      expect_status(0, BITS_FATAL, "core reset after a fatal error");
+      settle_config("reload after a fatal error");
+      clear_errors();
+      expect_error("ERROR cleared after a fatal error");
+      responses_ready(100);
+      probe_row(row, "write made after a fatal error");
+    end
+  endtask
+
+  task automatic test_credit_starve();
+    mou_op stuck;
+    mou_op pair_ops [$];
+    bit [39:0] shared = line_address(1);
+    longint start;
+    set_config(config_of(16'h0008, -1, 0), "class 3 spanning");
+
+    // link 0 of slice 0 loses its credits with a class-3 store at the head
+    credit_withhold[0] = 1;
+    for (int i = 0; i < LINK_CREDITS; i++) lane_queue[1].push(make_op(1, 0, line_address(0), 5));
+    for (int waited = 0; waited < 200 && model.credits[0] != 0; waited++) step();
+    if (model.credits[0] != 0) fail("link 0 did not use its credits");
+    stuck = make_op(0, 1, line_address(0), 3);
+    lane_queue[0].push(stuck);
+    wait_accepted(0, 0, 20, "stuck operation");
+    start = stuck.accept_cycle;
+    step(10);
+    lane_queue[4].push(make_op(4, 0, line_address(0), 3));
+    for (int l = 8; l < 20; l++) lane_class[l] = 4'(1 + l % 2);
+    traffic(TRAFFIC_FIXED, 3, 8, 19);
+
+    // idle lanes stay open until the lag reaches the guard
+    watch_idle_lanes = 1;
+    while (model.oldest_lag() < GUARD_LAG - 8) wait_cycles(GUARD_LAG - 8 - model.oldest_lag());
+
+    // same-address class-3 stores from slices 0 and 1 in every cycle until the guard closes the lanes
+    while (lane_req_ready != 0 && cycle - start < 2 * GUARD_LAG) begin
+      mou_op upper = make_op(4, 1, shared, 3);
+      mou_op lower = make_op(0, 1, shared, 3);
+      upper.strobe = 8'hff;
+      lower.strobe = 8'hff;
+      lane_queue[4].push(upper);
+      lane_queue[0].push(lower);
+      pair_ops.push_back(upper);
+      pair_ops.push_back(lower);
+      step();
+    end
+    traffic(TRAFFIC_OFF);
+    watch_idle_lanes = 0;
+    $display("lanes closed at a lag of %0d open cycles", model.oldest_lag());
+    fab_step(14);
+    expect_status(BIT_AGE_HOLD, BIT_IDLE, "age guard");
+
+    // hold past 2^15 cycles, then give the credits back
+    wait_cycles(2 * GUARD_LAG + 500 - (cycle - start));
+    expect_status(BIT_AGE_HOLD, 0, "age guard past 2^15 cycles");
+    credit_withhold[0] = 0;
+    drain(4000, "after the age guard");
+    fab_step(14);
+    expect_status(BIT_IDLE, BIT_AGE_HOLD, "after the age guard");
+    begin
+      mou_op youngest = null;
+      foreach (pair_ops[i]) if (pair_ops[i].accept_cycle >= 0 && (youngest == null || pair_ops[i].age > youngest.age)) youngest = pair_ops[i];
+      if (youngest != null && memory[shared[39:3]] !== youngest.data)
+        fail($sformatf("memory at %010h holds %016h, the youngest store wrote %016h", shared, memory[shared[39:3]], youngest.data));
+    end
+  endtask
+
+  task automatic test_review_cases();
+    real rate;
+    real lowest;
+    int waits;
+    mou_op first;
+    mou_op second;
+    int previous [LANES];
+
+    // bursts of four link-0 operations in one cycle behind a blocked head
+    for (int round = 0; round < 6; round++) begin
+      mou_op heads [SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        credit_withhold[2 * s + 1] = 1;
+        for (int i = 0; i < LINK_CREDITS; i++) lane_queue[4 * s + 3].push(make_op(4 * s + 3, 0, line_address(1), 9));
+      end
+      for (int waited = 0; waited < 200; waited++) begin
+        bit done = 1;
+        for (int s = 0; s < SLICES; s++) if (model.credits[2 * s + 1] != 0) done = 0;
+        if (done) break;
+        step();
+      end
+      for (int s = 0; s < SLICES; s++) lane_queue[4 * s + 3].push(make_op(4 * s + 3, 0, line_address(1), round));
+      wait_accepted(0, LANES - 1, 100, "blocked head");
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 4; i++) begin
+          int class_id = i == 0 ? round : (round + i) % CLASSES;
+          lane_queue[4 * s + i].push(make_op(4 * s + i, (i + round) % 2, line_address(0), class_id));
+        end
+      step(30);
+      void'(model.check_stuck($sformatf("burst behind a blocked head, round %0d", round)));
+      for (int s = 0; s < SLICES; s++) credit_withhold[2 * s + 1] = 0;
+      drain(300, "bursts");
+    end
+
+    // one class alone issues at one per cycle per slice
+    traffic(TRAFFIC_SINGLE);
+    step(300);
+    measure(1000, rate, lowest);
+    $display("FIGURE single_class_ops_per_kcycle_per_slice %0d", int'(lowest));
+    if (lowest < 0.99 * one_per_cycle())
+      fail($sformatf("one class: %0.1f operations per 1000 cycles in the slowest slice, specified %0.1f", lowest, one_per_cycle()));
+    drain(400, "single class");
+
+    // S1: full tables, every lane stalling its responses on its own, and lane 2 holding back
+    // responses of the spanning class for 600 cycles while the array keeps to its room rule
+    set_config(config_of(16'h0001, -1, 0), "class 0 spanning");
+    random_traffic(100, 16'hffff, 32);
+    lane_class[2] = 0;
+    traffic(TRAFFIC_FIXED, 100, 2, 2);
+    responses_ready(50, 30);
+    for (int l = 0; l < LANES; l++) lane_room[l] = 12;
+    step(200);
+    rsp_hold_until[2] = cycle + 600;
+    begin
+      int others = 0;
+      for (int l = 0; l < LANES; l++) previous[l] = lane_responses[l];
+      step(600);
+      for (int l = 0; l < LANES; l++) if (l != 2) others += lane_responses[l] - previous[l];
+      $display("other lanes gave %0d responses while lane 2 held its own back", others);
+      if (others < 23 * 10) fail($sformatf("other lanes gave only %0d responses while lane 2 held its own back", others));
+    end
+    step(200);
+    drain(8000, "independent response stalls");
+    for (int l = 0; l < LANES; l++) lane_room[l] = 48;
+    responses_ready(100);
+
+    // S2: a core reset before the core acknowledges a transfer, a write during the reset
+    write(8'h04, 32'h0000_0003);
+    rst_core_n = 0;
+    fork
+      #16 rst_core_n = 1;
+    join_none
+    fab_step(2);
+    reg_write(REG_CLASS_SPAN, 32'h0000_0008, waits);
+    if (rst_core_n !== 1'b0) fail("bench: the write meant for the core reset ended after it");
+    wait_lanes_open(300, "short core reset");
+    first = make_op(4, 1, address_pool[1], 3);
+    second = make_op(0, 1, address_pool[1], 3);
+    first.strobe = 8'hff;
+    second.strobe = 8'hff;
+    first.hold = 1;
+    lane_queue[4].push(first);
+    wait_accepted(4, 4, 20, "S2");
+    lane_queue[0].push(second);
+    step(60);
+    if (second.release_cycle >= 0) fail("class-3 store of slice 0 passed the older one of slice 1 after the reload");
+    first.hold = 0;
+    drain(200, "S2");
+    if (memory[address_pool[1][39:3]] !== second.data) fail("same-address class-3 stores reached the banks out of order");
+    settle_config("S2");
+    probe_config("masks after a core reset during a transfer");
+
+    // (d) and (e): a flipped slot bit is fatal, and a write afterwards completes
+    random_traffic(50, 16'h00ff);
+    step(100);
+    inject_next[5].push(INJECT_SLOT_BIT * 100 + 99);
+    for (int waited = 0; waited < 300 && model.fatal_slices == 0; waited++) step();
+    if (model.fatal_slices != 6'b000100) fail($sformatf("flipped slot bit: fatal slices %06b, expected slice 2", model.fatal_slices));
+    step(40);
+    traffic(TRAFFIC_OFF);
+    fab_step(12);
+    expect_error("flipped slot bit");
+    reg_write(8'h30, 32'h0000_aaaa, waits);
+    if (waits != 0) fail($sformatf("write after a fatal error took %0d wait states", waits));
+    expect_status(BIT_PENDING | 10'h040, BIT_IDLE, "after a flipped slot bit");
+    random_phase();
+    core_reset_pulse(16.0);
+    for (int l = 0; l < LANES; l++) lane_offer[l] = null;
+    wait_lanes_open(300, "core reset after a flipped slot bit");
+    settle_config("reload after a flipped slot bit");
+    clear_errors();
+    expect_error("cleared");
+    probe_row(12, "write after a flipped slot bit");
+  endtask
+
+  task automatic test_stalls();
+    real rate;
+    real lowest;
+    // every lane with a response pattern of its own
+    set_config(config_of(16'h0101, 2, 16'h0005), "mixed classes");
+    random_traffic(100, 16'hffff, 24);
+    for (int l = 0; l < LANES; l++) begin
+      rsp_ready_pct[l] = 10 + 4 * l;
+      rsp_stall_limit[l] = 1 + (l * 7) % 40;
+      lane_room[l] = 4 + l % 20;
+    end
+    bank_shuffle = 1;
+    bank_extra_max = 20;
+    step(1500);
+    drain(6000, "independent stalls");
+    for (int l = 0; l < LANES; l++) lane_room[l] = 48;
+    responses_ready(100);
+    bank_shuffle = 0;
+    bank_extra_max = 0;
+    set_config(config_of(16'h0000, -1, 0), "reset values");
+
+    // credits returned 18 cycles after each request still carry the full rate
+    for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_LAG;
+    credit_lag = 18;
+    traffic(TRAFFIC_WORKLOAD);
+    step(400);
+    measure(1000, rate, lowest);
+    $display("FIGURE credit18_ops_per_kcycle_per_slice %0d", int'(rate));
+    if (rate < 0.99 * target_rate())
+      fail($sformatf("credits after 18 cycles: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
+    drain(600, "credit lag");
+    for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_WITH_ANSWER;
+  endtask
+
+  task automatic test_random();
+    mou_config values = new();
+    for (int c = 0; c < CLASSES; c++) if (chance(40)) values.order[c] |= random32()[15:0] & random32()[15:0];
+    values.span = random32()[15:0] & random32()[15:0];
+    set_config(values, "random masks");
+    random_traffic(30 + below(70), 16'hffff, chance(50) ? 16 + below(48) : 0);
+    responses_ready(50 + below(51), 1 + below(30));
+    bank_shuffle = chance(70);
+    bank_extra_max = below(24);
+    for (int k = 0; k < LINKS; k++) credit_mode[k] = chance(50) ? CREDIT_LAG : CREDIT_WITH_ANSWER;
+    credit_lag = 16 + below(3);
+    for (int round = 0; round < 6; round++) begin
+      step(300 + below(300));
+      case (below(5))
+        0: begin
+          write(8'(4 * below(CLASSES)), random32() & 32'h0000_ffff);
+          settle_config("random write");
+        end
+        1: begin
+          write(REG_CLASS_SPAN, random32() & 32'h0000_ffff);
+          settle_config("random span");
+        end
+        2: inject_next[below(LINKS)].push(chance(50) ? INJECT_DATA_BIT * 100 + below(64) : INJECT_BANK_ERROR * 100);
+        4: begin
+          // a detection shortly before a fabric reset may survive it, so none is left pending
+          for (int k = 0; k < LINKS; k++) inject_next[k].clear();
+          step(100);
+          fab_reset_pulse(16.0 + below(20));
+          fab_step(4);
+          settle_config("random fabric reset");
+        end
+        3: begin
+          random_phase();
+          core_reset_pulse(16.0 + below(20));
+          wait_lanes_open(300, "random core reset");
+          settle_config("random core reset");
+        end
+        default: ;
+      endcase
+    end
+    drain(8000, "random");
+    responses_ready(100);
+    bank_shuffle = 0;
+    bank_extra_max = 0;
+    for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_WITH_ANSWER;
+    expect_error("random");
+    check_registers("random");
+    probe_config("random");
+  endtask
+
+  // short run for four-state simulators: no control output may be unknown once a reset has acted
+  task automatic test_power_up();
+    int unknown = 0;
+    random_traffic(30, 16'h00ff);
+    for (int i = 0; i < 3; i++) begin
+      step(150);
+      random_phase();
+      if (i != 1) rst_core_n = 0;
+      if (i != 0) fab_reset_assert();
+      #16;
+      rst_core_n = 1;
+      rst_fab_n = 1;
+      for (int c = 0; c < 60; c++) begin
+        step();
+        if ($isunknown({lane_req_ready, lane_rsp_valid, link_req_valid, ahb_hreadyout, ahb_hresp, scan_out})) unknown++;
+      end
+      wait_lanes_open(300, "power-up run");
+      settle_config("power-up run");
+    end
+    if (unknown != 0) fail($sformatf("control outputs unknown in %0d cycles after a reset", unknown));
+    drain(2000, "power-up run");
+    check_registers("power-up run");
+  endtask
+
+  task automatic run_test();
+    bit [31:0] value;
+    reg_read(REG_ID, value);
+    ot_entries = value[7:0];
+    case (test_name)
+      "workload": test_workload();
+      "cross_latency": test_cross_latency();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "reset_both": test_reset_both();
+      "config_switch": test_config_switch();
+      "errors": test_errors();
+      "credit_starve": test_credit_starve();
+      "review_cases": test_review_cases();
+      "stalls": test_stalls();
+      "random": test_random();
+      "power_up": test_power_up();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
