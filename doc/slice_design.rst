@@ -161,7 +161,11 @@ Allocation is in stamp order, so every allocated entry is older than every waiti
 Cross-slice check
 ~~~~~~~~~~~~~~~~~
 
-Each class has one comparator, which checks the stamp of its oldest uncleared spanning entry against ``token_in_watermark`` of that class (through the input register). When the remote watermark is later than the stamp (``mou_pkg::stamp_older``), the entry's cleared bit is set, and the span ranks of the class move down by one. The stamp of the next spanning entry is then loaded by a search on class and span rank. Two classes are loaded per cycle, the lowest and the highest numbered class that wait for a load, so a class clears at most one entry every two cycles. A spanning entry allocated into a class with no uncleared entry is loaded directly. The stamp compares use the slice index through a register of the slice, because ``cfg_slice_index`` arrives late at the slice pins.
+Each class has one comparator, which checks the stamp of its oldest uncleared spanning entry (span rank 0) against ``token_in_watermark`` of that class (through the input register). When the remote watermark is later than the stamp (``mou_pkg::stamp_older``), the entry's cleared bit is set, and the span ranks of the class move down by one.
+
+Each class also holds a look-ahead register with the stamp of its spanning entry of span rank 1. On a pass the look-ahead moves into the check register, so a class clears one entry per cycle while the remote watermark allows it. The check and look-ahead registers are filled by two searches per cycle on class and span rank (rank 0 for an empty check register, rank 1 for a look-ahead). One search takes the lowest class whose check register is empty, and otherwise the lowest class that needs a look-ahead. The other takes the highest class that needs a look-ahead, and otherwise the highest class whose check register is empty. When a class passes in the cycle in which its look-ahead is searched, the result goes straight into the check register. A class that clears every cycle therefore holds one search, and a class with an empty check register is never kept waiting by look-aheads. A spanning entry allocated into a class with no uncleared entry is loaded directly into the check register.
+
+The stamp compares use the slice index through a register of the slice, because ``cfg_slice_index`` arrives late at the slice pins.
 
 Request queue
 -------------
@@ -203,17 +207,19 @@ Each link starts with 24 credits after reset. A release takes one credit, and ``
    * - Control parity (bits 79:71) is odd
      - Return dropped, fatal
      - 2
-   * - Control parity good, no released and not returned entry of the link has the slot
+   * - No released and not returned entry of the link has the slot
      - Return dropped, fatal
      - 0
-   * - Control parity good, slot found, kind differs from the entry
+   * - Slot found, kind differs from the entry
      - Return dropped, fatal
      - 1
    * - Return accepted and a data parity group is odd
      - Response error bit set
      - 3
 
-Only the control parity bit is reported for a return with bad control parity, because its slot and kind cannot be trusted. After a fatal error the slice holds ``lane_req_ready`` low and keeps working on the operations that it holds.
+Every failing check sets its own bit, so one return can report several. The slot and kind checks use the received fields even when the control parity is wrong. A flipped kind bit, for example, reports both the kind and the control parity error.
+
+After a fatal error the slice holds ``lane_req_ready`` low and keeps working on the operations that it holds.
 
 Status
 ------

@@ -109,8 +109,8 @@ module mou_link_port
 
   always_comb begin
     error_event = '0;
-    error_event[ERR_UNKNOWN_SLOT] = link_rsp_valid && !control_bad && !lookup_hit;
-    error_event[ERR_KIND] = link_rsp_valid && !control_bad && lookup_hit && !kind_ok;
+    error_event[ERR_UNKNOWN_SLOT] = link_rsp_valid && !lookup_hit;
+    error_event[ERR_KIND] = link_rsp_valid && lookup_hit && !kind_ok;
     error_event[ERR_CONTROL_PARITY] = link_rsp_valid && control_bad;
     error_event[ERR_DATA_PARITY] = return_accept && data_bad;
     error_event[ERR_CREDIT_OVERFLOW] = overflow;

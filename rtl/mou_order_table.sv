@@ -574,33 +574,64 @@ module mou_order_table
     end
   end
 
-  // refill of the spanning check: two classes per cycle
-  logic [CLASSES-1:0] refill_need;
+  // refill of the spanning check: two searches per cycle
+  // A class whose check register is empty is served first, so a class that clears every cycle
+  // through its look-ahead cannot hold off another class's check.
+  logic [CLASSES-1:0] need_empty;
+  logic [CLASSES-1:0] need_ahead;
   logic [LINKS-1:0]   refill_valid;
+  logic [LINKS-1:0]   refill_ahead;
   logic [CLASS_W-1:0] refill_class [LINKS];
   logic [TIME_W-1:0]  refill_time [LINKS];
   logic [1:0]         refill_lane [LINKS];
+  logic [ENTRIES-1:0] span_open;
+  logic [ENTRIES-1:0] span_first;
+  logic [ENTRIES-1:0] span_second;
 
-  // the lowest and the highest class in need are found side by side
+  // lowest empty class first on one search, highest look-ahead class first on the other
   always_comb begin
-    refill_valid = '0;
-    refill_class[0] = '0;
-    refill_class[1] = '0;
-    for (int c = CLASSES - 1; c >= 0; c--)
-      if (refill_need[c]) begin
-        refill_valid[0] = 1'b1;
-        refill_class[0] = CLASS_W'(c);
-      end
-    for (int c = 0; c < CLASSES; c++)
-      if (refill_need[c]) begin
-        refill_valid[1] = 1'b1;
-        refill_class[1] = CLASS_W'(c);
-      end
+    logic [CLASS_W-1:0] lowest_empty;
+    logic [CLASS_W-1:0] lowest_ahead;
+    logic [CLASS_W-1:0] highest_empty;
+    logic [CLASS_W-1:0] highest_ahead;
+
+    lowest_empty = '0;
+    lowest_ahead = '0;
+    for (int c = CLASSES - 1; c >= 0; c--) begin
+      if (need_empty[c])
+        lowest_empty = CLASS_W'(c);
+      if (need_ahead[c])
+        lowest_ahead = CLASS_W'(c);
+    end
+    highest_empty = '0;
+    highest_ahead = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (need_empty[c])
+        highest_empty = CLASS_W'(c);
+      if (need_ahead[c])
+        highest_ahead = CLASS_W'(c);
+    end
+
+    refill_valid[0] = |need_empty || |need_ahead;
+    refill_ahead[0] = !(|need_empty);
+    refill_class[0] = |need_empty ? lowest_empty : lowest_ahead;
+    refill_valid[1] = |need_empty || |need_ahead;
+    refill_ahead[1] = |need_ahead;
+    refill_class[1] = |need_ahead ? highest_ahead : highest_empty;
+  end
+
+  // an empty check loads span rank 0, a look-ahead loads span rank 1
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      span_open[e] = valid[e] && span[e] && !cleared[e];
+      span_first[e] = span_rank[e] == '0;
+      span_second[e] = span_rank[e] == CW'(1);
+    end
     for (int k = 0; k < LINKS; k++) begin
       refill_time[k] = '0;
       refill_lane[k] = '0;
       for (int e = 0; e < ENTRIES; e++)
-        if (valid[e] && span[e] && !cleared[e] && span_rank[e] == '0 && class_of[e] == refill_class[k]) begin
+        if (span_open[e] && class_of[e] == refill_class[k] && (refill_ahead[k] ? span_second[e] : span_first[e])) begin
           refill_time[k] = refill_time[k] | time_of[e];
           refill_lane[k] = refill_lane[k] | lane_of[e];
         end
@@ -625,6 +656,9 @@ module mou_order_table
     logic               check_valid_q;
     logic [TIME_W-1:0]  check_time_q;
     logic [1:0]         check_lane_q;
+    logic               ahead_valid_q;
+    logic [TIME_W-1:0]  ahead_time_q;
+    logic [1:0]         ahead_lane_q;
     logic               alloc_head;
     logic               alloc_span_head;
     logic [STAMP_W-1:0] mark_q;
@@ -675,7 +709,8 @@ module mou_order_table
     assign pass[c] = check_valid_q && stamp_older({check_time_q, slice_index, check_lane_q}, remote[c]);
     assign span_left = span_q - CW'(pass[c]);
     assign alloc_span_head = class_span[c] && alloc_count[c] != '0 && span_left == '0;
-    assign refill_need[c] = !check_valid_q && span_q != '0;
+    assign need_empty[c] = !check_valid_q && span_q != '0;
+    assign need_ahead[c] = check_valid_q && !ahead_valid_q && span_q > CW'(1);
 
     always_ff @(posedge clk)
       if (!rst_n)
@@ -685,24 +720,60 @@ module mou_order_table
       else
         span_q <= span_left;
 
+    // search result for this class
+    logic               found;
+    logic [TIME_W-1:0]  found_time;
+    logic [1:0]         found_lane;
+
+    always_comb begin
+      found = 1'b0;
+      found_time = refill_time[1];
+      found_lane = refill_lane[1];
+      if (refill_valid[0] && refill_class[0] == CLASS) begin
+        found = 1'b1;
+        found_time = refill_time[0];
+        found_lane = refill_lane[0];
+      end else if (refill_valid[1] && refill_class[1] == CLASS)
+        found = 1'b1;
+    end
+
+    // A pass moves the look-ahead entry into the check, or the search result when the look-ahead
+    // is being loaded in the same cycle, so a class can clear one entry every cycle.
     always_ff @(posedge clk)
       if (!rst_n)
         check_valid_q <= 1'b0;
-      else if (alloc_span_head || (refill_valid[0] && refill_class[0] == CLASS) || (refill_valid[1] && refill_class[1] == CLASS))
+      else if (alloc_span_head)
         check_valid_q <= 1'b1;
+      else if (!check_valid_q)
+        check_valid_q <= found;
       else if (pass[c])
-        check_valid_q <= 1'b0;
+        check_valid_q <= ahead_valid_q || found;
 
     always_ff @(posedge clk)
       if (alloc_span_head) begin
         check_time_q <= alloc_first_time[c];
         check_lane_q <= alloc_first_lane[c];
-      end else if (refill_valid[0] && refill_class[0] == CLASS) begin
-        check_time_q <= refill_time[0];
-        check_lane_q <= refill_lane[0];
-      end else if (refill_valid[1] && refill_class[1] == CLASS) begin
-        check_time_q <= refill_time[1];
-        check_lane_q <= refill_lane[1];
+      end else if (pass[c] && ahead_valid_q) begin
+        check_time_q <= ahead_time_q;
+        check_lane_q <= ahead_lane_q;
+      end else if (pass[c] || (found && !check_valid_q)) begin
+        check_time_q <= found_time;
+        check_lane_q <= found_lane;
+      end
+
+    // look-ahead: the entry of span rank 1
+    always_ff @(posedge clk)
+      if (!rst_n)
+        ahead_valid_q <= 1'b0;
+      else if (pass[c])
+        ahead_valid_q <= 1'b0;
+      else if (found && check_valid_q)
+        ahead_valid_q <= 1'b1;
+
+    always_ff @(posedge clk)
+      if (found && check_valid_q && !pass[c]) begin
+        ahead_time_q <= found_time;
+        ahead_lane_q <= found_lane;
       end
 
     assign open_count[c] = open_q;
