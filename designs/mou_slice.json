@@ -57,7 +57,8 @@
       "+test=credit_starve",
       "+test=review_cases",
       "+test=stalls",
-      "+test=random"
+      "+test=random",
+      "+test=case_regression"
     ]
   },
   "spec": "doc/specification.rst",

@@ -395,7 +395,7 @@ package mou_ref_pkg;
       incomplete[op.slice_index][op.class_id].push(op);
       awaiting_response[op.lane][op.class_id].push(op);
       live++;
-      if (op.serial == trace_serial || (trace_serial == -2 && op.class_id == 15 && cycle > 6080 && cycle < 6200)) $display("trace cycle %0d: accepted %s", cycle, op.text());
+      if (op.serial == trace_serial) $display("trace cycle %0d: accepted %s", cycle, op.text());
     endfunction
 
     function void record(mou_op op, bit old_bad, bit new_bad, string old_reason, string new_reason);
@@ -472,7 +472,7 @@ package mou_ref_pkg;
       if (credits[k] <= 0) fail($sformatf("link %0d: request for %s without a credit", k, op.text()));
       else credits[k]--;
       check_rules(op);
-      if (op.serial == trace_serial || (trace_serial == -2 && op.class_id == 15 && cycle > 6080 && cycle < 6200)) $display("trace cycle %0d: released %s slot %0d", cycle, op.text(), slot);
+      if (op.serial == trace_serial) $display("trace cycle %0d: released %s in slot %0d", cycle, op.text(), slot);
       op.release_cycle = cycle;
       op.slot = slot;
       outstanding[k][slot] = op;
@@ -503,7 +503,7 @@ package mou_ref_pkg;
       end
       if (data_bad) error_expected[ERROR_DATA_PARITY] = 1;
       op.return_cycle = cycle;
-      if (trace_serial == -2 && op.class_id == 15 && cycle > 6080 && cycle < 6200) $display("trace cycle %0d: returned %s", cycle, op.text());
+      if (op.serial == trace_serial) $display("trace cycle %0d: returned %s", cycle, op.text());
       op.return_data = data;
       op.return_error = error | data_bad;
       outstanding[k][slot] = null;
@@ -563,6 +563,7 @@ package mou_ref_pkg;
       end
       awaiting_response[l][c_found].remove(position);
       op.response_cycle = cycle;
+      if (op.serial == trace_serial) $display("trace cycle %0d: response for %s", cycle, op.text());
       live--;
       responses++;
     endfunction

@@ -136,6 +136,7 @@ module mou_tb;
   int lane_outstanding [LANES];
   int lane_generated [LANES];
   bit [3:0] lane_class [LANES];
+  int lane_link [LANES];
   bit [7:0] lane_next_tag [LANES];
   int rsp_ready_pct [LANES];
   int rsp_stall_limit [LANES];
@@ -181,6 +182,7 @@ module mou_tb;
   int ot_entries;
   longint last_write_cycle;
   bit watch_idle_lanes;
+  longint last_activity;
 
   assign ahb_hready = ahb_hreadyout & !other_slave_busy;
 
@@ -237,7 +239,7 @@ module mou_tb;
       TRAFFIC_SINGLE:
         return make_op(l, (n % 4) == 3, line_address((n + local_lane) % 2), 0);
       TRAFFIC_FIXED:
-        return make_op(l, (n % 3) == 2, line_address((n + local_lane) % 2), lane_class[l]);
+        return make_op(l, (n % 3) == 2, line_address(lane_link[l] >= 0 ? lane_link[l] : (n + local_lane) % 2), lane_class[l]);
       default: begin
         int class_id;
         bit [39:0] address;
@@ -463,6 +465,7 @@ module mou_tb;
       if (lane_req_valid[l] && lane_req_ready[l]) begin
         mou_op op = lane_offer[l];
         lane_offer[l] = null;
+        last_activity = cycle;
         model.accept(op);
         lane_outstanding[l]++;
         lane_accepts[l]++;
@@ -473,6 +476,7 @@ module mou_tb;
         mou_op op;
         if ($isunknown(link_req_payload[128 * k +: 128]))
           fail($sformatf("link %0d: unknown bits in request %032h", k, link_req_payload[128 * k +: 128]));
+        last_activity = cycle;
         op = model.take_request(k, link_req_payload[128 * k +: 128]);
         if (op != null) bank_take(k, op);
       end
@@ -480,6 +484,7 @@ module mou_tb;
     for (int k = 0; k < LINKS; k++)
       if (rsp_drive_valid[k]) begin
         return_outcome_e outcome = model.returned(k, rsp_drive_payload[k]);
+        last_activity = cycle;
         if (outcome == RETURN_FATAL && rsp_drive_op[k] != null) model.drop(rsp_drive_op[k]);
       end
 
@@ -495,6 +500,7 @@ module mou_tb;
         if ($isunknown(shown)) fail($sformatf("lane %0d: unknown bits in response %019h", l, shown));
         if (rsp_ready_now[l]) begin
           model.respond(l, lane_rsp_tag[8 * l +: 8], lane_rsp_data[64 * l +: 64], lane_rsp_error[l]);
+          last_activity = cycle;
           if (lane_outstanding[l] > 0) lane_outstanding[l]--;
           lane_responses[l]++;
           slice_responses[l / 4]++;
@@ -565,6 +571,17 @@ module mou_tb;
     for (int l = first; l <= last; l++) if (lane_offer[l] != null || lane_queue[l].size() > 0) return 0;
     return 1;
   endfunction
+
+  // operations that wait on each other across slices move one step per return and cross-slice path,
+  // so a check for stuck operations waits until nothing has moved for a while
+  task automatic wait_quiet(string label, int quiet = 30, int limit = 1000);
+    int waited = 0;
+    while (cycle - last_activity < quiet && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (cycle - last_activity < quiet) fail($sformatf("%s: the unit did not come to rest within %0d cycles", label, limit));
+  endtask
 
   task automatic wait_accepted(int first, int last, int limit, string label);
     int waited = 0;
@@ -863,7 +880,7 @@ module mou_tb;
       end
     end
     wait_accepted(0, LANES - 1, 100, label);
-    step(40);
+    wait_quiet(label);
     void'(model.check_stuck(label));
 
     for (int s = 0; s < SLICES; s++) credit_withhold[2 * s] = 0;
@@ -882,7 +899,7 @@ module mou_tb;
     if (model.unreleased(0) > 0) fail($sformatf("%s: slice 0 did not release its operations", label));
     for (int c = 0; c < CLASSES; c++) lane_queue[4 + c % 4].push(make_op(4 + c % 4, 0, line_address(c / 4 % 2), c));
     wait_accepted(4, 7, 100, label);
-    step(40);
+    wait_quiet(label);
     void'(model.check_stuck(label));
     release_holds();
     drain(400, label);
@@ -935,6 +952,7 @@ module mou_tb;
       lane_rate[l] = 100;
       lane_room[l] = 48;
       lane_class[l] = 4'(l % CLASSES);
+      lane_link[l] = -1;
       rsp_ready_pct[l] = 100;
       rsp_stall_limit[l] = 0;
       rsp_hold_until[l] = 0;
@@ -970,6 +988,7 @@ module mou_tb;
     fab_release_edges = 0;
     other_slave_busy = 0;
     watch_idle_lanes = 0;
+    last_activity = 0;
     ot_entries = 64;
     last_write_cycle = 0;
     for (int l = 0; l < LANES; l++) begin

@@ -533,10 +533,11 @@
 
   task automatic test_credit_starve();
     mou_op stuck;
+    mou_op held;
     mou_op pair_ops [$];
     bit [39:0] shared = line_address(1);
     longint start;
-    set_config(config_of(16'h0008, -1, 0), "class 3 spanning");
+    set_config(config_of(16'h0009, -1, 0), "classes 0 and 3 spanning");
 
     // link 0 of slice 0 loses its credits with a class-3 store at the head
     credit_withhold[0] = 1;
@@ -544,13 +545,20 @@
     for (int waited = 0; waited < 200 && model.credits[0] != 0; waited++) step();
     if (model.credits[0] != 0) fail("link 0 did not use its credits");
     stuck = make_op(0, 1, line_address(0), 3);
+    held = make_op(2, 0, line_address(1), 0);
+    held.hold = 1;
     lane_queue[0].push(stuck);
-    wait_accepted(0, 0, 20, "stuck operation");
+    lane_queue[2].push(held);
+    wait_accepted(0, 2, 20, "stuck operation");
     start = stuck.accept_cycle;
     step(10);
     lane_queue[4].push(make_op(4, 0, line_address(0), 3));
-    for (int l = 8; l < 20; l++) lane_class[l] = 4'(1 + l % 2);
-    traffic(TRAFFIC_FIXED, 3, 8, 19);
+    for (int l = 8; l < 16; l++) lane_class[l] = 4'(1 + l % 2);
+    traffic(TRAFFIC_FIXED, 3, 8, 15);
+
+    // a class-0 load whose return is held, with slice 4 offering class 0 whenever its ports allow
+    for (int l = 17; l < 20; l++) lane_class[l] = 0;
+    traffic(TRAFFIC_FIXED, 100, 17, 19);
 
     // idle lanes stay open until the lag reaches the guard
     watch_idle_lanes = 1;
@@ -577,6 +585,7 @@
     // hold past 2^15 cycles, then give the credits back
     wait_cycles(2 * GUARD_LAG + 500 - (cycle - start));
     expect_status(BIT_AGE_HOLD, 0, "age guard past 2^15 cycles");
+    held.hold = 0;
     credit_withhold[0] = 0;
     drain(4000, "after the age guard");
     fab_step(14);
@@ -617,7 +626,8 @@
           int class_id = i == 0 ? round : (round + i) % CLASSES;
           lane_queue[4 * s + i].push(make_op(4 * s + i, (i + round) % 2, line_address(0), class_id));
         end
-      step(30);
+      wait_accepted(0, LANES - 1, 50, "bursts");
+      wait_quiet($sformatf("burst behind a blocked head, round %0d", round));
       void'(model.check_stuck($sformatf("burst behind a blocked head, round %0d", round)));
       for (int s = 0; s < SLICES; s++) credit_withhold[2 * s + 1] = 0;
       drain(300, "bursts");
@@ -738,6 +748,92 @@
     for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_WITH_ANSWER;
   endtask
 
+  // counterexamples of the protocol models, as directed cases
+  task automatic test_case_regression();
+    real rate;
+    mou_op older;
+    mou_op younger;
+
+    // payload written before release: old payloads in the slots, then two classes in one cycle on one link
+    set_config(config_of(16'h0001, -1, 0), "class 0 spanning");
+    for (int round = 0; round < 8; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        lane_class[4 * s] = 2;
+        lane_class[4 * s + 1] = 3;
+        lane_link[4 * s] = round % 2;
+        lane_link[4 * s + 1] = round % 2;
+        traffic(TRAFFIC_FIXED, 100, 4 * s, 4 * s + 1);
+      end
+      step(40);
+      drain(400, "old payloads");
+      for (int s = 0; s < SLICES; s++) begin
+        lane_queue[4 * s].push(make_op(4 * s, round % 3 == 0, line_address(round % 2), 0));
+        lane_queue[4 * s + 1].push(make_op(4 * s + 1, round % 3 == 1, line_address(round % 2), 1));
+      end
+      wait_accepted(0, LANES - 1, 50, "payload written before release");
+      wait_quiet("payload written before release");
+      void'(model.check_stuck("payload written before release"));
+      drain(200, "payload written before release");
+    end
+    for (int l = 0; l < LANES; l++) lane_link[l] = -1;
+
+    // allocation in a release cycle: one class on one link with the bank answering at once
+    set_config(config_of(16'h0000, -1, 0), "reset values");
+    bank_latency = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      lane_class[4 * s] = 0;
+      lane_class[4 * s + 1] = 0;
+      lane_link[4 * s] = 0;
+      lane_link[4 * s + 1] = 0;
+      traffic(TRAFFIC_FIXED, 100, 4 * s, 4 * s + 1);
+    end
+    step(100);
+    begin
+      int previous [LINKS];
+      real lowest = 1.0e9;
+      for (int k = 0; k < LINKS; k += 2) previous[k] = link_requests[k];
+      step(500);
+      for (int k = 0; k < LINKS; k += 2) begin
+        rate = 1000.0 * (link_requests[k] - previous[k]) / 500;
+        if (rate < lowest) lowest = rate;
+      end
+      $display("FIGURE one_link_ops_per_kcycle %0d", int'(lowest));
+      if (lowest < 0.99 * 1000.0)
+        fail($sformatf("one class on one link: %0.1f requests per 1000 cycles, specified one per cycle", lowest));
+    end
+    drain(400, "allocation in a release cycle");
+    bank_latency = 16;
+    for (int l = 0; l < LANES; l++) lane_link[l] = -1;
+
+    // array obligation: lane 0 holds its responses while slice 0 is full of completed class-0 operations
+    set_config(config_of(16'h0001, -1, 0), "class 0 spanning");
+    rsp_hold_until[0] = cycle + 200;
+    for (int i = 0; i < 30; i++) lane_queue[0].push(make_op(0, i % 2, line_address(i % 2), 0));
+    step(120);
+    younger = make_op(4, 0, line_address(0), 0);
+    lane_queue[4].push(younger);
+    drain(1000, "array obligation");
+    if (younger.release_cycle < 0) fail("class-0 operation of slice 1 never released behind a held lane");
+
+    // returns out of order: the younger return first, the older response first
+    for (int s = 0; s < SLICES; s++) begin
+      older = make_op(4 * s, 0, line_address(s % 2), 0);
+      younger = make_op(4 * s, 1, line_address(s % 2), 0);
+      older.hold = 1;
+      lane_queue[4 * s].push(older);
+      lane_queue[4 * s].push(younger);
+      wait_accepted(4 * s, 4 * s, 20, "returns out of order");
+      for (int waited = 0; waited < 100 && younger.return_cycle < 0; waited++) step();
+      step(10);
+      older.hold = 0;
+      drain(200, "returns out of order");
+      if (younger.return_cycle < 0 || older.return_cycle <= younger.return_cycle)
+        fail($sformatf("bench: returns on lane %0d were not reordered", 4 * s));
+      if (older.response_cycle < 0 || younger.response_cycle <= older.response_cycle)
+        fail($sformatf("lane %0d: the younger class-0 response came first", 4 * s));
+    end
+  endtask
+
   task automatic test_random();
     mou_config values = new();
     for (int c = 0; c < CLASSES; c++) if (chance(40)) values.order[c] |= random32()[15:0] & random32()[15:0];
@@ -829,6 +925,7 @@
       "stalls": test_stalls();
       "random": test_random();
       "power_up": test_power_up();
+      "case_regression": test_case_regression();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
