@@ -1,4 +1,4 @@
-include = "signoff/mou_slice.limits.toml"
+include = ["signoff/mou_slice.limits.toml", "signoff/mou_slice.feed_points.toml"]
 design = "designs/mou_slice.json"
 
 [files]
@@ -77,5 +77,9 @@ reason = "flops are swapped after the floorplan and chains are stitched by locat
 
 [power]
 mode = "func"
-# placeholder: the feed points are the via-stack sites that the top provides over the slice, and
-# come from the floorplan's feed-point list once it is written; until then the grid is fed at its pins
+
+# The slice is fed only where the top's via stacks land on its M5 straps. The power grid stage
+# writes these sites, and the committed copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/mou_slice.feed_points.toml"
+built = "build/mou_slice/feed_points.toml"
