@@ -19,3 +19,9 @@ check-xprop:
 
 check-xprop-selftest:
 	$(call expect_fail,xprop,( $(call xprop_run,tests/cases/checks_xprop_unreset.sv,$(CHECK_DIR)/xprop_selftest) ))
+
+# scan shift
+# The netlist runs from X with the kit's cell models and no specify blocks.
+# $(call scan_simulate,FOLDER)
+scan_simulate = $(SIMULATOR) sim -nospecify -f $(1)/sources.f --top scan_tb --seed 1 --threads $(THREADS) \
+    > $(1)/sim.log 2>&1
