@@ -31,6 +31,10 @@ Both levels are judged by the sign-off command, each with its own configuration 
      - No control output of ``mou_top`` unknown after reset
      - The RTL, the register file model and the kit's model of the clock gate cell
      - ``checks_xprop_unreset.sv``
+   * - ``check-scan``
+     - Every scan chain of both levels returns its input at ``scan_out`` after exactly its length in cycles, with the polarity that its netlist gives
+     - Final netlist and ``reports/scan_chains.txt`` of both levels, the kit's cell models, the register file model
+     - The slice netlist with one chain shortened, made at run time
 
 ``make checks`` runs every check and fails if any of them does. The limits and the default inputs are make variables in ``tests/checks/checks.mk`` and can be pointed at another build on the command line.
 
@@ -61,6 +65,9 @@ Each check has a target ``check-NAME-selftest`` that runs it on a small bad case
    * - ``check-xprop-selftest``
      - A stand-in ``mou_top`` whose link request register has no reset
      - FAIL, 12 unknown control output bits
+   * - ``check-scan-selftest``
+     - The slice's final netlist with two neighbouring flip-flops in the middle of chain 3 left out, which shortens the chain by two cycles and keeps its polarity. The unchanged netlist must pass.
+     - FAIL for chain 3, whose output follows the input 2 cycles early
 
 Vt mix
 ------
@@ -109,6 +116,19 @@ Four-state simulation after reset
 ---------------------------------
 
 The simulator runs ``mou_top`` from its RTL in four states. Both resets are held for 32 ns, twice the specification's least reset length, and then released. Every handshake input is idle and every payload input is unknown throughout, so that an unknown control output can also come from data that reaches control logic while no transfer is offered. For 200 ``clk_core`` cycles after reset the testbench counts the unknown bits of ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` between clock edges, and for 70 ``clk_fab`` cycles those of ``ahb_hreadyout`` and ``ahb_hresp``. The figure is the worst count, and it must be 0. The testbench is ``tests/checks/xprop_tb.sv``, and its make rule stands with the simulator's other commands under ``tools/``.
+
+Scan shift
+----------
+
+Each level's final netlist is simulated in the shift mode with the kit's cell models and without their specify blocks, so every cell has zero delay. ``test_mode`` and ``scan_en`` are held at 1, the resets are low for four cycles and then released, and both clocks run at 100 MHz with ``clk_fab`` 3 ns behind ``clk_core``. Every other input is held at 0. All chains then shift at once, each on the clock of its flip-flops. Each chain gets a 31-bit maximal-length sequence from a seed of its own, driven a quarter period after every rising edge, and its output is sampled at the same point. The output must repeat the input exactly the chain's length in cycles later, for 256 cycles. Such a sequence has no period shorter than 2^31 - 1 bits and no run longer than 31 equal bits, so a chain that is shorter or longer by any number of cycles, or of the wrong polarity, fails on many of the 256 bits. For a failing chain the testbench tries every lag within 64 cycles of the expected one, in both polarities, and reports the one that fits.
+
+The length of each chain is read from the level's ``reports/scan_chains.txt``, and its polarity from the netlist. The ASAP7 scan flip-flop has only ``QN``, and repair adds inverters on chain nets, so the polarity differs from chain to chain. The check traces each chain from ``scan_out[i]`` back to ``scan_in[i]`` through buffers, inverters, scan flip-flops (from ``QN`` to ``SI``) and lockup latches, and counts the inversions. The trace must reach ``scan_in[i]``, meet the report's flip-flops in the report's order, and find every flip-flop on the report's clock. A difference is reported with the chain and fails the check even when the simulation passes. Because the length comes from the report and the polarity from the netlist, a chain that differs from its report also fails in the simulation.
+
+The top is judged on its chains 0 to 7. With ``SCAN_TOP_SLICES=netlist``, the default, the slice's final netlist stands in for every instance of ``mou_slice``, and the top's scan ports 8 to 55 are judged as well. Port ``8+8*s+i`` must pass chain ``i`` of exactly one slice instance, each group of eight ports must pass the same instance, and the expected length is that of the slice's chain. With ``SCAN_TOP_SLICES=quiet`` the slices are replaced by a model that ties every output low, and only chains 0 to 7 are judged. On one core, in a run of ``make check-scan`` on the routed slice and on the top after its clock tree, the slice took 7 s, the top with six slice netlists 20 s and the top with the quiet model 9 s. A netlist without a clock tree runs far slower, because one clock net then loads every flip-flop (59 s for the placed top with the quiet model).
+
+The kit has cell models for the RVT cells only. Because the LVT and SLVT cells have the same functions, the check writes a file that maps every LVT and SLVT cell of the netlists to its RVT model. The netlists must contain no physical cells, which the finishing stage leaves out of ``final.v``. The inputs can be pointed elsewhere with ``SCAN_SLICE_NETLIST`` and ``SCAN_TOP_NETLIST``, and each report is then read from ``reports/scan_chains.txt`` beside the netlist unless ``SCAN_SLICE_REPORT`` or ``SCAN_TOP_REPORT`` is given. The trace, the generated testbench files and the simulator's log are written to ``build/checks/scan/<level>/``. The chain trace and the generated files come from ``tests/checks/scan_chains.py``, the testbench is ``tests/checks/scan_tb.sv``, and the simulator's command stands under ``tools/``. ``make check-scan-slice`` and ``make check-scan-top`` run one level each.
+
+The simulation has zero delay, so it shows how the chains are connected but not their timing, which the sign-off command times in the shift mode. A chain that mixes ``clk_core`` and ``clk_fab`` flip-flops would still shift here, because both clocks run at the same rate, and only the trace catches it. The netlists have no falling-edge flip-flops and no lockup latches, so the expected lag of a chain that changes edge is computed by the trace but has never been exercised in the simulation. Capture with ``scan_en`` low is not simulated.
 
 Clock-path slew
 ---------------

@@ -1,4 +1,4 @@
-CHECKS := check-slvt check-flat-timing check-layer-rc check-correlation check-xprop
+CHECKS := check-slvt check-flat-timing check-layer-rc check-correlation check-xprop check-scan
 CHECK_SELFTESTS := $(addsuffix -selftest,$(CHECKS))
 CHECK_DIR := build/checks
 
@@ -123,6 +123,59 @@ check-correlation:
 check-correlation-selftest:
 	$(call expect_fail,correlation,tclsh tests/checks/correlation.tcl $(CORRELATION_LIMIT_PS) \
 	    tests/cases/checks_correlation_grt_timing.rpt tests/cases/checks_correlation_report.json $(CORRELATION_FIGURE))
+
+# scan shift
+# Each level's final netlist shifts its chains from scan_in to scan_out. With SCAN_TOP_SLICES set
+# to netlist the top runs with the slice netlist, and its scan ports 8 to 55 are judged through the
+# slices' chains. With quiet, a model that ties every output low stands in for the slices.
+SCAN_CHAINS ?= 8
+SCAN_SLICE_NETLIST ?= build/mou_slice/final.v
+SCAN_SLICE_REPORT ?= $(dir $(SCAN_SLICE_NETLIST))reports/scan_chains.txt
+SCAN_TOP_NETLIST ?= build/mou_top/final.v
+SCAN_TOP_REPORT ?= $(dir $(SCAN_TOP_NETLIST))reports/scan_chains.txt
+SCAN_TOP_SLICES ?= netlist
+SCAN_MODELS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) model/fakeregfile_64x64.v
+SCAN_BROKEN_CHAIN ?= 3
+SCAN_DIR = $(CHECK_DIR)/scan
+SCAN_TOP_OPTIONS = --block-netlist $(SCAN_SLICE_NETLIST) --block-report $(SCAN_SLICE_REPORT) \
+    $(if $(filter netlist,$(SCAN_TOP_SLICES)),--through)
+
+# $(call scan_level,LEVEL,NETLIST,REPORT,OPTIONS,FOLDER)
+define scan_level
+mkdir -p $(5); \
+$(PIN) python3 tests/checks/scan_chains.py prepare --top $(1) --netlist $(2) --report $(3) $(4) \
+    --models $(SCAN_MODELS) --chains $(SCAN_CHAINS) --bench tests/checks/scan_tb.sv --out $(5) \
+    > $(5)/prepare.log 2>&1 || { tail -n 3 $(5)/prepare.log; exit 2; }; \
+rm -f $(5)/sim.log; $(call scan_simulate,$(5)); \
+python3 tests/checks/scan_chains.py judge --out $(5) --status $$?
+endef
+
+scan_slice = $(call scan_level,mou_slice,$(SCAN_SLICE_NETLIST),$(SCAN_SLICE_REPORT),,$(SCAN_DIR)/mou_slice)
+scan_top = $(call scan_level,mou_top,$(SCAN_TOP_NETLIST),$(SCAN_TOP_REPORT),$(SCAN_TOP_OPTIONS),$(SCAN_DIR)/mou_top)
+
+.PHONY: check-scan-slice check-scan-top
+check-scan-slice:
+	@$(scan_slice)
+
+check-scan-top:
+	@$(scan_top)
+
+# both levels run, and the worse result stands
+check-scan:
+	@( $(scan_slice) ); slice=$$?; ( $(scan_top) ); top=$$?; \
+	exit $$(( slice > top ? slice : top ))
+
+# The bad case is the slice netlist with two neighbouring flip-flops of one chain left out,
+# which keeps the chain's polarity and shortens it by two cycles. The simulation must fail that
+# chain, and the netlist that it was made from must pass.
+check-scan-selftest:
+	@mkdir -p $(SCAN_DIR)/selftest
+	@$(PIN) python3 tests/checks/scan_chains.py break --netlist $(SCAN_SLICE_NETLIST) --report $(SCAN_SLICE_REPORT) \
+	    --chain $(SCAN_BROKEN_CHAIN) --output $(SCAN_DIR)/selftest/broken.v
+	$(call expect_pass,scan,( $(scan_slice) ))
+	$(call expect_fail,scan,( $(call scan_level,mou_slice,$(SCAN_DIR)/selftest/broken.v,$(SCAN_SLICE_REPORT),,$(SCAN_DIR)/selftest) ))
+	@grep -q '^check-scan: FAIL .*chain $(SCAN_BROKEN_CHAIN) [0-9]* of [0-9]* bits wrong' $(CHECK_DIR)/scan-selftest.out \
+	    || { echo "check-scan-selftest: FAIL (the simulation did not fail chain $(SCAN_BROKEN_CHAIN))"; exit 1; }
 
 # four-state simulation after reset
 include tools/checks_sim.mk
