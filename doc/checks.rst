@@ -105,7 +105,7 @@ Fitted table
        LEFS=$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef \
        openroad -no_init -exit flow/tech/fit_layer_rc.tcl
 
-This writes ``build/tech/layer_rc_fitted.tcl`` and ``build/tech/layer_rc_fitted.tsv``. The flow's technology generator takes the fitted table as its source (``make tech LAYER_RC_SOURCE=build/tech/layer_rc_fitted.tcl``) and replaces the platform's figures of every layer that it names. A fit is only as good as the layout it came from, so the table is fitted on a routed slice and the check is run again on the next routed slice, which was placed and routed with the fitted values.
+This writes ``build/tech/layer_rc_fitted.tcl`` and ``build/tech/layer_rc_fitted.tsv``. ``make fit-layer-rc`` runs it on the routed slice and commits the table as ``flow/tech/layer_rc_fit.tcl``, which the flow's technology generator then takes as its source, replacing the platform's figures of every layer that it names. A fit is only as good as the layout it came from, so the table is fitted on a routed slice and the check is run again on the next routed slice, which was placed and routed with the fitted values.
 
 Correlation
 -----------

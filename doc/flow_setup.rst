@@ -155,7 +155,9 @@ Layer RC
 
 The platform's fit gave M1 a negative capacitance, which it replaced by a negligible positive value. M1 wires are short, but their capacitance is missing from every pre-route estimate until the fit below replaces it.
 
-The specification requires the pre-route resistance and capacitance of each layer to lie within 5% of OpenRCX extraction on a routed slice. That fit has not been made yet. When it is, its result is committed as ``flow/tech/layer_rc_fit.tcl``, a file of ``set_layer_rc`` commands for the layers it covers. The generator reads the platform's values first and replaces those of every layer that the fit names, and make picks the fit up on its own (``LAYER_RC_SOURCE``), so that every stage after it is run again.
+The specification requires the pre-route resistance and capacitance of each layer to lie within 5% of OpenRCX extraction on a routed slice. ``make fit-layer-rc`` extracts the routed slice (``build/mou_slice/7_final.def``) and writes ``flow/tech/layer_rc_fit.tcl``, a generated file of ``set_layer_rc`` commands for M2 to M5, which is committed. The generator reads the platform's values first and replaces those of every layer that the fit names, and make picks the fit up on its own (``LAYER_RC_SOURCE``), so that every stage after it is run again. M1 carries too little wire in the slice to be fitted, and M6 and M7 are fitted on the routed top.
+
+The committed fit was taken on the slice of commit ``dfba6a7``, which had been routed with the platform's figures. Against that extraction the platform's values were off by up to +46.8% (M2 resistance) and -13.6% (M5 capacitance). After the fit, the slice was placed and routed again, and the next extraction lay within 0.8% of the table on every layer (``check-layer-rc``, run on the slice routed from the fitted table).
 
 Synthesis
 ---------
