@@ -167,7 +167,7 @@ dict for {inst pins} $memories {
 
   set name memory_clock_$index
   set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] $name]
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net

@@ -4,6 +4,10 @@ source [file join $flow_dir scripts scan.tcl]
 open_stage 3_pdn SS
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
+# Sign-off asks for a buffer at every port that switches, so that a level's views do not depend
+# on what drives or loads its pins at the next level.
+buffer_ports
+
 global_placement -timing_driven -density $place(density)
 
 # chains follow the first placement

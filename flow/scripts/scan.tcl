@@ -168,6 +168,24 @@ proc port_net {name} {
 proc drive_port {name net} {
   set bterm [[block] findBTerm $name]
   set old [$bterm getNet]
+
+  # a port buffer stays, and the chain's end takes the place of the tie at its input
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        set tie [$input getNet]
+        $input disconnect
+        $input connect $net
+        if {$tie ne "NULL"} {
+          remove_unread $tie
+        }
+        return
+      }
+    }
+  }
+
   $bterm disconnect
   $bterm connect $net
   if {$old ne "NULL" && $old ne $net} {
@@ -339,7 +357,7 @@ proc buffer_scan_enable {} {
     foreach group $groups {
       set name scan_enable_${level}_$count
       set buffer [odb::dbInst_create $block [find_master $scan(buffer)] $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_out]
       foreach item $group {
         set iterm [lindex $item 2]
         $iterm disconnect
