@@ -86,25 +86,25 @@ Review of the specification
    * - S1
      - A lane holds back its responses until another lane's operation is accepted. Its entries stay allocated, its slice fills and stops allocating, and its spanning-class watermarks then stall the other five slices, which deadlocks the unit.
      - serious
-     - Fixed in the specification (Obligations of the array and the cache banks): the array issues only with room for the response, so a lane's ``lane_rsp_ready`` never waits on another lane. RTL and test status in the run records.
-     - ``+test=ordering``: ``lane_rsp_ready`` stalled independently on every lane
+     - Fixed in the specification (Obligations of the array and the cache banks): the array issues only with room for the response, so a lane's ``lane_rsp_ready`` never waits on another lane. The RTL follows the rule, and the run named here passes on it.
+     - ``+test=stalls``: ``lane_rsp_ready`` stalled independently on every lane; ``+test=case_regression``: lane 0 holds its responses while a class-0 operation of slice 1 must still be released
    * - S2
      - A short core reset ends while the fabric side still holds the request of a transfer started before it, and the core takes that old transfer as the reload.
      - serious
-     - Fixed in the specification (Resets, Reset length): the core first waits to see the request low, and the reset lasts at least 16 ns so the fabric side can drop it. RTL and test status in the run records.
+     - Fixed in the specification (Resets, Reset length): the core first waits to see the request low, and the reset lasts at least 16 ns so the fabric side can drop it. The RTL follows the rule, and the run named here passes on it.
      - ``+test=review_cases``
    * - S3
      - The stamp counter stops one cycle before the lane ports close. An operation accepted on a low lane in that last open cycle shares its time with an operation accepted the cycle before on a higher lane, ranks older than it, and cross-slice order is reversed.
      - serious
-     - Fixed in the specification (Stamps, Age guard): the counter advances in every cycle with an open port and stops only once every port shows closed. RTL and test status in the run records.
+     - Fixed in the specification (Stamps, Age guard): the counter advances in every cycle with an open port and stops only once every port shows closed. The RTL follows the rule, and the run named here passes on it.
      - ``+test=credit_starve``
    * - S4
      - Return parity covers control and data together, so a flipped data bit cannot be told from a flipped slot bit, and either a data error stops the unit or a control error passes.
      - serious
-     - Fixed in the specification (Errors): a control parity bit of its own over slot, error and kind. RTL and test status in the run records.
+     - Fixed in the specification (Errors): a control parity bit of its own over slot, error and kind. The RTL follows the rule, and the run named here passes on it.
      - ``+test=errors``
    * - S5
      - After a fatal link error the slices never drain, so a configuration write waits for a switch point that never comes and holds ``ahb_hreadyout`` low, hanging the AHB bus.
      - serious
-     - Fixed in the specification (Errors): after a fatal error, writes complete at once, including one already waiting, and reach the core with the reload after the core reset. RTL and test status in the run records.
+     - Fixed in the specification (Errors): after a fatal error, writes complete at once, including one already waiting, and reach the core with the reload after the core reset. The RTL follows the rule, and the run named here passes on it.
      - ``+test=errors``
