@@ -75,6 +75,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped after the floorplan and chains are stitched by location after global placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice receives its reset already synchronized from the top, where test_mode bypasses the synchronizers, and its clock gates are opened in shift by scan_en; the pin stays in the slice's port list of the plan"
+
 [power]
 mode = "func"
 
