@@ -34,6 +34,7 @@ checkpoint_place := 4_place
 checkpoint_cts := 5_cts
 checkpoint_route := 6_route
 checkpoint_finish := 7_final
+checkpoint_eco := 8_eco
 short_mou_slice := slice
 short_mou_top := top
 
@@ -134,12 +135,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 # layout stages
-STAGE_SCRIPTS := $(foreach stage,$(STAGES),flow/scripts/$(stage).tcl)
+STAGE_SCRIPTS := $(foreach stage,$(STAGES) eco,flow/scripts/$(stage).tcl)
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 ABSTRACT_STAGE ?= 7_final
 VIEWS := lef SS TT FF
 SLICE_VIEWS := build/mou_slice/mou_slice.lef $(foreach corner,SS TT FF,build/mou_slice/mou_slice_$(corner).lib)
 EXTRA_INPUTS_mou_top_floorplan := $(SLICE_VIEWS)
+EXTRA_INPUTS_mou_slice_finish := flow/scripts/gds.py
+EXTRA_INPUTS_mou_top_finish := flow/scripts/gds.py build/mou_slice/final.gds
 
 stage_env = env DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=build/$(1)/synth.v \
     SDC="$(strip $(call sdc_of,$(1)))" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/hooks
@@ -166,7 +169,8 @@ $(foreach level,$(LEVELS),\
     $(eval $(call stage_rules,$(level),place,3_pdn.odb))\
     $(eval $(call stage_rules,$(level),cts,4_place.odb))\
     $(eval $(call stage_rules,$(level),route,5_cts.odb))\
-    $(eval $(call stage_rules,$(level),finish,6_route.odb)))
+    $(eval $(call stage_rules,$(level),finish,6_route.odb))\
+    $(eval $(call stage_rules,$(level),eco,7_final.odb)))
 
 # slice views for the top, one corner a session
 build/mou_slice/views.inputs: FORCE build/mou_slice/$(ABSTRACT_STAGE).odb

@@ -182,7 +182,7 @@ The slice's abstract and its timing views for the top are written after the fini
 ECO
 ---
 
-A change after RTL freeze is made by ``eco.tcl`` on the finished checkpoint, so that the frozen scripts still rebuild the database. The stage reads ``7_final`` (``ECO_FROM`` names another) with both corners. Its parasitics are sign-off's own: the files ``SS.spef`` and ``FF.spef`` in ``ECO_SPEF_DIR``, by default ``build/signoff/<level>/parasitics``, each read for its corner. Where they are missing the stage extracts the layout itself and says so.
+A change after RTL freeze is made by ``eco.tcl`` on the finished checkpoint, so that the frozen scripts still rebuild the database. ``make eco-slice`` and ``make eco-top`` run it, and like every stage it is redone when its inputs change. The stage reads ``7_final`` (``ECO_FROM`` names another) with both corners. Its parasitics are sign-off's own: the files ``SS.spef`` and ``FF.spef`` in ``ECO_SPEF_DIR``, by default ``build/signoff/<level>/parasitics``, each read for its corner. Where they are missing the stage extracts the layout itself and says so.
 
 The stage then:
 
@@ -194,7 +194,7 @@ The stage then:
 6. routes in detail, with the same seed and iterations as the route stage, and writes ``eco_drc.rpt``;
 7. fills the rows again, connects the supplies and writes ``8_eco``.
 
-``eco.rpt`` gives the router's violations, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The ECO checkpoint then goes through the same picture and stream as the finish stage.
+``eco.rpt`` gives the router's violations, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The stage writes no picture or GDS of its own, so sign-off reads ``7_final`` until an ECO is taken into a level's configuration together with a stream of ``8_eco``.
 
 Margins
 -------
