@@ -13,12 +13,23 @@ if {$stage eq ""} {
 }
 set tree_built [expr {$stage in {5_cts 6_route 7_final}}]
 open_stage $stage {SS FF} $tree_built
-if {$stage in {6_route 7_final}} {
+set lines [list "stage $stage"]
+
+# A routed level is judged on the parasitics that the flow extracted from it, each corner read
+# on its own. Global-route estimates stand in only where extraction refused the layout.
+set spef [file join $build_dir $stage.spef]
+if {$stage in {6_route 7_final} && [file exists $spef]} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  lappend lines "parasitics extracted"
+} elseif {$stage in {6_route 7_final}} {
   estimate_parasitics -global_routing
+  lappend lines "parasitics global_route"
 } else {
   estimate_parasitics -placement
+  lappend lines "parasitics placement"
 }
-set lines [list "stage $stage"]
 
 # endpoints without a timing check
 # An input port that drives nothing is listed by the timer as an endpoint. Those are counted
