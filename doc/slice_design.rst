@@ -11,7 +11,7 @@ Slice micro-architecture
      - Contents
    * - Ingress
      - ``mou_ingress``
-     - Four lane buffers, the arrival order, allocation and one staging buffer per link
+     - Four lane buffers, the arrival order, the oldest waiting operation of each class, allocation and one staging buffer per link
    * - Ordering table
      - ``mou_order_table``
      - Entries, dependency and age matrices, release, per-class heads, watermark and cross-slice check
@@ -92,6 +92,8 @@ Every cycle with at least one arrival pushes its lane mask into an arrival-order
 
 At most one operation per lane and four per cycle are allocated. The free entry of quarter *q* (entries with index mod 4 equal to *q*) is picked one cycle ahead and held until it is used.
 
+The ingress also finds, for every class, the oldest operation of that class in the lane buffers, for the watermark. Within a lane the buffer order is the stamp order. Between lanes, each pair of slots in different lanes has an age bit (96 in all), written when either slot is written, because a new operation is younger than every operation already held. Slots written in the same cycle carry the same time value, and the one on the lower lane is the older. A held operation is the oldest of its class when no older held operation has the same class, and each class takes the stamp of that operation. The search reads only the lane buffers, their pointers and the age bits, and does not depend on this cycle's allocation.
+
 The staging buffer of each link holds ``STAGE_DEPTH`` (4) payloads with their entry number. It writes one payload per cycle into the request queue, at the slot that the free list of the link offers, and the entry then records the slot and sets its payload-written bit. A release can only pick an entry whose payload-written bit is set, so a release never reads a slot before its payload is written.
 
 Ordering table
@@ -153,10 +155,10 @@ Each class keeps the count of its incomplete entries and the stamp of the oldest
 The watermark of class *c*, registered at ``token_out_watermark``, is:
 
 * the head stamp of *c*, if *c* has an incomplete entry after this cycle's completions,
-* otherwise the stamp of the oldest operation waiting for allocation, of any class,
+* otherwise the stamp of the oldest class-*c* operation waiting for allocation,
 * otherwise the frontier ``{time_stamp, 0}``.
 
-Allocation is in stamp order, so every allocated entry is older than every waiting operation, and the watermark is never later than the oldest incomplete class-*c* operation of the slice. An entry allocated in the current cycle is covered by the waiting operation until the next cycle. Taking the oldest waiting operation of any class keeps the watermark of a class older than it needs to be only while operations wait for allocation.
+Allocation is in stamp order, so every allocated entry is older than every waiting operation, and the watermark is never later than the oldest incomplete class-*c* operation of the slice. An entry allocated in the current cycle is covered by its waiting operation until the next cycle. Operations of other classes in the lane buffers do not hold the watermark back. A spanning operation in another slice is therefore not delayed by them, which the 10-cycle bound from acceptance to ``link_req_valid`` needs when operations of several classes are accepted in one cycle.
 
 Cross-slice check
 ~~~~~~~~~~~~~~~~~

@@ -4,48 +4,48 @@ module mou_ingress
   parameter int ENTRIES = OT_ENTRIES,
   localparam int EW = $clog2(ENTRIES)
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     test_enable,
-  input  logic                     stop,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_enable,
+  input  logic                      stop,
 
-  input  logic [LANES-1:0]         lane_req_valid,
-  output logic [LANES-1:0]         lane_req_ready,
-  input  logic [LANES-1:0]         lane_req_store,
-  input  logic [LANES*ADDR_W-1:0]  lane_req_addr,
-  input  logic [LANES*DATA_W-1:0]  lane_req_data,
-  input  logic [LANES*STRB_W-1:0]  lane_req_strobe,
-  input  logic [LANES*CLASS_W-1:0] lane_req_class,
-  input  logic [LANES*TAG_W-1:0]   lane_req_tag,
-  input  logic [TIME_W-1:0]        time_stamp,
+  input  logic [LANES-1:0]          lane_req_valid,
+  output logic [LANES-1:0]          lane_req_ready,
+  input  logic [LANES-1:0]          lane_req_store,
+  input  logic [LANES*ADDR_W-1:0]   lane_req_addr,
+  input  logic [LANES*DATA_W-1:0]   lane_req_data,
+  input  logic [LANES*STRB_W-1:0]   lane_req_strobe,
+  input  logic [LANES*CLASS_W-1:0]  lane_req_class,
+  input  logic [LANES*TAG_W-1:0]    lane_req_tag,
+  input  logic [TIME_W-1:0]         time_stamp,
 
-  input  logic [LANES-1:0]         candidate_valid,
-  input  logic [LANES*EW-1:0]      candidate_entry,
-  output logic [LANES-1:0]         alloc_use,
-  output logic [LANES*2-1:0]       alloc_order,
-  output logic [LANES*2-1:0]       alloc_lane,
-  output logic [LANES*CLASS_W-1:0] alloc_class,
-  output logic [LANES-1:0]         alloc_link,
-  output logic [LANES-1:0]         alloc_store,
-  output logic [LANES*TAG_W-1:0]   alloc_tag,
-  output logic [LANES*TIME_W-1:0]  alloc_time,
-  output logic [LANES*LANES-1:0]   alloc_source,
-  output logic [LANES*CLASS_W-1:0] lane_head_class,
-  output logic [LANES*TIME_W-1:0]  lane_head_time,
-  output logic [LANES*2-1:0]       lane_order,
+  input  logic [LANES-1:0]          candidate_valid,
+  input  logic [LANES*EW-1:0]       candidate_entry,
+  output logic [LANES-1:0]          alloc_use,
+  output logic [LANES*2-1:0]        alloc_order,
+  output logic [LANES*2-1:0]        alloc_lane,
+  output logic [LANES*CLASS_W-1:0]  alloc_class,
+  output logic [LANES-1:0]          alloc_link,
+  output logic [LANES-1:0]          alloc_store,
+  output logic [LANES*TAG_W-1:0]    alloc_tag,
+  output logic [LANES*TIME_W-1:0]   alloc_time,
+  output logic [LANES*LANES-1:0]    alloc_source,
+  output logic [LANES*CLASS_W-1:0]  lane_head_class,
+  output logic [LANES*TIME_W-1:0]   lane_head_time,
+  output logic [LANES*2-1:0]        lane_order,
 
-  input  logic [LINKS-1:0]         slot_valid,
-  output logic [LINKS-1:0]         stage_write,
-  output logic [LINKS*EW-1:0]      stage_entry,
-  output logic [LINKS*ADDR_W-1:0]  stage_addr,
-  output logic [LINKS*DATA_W-1:0]  stage_data,
-  output logic [LINKS*STRB_W-1:0]  stage_strobe,
-  output logic [LINKS-1:0]         stage_store,
+  input  logic [LINKS-1:0]          slot_valid,
+  output logic [LINKS-1:0]          stage_write,
+  output logic [LINKS*EW-1:0]       stage_entry,
+  output logic [LINKS*ADDR_W-1:0]   stage_addr,
+  output logic [LINKS*DATA_W-1:0]   stage_data,
+  output logic [LINKS*STRB_W-1:0]   stage_strobe,
+  output logic [LINKS-1:0]          stage_store,
 
-  output logic                     waiting_valid,
-  output logic [TIME_W-1:0]        waiting_time,
-  output logic [1:0]               waiting_lane,
-  output logic                     busy
+  output logic [CLASSES-1:0]        waiting_valid,
+  output logic [CLASSES*TIME_W-1:0] waiting_time,
+  output logic [CLASSES*2-1:0]      waiting_lane,
+  output logic                      busy
 );
 
   localparam int OP_BITS = TIME_W + TAG_W + CLASS_W + STRB_W + DATA_W + ADDR_W + 1;
@@ -53,6 +53,9 @@ module mou_ingress
   localparam int GW = $clog2(GROUPS);
   localparam int LW = $clog2(LANE_DEPTH);
   localparam int SW = $clog2(STAGE_DEPTH);
+  localparam int BUFFER_SLOTS = LANES * LANE_DEPTH;
+  localparam int OP_CLASS = STRB_W + DATA_W + ADDR_W + 1;
+  localparam int OP_TIME = OP_BITS - TIME_W;
 
   // heads of the lane buffers
   logic [LANES-1:0]   head_store;
@@ -63,6 +66,13 @@ module mou_ingress
   logic [TAG_W-1:0]   head_tag [LANES];
   logic [TIME_W-1:0]  head_time [LANES];
   logic [LANES-1:0]   take;
+
+  // every buffer slot, numbered l*LANE_DEPTH + i
+  logic [BUFFER_SLOTS-1:0] buffer_valid;
+  logic [BUFFER_SLOTS-1:0] buffer_write;
+  logic [LW-1:0]           buffer_depth [BUFFER_SLOTS];
+  logic [CLASS_W-1:0]      buffer_class [BUFFER_SLOTS];
+  logic [TIME_W-1:0]       buffer_time [BUFFER_SLOTS];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [OP_BITS-1:0] arriving;
@@ -78,12 +88,16 @@ module mou_ingress
     assign arriving = {time_stamp, lane_req_tag[l*TAG_W +: TAG_W], lane_req_class[l*CLASS_W +: CLASS_W], lane_req_strobe[l*STRB_W +: STRB_W], lane_req_data[l*DATA_W +: DATA_W], lane_req_addr[l*ADDR_W +: ADDR_W], lane_req_store[l]};
 
     for (genvar i = 0; i < LANE_DEPTH; i++) begin : g_slot
+      localparam int INDEX = l * LANE_DEPTH + i;
+
       logic               slot_clk;
       logic [OP_BITS-1:0] slot_q;
 
+      assign buffer_write[INDEX] = lane_req_valid[l] && write_q == LW'(i);
+
       mou_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (lane_req_valid[l] && write_q == LW'(i)),
+        .enable      (buffer_write[INDEX]),
         .test_enable (test_enable),
         .gated_clk   (slot_clk)
       );
@@ -92,6 +106,10 @@ module mou_ingress
         slot_q <= arriving;
 
       assign slot[i] = slot_q;
+      assign buffer_depth[INDEX] = LW'(i) - read_q;
+      assign buffer_valid[INDEX] = (LW+1)'(buffer_depth[INDEX]) < count_q;
+      assign buffer_class[INDEX] = slot_q[OP_CLASS +: CLASS_W];
+      assign buffer_time[INDEX] = slot_q[OP_TIME +: TIME_W];
     end
 
     assign head = slot[read_q];
@@ -195,20 +213,58 @@ module mou_ingress
     if (group_push)
       group_mask[group_write_q] <= lane_req_valid;
 
-  // oldest waiting operation
-  logic [1:0] first_lane;
+  assign busy = group_count_q != '0;
 
-  always_comb begin
-    first_lane = '0;
-    for (int l = LANES - 1; l >= 0; l--)
-      if (head_group[l])
-        first_lane = 2'(l);
+  // slot age: within a lane by buffer depth, across lanes by one bit per pair of slots
+  logic [BUFFER_SLOTS-1:0] buffer_older [BUFFER_SLOTS];
+  logic [BUFFER_SLOTS-1:0] class_first;
+
+  for (genvar x = 0; x < BUFFER_SLOTS; x++) begin : g_buffer_self
+    assign buffer_older[x][x] = 1'b0;
   end
 
-  assign waiting_valid = group_count_q != '0;
-  assign waiting_time = head_time[first_lane];
-  assign waiting_lane = first_lane;
-  assign busy = waiting_valid;
+  for (genvar x = 1; x < BUFFER_SLOTS; x++) begin : g_buffer_age_row
+    for (genvar y = 0; y < x; y++) begin : g_buffer_age
+      if (x / LANE_DEPTH == y / LANE_DEPTH) begin : g_same_lane
+        assign buffer_older[x][y] = buffer_depth[y] < buffer_depth[x];
+        assign buffer_older[y][x] = buffer_depth[x] < buffer_depth[y];
+      end else begin : g_other_lane
+        logic bit_q;
+
+        // slots written in one cycle share a time value, so the lower lane (y) is the older
+        always_ff @(posedge clk)
+          if (buffer_write[x])
+            bit_q <= 1'b1;
+          else if (buffer_write[y])
+            bit_q <= 1'b0;
+
+        assign buffer_older[x][y] = bit_q;
+        assign buffer_older[y][x] = !bit_q;
+      end
+    end
+  end
+
+  // oldest waiting operation of each class
+  always_comb
+    for (int s = 0; s < BUFFER_SLOTS; s++) begin
+      class_first[s] = buffer_valid[s];
+      for (int t = 0; t < BUFFER_SLOTS; t++)
+        if (buffer_valid[t] && buffer_older[s][t] && buffer_class[t] == buffer_class[s])
+          class_first[s] = 1'b0;
+    end
+
+  always_comb
+    for (int c = 0; c < CLASSES; c++) begin
+      waiting_valid[c] = 1'b0;
+      waiting_time[c*TIME_W +: TIME_W] = '0;
+      waiting_lane[c*2 +: 2] = '0;
+      for (int s = 0; s < BUFFER_SLOTS; s++)
+        if (class_first[s] && buffer_class[s] == CLASS_W'(c)) begin
+          waiting_valid[c] = 1'b1;
+          waiting_time[c*TIME_W +: TIME_W] = waiting_time[c*TIME_W +: TIME_W] | buffer_time[s];
+          waiting_lane[c*2 +: 2] = waiting_lane[c*2 +: 2] | 2'(s / LANE_DEPTH);
+        end
+    end
 
   // staging buffers, one per link
   logic [SW:0]   stage_room [LINKS];

@@ -29,9 +29,9 @@ module mou_order_table
   input  logic [LANES*CLASS_W-1:0]   lane_head_class,
   input  logic [LANES*TIME_W-1:0]    lane_head_time,
   input  logic [LANES*2-1:0]         lane_order,
-  input  logic                       waiting_valid,
-  input  logic [TIME_W-1:0]          waiting_time,
-  input  logic [1:0]                 waiting_lane,
+  input  logic [CLASSES-1:0]         waiting_valid,
+  input  logic [CLASSES*TIME_W-1:0]  waiting_time,
+  input  logic [CLASSES*2-1:0]       waiting_lane,
 
   input  logic [LINKS-1:0]           stage_write,
   input  logic [LINKS*EW-1:0]        stage_entry,
@@ -693,13 +693,13 @@ module mou_order_table
       head_lane_q <= head_lane;
     end
 
-    // watermark: oldest incomplete entry, else oldest waiting operation, else the frontier;
-    // an entry allocated in this cycle is still covered by the waiting operation
+    // watermark: oldest incomplete entry, else oldest waiting operation of the class, else the
+    // frontier; an entry allocated in this cycle is still covered by its waiting operation
     always_ff @(posedge clk)
       if (open_left != '0)
         mark_q <= {mark_time, slice_index, mark_lane};
-      else if (waiting_valid)
-        mark_q <= {waiting_time, slice_index, waiting_lane};
+      else if (waiting_valid[c])
+        mark_q <= {waiting_time[c*TIME_W +: TIME_W], slice_index, waiting_lane[c*2 +: 2]};
       else
         mark_q <= {time_stamp, LANE_W'(0)};
 

@@ -77,9 +77,6 @@ module mou_slice
   logic [LANES*CLASS_W-1:0] lane_head_class;
   logic [LANES*TIME_W-1:0]  lane_head_time;
   logic [LANES*2-1:0]       lane_order;
-  logic                     waiting_valid;
-  logic [TIME_W-1:0]        waiting_time;
-  logic [1:0]               waiting_lane;
   logic                     ingress_busy;
   logic [LINKS-1:0]         slot_valid;
   logic [LINKS*SLOT_W-1:0]  slot_next;
@@ -89,6 +86,11 @@ module mou_slice
   logic [LINKS*DATA_W-1:0]  stage_data;
   logic [LINKS*STRB_W-1:0]  stage_strobe;
   logic [LINKS-1:0]         stage_store;
+
+  // oldest waiting operation of each class
+  logic [CLASSES-1:0]        waiting_valid;
+  logic [CLASSES*TIME_W-1:0] waiting_time;
+  logic [CLASSES*2-1:0]      waiting_lane;
 
   // ordering table to the queues and links
   logic [LINKS-1:0]         credit_ok;
