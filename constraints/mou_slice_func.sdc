@@ -24,9 +24,14 @@ if {![info exists without_drivers]} {
 
 # loads
 set edge_outputs [get_ports {lane_req_ready lane_rsp_valid lane_rsp_tag lane_rsp_data lane_rsp_error link_req_valid link_req_payload}]
-set far_outputs [get_ports {token_out_watermark status_drained status_idle status_fatal status_error}]
+set far_outputs [get_ports {status_drained status_idle status_fatal status_error}]
 set_load 4 $edge_outputs
 set_load 8 $far_outputs
+
+# The watermarks run up the channel to the first merge stage, which sits in the lane band over
+# the next slice, and each bit loads several compares there. Driven for 8 fF, the top had to
+# string six to eight small buffers along each bit.
+set_load 20 [get_ports token_out_watermark]
 set_load 4 [get_ports scan_out]
 
 # budgets count from the mean clock arrival at the registers

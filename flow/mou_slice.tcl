@@ -32,12 +32,14 @@ set floorplan(links) 2
 set floorplan(link_fields) {
   link_req_valid 1 link_req_credit 1 link_req_payload 128 link_rsp_valid 1 link_rsp_payload 80
 }
+# Side pins are listed from the north end down. The watermarks come first, nearest the lane band
+# where the merge stages stand; listed last they left the top 80 um of channel to cross.
 set floorplan(west_ports) {
-  clk_core rst_n test_mode scan_en scan_in cfg_slice_index time_stamp token_in_watermark
+  token_in_watermark time_stamp cfg_slice_index clk_core rst_n test_mode scan_en scan_in
 }
 set floorplan(east_ports) {
-  scan_out status_drained status_idle status_fatal status_error cfg_class_span cfg_class_order
-  token_out_watermark
+  token_out_watermark cfg_class_order cfg_class_span status_drained status_idle status_fatal
+  status_error scan_out
 }
 set floorplan(horizontal_pin_layers) {M4 M2}
 set floorplan(vertical_pin_layers) M5

@@ -36,7 +36,7 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = ["token_out_watermark"]
 output_ns = [0.0, 0.550]
-load_ff = 8.0
+load_ff = 20.0
 
 [[timing.port]]
 name = ["time_stamp"]
