@@ -137,6 +137,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 # layout stages
 STAGE_SCRIPTS := $(foreach stage,$(STAGES) eco,flow/scripts/$(stage).tcl)
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 ABSTRACT_STAGE ?= 7_final
 VIEWS := lef SS TT FF
 SLICE_VIEWS := build/mou_slice/mou_slice.lef $(foreach corner,SS TT FF,build/mou_slice/mou_slice_$(corner).lib)
@@ -149,7 +150,7 @@ stage_env = env DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=bu
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS)
 define stage_rules
-STAGE_INPUTS_$(1)_$(2) := build/$(1)/$(3) flow/scripts/$(2).tcl $(FLOW_HELPERS) flow/$(1).tcl \
+STAGE_INPUTS_$(1)_$(2) := build/$(1)/$(3) flow/scripts/$(2).tcl $(FLOW_HELPERS) $(FLOW_HOOK_FILES) flow/$(1).tcl \
     $(call sdc_files,$(1)) $(TECH_FILES) $(EXTRA_INPUTS_$(1)_$(2))
 
 build/$(1)/$(checkpoint_$(2)).inputs: FORCE build/$(1)/$(3) $(EXTRA_INPUTS_$(1)_$(2))

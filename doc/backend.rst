@@ -45,12 +45,16 @@ Slice
 
 The tree builder is bounded by ``-max_skew`` and ``-max_slew`` (see Margins). Without a skew bound it would spend skew on the data paths, and the port budgets, which count from the mean clock arrival, would then move with each run.
 
-The memories are not sinks of the tree. The tree builder would give them a tree of their own, which clocks them well before the registers that write and read them. Their clock pins (``rclk``, ``wclk``) are taken off the clock net before the tree is built. Afterwards each memory gets a buffer of its own, placed just outside the keep-out on the logic side of its column and fed from the parent net of the register leaf nearest to the memory's clock pins. The buffer is not put on the leaf itself: the two clock pins of a memory load it with 50 fF, which would make the leaf's own registers late. The size of each memory's buffer is chosen among the tree buffers as the one whose arrival at the memory comes nearest the arrival at a register of that leaf, at the slow corner. The choice and the remaining offset are listed in ``cts.rpt``.
+The memories are not sinks of the tree. The tree builder would give them a tree of their own, which clocks them well before the registers that write and read them. Their clock pins (``rclk``, ``wclk``) are taken off the clock net before the tree is built. Afterwards each memory gets a buffer of its own, placed just outside the keep-out on the logic side of its column and fed from the parent net of the register leaf nearest to the memory's clock pins. The buffer is not put on the leaf itself: the two clock pins of a memory load it with 50 fF, which would make the leaf's own registers late. The size of each memory's buffer is chosen among the tree buffers as the one whose arrival at the memory comes nearest the arrival at a register of that leaf, at the slow corner. The choice and the remaining offset are listed in ``cts.rpt`` as lines ``clock``.
 
 Top
 ~~~
 
-At the top, ``clk_core`` has one tree that feeds the six slices' ``clk_core`` pins and the top's own registers. The slices are sinks with an insertion delay: the slice's timing view gives its clock pin a ``max_clock_tree_path`` arc, the delay of the slice's own tree, and the tree builder balances the arrival at the slice pin plus that delay against the top's registers. ``cts.rpt`` lists, for each slice and corner, the arrival at its clock pin, the insertion delay read from the view, the mean arrival at the top's registers and the difference. A slice whose difference exceeds ``cts(block_tolerance)`` is marked. The top's tree is only as right as the view, so the view must come from the slice's final checkpoint.
+At the top, ``clk_core`` has one tree that feeds the six slices' ``clk_core`` pins and the top's own registers, balanced to the slices' insertion delay. The slices stay on the clock net as sinks. The slice's timing view gives its clock pin a ``max_clock_tree_path`` arc, the delay of the slice's own tree, and the tree builder balances the arrival at the pin plus that delay against the top's registers. It gives each slice a leaf buffer of its own, but the pins come out up to 40 ps off, most often late. The tree is built without a non-default rule (``cts(ndr)``), so that the global routes slow every part of it alike.
+
+Each slice's leaf buffer is then trimmed. The offset of a slice is the arrival at its clock pin plus the insertion delay, read from the view at the pin's own slew, less the mean arrival at the top's registers, with the top's part (arrival less mean) scaled by ``cts(route_latency_scale)`` to what the global routes make of it. Every tree buffer size is tried on the leaf buffer, fed from its own parent net and from up to ``cts(block_feed_levels)`` nets further up the tree, and the feed and size with the least offset over both corners are kept. The slices are trimmed one after the other, each with the earlier ones as chosen. Measured all at once, the leaf buffers hung together on the upper nets loaded them with their wires, and the slices came out up to 93 ps earlier than measured once the others had gone back to their own feeds. The mean is measured once, since a leaf buffer barely moves it. The leaf buffers are then marked as not to be touched, so that repair keeps the balance. A slice that the tree builder delivers early can only be made later by a smaller leaf buffer, which gives about 10 ps.
+
+``cts.rpt`` lists the feed and size of each leaf buffer, and, for each slice and both corners, the arrival at its clock pin, the insertion delay, the mean arrival at the top's registers, the offset as measured and the offset scaled to the global routes (``routed_offset_ps``), by which the slice is judged. A slice whose offset exceeds ``cts(block_tolerance)`` is marked. The top's tree is only as right as the view, so the view must come from the slice's final checkpoint.
 
 ``clk_fab`` has a tree of its own from its port, which reaches only the AHB-Lite registers and the fabric side of the configuration crossing.
 
@@ -116,7 +120,7 @@ Global routing holds back part of each layer's capacity for detailed routing. ``
 
 A global route that ends with overflow stops the stage, with the congestion map in ``congestion.rpt``. Global routing within the capacity but above the reserve is reported by the router and does not stop the stage.
 
-On the global routes the parasitics are estimated again. The stage repairs design rules, then setup with the global route margin and hold with its hold margin, legalizes the cells, and routes again only the nets that moved (``global_route -start_incremental`` and ``-end_incremental``).
+On the global routes the parasitics are estimated again. The stage repairs design rules, then setup with the global route margin and hold with its hold margin, legalizes the cells, and routes again only the nets that moved (``global_route -start_incremental`` and ``-end_incremental``). Hold repair here and at the clock tree may add buffers up to ``cts(hold_buffer_percent)`` of the instances. Before each legalization after repair, every cell that stands in a fence joins it (``join_fences``), because the placer would otherwise push repair buffers out of the fences, far from their nets.
 
 ``grt_timing.rpt`` begins with the figures that later checks read:
 
@@ -171,7 +175,7 @@ The checkpoint is written before extraction, which drops the router's metal patc
 Finish
 ------
 
-The finish stage fills every gap in the rows with ``finish(fill_cells)``, connects every supply pin, fill and taps included, to ``VDD`` and ``VSS``, and checks the placement and both supply grids (``grid_VDD.rpt`` and ``grid_VSS.rpt`` are written only where a grid has a fault). It writes the final netlist ``final.v`` without the cells that carry no logic (``finish(physical_cells)``: fill, decap and tap cells), and the checkpoint ``7_final``. It then extracts the layout, writes ``7_final.spef``, from which the slice's timing views are written, and the timing report ``final.rpt``.
+The finish stage fills every gap in the rows with ``finish(fill_cells)``, connects every supply pin, fill and taps included, to ``VDD`` and ``VSS``, and checks the placement and both supply grids (``grid_VDD.rpt`` and ``grid_VSS.rpt`` are written only where a grid has a fault). It writes the final netlist ``final.v`` without the cells that carry no logic (``finish(physical_cells)``: fill, decap and tap cells), and the checkpoint ``7_final``. After the picture and the GDS (below) it extracts the layout, writes ``7_final.spef``, from which the slice's timing views are written, and the timing report ``final.rpt``. A layout that extraction refuses gets ``extraction_failed`` in ``final.rpt`` and no SPEF.
 
 The layout picture ``final.png`` is drawn by OpenROAD from ``7_final.def`` with ``picture.tcl``, because the router draws none.
 
@@ -188,10 +192,10 @@ The stage then:
 
 1. records the cell and place of every instance and the pins of every net;
 2. removes the fill and opens an incremental global route;
-3. sources the edits of ``ECO_EDITS``, when named, and then repairs design rules, setup with ``eco(setup_margin)`` and hold with ``eco(hold_margin)``;
+3. sources the edits of ``ECO_EDITS``, when named, and then repairs design rules, setup with ``eco(setup_margin)`` and hold with ``eco(hold_margin)``. Setup and hold are repaired only where they fail, because the sizer may otherwise resize cells all over the block for area, and every net of a resized cell is routed again;
 4. locks every instance that kept its cell, legalizes, so that only new and resized cells move, and unlocks them again;
 5. removes the wires of every net whose pins changed or whose cells moved or changed, and closes the incremental global route;
-6. routes in detail, with the same seed and iterations as the route stage, and writes ``eco_drc.rpt``;
+6. routes in detail as the route stage does, with a second call where violations are left, and writes ``eco_drc.rpt``;
 7. fills the rows again, connects the supplies and writes ``8_eco``.
 
 ``eco.rpt`` gives the router's violations, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The stage writes no picture or GDS of its own, so sign-off reads ``7_final`` until an ECO is taken into a level's configuration together with a stream of ``8_eco``.
@@ -214,6 +218,18 @@ The repair margins of the clock tree and global route stages are derived with th
    * - ``cts(max_slew)``
      - 60 ps
      - Sign-off's limit on register clock pins is 60 ps at the typical corner. The tree is built for 60 ps at the slow corner, whose edges are the slowest, so the typical corner meets the limit with room.
+   * - ``cts(ndr)``
+     - none at the top, half in the slice
+     - With the tree builder's non-default rule on every level but the last, the global routes made the top's registers 106 ps later at SS than the placement estimate, slices 3 to 5 about 100 ps later and slices 0 to 2 only 35. Without it every part of the tree grows alike, which a trim on the estimate can allow for.
+   * - ``cts(route_latency_scale)``
+     - 1.15 at the top
+     - Measured on one placement without the rule: the mean register arrival went from 586 to 674 ps at SS and from 380 to 440 ps at FF on the global routes, and the slice pins 13% to 18% later. A slice's own insertion delay does not grow, so only the top's part of its offset is scaled.
+   * - ``cts(block_feed_levels)``
+     - 1
+     - The tree builder delivers a slice's pin up to 35 ps late, and one tree level takes 30 to 50 ps at the slow corner. Higher up, the leaf buffer's wire loads nets that most of the tree shares.
+   * - ``cts(hold_buffer_percent)``
+     - 40% at the top, 20% in the slice
+     - Every lane and link input is held against the mean clock arrival, and sign-off gives such a check no credit for the tree that the reference register shares with the capturing one. The 5% derates on a tree of about 530 ps at the slow corner then cost about 53 ps, which with the hold time and the 8 ps uncertainty asks 60 to 110 ps of padding on each of about 4,000 inputs, three to eight buffers each. The default cap of 20% of the instances stopped hold repair with thousands of inputs failing.
    * - ``cts(block_tolerance)``
      - 15 ps
      - Half of the 30 ps that port registers may stand from the mean. The other half is left to the spread of the top's own registers around their mean.

@@ -161,13 +161,13 @@ The top's outline is an L: a polygon die of six corners with the notch at the no
    * - Die width ``W``
      - 6 p + c + 2 x 1.08 um
    * - Link band height
-     - link edge cells / 0.62 x 1.50 / core width, rounded up to 2.16 um
+     - link edge cells / 0.62 x 2.50 / core width, extended up to the slice row
    * - Slice row
-     - at the top of the link band
+     - 1.08 um + link band, rounded up to 2.16 um
    * - Notch west edge ``xn``
      - west edge of slice 1
    * - Lane band height
-     - (lane edge cells of lanes 4 to 23 + merge + stamp counter + configuration copies) / 0.62 x 1.50 / (W - 2 x 1.08 um)
+     - the larger of 64.8 um for its wiring and (lane edge cells of lanes 4 to 23 + merge + stamp counter + configuration copies) / 0.62 x 1.50 / (W - 2 x 1.08 um), rounded up to 0.54 um
    * - Notch south edge ``yn``
      - slice top + lane band + 1.08 um, rounded up to 2.16 um
    * - Notch height ``hn``
@@ -175,11 +175,13 @@ The top's outline is an L: a polygon die of six corners with the notch at the no
    * - Die height ``H``
      - yn + hn, rounded up to 2.16 um
 
-Band areas are the cell areas, with scan twins, of the registers named for each band and of the gates next to them, at the slices' starting utilization of 62% and with 10% margin. The slice origins fall on multiples of 0.432 um in x and 2.16 um in y, which are common multiples of the site, the row and the M4 and M5 pitches, so that every slice pin lies on a track of the top.
+Band areas are the cell areas, with scan twins, of the registers named for each band and of the gates next to them, at the slices' starting utilization of 62%, with the band margins given under Bands and fences. The slice origins fall on multiples of 0.432 um in x and 2.16 um in y, which are common multiples of the site, the row and the M2 to M5 pitches, so that every slice pin lies on a track of the top. The rounding is applied to the slice row itself. Applied to the link band alone, it left the row 1.08 um (the core margin) off the grid, the side pins fell half an M4 track off the top's tracks, and the router found no access to 2,976 of them.
+
+The lane band is sized by its wiring rather than by its cells. The lane wires cross it from north to south, but the token merge and the configuration copies run along it. Beside each merge half, between the middle slice and an outer one, the band carries the outer slice's watermark, the near results on their way to the last merge stages, the ``oldest_q`` buses of both halves and the class masks on their way to the copy registers, about 1,700 nets, and with the lane, reset and scan wires that cross them about 3,000. The band has 27.8 horizontal tracks per um on M2, 20.8 on M4 and 15.6 on M6, which leave 49.9 after the global route reserves (35%, 15% and 10%). At 48.6 um the global route of the clock tree checkpoint asked 35 tracks at the worst gcell edges beside both halves where 26 were free, so the band was made a third taller, 64.8 um. The cells alone ask for about 27 um. Over the slices only M6 runs east to west, and the slices' own pins fill M7 near their north edges, so the buses do not move out of the band.
 
 The channel between slices is 10.8 um. The slice pitch is rounded up by as much as 0.432 um, and 10.8 um is the largest number of rows (40) that stays under the 12 um limit after that. A channel at each end of the row leaves the side pins of slices 0 and 5 the same room. About 1,000 side pins of two facing slices come out into each channel on M4, and its 690 vertical tracks on M3, M5 and M7 take most of them up to the lane band. The rest climb to M6 and M7 over the slices.
 
-With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. With the current netlists (slice of 84,762 cells, top of 47,863 cells) the rules give the figures below.
+With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. With the current netlists (slice of 42,654 cells, 84.672 x 149.040 um, top of 51,579 cells) the rules give the figures below.
 
 .. list-table:: Top outline from the current netlists
    :header-rows: 1
@@ -188,18 +190,20 @@ With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. With 
      - Value
    * - Link band cells (all 12 links)
      - 1,036 um2
-   * - Lane band cells (lanes 4 to 23, stamp counter)
-     - 2,804 um2
+   * - Lane band cells (lanes 4 to 23, stamp counter, configuration copies)
+     - 3,470 um2
    * - Token merge cells
-     - 2,179 um2
+     - 2,912 um2
    * - West arm cells (lanes 0 to 3, AHB registers, crossing, reset synchronizers)
-     - 1,048 um2
-   * - Link band, lane band
-     - 4.32 um, 15.12 um
+     - 1,013 um2
+   * - Link band
+     - 7.56 um
+   * - Lane band
+     - 63.72 um between the slice halos and the notch margin (26.45 um for its cells)
    * - Bounding box
-     - 749.088 x 317.520 um
+     - 585.792 x 324.000 um
    * - Notch
-     - from x = 134.784 um and y = 220.320 um, 25.1% of the bounding box
+     - from x = 107.568 um and y = 224.640 um, 25.0% of the bounding box
    * - Channels
      - 10.8 um
 
@@ -210,9 +214,39 @@ Rows exist only where the plan puts logic. The link band holds every link edge r
 
 Band room is the cell area at the starting utilization with 50% margin. The margin covers the repair buffers on the long nets between the bands and the slices, which came to about 40% of the top's synthesized cell area at the first placement. With 10%, the bands overflowed and legalization moved cells by up to 296 um.
 
+The link band has 150% margin, because it also takes the hold buffers of the link inputs and of the slices' request outputs. Every input is held against the mean clock arrival, and sign-off gives that check no credit for the tree that the reference register shares with the capturing one, so each of about 2,500 ends there needs 60 to 100 ps of padding, three to eight buffers. At 50% the band was 4.32 um high, up to 75% full under slices 0 to 2 after the clock tree, and hold repair left 1,380 of these ends failing for want of room. At 150% it is 7.56 um high.
+
 The west arm is far larger than its own logic, because the notch takes a fixed share of the outline. Apart from the lane band over slice 0, its rows keep to the north end, beside the lane pins of lanes 0 to 3 and the AHB pins, in a block as high as its cells need at the band utilization. The rest of the arm has no rows and carries only wires.
 
-The configuration crossing, the register block and the reset synchronizers are fenced at the west end of those rows, beside the AHB pins, so that the core side of the crossing stays within reach of the transmit register. The placer closes a fence to every cell outside it, repair and clock buffers too, so the fence is sized for its own cells at the starting utilization, and the arm's rows get its room in addition to their own. Nothing else is fenced. The edge registers find their bands by their pins, and the merge stages follow the slices' watermark pins.
+The configuration crossing, the register block and the reset synchronizers are fenced at the west end of those rows, beside the AHB pins, so that the core side of the crossing stays within reach of the transmit register. The fence is sized for its own cells at the starting utilization, and the arm's rows get its room in addition to their own.
+
+The token merge is fenced in the lane band, because left free its stages gather round each other and not round the slice pins that they serve.
+
+.. list-table:: Merge fences
+   :header-rows: 1
+
+   * - Fence
+     - Cells
+     - Place
+     - Size
+   * - ``half_west``, ``half_east``
+     - first stage of slices 0 to 2 and of slices 3 to 5
+     - over the east edge of slice 1 and of slice 4, where the watermark outputs of the middle slice come out, at the foot of the band
+     - lower half of the band, at 40% utilization
+   * - ``pick_0`` to ``pick_5``
+     - last stage of each slice
+     - over the west edge of the slice, where its watermark inputs come out, right above the first stages
+     - 10.8 um high, at 40% utilization
+   * - ``port_reset_0`` to ``port_reset_5``
+     - port reset synchronizer of each slice and its bypass gate
+     - over the middle of the slice, right above the first stages
+     - 4.32 x 1.08 um
+
+Left free, the last stages of each half gathered round their first stage, some 1,000 cells each, and global routing overflowed beside both halves (up to 149%). At 62% utilization, the first stages were filled with setup repair buffers at global routing, and the global route after repair overflowed at their foot (7% of the die). The merge fences are therefore filled to 40% only.
+
+The placer closes a fence to every cell that is not in it, so buffers that repair puts inside a fence would be pushed out of it by legalization, up to 93 um from their nets (a placement at -58 ps ended at -239 ps). Before every legalization after repair, each cell that stands in a fence joins it (``join_fences`` in ``common.tcl``). The edge registers find their bands by their pins.
+
+The top is placed at a target density of 55%. The lane band is about a third full once repair is done, and the placer would otherwise pack the merge stages and the lane registers over slices 1 and 4 to 75%, where the buses along the band need the M2 and M4 tracks between the cells. With a 48 um band, global routing of the placed top at 75% left 1,806 gcell edges short of free tracks over slice 4. At 60% it left 2 before the clock tree and 4 after it, and at 55% none after the clock tree.
 
 Pins
 ~~~~
@@ -241,12 +275,14 @@ Pins
 
 The lanes follow the outline in lane order. On each edge the pins are dealt out over the two layers in turn and spread evenly, at least two tracks apart.
 
+Pins on the notch's two edges stand 0.08 um inside the die. The router takes the notch as an obstruction, and a pin that touches it counts as a short and an end-of-line space fault, which no wire can mend (8,888 on the 4,444 pins of lanes 2 to 23). 0.08 um clears the largest end-of-line and corner spacing of M4 to M7 (0.075 um on M7).
+
 The top routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only.
 
 Outline in the database
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is written as a polygon (``initialize_floorplan -die_area`` with six corners, core likewise), which the placer, the grid generator, the global router and the layout viewer take. A rectangle of the bounding box with the notch obstructed on every routing layer and cleared of rows was tried beside it. The global router found the same congestion in both (section Known issues), and its overflow at the notch's inner corner fell from 2,062% to 1,369% of capacity. The polygon is kept because it is the outline that the array reserves. ``floorplan(outline)`` in the top's settings selects the other form. Sign-off has not yet read a routed top, so whether it takes the polygon is still to be seen.
+The die is written as a polygon (``initialize_floorplan -die_area`` with six corners, core likewise), which the placer, the grid generator, the global router and the layout viewer take. A rectangle of the bounding box with the notch obstructed on every routing layer and cleared of rows was tried beside it. The global router found the same congestion in both (section Known issues), and its overflow at the notch's inner corner fell from 2,062% to 1,369% of capacity. The polygon is kept because it is the outline that the array reserves. ``floorplan(outline)`` in the top's settings selects the other form. Sign-off has not yet read a routed top, so whether it takes the polygon is still to be seen. The detailed router takes it, with the notch as an obstruction.
 
 Top power grid
 --------------

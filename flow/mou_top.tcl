@@ -15,9 +15,23 @@ set floorplan(utilization) 0.62
 # Band room covers the repair buffers of the long nets between the bands and the slices, which
 # came to about 40% of the top's synthesized cell area at the first placement.
 set floorplan(band_margin) 0.50
+
+# The link band also takes the hold buffers of the link inputs and of the slices' request outputs,
+# about 2,500 ends that each need 60 to 100 ps of padding, since the inputs are held against the
+# mean clock arrival with no credit for the common tree. At the shared margin (4.32 um) hold
+# repair found its rows packed and left over 1,300 of them failing.
+set floorplan(band_margin,link) 1.50
+
 set floorplan(notch_share) 0.25
 set floorplan(channel) 10.8
 set floorplan(slice_halo) 1.08
+
+# Lane band height for the wiring along it. Beside each merge half the band carries the outer
+# slices' watermarks, the near results to the last stages, both halves' oldest buses and the
+# class masks, about 1,700 nets and 3,000 with the lane, reset and scan wires that cross them.
+# At 48.6 um the global route of the clock-tree checkpoint asked 35 tracks where 26 were free
+# at the worst edges beside both halves (9% of the die over), so the band is a third taller.
+set floorplan(lane_band_wiring) 64.8
 
 # cells of each band, by instance name; the lanes of the west arm are picked out by number
 set floorplan(band,link) {^g_link\[}
@@ -38,14 +52,27 @@ set floorplan(merge_halves) {
 }
 set floorplan(merge_band_share) 0.5
 
+# The first merge stages are filled to 40% only. At the starting 62%, setup repair at global
+# routing filled them with buffers, and the global route after repair overflowed at their foot
+# (7% of the die, up to 149% beside the west half).
+set floorplan(merge_utilization) 0.40
+
 # Each slice's port reset synchronizer and its bypass gate are fenced in the lane band over the
 # middle of the slice, just above the merge fences. Left free, they were drawn toward the reset
 # and test pins on the west edge, up to 300 um from the outputs that they close.
 set floorplan(port_reset) {^g_port_reset\[(\d+)\]\.}
 set floorplan(port_reset_width) 4.32
 
+# Each slice's last merge stage is fenced over the slice's west edge, where its watermark inputs
+# come out, right above the first stages. Left free, the three of each half gathered round their
+# half, and global routing overflowed there by up to 149%. The fences are filled to 40% only,
+# since each takes about 1,000 nets across a few hundred square microns.
+set floorplan(picks) {^u_token_merge\.g_slice\[(\d+)\]\.u_pick\.}
+set floorplan(pick_utilization) 0.40
+set floorplan(pick_height) 10.8
+
 # The crossing is fenced so that its core side stays beside its fabric side. The edge registers
-# find their bands by their pins, and the second merge stage follows the slices' pins.
+# find their bands by their pins.
 set floorplan(fences) {crossing half_west half_east}
 
 set floorplan(lanes) 24
@@ -63,6 +90,11 @@ set floorplan(west_ports) {
   ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hwdata
   ahb_hreadyout ahb_hresp ahb_hrdata
 }
+# Pins on the notch's edges stand 0.08 um inside the die. The router takes the notch as an
+# obstruction, and a pin that touches it counted as a short and an end-of-line fault, 8,888 on
+# the 4,444 pins of lanes 2 to 23. 0.08 um clears the largest end-of-line and corner spacing of
+# M4 to M7 (0.075 um).
+set floorplan(notch_pin_inset) 0.08
 set floorplan(horizontal_pin_layers) {M4 M6}
 set floorplan(vertical_pin_layers) {M5 M7}
 
@@ -83,7 +115,32 @@ set pdn(source_offset,VDD) 20.0
 set pdn(source_offset,VSS) 20.0
 
 # placement
-set place(density) 0.75
+set place(density) 0.55
+
+# clock tree
+# Clock nets get no non-default rule. With the tree builder's rule on every level but the last,
+# the global routes made the top's registers 106 ps later at the slow corner than the placement
+# estimate, slices 3 to 5 some 100 ps later but slices 0 to 2 only 35, which no trim on the
+# estimate can foresee. Without it every part of the tree grows alike.
+set cts(ndr) none
+
+# Global routes make the top's part of the tree about 15% slower than the placement estimate
+# (mean register arrival 586 to 674 ps at SS and 380 to 440 ps at FF, slice pins 13% to 18%),
+# while a slice's own insertion delay stays, so the top's part of a slice's offset is scaled.
+set cts(route_latency_scale) 1.15
+
+# Hold repair may add buffers up to 40% of the instances. An input is held against the mean
+# clock arrival with no credit for the common tree, so the 5% derates on a tree of about 520 ps
+# at the slow corner cost some 50 ps, and each of about 4,000 lane and link inputs needs three
+# to eight buffers. At the default 20% hold repair stopped with 1,519 ends failing.
+set cts(hold_buffer_percent) 40
+
+# routing
+# Detailed routing of the top is bounded, so that a layout that does not converge still ends
+# with its count of violations in reasonable time. Run f converged in 550 s, while runs g and j
+# still held 1,000 to 4,200 violations after 20 to 28 minutes.
+set route(end_iteration) 12
+set route(second_call) 0
 
 # scan
 set scan(in_port) {scan_in[%d]}

@@ -105,3 +105,58 @@ Each run that decided something has a record beside this table. Slack is at the 
      -
      -
      - ``route-01.rst``
+   * - route-top-03
+     - top
+     - 24
+     - clock tree
+     - -34
+     - -2.2
+     - +10 (FF, placement estimate)
+     - not routed
+     -
+     - 87,804 with slices
+     - ``route-top-03.rst``
+   * - route-top-04
+     - top
+     - 24
+     - global route
+     - -534 at global route
+     - -247.5
+     - -35
+     - none after repair (3 gcell edges short)
+     -
+     -
+     - ``route-top-04.rst``
+   * - route-top-05
+     - top
+     - 24
+     - final (GDS), notch pins moved on the routed database
+     - -575 extracted
+     - -628.4
+     - +5 (FF), +16 (SS)
+     - none after repair
+     - 0, 0 unrouted (8,888 at the notch before the pins moved)
+     - 89,008 with slices
+     - ``route-top-05.rst``
+   * - route-top-05 (g)
+     - top
+     - 24
+     - detailed route (stopped)
+     - -320 at global route
+     - -236
+     - -3
+     - none after repair
+     - 4,216 after eight iterations
+     -
+     - ``route-top-05.rst``
+   * - route-top-05 (j)
+     - top
+     - 24
+     - detailed route (stopped), lane band 69.1 um
+     -
+     -
+     -
+     - none after repair
+     - 1,172 after nine iterations
+     -
+     - ``route-top-05.rst``

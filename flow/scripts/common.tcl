@@ -130,6 +130,33 @@ proc stage_hook {name} {
   }
 }
 
+# Repair and tree buffers join no fence, so legalization pushed those that repair had put inside
+# a fence out of it, up to 90 um from their nets. Each such cell joins the fence that it stands in.
+proc join_fences {} {
+  set boxes {}
+  foreach region [[block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [[block] getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    foreach box $boxes {
+      lassign $box region x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $region addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "join_fences: $joined cells joined the fence that they stand in"
+}
+
 proc block {} {
   return [[[ord::get_db] getChip] getBlock]
 }
@@ -196,8 +223,9 @@ proc port_bits {port} {
 
 # spread pins evenly between two points of an edge, dealing them out over the given layers in
 # turn; the edge is given by its fixed coordinate and the side on which the die lies (inward is
-# 1 or -1), and a stretch runs west to east or south to north
-proc place_edge_pins {names layer_names fixed inward from to {reverse 0}} {
+# 1 or -1), a stretch runs west to east or south to north, and the pins may stand back from the
+# edge by an inset
+proc place_edge_pins {names layer_names fixed inward from to {reverse 0} {inset 0}} {
   global floorplan
   set count [llength $names]
   if {$count == 0} {
@@ -229,7 +257,7 @@ proc place_edge_pins {names layer_names fixed inward from to {reverse 0}} {
     }
     set width [microns [$layer getWidth]]
     set length [expr {max(0.24, 2.0 * [microns [microns [$layer getArea]]] / $width)}]
-    set depth [expr {$fixed + $inward * $length / 2}]
+    set depth [expr {$fixed + $inward * ($inset + $length / 2)}]
     set slot 0
     foreach name $mine {
       set position [lindex $tracks [expr {int(($slot + 0.5) * $step)}]]

@@ -91,17 +91,40 @@ proc pin_arrival {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# insertion delay that a block's timing view gives its clock pin
-proc clock_tree_path {lib pin} {
+# insertion delay that a block's timing view gives its clock pin at the given slew, read from
+# the rising max_clock_tree_path table
+proc clock_tree_path {lib pin slew} {
   set text [read_text $lib]
   set start [string first "pin(\"$pin\")" $text]
   if {$start < 0} {
     set start [string first "pin($pin)" $text]
   }
-  if {$start < 0 || ![regexp -start $start {max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([-0-9.eE]+)} $text -> value]} {
+  if {$start < 0 || ![regexp -start $start {max_clock_tree_path\s*;[^\}]*?cell_rise\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]+)"} $text \
+      -> template values]} {
     error "cts: no clock tree path for $pin in $lib"
   }
-  return $value
+  if {![regexp "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*?index_1\\s*\\(\\s*\"(\[^\"\]+)\"" $text -> slews]} {
+    error "cts: no template $template in $lib"
+  }
+  set slews [split $slews ,]
+  set values [split $values ,]
+  set last [expr {[llength $slews] - 1}]
+  set index 0
+  while {$index < $last - 1 && $slew > [lindex $slews [expr {$index + 1}]]} {
+    incr index
+  }
+  lassign [lrange $slews $index [expr {$index + 1}]] low high
+  lassign [lrange $values $index [expr {$index + 1}]] low_value high_value
+  return [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
+}
+
+# late rising slew at a pin
+proc pin_slew {pin corner} {
+  with_output_to_variable text {report_slews -scene $corner $pin}
+  if {![regexp {\^\s+[-0-9.]+:([-0-9.]+)} $text -> slew]} {
+    error "cts: no slew at [get_full_name $pin]"
+  }
+  return $slew
 }
 
 proc block_view {master corner} {
@@ -120,8 +143,10 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 set_wire_rc -clock -layer $cts(wire_layer)
 
 # memory clock pins
-# The tree builder would give the memories a tree of their own, clocked well before the
+# The tree builder would give the memories a tree of their own, clocked well before their
 # registers. They leave the clock net here and are hung on the register tree afterwards.
+# Blocks stay on the net: the tree builder balances their pins with the insertion delay of their
+# timing views.
 set memories [dict create]
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ni $cts(memories)} {
@@ -138,11 +163,13 @@ foreach inst [[block] getInsts] {
 stage_hook cts
 set tree_buffers [clock_cells $cts(buffers)]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $cts(root_buffer) \
-  -max_skew $cts(max_skew) -max_slew $cts(max_slew)
+  -max_skew $cts(max_skew) -max_slew $cts(max_slew) -apply_ndr $cts(ndr)
+set ::clock_tree_built 1
+estimate_parasitics -placement
 
 # Each memory gets a buffer of its own beside its clock pins, fed from the parent of the nearest
 # register leaf. On the leaf itself its two pins (50 fF) would make the leaf's registers late.
-set hangs {}
+set memory_buffers {}
 set index 0
 dict for {inst pins} $memories {
   set root [[block] findNet [lindex $pins 0 1]]
@@ -163,13 +190,12 @@ dict for {inst pins} $memories {
   }
   lassign $best leaf register
   set leaf_buffer [[driver $leaf] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
 
   set name memory_clock_$index
   set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] $name]
   set net [odb::dbNet_create [block] ${name}_out]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     [lindex $pin 0] connect $net
@@ -185,33 +211,121 @@ dict for {inst pins} $memories {
     $buffer setLocation [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}] [expr {round($y)}]
   }
   $buffer setPlacementStatus PLACED
-  lappend hangs [list $inst $buffer [lindex $pins 0 0] $register $leaf]
+  lappend memory_buffers [list $inst $buffer [lindex $pins 0 0] $register]
   incr index
 }
 
-# the buffer whose arrival at the memory comes nearest its leaf's registers, at the slow corner
-if {[llength $hangs]} {
-  set offsets [dict create]
-  foreach master $tree_buffers {
-    foreach hang $hangs {
-      [lindex $hang 1] swapMaster [[ord::get_db] findMaster $master]
+# blocks and the leaf buffer that the tree builder gave each one's clock pin
+set block_buffers {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $cts(memories)} {
+    continue
+  }
+  set iterm [$inst findITerm $cts(block_clock)]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set source [driver [$iterm getNet]]
+  if {$source eq "" || [llength [[$iterm getNet] getITerms]] != 2} {
+    error "cts: [$inst getName]/$cts(block_clock) has no leaf buffer of its own"
+  }
+  lappend block_buffers [list $inst [$source getInst] $iterm]
+}
+
+# block clock pin plus the insertion delay at the pin's slew, against the mean register arrival,
+# with the top's part scaled to its global routes
+proc block_offset {inst pin corner mean} {
+  global cts
+  set pin [sta_pin $pin]
+  set insertion [clock_tree_path [block_view [[$inst getMaster] getName] $corner] $cts(block_clock) \
+    [pin_slew $pin $corner]]
+  return [expr {$cts(route_latency_scale) * ([pin_arrival $pin $corner] - $mean) + $insertion}]
+}
+
+# A block's leaf buffer may also be fed from up to cts(block_feed_levels) tree nets further up,
+# each the input net of the buffer that drives the one below.
+proc feed_nets {buffer levels} {
+  set nets [list [[$buffer findITerm A] getNet]]
+  for {set level 0} {$level < $levels} {incr level} {
+    set source [driver [lindex $nets end]]
+    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      break
     }
+    lappend nets [[[$source getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc feed_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+}
+
+# Each of these buffers takes the feed and size whose offset comes nearest zero: a memory's against
+# its leaf's registers at the slow corner, a block's against the mean at both corners. Blocks are
+# trimmed one at a time with the others as chosen, because a leaf buffer hung higher up loads the
+# nets that the others share. The mean is taken once, since a leaf buffer barely moves it.
+proc measure_sizes {buffer masters measure} {
+  set scores {}
+  foreach master $masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
-    foreach hang $hangs {
-      lassign $hang inst buffer pin register
+    lappend scores [list {*}[uplevel 1 $measure] $master [[$buffer findITerm A] getNet]]
+  }
+  return $scores
+}
+
+set hang_text ""
+set sized [concat [lmap item $memory_buffers {lindex $item 1}] [lmap item $block_buffers {lindex $item 1}]]
+if {[llength $sized]} {
+  detailed_placement
+  set choices [dict create]
+  foreach item $memory_buffers {
+    lassign $item inst buffer pin register
+    dict set choices $buffer [measure_sizes $buffer $tree_buffers {
       set offset [expr {[pin_arrival [sta_pin $pin] SS] - [pin_arrival [sta_pin $register] SS]}]
-      dict lappend offsets $buffer [list [expr {abs($offset)}] $master $offset]
+      list [expr {abs($offset)}] [format "offset_ps %.1f" $offset]
+    }]
+  }
+  if {[llength $block_buffers]} {
+    set means [dict create]
+    foreach corner {SS FF} {
+      dict set means $corner [mean_clock_arrival $cts(block_clock) $corner]
     }
   }
-  set hang_text ""
-  foreach hang $hangs {
-    lassign $hang inst buffer pin register leaf
-    lassign [lindex [lsort -real -index 0 [dict get $offsets $buffer]] 0] size master offset
+  foreach item $block_buffers {
+    lassign $item inst buffer pin
+    set scores {}
+    foreach net [feed_nets $buffer $cts(block_feed_levels)] {
+      feed_buffer $buffer $net
+      lappend scores {*}[measure_sizes $buffer $tree_buffers {
+        set slow [block_offset $inst $pin SS [dict get $means SS]]
+        set fast [block_offset $inst $pin FF [dict get $means FF]]
+        list [expr {max(abs($slow), abs($fast))}] [format "offset_ps SS %.1f FF %.1f" $slow $fast]
+      }]
+    }
+    lassign [lindex [lsort -real -index 0 $scores] 0] score offsets master feed
     $buffer swapMaster [[ord::get_db] findMaster $master]
-    append hang_text [format "memory %s leaf %s buffer %s %s offset_ps %.1f\n" \
-      [$inst getName] [$leaf getName] [$buffer getName] $master $offset]
+    feed_buffer $buffer $feed
+    dict set choices $buffer [list [list $score $offsets $master $feed]]
+  }
+  foreach item [concat $memory_buffers $block_buffers] {
+    lassign $item inst buffer pin
+    lassign [lindex [lsort -real -index 0 [dict get $choices $buffer]] 0] score offsets master feed
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    append hang_text [format "clock %s/%s by %s %s from %s %s\n" [$inst getName] [[$pin getMTerm] getName] \
+      [$buffer getName] $master [$feed getName] $offsets]
   }
   puts -nonewline $hang_text
+
+  # repair leaves these buffers as they are, so that the balance holds
+  detailed_placement
+  set_dont_touch [get_cells [lmap buffer $sized {$buffer getName}]]
+  estimate_parasitics -placement
 }
 
 # A clock that reaches ten registers or fewer may be left with no tree, which sign-off takes as
@@ -242,23 +356,21 @@ foreach clock [all_clocks] {
 }
 
 # port budgets follow the tree
-set ::clock_tree_built 1
 apply_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 stage_hook cts_repair
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+join_fences
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
 # tree report
 set text ""
-if {[llength $hangs]} {
-  append text $hang_text
-}
+append text $hang_text
 set clock_list [split [string trim [read_text [file join $tech_dir clock_cells.txt]]] \n]
 set foreign 0
 foreach clock [all_clocks] {
@@ -293,19 +405,25 @@ append text "cells_outside_clock_list $foreign\n"
 
 # blocks: arrival at the clock pin plus the view's insertion delay, against the mean arrival
 # at the level's own registers
+set means [dict create]
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] in $cts(memories)} {
     continue
   }
   foreach corner {SS FF} {
-    set insertion [clock_tree_path [block_view [$master getName] $corner] $cts(block_clock)]
-    set arrival [pin_arrival [get_pins [$inst getName]/$cts(block_clock)] $corner]
-    set mean [mean_clock_arrival $cts(block_clock) $corner]
+    set pin [get_pins [$inst getName]/$cts(block_clock)]
+    set insertion [clock_tree_path [block_view [$master getName] $corner] $cts(block_clock) [pin_slew $pin $corner]]
+    set arrival [pin_arrival $pin $corner]
+    if {![dict exists $means $corner]} {
+      dict set means $corner [mean_clock_arrival $cts(block_clock) $corner]
+    }
+    set mean [dict get $means $corner]
     set offset [expr {$arrival + $insertion - $mean}]
-    append text [format "block %s %s arrival_ps %.1f insertion_ps %.1f registers_ps %.1f offset_ps %.1f%s\n" \
-      [$inst getName] $corner $arrival $insertion $mean $offset \
-      [expr {abs($offset) > $cts(block_tolerance) ? "  beyond tolerance" : ""}]]
+    set routed [expr {$cts(route_latency_scale) * ($arrival - $mean) + $insertion}]
+    append text [format "block %s %s arrival_ps %.1f insertion_ps %.1f registers_ps %.1f offset_ps %.1f routed_offset_ps %.1f%s\n" \
+      [$inst getName] $corner $arrival $insertion $mean $offset $routed \
+      [expr {abs($routed) > $cts(block_tolerance) ? "  beyond tolerance" : ""}]]
   }
 }
 

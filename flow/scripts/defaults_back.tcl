@@ -11,9 +11,21 @@ set cts(max_skew) 25
 # that slew at the slow corner, whose edges are the slowest, so typical is met with room.
 set cts(max_slew) 60
 
+# the tree builder's own choice of non-default rules, and no scaling of a block's offset
+set cts(ndr) half
+set cts(route_latency_scale) 1.0
+
 # A slice's clock pin plus its insertion delay may arrive up to 15 ps from the mean of the top's
 # own registers; beyond that the tree report marks the slice.
 set cts(block_tolerance) 15
+
+# The tree builder delivers a slice's pin up to 35 ps late, and one tree level is 30 to 50 ps at
+# the slow corner, so the slice's leaf buffer may also be fed from one level further up. Higher
+# up, its wire loads nets that most of the tree shares.
+set cts(block_feed_levels) 1
+
+# hold repair's own cap on added buffers, as a share of the instances
+set cts(hold_buffer_percent) 20
 
 # global route
 # M2 carries the access vias of the M1 pins beside the followpin rails, and M3 takes most of
@@ -29,6 +41,9 @@ set grt(adjustment,M7) 0.10
 # detailed route
 set route(seed) 7
 set route(end_iteration) 64
+
+# A second call of the router opens the last knots with new starts, on the wires left.
+set route(second_call) 1
 set route(diode_cell) ""
 
 # Antenna ratios are repaired to 10% below the limits, because the detailed routes of long nets

@@ -81,6 +81,7 @@ foreach inst [[block] getInsts] {
     lappend locked $inst
   }
 }
+join_fences
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -115,10 +116,15 @@ puts "eco: $touched nets routed again"
 global_route -end_incremental
 
 lassign [split $flow(signal_layers) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter $route(end_iteration) \
-  -or_seed $route(seed) -verbose 1
+set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
+  -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter $route(end_iteration) -or_seed $route(seed) -verbose 1]
+detailed_route {*}$route_options
 set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  puts "eco: $violations violations after the first call, routing again"
+  detailed_route {*}$route_options
+  set violations [detailed_route_num_drvs]
+}
 
 filler_placement $finish(fill_cells)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -78,10 +78,14 @@ foreach inst $loose {
   dict set band_area $band [expr {[dict get $band_area $band] + [cell_area $inst]}]
 }
 
-# room a band needs: its cells at the starting utilization, plus the band margin
-proc band_room {area} {
+# room a band needs: its cells at the starting utilization, plus the band's margin
+proc band_room {area {band ""}} {
   global floorplan
-  return [expr {$area / $floorplan(utilization) * (1.0 + $floorplan(band_margin))}]
+  set margin $floorplan(band_margin)
+  if {[info exists floorplan(band_margin,$band)]} {
+    set margin $floorplan(band_margin,$band)
+  }
+  return [expr {$area / $floorplan(utilization) * (1.0 + $margin)}]
 }
 
 # slice row
@@ -108,12 +112,18 @@ set die_width [snap_up [expr {$row_width + 2 * $margin}] $site_width]
 set core_width [expr {$die_width - 2 * $margin}]
 
 # link band under the slices, lane band between the slices and the notch
-set link_height [snap_up [expr {[band_room [dict get $band_area link]] / $core_width}] $slice_step_y]
-set slice_y [expr {$margin + $link_height}]
+# The slice row itself starts on the common multiple, not the band: with the band rounded and the
+# core margin of 1.08 um below it, the slices' side pins fell half an M4 track off the top's tracks
+# and the router found no access to 2,976 of them.
+set slice_y [snap_up [expr {$margin + [band_room [dict get $band_area link] link] / $core_width}] $slice_step_y]
+set link_height [expr {$slice_y - $margin}]
 set notch_x [snap_up [expr {$margin + $channel + $pitch}] $slice_step_x]
 set band_width $core_width
 set lane_area [expr {[dict get $band_area lane] + [dict get $band_area merge]}]
-set lane_height [snap_up [expr {[band_room $lane_area] / $band_width}] [expr {2 * $row_height}]]
+# The band is as tall as the merge and configuration buses that run along it need, unless its
+# cells need more.
+set lane_cell_height [expr {[band_room $lane_area] / $band_width}]
+set lane_height [snap_up [expr {max($lane_cell_height, $floorplan(lane_band_wiring))}] [expr {2 * $row_height}]]
 set notch_y [snap_up [expr {$slice_y + $slice_height + $lane_height + $margin}] $slice_step_y]
 
 # the notch takes its share of the bounding box: (W - xn) hn = share W (yn + hn)
@@ -226,7 +236,7 @@ foreach half $floorplan(merge_halves) {
   foreach inst $cells {
     set area [expr {$area + [cell_area $inst]}]
   }
-  set width [snap_up [expr {$area / $floorplan(utilization) / $merge_height}] $site_width]
+  set width [snap_up [expr {$area / $floorplan(merge_utilization) / $merge_height}] $site_width]
   set centre [lindex $slice_boxes $middle 1]
   set west [snap_up [expr {$centre - $width / 2}] $site_width]
   dict set band_boxes $name [list [list $west $band_bottom [expr {$west + $width}] [expr {$band_bottom + $merge_height}]]]
@@ -261,6 +271,27 @@ dict for {index cells} $port_resets {
   lappend floorplan(fences) $name
 }
 
+# last merge stages, over the west edges of their own slices and above the first stages
+set picks [dict create]
+foreach inst [[block] getInsts] {
+  if {[regexp $floorplan(picks) [string map {\\ ""} [$inst getName]] -> index]} {
+    dict lappend picks $index $inst
+  }
+}
+dict for {index cells} $picks {
+  set area 0.0
+  foreach inst $cells {
+    set area [expr {$area + [cell_area $inst]}]
+  }
+  set width [snap_up [expr {$area / $floorplan(pick_utilization) / $floorplan(pick_height)}] $site_width]
+  set west [expr {max($margin, [snap_up [expr {[lindex $slice_boxes $index 0] - $width / 2}] $site_width])}]
+  set bottom [expr {$band_bottom + $merge_height}]
+  set name pick_$index
+  dict set band_boxes $name [list [list $west $bottom [expr {$west + $width}] [expr {$bottom + $floorplan(pick_height)}]]]
+  dict set band_cells $name $cells
+  lappend floorplan(fences) $name
+}
+
 foreach band $floorplan(fences) {
   set boxes [dict get $band_boxes $band]
   set region [odb::dbRegion_create [block] $band]
@@ -285,9 +316,9 @@ for {set lane 0} {$lane < $floorplan(lanes)} {incr lane} {
 place_edge_pins [dict get $lane_edges north] $floorplan(vertical_pin_layers) $die_height -1 \
   $keepout [expr {$notch_x - $keepout}]
 place_edge_pins [dict get $lane_edges notch_west] $floorplan(horizontal_pin_layers) $notch_x -1 \
-  [expr {$notch_y + $keepout}] [expr {$die_height - $keepout}] 1
+  [expr {$notch_y + $keepout}] [expr {$die_height - $keepout}] 1 $floorplan(notch_pin_inset)
 place_edge_pins [dict get $lane_edges notch_south] $floorplan(vertical_pin_layers) $notch_y -1 \
-  [expr {$notch_x + $keepout}] [expr {$die_width - $keepout}]
+  [expr {$notch_x + $keepout}] [expr {$die_width - $keepout}] 0 $floorplan(notch_pin_inset)
 
 set links_per_slice [expr {$floorplan(links) / $floorplan(slices)}]
 set index 0
@@ -317,6 +348,7 @@ append text [format "notch_share %.4f\n" \
   [expr {($die_width - $notch_x) * ($die_height - $notch_y) / ($die_width * $die_height)}]]
 append text [format "link_band_height_um %.3f\nlane_band_height_um %.3f\nchannel_um %.3f\n" \
   $link_height [expr {$band_top - $band_bottom}] [expr {$pitch - $slice_width}]]
+append text [format "lane_band_cell_height_um %.3f\n" $lane_cell_height]
 append text [format "west_arm_room_um2 %.0f\nwest_rows_bottom_um %.3f\ncrossing_box %s\n" $arm_room $arm_bottom $crossing_box]
 foreach name [lsearch -all -inline -glob $floorplan(fences) {[hp]*}] {
   append text [format "%s_box %s %d cells\n" $name [lindex [dict get $band_boxes $name] 0] \

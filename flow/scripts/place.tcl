@@ -18,6 +18,7 @@ estimate_parasitics -placement
 repair_design
 stage_hook place_repair
 repair_timing -setup -setup_margin $place(setup_margin)
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement

@@ -51,7 +51,8 @@ global_route -start_incremental
 stage_hook route_repair
 repair_design
 repair_timing -setup -setup_margin $grt(setup_margin)
-repair_timing -hold -hold_margin $grt(hold_margin)
+repair_timing -hold -hold_margin $grt(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+join_fences
 detailed_placement
 check_placement
 if {[catch {global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]} message]} {
@@ -104,7 +105,7 @@ detailed_route {*}$route_options
 
 # A second call starts from the wires left and opens the last knots with new starts.
 set violations [detailed_route_num_drvs]
-if {$violations > 0} {
+if {$violations > 0 && $route(second_call)} {
   puts "route: $violations violations after the first call, routing again"
   detailed_route {*}$route_options
   set violations [detailed_route_num_drvs]
