@@ -1,4 +1,4 @@
-include = "signoff/mou_top.limits.toml"
+include = ["signoff/mou_top.limits.toml", "signoff/mou_top.feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -105,7 +105,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped after the floorplan and chains are stitched by location after global placement; the RTL ties the top's scan_out bits low"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every register holds 16 bits, one for each class, so write data above bit 15 is ignored; a transfer is taken on htrans[1] alone, since sequential and non-sequential transfers are treated alike"
+
 [power]
 mode = "func"
-# placeholder: the feed points are the bump sites on M9 and come from the floorplan's feed-point
-# list once it is written; until then the grid is fed at its top straps
+
+# The top is fed at its bump sites on M9. The power grid stage writes these sites, and the
+# committed copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/mou_top.feed_points.toml"
+built = "build/mou_top/feed_points.toml"
