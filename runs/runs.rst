@@ -160,3 +160,36 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 1,172 after nine iterations
      -
      - ``route-top-05.rst``
+   * - signoff-slice-01
+     - slice
+     - 24
+     - sign-off (46 min)
+     - +51 extracted
+     - 0
+     - +5.5 (FF)
+     - none
+     - 0
+     - 7,725 at placement
+     - ``signoff-slice-01.rst``
+   * - signoff-slice-02
+     - slice
+     - 24
+     - sign-off, 25 of 28 checks pass
+     - +53 extracted
+     - 0
+     - +7.5 (FF)
+     - none
+     - 0
+     - 7,375
+     - ``signoff-slice-02.rst``
+   * - route-top-06
+     - top
+     - 24
+     - final (GDS) from the flow
+     - 0 extracted (met)
+     - 0
+     - -5.8 (FF)
+     - none after repair
+     - 1, 0 unrouted
+     - 93,513 with slices
+     - ``route-top-06.rst``
