@@ -144,6 +144,8 @@ SLICE_VIEWS := build/mou_slice/mou_slice.lef $(foreach corner,SS TT FF,build/mou
 EXTRA_INPUTS_mou_top_floorplan := $(SLICE_VIEWS)
 EXTRA_INPUTS_mou_slice_finish := flow/scripts/gds.py
 EXTRA_INPUTS_mou_top_finish := flow/scripts/gds.py build/mou_slice/final.gds
+EXTRA_INPUTS_mou_slice_eco := flow/scripts/gds.py
+EXTRA_INPUTS_mou_top_eco := flow/scripts/gds.py build/mou_slice/final.gds
 
 stage_env = env DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=build/$(1)/synth.v \
     SDC="$(strip $(call sdc_of,$(1)))" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/hooks
@@ -187,7 +189,8 @@ $(SLICE_VIEWS) &: build/mou_slice/views.inputs
 .PHONY: views-slice
 views-slice: $(SLICE_VIEWS)
 
-flow: finish-slice views-slice finish-top
+# The top takes its last hold and slew repairs in the ECO stage, which sign-off reads.
+flow: finish-slice views-slice finish-top eco-top
 
 # checks on a level
 # early: constraints and taps on the last placed checkpoint, else on the synthesized netlist

@@ -73,8 +73,8 @@ set_input_delay {*}$fab_outside -min 0 [get_ports test_mode]
 # resets
 # The resets are asserted asynchronously. Each must reach every register it clears, and the AHB
 # outputs that rst_fab_n forces, within one period of its own clock.
-set_max_delay -ignore_clock_latency 952 -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency 2857 -from [get_ports rst_fab_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $fab_period -from [get_ports rst_fab_n]
 # no hold check, because an asynchronous reset has no launching edge
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 
@@ -82,8 +82,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 # clk_core and clk_fab are asynchronous. Every path between them passes a two-flop synchronizer,
 # or is data held stable while a synchronized request or acknowledge waits. One core period bounds
 # the data against the synchronized control that qualifies it.
-set_max_delay -ignore_clock_latency 952 -from [get_clocks clk_fab] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 952 -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # no hold check between asynchronous clocks, which have no fixed edge relation
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

@@ -186,7 +186,7 @@ The slice's abstract and its timing views for the top are written after the fini
 ECO
 ---
 
-A change after RTL freeze is made by ``eco.tcl`` on the finished checkpoint, so that the frozen scripts still rebuild the database. ``make eco-slice`` and ``make eco-top`` run it, and like every stage it is redone when its inputs change. The stage reads ``7_final`` (``ECO_FROM`` names another) with both corners. Its parasitics are sign-off's own: the files ``SS.spef`` and ``FF.spef`` in ``ECO_SPEF_DIR``, by default ``build/signoff/<level>/parasitics``, each read for its corner. Where they are missing the stage extracts the layout itself and says so.
+A change after RTL freeze is made by ``eco.tcl`` on the finished checkpoint, so that the frozen scripts still rebuild the database. ``make eco-slice`` and ``make eco-top`` run it, and like every stage it is redone when its inputs change. The stage reads ``7_final`` (``ECO_FROM`` names another) with both corners. It extracts the layout itself, unless ``ECO_SPEF_DIR`` names a folder with sign-off's own ``SS.spef`` and ``FF.spef`` (``build/signoff/<level>/parasitics``), each then read for its corner. The default keeps the stage reproducible by make, whatever sign-off runs have left behind. At the top the ECO is part of ``make flow``: its repair takes the scan enable nets too (``tools/hooks/eco.tcl``), which the flow's case analysis keeps from the earlier repairs, and sign-off reads ``8_eco.def`` and ``eco.gds``.
 
 The stage then:
 
@@ -198,7 +198,7 @@ The stage then:
 6. routes in detail as the route stage does, with a second call where violations are left, and writes ``eco_drc.rpt``;
 7. fills the rows again, connects the supplies and writes ``8_eco``.
 
-``eco.rpt`` gives the router's violations, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The stage writes no picture or GDS of its own, so sign-off reads ``7_final`` until an ECO is taken into a level's configuration together with a stream of ``8_eco``.
+``eco.rpt`` gives the router's violations, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The stage streams ``8_eco.def`` to ``eco.gds`` as the finish stage does, with its messages in ``eco_gds.log``.
 
 Margins
 -------

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/mou_top/synth.v"
-def = "build/mou_top/7_final.def"
-gds = "build/mou_top/final.gds"
+def = "build/mou_top/8_eco.def"
+gds = "build/mou_top/eco.gds"
 
 [[mode]]
 name = "func"
@@ -109,6 +109,18 @@ reason = "flops are swapped after the floorplan and chains are stitched by locat
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "every register holds 16 bits, one for each class, so write data above bit 15 is ignored; a transfer is taken on htrans[1] alone, since sequential and non-sequential transfers are treated alike"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "bits 31:17 read 0 in every register of the map; the only field above bit 15 is the version, 1, in bits 31:16 of the parameter register"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "each scan chain ends at its scan_out bit, which is read only in shift mode; in func mode the last flip-flop of the chain on clk_fab still reaches its bit, which the constraints time on clk_core, and nothing samples it"
 
 [power]
 mode = "func"

@@ -157,6 +157,33 @@ proc join_fences {} {
   puts "join_fences: $joined cells joined the fence that they stand in"
 }
 
+# GDS from a DEF of the level, with the kit's cell layouts and those of hardened blocks
+proc stream_gds {def gds log} {
+  global flow_dir build_dir design platform_dir report_dir finish flow
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  set command [list $python [file join $flow_dir scripts gds.py] --def [file join $build_dir $def] \
+    --top $design --lyt [file join $platform_dir KLayout asap7.lyt] --allow-empty $finish(gds_allow_empty) \
+    --out [file join $build_dir $gds]]
+  lappend command --lef [file join $platform_dir lef $flow(tech_lef)]
+  foreach vt $flow(vt_lefs) {
+    lappend command --lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef] \
+      --gds [file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds]
+  }
+  foreach lef [macro_views lef] {
+    lappend command --lef $lef
+  }
+  set blocks {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set layout [file join $build_dir .. $master final.gds]
+    if {[[$inst getMaster] isBlock] && [file exists $layout] && $master ni $blocks} {
+      lappend blocks $master
+      lappend command --block $layout
+    }
+  }
+  exec {*}$command > [file join $report_dir $log] 2>@1
+}
+
 proc block {} {
   return [[[ord::get_db] getChip] getBlock]
 }

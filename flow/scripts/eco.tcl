@@ -28,11 +28,15 @@ open_stage $eco_from {SS FF} 1
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
 # parasitics: sign-off's own extraction when it is there, else the level's
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : [file join build signoff $design parasitics]}]
-set signoff_spef 1
-foreach corner {SS FF} {
-  if {![file exists [file join $spef_dir $corner.spef]]} {
-    set signoff_spef 0
+# Sign-off's files are read only when ECO_SPEF_DIR names them, so that make rebuilds the same
+# ECO whether or not a sign-off run has left its files behind.
+set signoff_spef [info exists ::env(ECO_SPEF_DIR)]
+if {$signoff_spef} {
+  set spef_dir $::env(ECO_SPEF_DIR)
+  foreach corner {SS FF} {
+    if {![file exists [file join $spef_dir $corner.spef]]} {
+      error "eco: no $corner.spef in $spef_dir"
+    }
   }
 }
 if {$signoff_spef} {
@@ -133,6 +137,7 @@ global_connect
 check_placement
 
 save_stage 8_eco
+stream_gds 8_eco.def eco.gds eco_gds.log
 
 set text [format "router_violations %d\nnets_routed_again %d\n%s\n" $violations $touched $before]
 if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {

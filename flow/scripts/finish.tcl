@@ -34,29 +34,7 @@ set ::env(QT_QPA_PLATFORM) offscreen
 exec openroad -exit -no_init -no_splash -threads $::env(THREADS) [file join $flow_dir scripts picture.tcl] \
   > [file join $report_dir picture.log] 2>@1
 
-# GDS from the final DEF, with the kit's cell layouts and those of hardened blocks
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-set command [list $python [file join $flow_dir scripts gds.py] --def [file join $build_dir 7_final.def] \
-  --top $design --lyt [file join $platform_dir KLayout asap7.lyt] --allow-empty $finish(gds_allow_empty) \
-  --out [file join $build_dir final.gds]]
-lappend command --lef [file join $platform_dir lef $flow(tech_lef)]
-foreach vt $flow(vt_lefs) {
-  lappend command --lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef] \
-    --gds [file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds]
-}
-foreach lef [macro_views lef] {
-  lappend command --lef $lef
-}
-set blocks {}
-foreach inst [[block] getInsts] {
-  set master [[$inst getMaster] getName]
-  set layout [file join $build_dir .. $master final.gds]
-  if {[[$inst getMaster] isBlock] && [file exists $layout] && $master ni $blocks} {
-    lappend blocks $master
-    lappend command --block $layout
-  }
-}
-exec {*}$command > [file join $report_dir gds.log] 2>@1
+stream_gds 7_final.def final.gds gds.log
 
 # Extraction refuses a layout with shorts; the report then says so and no SPEF is written.
 if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {

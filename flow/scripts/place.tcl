@@ -13,6 +13,7 @@ global_placement -timing_driven -density $place(density)
 # chains follow the first placement
 stitch_scan_chains
 buffer_scan_enable
+buffer_bare_inputs
 
 estimate_parasitics -placement
 repair_design

@@ -378,3 +378,45 @@ proc buffer_scan_enable {} {
     incr level
   }
 }
+
+# An input port whose net reaches more than one buffer gets a buffer of its own, since sign-off
+# asks for one at every port that switches. buffer_ports leaves out the inputs under case
+# analysis and those that the scan chains take up after it.
+proc buffer_bare_inputs {} {
+  global scan
+  set block [block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [$net getITerms]
+    set clock 0
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock || [llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    regsub -all {[][]} [$bterm getName] _ name
+    set buffer [odb::dbInst_create $block [find_master $scan(buffer)] ${name}_port_buffer]
+    set output [odb::dbNet_create $block ${name}_port_buffer_out]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    connect_pin $buffer A $net
+    connect_pin $buffer Y $output
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "buffer_bare_inputs: $added input ports buffered"
+}
