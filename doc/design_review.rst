@@ -44,7 +44,7 @@ Plan review
      - A load in slice 0 is stuck at stamp 100 while idle slices' frontiers run on. Past 2^15 cycles they compare older than 100, and a class-3 load at stamp 110 in slice 1 is released first.
      - serious
      - The stamp counter stops while the age guard holds every lane closed.
-     - Protocol model with a reduced stamp width, ``+test=credit_starve`` starving one link past 2^15 cycles
+     - Protocol model with a reduced stamp width; ``+test=credit_starve`` starving one link past 2^15 cycles, then one held load for each class in each half of the row, each of which must close the lanes by itself
    * - R7
      - With ``rst_core_n`` held low, a write waiting for the crossing holds ``ahb_hreadyout`` low until the core reset ends, so the fabric cannot even read ``STATUS``.
      - serious

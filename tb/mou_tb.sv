@@ -3,8 +3,9 @@
 module mou_tb;
   import mou_ref_pkg::*;
 
-  logic clk_core;
-  logic clk_fab;
+  // two-state, so that a four-state simulator sees no clock edge at time zero
+  bit clk_core;
+  bit clk_fab;
   logic rst_core_n;
   logic rst_fab_n;
 
@@ -117,6 +118,7 @@ module mou_tb;
   longint cycle;
   int serial;
   bit [63:0] random_state;
+  bit [63:0] port_random_state;
 
   // core reset tracking at the ports
   bit judging;
@@ -166,6 +168,7 @@ module mou_tb;
   int extra_credits [LINKS];
   mou_list #(bit [79:0]) extra_returns [LINKS];
   mou_list #(int) inject_next [LINKS];
+  int inject_pct;
   bit [63:0] memory [bit [36:0]];
   bit rsp_drive_valid [LINKS];
   bit [79:0] rsp_drive_payload [LINKS];
@@ -273,6 +276,14 @@ module mou_tb;
     link_requests[k]++;
   endfunction
 
+  function automatic int random_data_error();
+    case (below(3))
+      0: return INJECT_DATA_BIT * 100 + below(64);
+      1: return INJECT_DATA_PARITY * 100 + below(7);
+      default: return INJECT_BANK_ERROR * 100;
+    endcase
+  endfunction
+
   function automatic bit [79:0] build_return(mou_op op);
     bit [79:0] payload = return_payload(op.bank_data, 6'(op.slot), 0, op.store);
     int bit_index = op.inject % 100;
@@ -326,6 +337,7 @@ module mou_tb;
         mou_op op = bank_queue[k].items[pick];
         bank_queue[k].remove(pick);
         if (op.inject == 0 && inject_next[k].size() > 0) op.inject = inject_next[k].pop();
+        else if (op.inject == 0 && inject_pct > 0 && chance(inject_pct)) op.inject = random_data_error();
         rsp_drive_valid[k] = 1;
         rsp_drive_op[k] = op;
         rsp_drive_payload[k] = build_return(op);
@@ -419,12 +431,15 @@ module mou_tb;
         on_core_reset();
       end
       core_reset_edges++;
-      if (core_reset_edges >= 3) begin
-        judging = 1;
-        if (lane_req_ready !== '0) fail($sformatf("lane_req_ready %06h during a core reset", lane_req_ready));
-        if (lane_rsp_valid !== '0) fail($sformatf("lane_rsp_valid %06h during a core reset", lane_rsp_valid));
-        if (link_req_valid !== '0) fail($sformatf("link_req_valid %03h during a core reset", link_req_valid));
-      end
+      if (core_reset_edges >= 3) judging = 1;
+
+      // the port synchronizers close the ports as the pin falls, so no edge of a reset may carry a handshake
+      if (lane_req_ready !== '0)
+        fail($sformatf("lane_req_ready %06h at edge %0d of a core reset", lane_req_ready, core_reset_edges));
+      if (lane_rsp_valid !== '0)
+        fail($sformatf("lane_rsp_valid %06h at edge %0d of a core reset", lane_rsp_valid, core_reset_edges));
+      if (link_req_valid !== '0)
+        fail($sformatf("link_req_valid %03h at edge %0d of a core reset", link_req_valid, core_reset_edges));
       return;
     end
     if (core_in_reset) begin
@@ -514,11 +529,25 @@ module mou_tb;
     model.end_cycle();
   endfunction
 
-  always @(posedge clk_core) sample_core();
+  // the array and cache models draw from a stream of their own, so test code woken at the same edge
+  // draws the same numbers in whatever order a simulator runs the two
+  always @(posedge clk_core) begin
+    bit [63:0] test_random_state;
+    test_random_state = random_state;
+    random_state = port_random_state;
+    sample_core();
+    port_random_state = random_state;
+    random_state = test_random_state;
+  end
 
   always @(negedge clk_core) begin
+    bit [63:0] test_random_state;
+    test_random_state = random_state;
+    random_state = port_random_state;
     drive_lanes();
     for (int k = 0; k < LINKS; k++) drive_bank(k);
+    port_random_state = random_state;
+    random_state = test_random_state;
   end
 
   // fabric reset at the ports
@@ -529,9 +558,9 @@ module mou_tb;
         fab_reset_edges = 0;
       end
       fab_reset_edges++;
-      if (fab_reset_edges >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0))
-        fail($sformatf("AHB during a fabric reset: hreadyout %b hresp %b hrdata %08h", ahb_hreadyout, ahb_hresp,
-                       ahb_hrdata));
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)
+        fail($sformatf("AHB at edge %0d of a fabric reset: hreadyout %b hresp %b hrdata %08h", fab_reset_edges,
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
     end else begin
       if (fab_in_reset) begin
         fab_in_reset = 0;
@@ -968,6 +997,7 @@ module mou_tb;
     random_classes = 16'hffff;
     random_store_pct = 30;
     random_pool = 0;
+    inject_pct = 0;
     ahb_wait_limit = 4000;
   endfunction
 
@@ -1056,6 +1086,7 @@ module mou_tb;
     if (!$value$plusargs("fab_phase_ns=%f", fab_phase_ns)) fab_phase_ns = 0.31;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 200.0;
     random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+    port_random_state = 64'hd1b54a32d192ed03 ^ (64'(seed) << 29) ^ 64'(seed);
     bench_init();
     if (!$value$plusargs("trace_op=%d", model.trace_serial)) model.trace_serial = -1;
     $display("test %s seed %0d clk_core %0.3f ns clk_fab %0.3f ns", test_name, seed, core_period_ns, fab_period_ns);

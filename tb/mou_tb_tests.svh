@@ -90,6 +90,20 @@
       fail($sformatf("workload: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
 
     drain(600, "workload");
+
+    // full tables, returns held
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < ot_entries; i++) begin
+        mou_op op = make_op(4 * s + i % 4, i % 3 == 0, line_address(i % 2), 4 * (i % 4) + s % 4);
+        op.hold = 1;
+        lane_queue[4 * s + i % 4].push(op);
+      end
+    wait_accepted(0, LANES - 1, 200, "full tables");
+    wait_quiet("full tables");
+    void'(model.check_stuck("full tables"));
+    release_holds();
+    drain(600, "full tables");
+
     fab_step(12);
     expect_status(BIT_IDLE, STATUS_ALL & ~BIT_IDLE, "after the workload");
   endtask
@@ -169,17 +183,150 @@
     lane_room[0] = 48;
     lane_room[4] = 48;
 
-    // one spanning class used by a single slice
-    for (int l = 8; l < 12; l++) lane_class[l] = 3;
-    traffic(TRAFFIC_FIXED, 100, 8, 11);
-    step(200);
-    previous = slice_responses[2];
-    step(1000);
-    rate = slice_responses[2] - previous;
+    // every class spanning, slice s on class (round + 3s) mod 16
+    set_config(config_of(16'hffff, -1, 0), "every class spanning");
+
+    // spanning latency of every slice and class, from both parities of the acceptance time
+    worst = 0;
+    for (int pass = 0; pass < 4; pass++)
+      for (int round = 0; round < CLASSES; round++) begin
+        mou_op ops [SLICES];
+        if (pass < 2 && model.open_cycles % 2 != pass) step();
+        for (int s = 0; s < SLICES; s++) begin
+          int lane = 4 * s + (round + pass) % 4;
+          ops[s] = make_op(lane, (round + s) % 2, line_address((round + s + pass) % 2), (round + 3 * s) % CLASSES);
+          lane_queue[lane].push(ops[s]);
+          step();
+        end
+        drain(100, "spanning latency sweep");
+        foreach (ops[s]) begin
+          int latency = int'(ops[s].release_cycle - ops[s].accept_cycle);
+          if (latency > worst) worst = latency;
+          if (ops[s].release_cycle < 0 || latency > 10)
+            fail($sformatf("acceptance to request %0d cycles for spanning %s", latency, ops[s].text()));
+        end
+      end
+    $display("FIGURE span_release_cycles %0d", worst);
+
+    // six spanning operations accepted together
+    begin
+      mou_op ops [SLICES];
+      worst = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        ops[s] = make_op(4 * s, s % 2, line_address(s % 2), 3 * s % CLASSES);
+        lane_queue[4 * s].push(ops[s]);
+      end
+      drain(100, "spanning operations accepted together");
+      foreach (ops[s]) begin
+        int latency = int'(ops[s].release_cycle - ops[s].accept_cycle);
+        if (latency > worst) worst = latency;
+        if (ops[s].release_cycle < 0 || latency > 10)
+          fail($sformatf("acceptance to request %0d cycles for spanning %s, accepted with the other slices", latency,
+                         ops[s].text()));
+      end
+      $display("FIGURE span_release_together_cycles %0d", worst);
+    end
+
+    // one spanning class per slice, all slices busy
+    rate = 1.0e9;
+    for (int round = 0; round < CLASSES; round += 4) begin
+      int counted [SLICES];
+      for (int l = 0; l < LANES; l++) lane_class[l] = 4'((round + 3 * (l / 4)) % CLASSES);
+      traffic(TRAFFIC_FIXED, 100);
+      step(60);
+      for (int s = 0; s < SLICES; s++) counted[s] = slice_responses[s];
+      step(300);
+      for (int s = 0; s < SLICES; s++) begin
+        real slice_rate = 1000.0 * (slice_responses[s] - counted[s]) / 300;
+        if (slice_rate < rate) rate = slice_rate;
+        if (slice_rate < 0.99 * one_per_cycle())
+          fail($sformatf("spanning class %0d in slice %0d alone: %0.1f operations per 1000 cycles, specified %0.1f",
+                         (round + 3 * s) % CLASSES, s, slice_rate, one_per_cycle()));
+      end
+      drain(400, "spanning class in one slice");
+    end
     $display("FIGURE span_local_ops_per_kcycle %0d", int'(rate));
-    if (rate < 0.99 * one_per_cycle())
-      fail($sformatf("spanning class in one slice: %0.1f operations per 1000 cycles, specified %0.1f", rate, one_per_cycle()));
-    drain(400, "spanning single slice");
+
+    // twenty spanning entries behind a held operation of the next slice
+    worst = 0;
+    for (int round = 0; round < CLASSES; round++) begin
+      mou_op held [SLICES];
+      mou_op ops [SLICES][20];
+      for (int s = 0; s < SLICES; s++) begin
+        int lane = 4 * ((s + 1) % SLICES) + 3;
+        held[s] = make_op(lane, 0, line_address(s % 2), (round + 3 * s) % CLASSES);
+        held[s].hold = 1;
+        lane_queue[lane].push(held[s]);
+      end
+      wait_accepted(0, LANES - 1, 20, "spanning entries behind a held operation");
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 20; i++) begin
+          ops[s][i] = make_op(4 * s + i % 4, i % 3 == 2, line_address(i % 2), (round + 3 * s) % CLASSES);
+          lane_queue[4 * s + i % 4].push(ops[s][i]);
+        end
+      wait_accepted(0, LANES - 1, 100, "spanning entries behind a held operation");
+      wait_quiet("spanning entries behind a held operation");
+      void'(model.check_stuck("spanning entries behind a held operation"));
+      foreach (held[s]) held[s].hold = 0;
+      drain(400, "spanning entries behind a held operation");
+      for (int s = 0; s < SLICES; s++) begin
+        longint first = ops[s][0].release_cycle;
+        longint last = ops[s][0].release_cycle;
+        for (int i = 1; i < 20; i++) begin
+          if (ops[s][i].release_cycle < first) first = ops[s][i].release_cycle;
+          if (ops[s][i].release_cycle > last) last = ops[s][i].release_cycle;
+        end
+        if (last - first > worst) worst = int'(last - first);
+        if (last - first > 19)
+          fail($sformatf("slice %0d: 20 entries of spanning class %0d went out over %0d cycles, specified one per cycle",
+                         s, (round + 3 * s) % CLASSES, last - first + 1));
+      end
+    end
+    $display("FIGURE span_clear_20_cycles %0d", worst + 1);
+
+    // four spanning classes clearing together in one slice
+    begin
+      mou_op held [CLASSES];
+      for (int c = 0; c < CLASSES; c++) begin
+        int lane = 16 + 4 * (c % 2) + c / 4;
+        held[c] = make_op(lane, 0, line_address(c % 2), c);
+        held[c].hold = 1;
+        lane_queue[lane].push(held[c]);
+      end
+      wait_accepted(0, LANES - 1, 20, "four spanning classes in a slice");
+      for (int l = 0; l < 16; l++)
+        for (int i = 0; i < 5; i++) lane_queue[l].push(make_op(l, i % 2, line_address((l + i) % 2), l));
+      wait_accepted(0, LANES - 1, 100, "four spanning classes in a slice");
+      wait_quiet("four spanning classes in a slice");
+      void'(model.check_stuck("four spanning classes in a slice"));
+      foreach (held[c]) held[c].hold = 0;
+      drain(400, "four spanning classes in a slice");
+    end
+
+    // spanning entries clear in order behind a held load of another slice
+    for (int group = 0; group < 4; group++) begin
+      mou_op held [4];
+      for (int s = 0; s < SLICES; s++)
+        for (int j = 0; j < 4; j++) begin
+          lane_queue[4 * s + j].push(make_op(4 * s + j, 0, line_address(j % 2), 4 * group + j));
+          lane_queue[4 * s + j].push(make_op(4 * s + j, 1, line_address(j % 2), 4 * group + j));
+        end
+      wait_accepted(0, LANES - 1, 50, "spanning entries in order");
+      for (int j = 0; j < 4; j++) begin
+        int lane = 4 * ((j + group) % 5) + j;
+        held[j] = make_op(lane, 0, line_address((j + 1) % 2), 4 * group + j);
+        held[j].hold = 1;
+        lane_queue[lane].push(held[j]);
+      end
+      wait_accepted(0, LANES - 1, 50, "spanning entries in order");
+      for (int s = 0; s < SLICES; s++)
+        for (int j = 0; j < 4; j++) lane_queue[4 * s + j].push(make_op(4 * s + j, s % 2, line_address(j % 2), 4 * group + j));
+      wait_accepted(0, LANES - 1, 50, "spanning entries in order");
+      wait_quiet($sformatf("spanning entries in order, classes %0d to %0d", 4 * group, 4 * group + 3));
+      void'(model.check_stuck($sformatf("spanning entries in order, classes %0d to %0d", 4 * group, 4 * group + 3)));
+      foreach (held[j]) held[j].hold = 0;
+      drain(1000, "spanning entries in order");
+    end
   endtask
 
   task automatic test_reset_core();
@@ -258,6 +405,33 @@
       probe_row(6, $sformatf("core reset %0d cycles into a transfer", offset));
     end
     check_registers("after the core reset sweep");
+
+    // resets with test_mode high
+    random_traffic(60, 16'h00ff);
+    responses_ready(80, 8);
+    step(150);
+    test_mode = 1;
+    random_phase();
+    rst_core_n = 0;
+    #16;
+    @(negedge clk_core);
+    rst_core_n = 1;
+    wait_lanes_open(300, "core reset with test_mode high");
+    settle_config("core reset with test_mode high");
+    step(100);
+    @(negedge clk_fab);
+    fab_reset_assert();
+    #16;
+    @(negedge clk_fab);
+    rst_fab_n = 1;
+    fab_step(4);
+    settle_config("fabric reset with test_mode high");
+    step(100);
+    drain(5000, "resets with test_mode high");
+    test_mode = 0;
+    responses_ready(100);
+    check_registers("after resets with test_mode high");
+    probe_row(6, "after resets with test_mode high");
   endtask
 
   task automatic test_reset_fab();
@@ -488,6 +662,17 @@
     write(8'h08, 32'h0000_0004);
     settle_config("CLASS_ORDER[2] back");
     check_registers("after illegal transfers");
+
+    // every mask bit written as one and as zero
+    begin
+      mou_config kept = shadow.copy();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int c = 0; c <= CLASSES; c++) write(8'(4 * c), pass == 0 ? 32'h0000_ffff : 32'h0000_0000);
+        settle_config("mask bits");
+        check_registers(pass == 0 ? "every mask bit set" : "every mask bit clear");
+      end
+      set_config(kept, "masks back");
+    end
     drain(600, "before fatal errors");
 
     // one fatal return per slice, each followed by a minimum core reset
@@ -595,6 +780,41 @@
       foreach (pair_ops[i]) if (pair_ops[i].accept_cycle >= 0 && (youngest == null || pair_ops[i].age > youngest.age)) youngest = pair_ops[i];
       if (youngest != null && memory[shared[39:3]] !== youngest.data)
         fail($sformatf("memory at %010h holds %016h, the youngest store wrote %016h", shared, memory[shared[39:3]], youngest.data));
+    end
+
+    // age guard of every class in each half of the row
+    begin
+      mou_op held_loads [$];
+      set_config(config_of(16'h0000, -1, 0), "reset values");
+      for (int half = 0; half < 2; half++)
+        for (int c = 0; c < CLASSES; c++) begin
+          int lane = 4 * (3 * half + c % 3) + (c / 3) % 4;
+          mou_op op = make_op(lane, 0, line_address(c % 2), c);
+          op.hold = 1;
+          lane_queue[lane].push(op);
+          held_loads.push_back(op);
+          wait_accepted(lane, lane, 20, "held loads");
+          step(7);
+        end
+      watch_idle_lanes = 1;
+      while (model.oldest_lag() < GUARD_LAG - 8) wait_cycles(GUARD_LAG - 8 - model.oldest_lag());
+      watch_idle_lanes = 0;
+      foreach (held_loads[i]) begin
+        int waited = 0;
+        while (lane_req_ready != 0 && waited < 60) begin
+          step();
+          waited++;
+        end
+        if (lane_req_ready != 0) fail($sformatf("lanes still open behind %s", held_loads[i].text()));
+        held_loads[i].hold = 0;
+        waited = 0;
+        while ((held_loads[i].return_cycle < 0 || lane_req_ready == 0) && waited < 100) begin
+          step();
+          waited++;
+        end
+        if (lane_req_ready == 0) fail($sformatf("lanes still closed after the return of %s", held_loads[i].text()));
+      end
+      drain(400, "age guard of every class");
     end
   endtask
 
@@ -727,8 +947,12 @@
     end
     bank_shuffle = 1;
     bank_extra_max = 20;
+    inject_pct = 30;
     step(1500);
+    inject_pct = 0;
     drain(6000, "independent stalls");
+    expect_error("data errors under stalls");
+    clear_errors();
     for (int l = 0; l < LANES; l++) lane_room[l] = 48;
     responses_ready(100);
     bank_shuffle = 0;
