@@ -44,13 +44,15 @@ if {$signoff_spef} {
     read_spef -corner $corner [file join $spef_dir $corner.spef]
   }
 } else {
-  puts "eco: no sign-off parasitics in $spef_dir, the layout is extracted here"
+  puts "eco: ECO_SPEF_DIR is not set, so the layout is extracted here"
   if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
     puts "eco: extraction refused the layout ($message), so repair goes by placement estimates"
     estimate_parasitics -placement
   } else {
     write_spef [file join $build_dir 8_eco_before.spef]
-    read_spef [file join $build_dir 8_eco_before.spef]
+    foreach corner {SS FF} {
+      read_spef -corner $corner [file join $build_dir 8_eco_before.spef]
+    }
   }
 }
 set before [format "before wns_ns %.3f hold_wns_ns %.3f" [slack_ns -max SS] [slack_ns -min FF]]
