@@ -55,21 +55,21 @@ where ``A_memories`` is 6 x 8.36 x 28 = 1,404 um2 and ``A_cells`` is the standar
 
 The aspect ratio is held by the pins. The heaviest side edge takes 624 pins at two M4 tracks each (60 um), which must fit above the memory column (84 um), its keep-out and the corner keep-outs, so the core must be at least 151 um high. The north edge takes 808 lane pins at two M5 tracks each (78 um). At the plan's 40,000 cells the rule gives about 90 x 160 um.
 
-.. list-table:: Slice outline from the current netlist (84,762 cells)
+.. list-table:: Slice outline frozen at RTL freeze, from the netlist of run route-top-07 (46,025 cells, ``OT_ENTRIES`` = 24)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Netlist cell area
-     - 10,627 um2
+     - 5,781 um2
    * - Cell area with scan twins
-     - 11,882 um2
+     - 6,467 um2
    * - Memory area
      - 1,404 um2
-   * - Core
-     - 109.728 x 195.480 um
+   * - Core (area from 62%, H / W = 1.78)
+     - 84.456 x 150.660 um
    * - Die
-     - 111.888 x 197.640 um
+     - 86.616 x 152.820 um
    * - Starting utilization
      - 61.9%
 
@@ -179,11 +179,11 @@ Band areas are the cell areas, with scan twins, of the registers named for each 
 
 The lane band is sized by its wiring rather than by its cells. The lane wires cross it from north to south, but the token merge and the configuration copies run along it. Beside each merge half, between the middle slice and an outer one, the band carries the outer slice's watermark, the near results on their way to the last merge stages, the ``oldest_q`` buses of both halves and the class masks on their way to the copy registers, about 1,700 nets, and with the lane, reset and scan wires that cross them about 3,000. The band has 27.8 horizontal tracks per um on M2, 20.8 on M4 and 15.6 on M6, which leave 49.9 after the global route reserves (35%, 15% and 10%). At 48.6 um the global route of the clock tree checkpoint asked 35 tracks at the worst gcell edges beside both halves where 26 were free, so the band was made a third taller, 64.8 um. The cells alone ask for about 27 um. Over the slices only M6 runs east to west, and the slices' own pins fill M7 near their north edges, so the buses do not move out of the band.
 
-The channel between slices is 10.8 um. The slice pitch is rounded up by as much as 0.432 um, and 10.8 um is the largest number of rows (40) that stays under the 12 um limit after that. A channel at each end of the row leaves the side pins of slices 0 and 5 the same room. About 1,000 side pins of two facing slices come out into each channel on M4, and its 690 vertical tracks on M3, M5 and M7 take most of them up to the lane band. The rest climb to M6 and M7 over the slices.
+The channel between slices is set to 10.8 um, the largest number of rows (40) that stays under the 12 um limit once the slice pitch is rounded up by as much as 0.432 um. With the frozen slice the rounding gives 11.016 um. A channel at each end of the row leaves the side pins of slices 0 and 5 the same room. About 1,000 side pins of two facing slices come out into each channel on M4, and its 690 vertical tracks on M3, M5 and M7 take most of them up to the lane band. The rest climb to M6 and M7 over the slices.
 
-With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. With the current netlists (slice of 42,654 cells, 84.672 x 149.040 um, top of 51,579 cells) the rules give the figures below.
+With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. The outlines frozen at RTL freeze come from the netlists of run route-top-07 (slice of 46,025 cells, 86.616 x 152.820 um, top of 51,579 cells):
 
-.. list-table:: Top outline from the current netlists
+.. list-table:: Top outline frozen at RTL freeze (route-top-07)
    :header-rows: 1
 
    * - Figure
@@ -191,21 +191,21 @@ With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. With 
    * - Link band cells (all 12 links)
      - 1,036 um2
    * - Lane band cells (lanes 4 to 23, stamp counter, configuration copies)
-     - 3,470 um2
+     - 3,469 um2
    * - Token merge cells
-     - 2,912 um2
+     - 2,916 um2
    * - West arm cells (lanes 0 to 3, AHB registers, crossing, reset synchronizers)
-     - 1,013 um2
+     - 1,020 um2
    * - Link band
      - 7.56 um
    * - Lane band
-     - 63.72 um between the slice halos and the notch margin (26.45 um for its cells)
+     - 65.34 um between the slice halos and the notch margin (25.89 um for its cells)
    * - Bounding box
-     - 585.792 x 324.000 um
+     - 598.752 x 330.480 um
    * - Notch
-     - from x = 107.568 um and y = 224.640 um, 25.0% of the bounding box
+     - from x = 109.728 um and y = 228.960 um, 25.1% of the bounding box
    * - Channels
-     - 10.8 um
+     - 11.016 um
 
 Bands and fences
 ~~~~~~~~~~~~~~~~
