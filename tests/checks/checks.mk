@@ -55,7 +55,7 @@ FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/parasitics/{corner}.spef
 FLAT_SLICE_SPEF ?= $(FLAT_SLICE_DIR)/parasitics/{corner}.spef
 FLAT_LIBERTY ?= $(TECH_DIR)/lib/{corner}/*.lib
-FLAT_MODES ?= func=constraints/mou_top_func.sdc shift=constraints/mou_top_shift.sdc
+FLAT_MODES ?= func=constraints/func_mode.sdc,constraints/mou_top_func.sdc shift=constraints/shift_mode.sdc,constraints/mou_top_func.sdc
 FLAT_CORNERS ?= SS FF
 # the register file has a typical view only
 FLAT_DERATE ?= fakeregfile_64x64 0.10

@@ -67,15 +67,48 @@ if {![llength $copies]} {
     give_up "[setting TOP] holds no instance of [setting BLOCK]"
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    give_up "unread annotation report: $annotation"
+# A driver whose net reaches no load has no wire to annotate (an unread input port, or the
+# carry output of an adder that nothing reads), so only drivers with loads are counted.
+proc has_load {name} {
+    set port [get_ports -quiet $name]
+    set pin [expr {[llength $port] ? "" : [get_pins -quiet $name]}]
+    if {![llength $port] && ![llength $pin]} {
+        give_up "unannotated driver $name is neither a port nor a pin"
+    }
+    set net [expr {[llength $port] ? [get_nets -quiet -of_objects $port] : [get_nets -quiet -of_objects $pin]}]
+    if {![llength $net]} {
+        return 0
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}]
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.?\n(.*?)Found (\d+) partially unannotated drivers\.?\n?(.*)$} \
+        $annotation -> listed names partial_listed partial_names]} {
+    give_up "unread annotation report: [string range $annotation 0 400]"
+}
+set unannotated 0
+foreach name [split [string trim $names] \n] {
+    set name [string trim $name]
+    if {$name ne "" && [has_load $name]} {
+        incr unannotated
+    }
+}
+set partial 0
+foreach name [split [string trim $partial_names] \n] {
+    set name [string trim $name]
+    if {$name ne "" && [has_load $name]} {
+        incr partial
+    }
 }
 
 # constraints as on the final layout
 set ::clock_tree_built 1
-read_sdc [setting SDC]
+# a mode's files, in the order that sign-off reads them
+foreach file [split [setting SDC] ,] {
+    read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # The memories' derate is part of the block's own constraints, which the flat view does not read.
