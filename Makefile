@@ -22,7 +22,7 @@ SYNTH_EFFORT ?= high
 SYNTH_FAR_MISS ?= fail
 
 LAYER_RC_SOURCE ?= $(firstword $(wildcard flow/tech/layer_rc_fit.tcl) platform)
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 OWN_CHECKS ?= $(if $(wildcard tests/checks/checks.mk),checks)
 SIGNOFF = taskset -c $(CPUS) signoff
 

@@ -1,25 +1,28 @@
 name,figure,value
 mou_slice,bench_credit18_ops_per_kcycle_per_slice,925
 mou_slice,bench_cross_slice_latency_cycles,10
-mou_slice,bench_cycles,2768
+mou_slice,bench_cycles,2834
 mou_slice,bench_lowest_slice_ops_per_kcycle,924
 mou_slice,bench_one_link_ops_per_kcycle,1000
 mou_slice,bench_ops_per_kcycle_per_slice,924
 mou_slice,bench_ot_entries,24
 mou_slice,bench_single_class_ops_per_kcycle_per_slice,924
-mou_slice,bench_span_local_ops_per_kcycle,924
+mou_slice,bench_span_clear_20_cycles,20
+mou_slice,bench_span_local_ops_per_kcycle,927
 mou_slice,bench_span_pair_ops_per_kcycle,39
+mou_slice,bench_span_release_cycles,10
+mou_slice,bench_span_release_together_cycles,10
 mou_slice,bench_steady_end_ns,2550
 mou_slice,bench_steady_start_ns,646
-mou_slice,cell_area_um2,7374.61
-mou_slice,core_area_um2,12119.4
-mou_slice,die_area_um2,12619.5
+mou_slice,cell_area_um2,7756.05
+mou_slice,core_area_um2,12724.1
+mou_slice,die_area_um2,13236.7
 mou_slice,excepted_endpoints,0
 mou_slice,exceptions,4
-mou_slice,hold_slack_ns,0.007488
+mou_slice,hold_slack_ns,-0.001984
 mou_slice,period_ns,0.952
-mou_slice,power_mw,65.8806
-mou_slice,setup_slack_ns,0.052906
-mou_slice,synth_cells,42723
-mou_slice,timed_endpoints,40112
-mou_slice,wire_length_um,396841
+mou_slice,power_mw,66.8772
+mou_slice,setup_slack_ns,0.050611
+mou_slice,synth_cells,46019
+mou_slice,timed_endpoints,40496
+mou_slice,wire_length_um,451576
