@@ -193,3 +193,36 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 1, 0 unrouted
      - 93,513 with slices
      - ``route-top-06.rst``
+   * - route-top-07
+     - top
+     - 24
+     - ECO (GDS) from make flow
+     - -7 after the ECO, 0 before
+     - 0
+     - +7 (FF) after the ECO
+     - none after repair
+     - 1, 0 unrouted
+     - 92,660 with slices
+     - ``route-top-07.rst``
+   * - signoff-slice-04
+     - slice
+     - 24
+     - sign-off, 26 of 28 checks pass
+     - +51 extracted
+     - 0
+     - -2.0 (FF)
+     - none
+     - 0
+     - 7,756
+     - ``signoff-slice-04.rst``
+   * - signoff-top-02
+     - top
+     - 24
+     - sign-off, 24 of 30 checks pass
+     - +7.9 extracted
+     - 0
+     - +7.4 (FF)
+     - none
+     - 0 (deck)
+     - 110,302 cells placed
+     - ``signoff-top-02.rst``

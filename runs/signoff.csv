@@ -26,3 +26,28 @@ mou_slice,setup_slack_ns,0.050611
 mou_slice,synth_cells,46019
 mou_slice,timed_endpoints,40496
 mou_slice,wire_length_um,451576
+mou_top,bench_credit18_ops_per_kcycle_per_slice,925
+mou_top,bench_cross_slice_latency_cycles,10
+mou_top,bench_cycles,2834
+mou_top,bench_lowest_slice_ops_per_kcycle,924
+mou_top,bench_one_link_ops_per_kcycle,1000
+mou_top,bench_ops_per_kcycle_per_slice,924
+mou_top,bench_ot_entries,24
+mou_top,bench_single_class_ops_per_kcycle_per_slice,924
+mou_top,bench_span_clear_20_cycles,20
+mou_top,bench_span_local_ops_per_kcycle,927
+mou_top,bench_span_pair_ops_per_kcycle,39
+mou_top,bench_span_release_cycles,10
+mou_top,bench_span_release_together_cycles,10
+mou_top,bench_steady_end_ns,2550
+mou_top,bench_steady_start_ns,646
+mou_top,cell_area_um2,13430.5
+mou_top,core_area_um2,195873
+mou_top,die_area_um2,197876
+mou_top,hold_slack_ns,0.007407
+mou_top,period_ns,0.952
+mou_top,power_mw,41.1249
+mou_top,setup_slack_ns,0.007925
+mou_top,synth_cells,51560
+mou_top,throughput_of_target,1.078
+mou_top,wire_length_um,2.08471e+06

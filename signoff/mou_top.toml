@@ -1,6 +1,10 @@
 include = ["signoff/mou_top.limits.toml", "signoff/mou_top.feed_points.toml"]
 design = "design.json"
 
+# The constraint audit of the top, 110,000 placed cells with six slices, did not end within the
+# default hour at SS in signoff-top-02, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/mou_top/synth.v"
 def = "build/mou_top/8_eco.def"
