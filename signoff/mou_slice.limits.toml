@@ -22,3 +22,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen at RTL freeze: 86.616 x 152.820 um
+[[goal]]
+figure = "die_area_um2"
+max = 13237

@@ -66,3 +66,8 @@ min = 0.99
 [[goal]]
 figure = "bench_cross_slice_latency_cycles"
 max = 10
+
+# outline frozen at RTL freeze: 598.752 x 330.480 um bounding box, notch of 25% at the north-east
+[[goal]]
+figure = "die_area_um2"
+max = 197876
