@@ -102,7 +102,7 @@ $(TECH_DIR)/layer_rc.tcl: $(TECH_DIR)/rc.inputs
 # layer-RC fit
 # The fit is taken on the routed slice and committed as flow/tech/layer_rc_fit.tcl, which the
 # technology set-up then prefers to the platform's figures. Every stage is redone after a new fit.
-FIT_DEF ?= build/mou_slice/7_final.def
+FIT_DEF ?= build/mou_slice/8_eco.def
 FIT_LEFS ?= $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 .PHONY: fit-layer-rc
@@ -161,14 +161,14 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 STAGE_SCRIPTS := $(foreach stage,$(STAGES) eco,flow/scripts/$(stage).tcl)
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
-ABSTRACT_STAGE ?= 7_final
+ABSTRACT_STAGE ?= 8_eco
 VIEWS := lef SS TT FF
 SLICE_VIEWS := build/mou_slice/mou_slice.lef $(foreach corner,SS TT FF,build/mou_slice/mou_slice_$(corner).lib)
 EXTRA_INPUTS_mou_top_floorplan := $(SLICE_VIEWS)
 EXTRA_INPUTS_mou_slice_finish := flow/scripts/gds.py
-EXTRA_INPUTS_mou_top_finish := flow/scripts/gds.py build/mou_slice/final.gds
+EXTRA_INPUTS_mou_top_finish := flow/scripts/gds.py build/mou_slice/eco.gds
 EXTRA_INPUTS_mou_slice_eco := flow/scripts/gds.py
-EXTRA_INPUTS_mou_top_eco := flow/scripts/gds.py build/mou_slice/final.gds
+EXTRA_INPUTS_mou_top_eco := flow/scripts/gds.py build/mou_slice/eco.gds
 
 stage_env = env DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=build/$(1)/synth.v \
     SDC="$(strip $(call sdc_of,$(1)))" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/hooks
@@ -212,8 +212,9 @@ $(SLICE_VIEWS) &: build/mou_slice/views.inputs
 .PHONY: views-slice
 views-slice: $(SLICE_VIEWS)
 
-# The top takes its last hold and slew repairs in the ECO stage, which sign-off reads.
-flow: finish-slice views-slice finish-top eco-top
+# Each level takes its last hold and slew repairs in the ECO stage, which sign-off reads. The
+# slice's views and layout come from its ECO database, so the top sees what the slice signs off.
+flow: eco-slice views-slice eco-top
 
 # checks on a level
 # early: constraints and taps on the last placed checkpoint, else on the synthesized netlist

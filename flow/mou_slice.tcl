@@ -68,3 +68,8 @@ set scan(in_port) {scan_in[%d]}
 set scan(out_port) {scan_out[%d]}
 set scan(stripe) 4.32
 set scan(sync_first_stage) {^$}
+
+# ECO
+# Without sign-off's parasitics the ECO repairs on the flow's own extraction, which read hold at
+# scan_in[0] 4.7 ps better than sign-off did (signoff-slice-04), so hold keeps the earlier stages' pad.
+set eco(hold_margin) 10

@@ -109,6 +109,10 @@ set pdn(upper_straps) {{M8 1.6 12.0 feed} {M9 1.6 40.0 20.0}}
 # stacks down to M5 are three cuts tall, so that they take few of the M6 tracks over the slices
 set pdn(upper_connects) {{M5 M8 0.114 3} {M8 M9 0.114}}
 set pdn(block_connects) {{M5 M8 0.114 3}}
+
+# The core straps on M5 stop short of each slice: ending on its edge, a VSS strap stood closer to
+# the slice's own M5 than the spacing rule allows (route-top-07).
+set pdn(block_halo) 0.5
 set pdn(source_layer) M9
 set pdn(source_pitch) 40.0
 set pdn(source_offset,VDD) 20.0
@@ -147,3 +151,6 @@ set scan(in_port) {scan_in[%d]}
 set scan(out_port) {scan_out[%d]}
 set scan(stripe) 4.32
 set scan(sync_first_stage) {u_sync2_\w+\.stage1}
+
+# test_mode reaches every slice and the reset synchronizers from the north-west corner
+set scan(spine_ports) test_mode

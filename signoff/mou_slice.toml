@@ -3,8 +3,8 @@ design = "designs/mou_slice.json"
 
 [files]
 synth = "build/mou_slice/synth.v"
-def = "build/mou_slice/7_final.def"
-gds = "build/mou_slice/final.gds"
+def = "build/mou_slice/8_eco.def"
+gds = "build/mou_slice/eco.gds"
 
 [[mode]]
 name = "func"

@@ -21,7 +21,7 @@ sdc = ["constraints/shift_mode.sdc", "constraints/mou_top_func.sdc"]
 [[macro]]
 name = "mou_slice"
 lef = "build/mou_slice/mou_slice.lef"
-gds = "build/mou_slice/final.gds"
+gds = "build/mou_slice/eco.gds"
 lib = { slow = "build/mou_slice/mou_slice_SS.lib", typical = "build/mou_slice/mou_slice_TT.lib", fast = "build/mou_slice/mou_slice_FF.lib" }
 
 [[macro]]

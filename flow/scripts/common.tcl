@@ -119,6 +119,73 @@ proc save_stage {name} {
   }
   write_db [file join $build_dir $name.odb]
   write_def [file join $build_dir $name.def]
+
+  # from placement on, every port that switches keeps its buffer
+  if {[regexp {^[4-8]_} $name]} {
+    set missing [ports_without_buffer]
+    write_report port_buffers_$name.txt "ports_without_buffer [llength $missing]\n[join $missing \n]\n"
+    if {[llength $missing]} {
+      error "$name: ports without a buffer: $missing"
+    }
+  }
+}
+
+# the port's own buffer: an input's only load, an output's driver
+# Clock ports, unread inputs and outputs tied to a constant need none.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return skip
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      return skip
+    }
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        return skip
+      }
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    return missing
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^TIE} $master]} {
+        return skip
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return missing
+}
+
+proc ports_without_buffer {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set missing {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getName] ni $clock_ports && [port_buffer $bterm] eq "missing"} {
+      lappend missing [$bterm getName]
+    }
+  }
+  return $missing
 }
 
 proc stage_hook {name} {
@@ -175,13 +242,43 @@ proc stream_gds {def gds log} {
   set blocks {}
   foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
-    set layout [file join $build_dir .. $master final.gds]
+    set layout [file join $build_dir .. $master $flow(block_gds)]
     if {[[$inst getMaster] isBlock] && [file exists $layout] && $master ni $blocks} {
       lappend blocks $master
       lappend command --block $layout
     }
   }
   exec {*}$command > [file join $report_dir $log] 2>@1
+}
+
+# cells that carry no logic, which netlists leave out
+proc physical_cells {} {
+  global finish
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach pattern $finish(physical_cells) {
+        if {[string match $pattern [$master getName]]} {
+          lappend physical [$master getName]
+        }
+      }
+    }
+  }
+  return $physical
+}
+
+# nets that have pins to join and no wire
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
 }
 
 proc block {} {

@@ -35,6 +35,12 @@ set scan(buffer) BUFx4_ASAP7_75t_L
 set scan(lockup) DLLx1_ASAP7_75t_L
 set scan(inverter) INVx2_ASAP7_75t_L
 
+# Test inputs with few loads far apart get a planned repeater tree. At the slow corner a BUFx4
+# drives 60 um of M4 and a few pins in well under 100 ps of slew, a third of the 320 ps limit.
+set scan(spine_ports) {}
+set scan(spine_buffer) BUFx4_ASAP7_75t_L
+set scan(spine_span) 60
+
 # clock tree
 set cts(buffers) BUFx*_ASAP7_75t_L
 set cts(root_buffer) BUFx16f_ASAP7_75t_L

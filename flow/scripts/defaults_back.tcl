@@ -54,6 +54,9 @@ set route(antenna_margin) 10
 set finish(physical_cells) {FILLER* DECAP* TAPCELL*}
 set finish(gds_allow_empty) {^fakeregfile_}
 
+# a level takes each hardened block's layout from the block's last stage
+set flow(block_gds) eco.gds
+
 # ECO
 # An ECO repairs against the sign-off parasitics, so only the rerouted wires are unknown: 5 ps
 # covers the detours of the nets that it touches.

@@ -138,10 +138,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
+set unrouted [unrouted_nets]
 save_stage 8_eco
+write_verilog -remove_cells [physical_cells] [file join $build_dir eco.v]
 stream_gds 8_eco.def eco.gds eco_gds.log
 
-set text [format "router_violations %d\nnets_routed_again %d\n%s\n" $violations $touched $before]
+set text [format "router_violations %d\nunrouted_nets %d\nnets_routed_again %d\n%s\n" \
+  $violations [llength $unrouted] $touched $before]
 if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
   append text "extraction_failed $message\n"
 } else {

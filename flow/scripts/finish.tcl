@@ -12,18 +12,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [file join $report_dir grid_$net.rpt]
 }
 
-# the netlist leaves out cells that carry no logic
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    foreach pattern $finish(physical_cells) {
-      if {[string match $pattern [$master getName]]} {
-        lappend physical [$master getName]
-      }
-    }
-  }
-}
-write_verilog -remove_cells $physical [file join $build_dir final.v]
+write_verilog -remove_cells [physical_cells] [file join $build_dir final.v]
 
 # the database and DEF go out before extraction, which drops the router's patches
 save_stage 7_final

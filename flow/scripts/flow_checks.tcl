@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # latest checkpoint of the level
 set stage ""
-foreach candidate {7_final 6_route 5_cts 4_place 3_pdn 2_floorplan} {
+foreach candidate {8_eco 7_final 6_route 5_cts 4_place 3_pdn 2_floorplan} {
   if {[file exists [file join $build_dir $candidate.odb]]} {
     set stage $candidate
     break
@@ -11,19 +11,20 @@ foreach candidate {7_final 6_route 5_cts 4_place 3_pdn 2_floorplan} {
 if {$stage eq ""} {
   error "flow checks: no checkpoint in $build_dir"
 }
-set tree_built [expr {$stage in {5_cts 6_route 7_final}}]
+set routed [expr {$stage in {6_route 7_final 8_eco}}]
+set tree_built [expr {$routed || $stage eq "5_cts"}]
 open_stage $stage {SS FF} $tree_built
 set lines [list "stage $stage"]
 
 # A routed level is judged on the parasitics that the flow extracted from it, each corner read
 # on its own. Global-route estimates stand in only where extraction refused the layout.
 set spef [file join $build_dir $stage.spef]
-if {$stage in {6_route 7_final} && [file exists $spef]} {
+if {$routed && [file exists $spef]} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
   lappend lines "parasitics extracted"
-} elseif {$stage in {6_route 7_final}} {
+} elseif {$routed} {
   estimate_parasitics -global_routing
   lappend lines "parasitics global_route"
 } else {
@@ -96,15 +97,19 @@ foreach inst [[block] getInsts] {
 }
 lappend lines "unconnected_supplies $unconnected"
 
+if {$stage ni {2_floorplan 3_pdn}} {
+  lappend lines "ports_without_buffer [llength [ports_without_buffer]]"
+}
+
 lappend lines [format "setup_wns_ns %.4f" [expr {[sta::worst_slack -max] / 1000.0}]]
 lappend lines [format "hold_wns_ns %.4f" [expr {[sta::worst_slack -min] / 1000.0}]]
 
-# router figures, from the route stage's report
-if {$stage in {6_route 7_final}} {
-  set route_report [read_text [file join $report_dir route.rpt]]
+# router figures, from the report of the stage that routed last
+if {$routed} {
+  set route_report [read_text [file join $report_dir [expr {$stage eq "8_eco" ? "eco.rpt" : "route.rpt"}]]]
   foreach {key name} {unrouted_nets unrouted_nets router_violations router_drc} {
     if {![regexp -line "^$key (\\d+)\$" $route_report -> value]} {
-      error "flow checks: no $key in route.rpt"
+      error "flow checks: no $key in the router's report"
     }
     lappend lines "$name $value"
   }

@@ -95,7 +95,7 @@ if {[info exists pdn(upper_straps)]} {
     lassign $connect bottom top cut_pitch rows
     add_pdn_connect -grid core -layers [list $bottom $top] -cut_pitch $cut_pitch {*}[expr {$rows ne "" ? [list -max_rows $rows] : {}}]
   }
-  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $pdn(block_master)
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $pdn(block_master) -halo $pdn(block_halo)
   foreach connect $pdn(block_connects) {
     lassign $connect bottom top cut_pitch rows
     add_pdn_connect -grid blocks -layers [list $bottom $top] -cut_pitch $cut_pitch {*}[expr {$rows ne "" ? [list -max_rows $rows] : {}}]

@@ -13,7 +13,11 @@ global_placement -timing_driven -density $place(density)
 # chains follow the first placement
 stitch_scan_chains
 buffer_scan_enable
+foreach port $scan(spine_ports) {
+  buffer_spine $port
+}
 buffer_bare_inputs
+keep_port_buffers
 
 estimate_parasitics -placement
 repair_design

@@ -112,16 +112,7 @@ if {$violations > 0 && $route(second_call)} {
 }
 set seconds [expr {[clock seconds] - $start}]
 
-# nets that have pins to join and no wire
-set unrouted {}
-foreach net [[block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
+set unrouted [unrouted_nets]
 set text [format "router_violations %d\nunrouted_nets %d\nantenna_nets_global %d\ndetailed_route_seconds %d\n" \
   $violations [llength $unrouted] $antennas $seconds]
 foreach name [lrange $unrouted 0 49] {

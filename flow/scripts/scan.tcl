@@ -420,3 +420,128 @@ proc buffer_bare_inputs {} {
   }
   puts "buffer_bare_inputs: $added input ports buffered"
 }
+
+# Repair may resize, rebuild or remove a port's buffer, so every port buffer is kept from it.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[block] getBTerms] {
+    set buffer [port_buffer $bterm]
+    if {$buffer ni {skip missing}} {
+      $buffer setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "keep_port_buffers: $kept port buffers kept from repair"
+}
+
+# A test input with few, scattered loads gets a repeater tree planned from its port, because
+# its net is under case analysis and repair never buffers it. A minimum spanning tree from the
+# port joins the loads, a buffer stands at the port and at each load that feeds others, and
+# repeaters cut every edge into runs of at most scan(spine_span) um.
+proc buffer_spine {port_name} {
+  global scan
+  set block [block]
+  set net [port_net $port_name]
+  set box [[$block findBTerm $port_name] getBBox]
+  set points [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set loads [list NULL]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+      lappend loads $iterm
+    }
+  }
+  set count [llength $points]
+  if {$count == 1} {
+    return
+  }
+
+  # spanning tree, grown from the port
+  set parent [lrepeat $count -1]
+  set distance [lrepeat $count -1]
+  set joined [lrepeat $count 0]
+  set order {}
+  lset distance 0 0
+  for {set step 0} {$step < $count} {incr step} {
+    set next -1
+    for {set node 0} {$node < $count} {incr node} {
+      if {![lindex $joined $node] && [lindex $distance $node] >= 0 &&
+          ($next < 0 || [lindex $distance $node] < [lindex $distance $next])} {
+        set next $node
+      }
+    }
+    lset joined $next 1
+    lappend order $next
+    lassign [lindex $points $next] x0 y0
+    for {set node 0} {$node < $count} {incr node} {
+      if {[lindex $joined $node]} {
+        continue
+      }
+      lassign [lindex $points $node] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {[lindex $distance $node] < 0 || $length < [lindex $distance $node]} {
+        lset distance $node $length
+        lset parent $node $next
+      }
+    }
+  }
+  set feeds [lrepeat $count 0]
+  foreach node [lrange $order 1 end] {
+    lset feeds [lindex $parent $node] 1
+  }
+
+  foreach iterm [lrange $loads 1 end] {
+    $iterm disconnect
+  }
+  set master [find_master $scan(spine_buffer)]
+  set span [dbu $scan(spine_span)]
+  set buffers 0
+  set outputs [lrepeat $count NULL]
+  foreach node $order {
+    if {$node == 0} {
+      set source $net
+    } else {
+      # repeaters along an L from the parent, first across, then up or down
+      set source [lindex $outputs [lindex $parent $node]]
+      lassign [lindex $points [lindex $parent $node]] x0 y0
+      lassign [lindex $points $node] x1 y1
+      set across [expr {abs($x1 - $x0)}]
+      set length [expr {$across + abs($y1 - $y0)}]
+      set hops [expr {($length + $span - 1) / $span}]
+      for {set hop 1} {$hop < $hops} {incr hop} {
+        set along [expr {$length * $hop / $hops}]
+        if {$along <= $across} {
+          set x [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}]
+          set y $y0
+        } else {
+          set x $x1
+          set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $across)}]
+        }
+        set source [spine_buffer $master ${port_name}_tree_$buffers $source $x $y]
+        incr buffers
+      }
+    }
+    if {$node == 0 || [lindex $feeds $node]} {
+      lassign [lindex $points $node] x y
+      set source [spine_buffer $master ${port_name}_tree_$buffers $source $x $y]
+      incr buffers
+    }
+    if {$node > 0} {
+      [lindex $loads $node] connect $source
+    }
+    lset outputs $node $source
+  }
+  puts "scan: $port_name tree of $buffers buffers for [expr {$count - 1}] loads"
+}
+
+proc spine_buffer {master name input x y} {
+  set buffer [odb::dbInst_create [block] $master $name]
+  set output [odb::dbNet_create [block] ${name}_out]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $output
+}

@@ -35,7 +35,7 @@ endef
 # Vt mix
 # The specification's share counts the cells of the whole unit, each slice copy included.
 SLVT_LIMIT_PCT ?= 32
-SLVT_NETLISTS ?= build/mou_slice/7_final.def build/mou_top/7_final.def
+SLVT_NETLISTS ?= build/mou_slice/8_eco.def build/mou_top/8_eco.def
 
 check-slvt:
 	@tclsh tests/checks/slvt_share.tcl $(SLVT_LIMIT_PCT) $(PLATFORM_DIR)/lef $(SLVT_NETLISTS)
@@ -80,8 +80,8 @@ check-flat-timing-selftest:
 # slice, and only once it is routed.
 LAYER_RC_LIMIT_PCT ?= 5
 LAYER_RC_TABLE ?= $(TECH_DIR)/layer_rc.tcl
-LAYER_RC_SLICE_DEF ?= build/mou_slice/7_final.def
-LAYER_RC_TOP_DEF ?= build/mou_top/7_final.def
+LAYER_RC_SLICE_DEF ?= build/mou_slice/8_eco.def
+LAYER_RC_TOP_DEF ?= build/mou_top/8_eco.def
 LAYER_RC_SLICE_LEFS ?= $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 LAYER_RC_TOP_LEFS ?= $(LAYER_RC_SLICE_LEFS) build/mou_slice/mou_slice.lef
 LAYER_RC_TOP_LAYERS ?= M6 M7
@@ -129,9 +129,9 @@ check-correlation-selftest:
 # to netlist the top runs with the slice netlist, and its scan ports 8 to 55 are judged through the
 # slices' chains. With quiet, a model that ties every output low stands in for the slices.
 SCAN_CHAINS ?= 8
-SCAN_SLICE_NETLIST ?= build/mou_slice/final.v
+SCAN_SLICE_NETLIST ?= build/mou_slice/eco.v
 SCAN_SLICE_REPORT ?= $(dir $(SCAN_SLICE_NETLIST))reports/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/mou_top/final.v
+SCAN_TOP_NETLIST ?= build/mou_top/eco.v
 SCAN_TOP_REPORT ?= $(dir $(SCAN_TOP_NETLIST))reports/scan_chains.txt
 SCAN_TOP_SLICES ?= netlist
 SCAN_MODELS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) model/fakeregfile_64x64.v
