@@ -41,7 +41,7 @@ define prove
 	@mkdir -p build/$(1)/logs
 	@work=$$(realpath -m build/$(1))/eqcheck; rm -rf $$work; mkdir -p $$work/in; \
 	netlist=build/$(1)/synth.v; \
-	for stage in 7_final 6_route 5_cts 4_place 3_pdn 2_floorplan; do \
+	for stage in 8_eco 7_final 6_route 5_cts 4_place 3_pdn 2_floorplan; do \
 	    if [ -f build/$(1)/$$stage.odb ]; then netlist=$$work/in/$$stage.v; checkpoint=build/$(1)/$$stage.odb; break; fi; \
 	done; \
 	if [ -n "$$checkpoint" ]; then \
