@@ -277,19 +277,35 @@ own-checks:
 	$(MAKE) $(OWN_CHECKS)
 
 # continuous integration
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# Sign-off's checks of each level run beside the flow, each on cores of its own, so that the
+# mutant runs do not wait for the layout. Every part runs even when an earlier one fails.
+CI_FLOW_CPUS ?= 0-7
+CI_FLOW_THREADS ?= 8
+CI_SIGNOFF_CPUS_mou_slice ?= 8-10
+CI_SIGNOFF_CPUS_mou_top ?= 11-14
+CI_SIGNOFF_JOBS_mou_slice ?= 3
+CI_SIGNOFF_JOBS_mou_top ?= 4
+CI_CHECKS := flow-checks-selftest check-floorplan-selftest flow-checks-slice flow-checks-top early-slice early-top \
+    check-floorplan-slice check-floorplan-top equiv-slice equiv-top
+ci_flow = $(MAKE) CPUS=$(CI_FLOW_CPUS) THREADS=$(CI_FLOW_THREADS)
+
 test: ci
 
 ci:
-	@failed=""; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) || failed="$$failed signoff-$$level"; \
+	@mkdir -p build/ci; failed=""; start=$$(date +%s); \
+	$(foreach level,$(LEVELS),taskset -c $(CI_SIGNOFF_CPUS_$(level)) signoff run signoff/$(level).toml \
+	    --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS_$(level)) > build/ci/signoff_$(level).log 2>&1 & \
+	    pid_$(short_$(level))=$$!;) \
+	$(ci_flow) eco-slice views-slice || failed="$$failed flow-slice"; \
+	$(ci_flow) eco-top || echo "ci: the top's flow stopped early; the flow checks judge how far it got"; \
+	for target in $(CI_CHECKS); do \
+	    $(ci_flow) $$target || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) route-slice || failed="$$failed flow-slice"; \
-	$(MAKE) route-top || echo "ci: the top's flow stopped early; the flow checks judge how far it got"; \
-	for target in flow-checks-selftest check-floorplan-selftest flow-checks-slice flow-checks-top early-slice early-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top; do \
-	    $(MAKE) $$target || failed="$$failed $$target"; \
-	done; \
+	echo "ci: flow and checks took $$(( $$(date +%s) - start )) s"; \
+	$(foreach level,$(LEVELS),wait $$pid_$(short_$(level)) || failed="$$failed signoff-$(level)"; \
+	    echo "=== sign-off checks of $(level)"; grep -E '^(PASS|FAIL|N/A|SIGNOFF|checks)' build/ci/signoff_$(level).log \
+	    || tail -n 30 build/ci/signoff_$(level).log;) \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"
 
