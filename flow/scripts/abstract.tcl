@@ -23,7 +23,7 @@ if {[info exists ::env(VIEWS_SDC)]} {
 read_sdc $views_sdc
 source [file join $tech_dir layer_rc.tcl]
 
-if {[regexp {^[5-7]_} $stage]} {
+if {[regexp {^[5-8]_} $stage]} {
   set_propagated_clock [all_clocks]
 }
 if {[file exists [file join $build_dir $stage.spef]]} {

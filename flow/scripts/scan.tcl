@@ -421,13 +421,15 @@ proc buffer_bare_inputs {} {
   puts "buffer_bare_inputs: $added input ports buffered"
 }
 
-# Repair may resize, rebuild or remove a port's buffer, so every port buffer is kept from it.
+# Repair may resize, rebuild or remove a port's buffer, or put an inverter pair in front of it,
+# so every port buffer and the net between it and its port are kept from repair.
 proc keep_port_buffers {} {
   set kept 0
   foreach bterm [[block] getBTerms] {
     set buffer [port_buffer $bterm]
     if {$buffer ni {skip missing}} {
       $buffer setDoNotTouch 1
+      [$bterm getNet] setDoNotTouch 1
       incr kept
     }
   }
