@@ -1,37 +1,22 @@
-Stonewall-MOU clock tree, routing and finishing
-===============================================
+Stonewall-MOU back end
+======================
 
-The back half of the layout flow takes the placed checkpoint of a level (``4_place``) to a routed, filled and streamed layout. It runs the same four scripts at both levels: the slice is taken through them first, its abstract and timing views are written from its final checkpoint, and the top is then built with the six slices as blocks. Every stage reads the checkpoint before it with the slow (SS) and fast (FF) libraries loaded, so that setup is repaired at the slow corner and hold at the fast one in the same session.
+The back half of the layout flow takes the placed checkpoint of a level (``4_place``) to a routed, filled and streamed layout and then through an ECO stage. It runs the same scripts at both levels. The slice is taken through them first, its abstract and timing views are written from its ECO checkpoint, and the top is then built with the six slices as blocks. Every stage reads the checkpoint before it with the slow (SS) and fast (FF) libraries loaded, so that setup is repaired at the slow corner and hold at the fast one in the same session. The checkpoints that each stage reads and writes are listed in the flow set-up manual (Stages and checkpoints).
 
-.. list-table:: Stages
+.. list-table:: Reports in ``build/<level>/reports/``
    :header-rows: 1
-   :widths: 14 18 12 24 32
+   :widths: 20 80
 
    * - Stage
-     - Script
-     - Reads
-     - Writes
-     - Reports in ``build/<level>/reports/``
+     - Reports
    * - Clock tree
-     - ``cts.tcl``
-     - ``4_place``
-     - ``5_cts``
      - ``cts.rpt``, ``cts_timing.rpt``
    * - Routing
-     - ``route.tcl``
-     - ``5_cts``
-     - ``6_route``, ``6_route.spef``
      - ``grt_timing.rpt``, ``grt_layers.rpt``, ``congestion.rpt``, ``antenna_grt.rpt``, ``drc.rpt``, ``route.rpt``, ``route_timing.rpt``
    * - Finish
-     - ``finish.tcl``
-     - ``6_route``
-     - ``7_final``, ``7_final.spef``, ``final.v``, ``final.gds``
      - ``final.rpt``, ``final.png``, ``grid_VDD.rpt``, ``grid_VSS.rpt``, ``gds.log``
    * - ECO
-     - ``eco.tcl``
-     - ``7_final``
-     - ``8_eco``, ``8_eco.spef``
-     - ``eco.rpt``, ``eco_timing.rpt``, ``eco_drc.rpt``
+     - ``eco.rpt``, ``eco_timing.rpt``, ``eco_drc.rpt``, ``eco_gds.log``
 
 The settings of these stages are flow defaults in ``flow/scripts/defaults.tcl`` and ``flow/scripts/defaults_back.tcl``, which a level's own settings file can override. Each script runs a stage hook (``stage_hook``) at the points named below, through which the router's own commands can be added without changing the scripts.
 
@@ -54,7 +39,7 @@ At the top, ``clk_core`` has one tree that feeds the six slices' ``clk_core`` pi
 
 Each slice's leaf buffer is then trimmed. The offset of a slice is the arrival at its clock pin plus the insertion delay, read from the view at the pin's own slew, less the mean arrival at the top's registers, with the top's part (arrival less mean) scaled by ``cts(route_latency_scale)`` to what the global routes make of it. Every tree buffer size is tried on the leaf buffer, fed from its own parent net and from up to ``cts(block_feed_levels)`` nets further up the tree, and the feed and size with the least offset over both corners are kept. The slices are trimmed one after the other, each with the earlier ones as chosen. Measured all at once, the leaf buffers hung together on the upper nets loaded them with their wires, and the slices came out up to 93 ps earlier than measured once the others had gone back to their own feeds. The mean is measured once, since a leaf buffer barely moves it. The leaf buffers are then marked as not to be touched, so that repair keeps the balance. A slice that the tree builder delivers early can only be made later by a smaller leaf buffer, which gives about 10 ps.
 
-``cts.rpt`` lists the feed and size of each leaf buffer, and, for each slice and both corners, the arrival at its clock pin, the insertion delay, the mean arrival at the top's registers, the offset as measured and the offset scaled to the global routes (``routed_offset_ps``), by which the slice is judged. A slice whose offset exceeds ``cts(block_tolerance)`` is marked. The top's tree is only as right as the view, so the view must come from the slice's final checkpoint.
+``cts.rpt`` lists the feed and size of each leaf buffer, and, for each slice and both corners, the arrival at its clock pin, the insertion delay, the mean arrival at the top's registers, the offset as measured and the offset scaled to the global routes (``routed_offset_ps``), by which the slice is judged. A slice whose offset exceeds ``cts(block_tolerance)`` is marked. The top's tree is only as right as the view, so the view must come from the slice's last checkpoint, which ``make flow`` ensures.
 
 ``clk_fab`` has a tree of its own from its port, which reaches only the AHB-Lite registers and the fabric side of the configuration crossing.
 
@@ -175,18 +160,17 @@ The checkpoint is written before extraction, which drops the router's metal patc
 Finish
 ------
 
-The finish stage fills every gap in the rows with ``finish(fill_cells)``, connects every supply pin, fill and taps included, to ``VDD`` and ``VSS``, and checks the placement and both supply grids (``grid_VDD.rpt`` and ``grid_VSS.rpt`` are written only where a grid has a fault). It writes the final netlist ``final.v`` without the cells that carry no logic (``finish(physical_cells)``: fill, decap and tap cells), and the checkpoint ``7_final``. After the picture and the GDS (below) it extracts the layout, writes ``7_final.spef``, from which the slice's timing views are written, and the timing report ``final.rpt``. A layout that extraction refuses gets ``extraction_failed`` in ``final.rpt`` and no SPEF.
+The finish stage fills every gap in the rows with ``finish(fill_cells)``, connects every supply pin, fill and taps included, to ``VDD`` and ``VSS``, and checks the placement and both supply grids (``grid_VDD.rpt`` and ``grid_VSS.rpt`` are written only where a grid has a fault). It writes the final netlist ``final.v`` without the cells that carry no logic (``finish(physical_cells)``: fill, decap and tap cells), and the checkpoint ``7_final``. After the picture and the GDS (below) it extracts the layout, writes ``7_final.spef`` and the timing report ``final.rpt``. A layout that extraction refuses gets ``extraction_failed`` in ``final.rpt`` and no SPEF.
 
 The layout picture ``final.png`` is drawn by OpenROAD from ``7_final.def`` with ``picture.tcl``, because the router draws none.
 
-The GDS is streamed by KLayout with ``flow/scripts/gds.py``. The final DEF is read with the platform's layer map and with every LEF named by its full path: the platform's KLayout technology file names its LEF relative to the DEF's folder, and a DEF read from another folder loses its vias with only a warning. Each cell is left as a placeholder and filled from the kit's cell layouts, so the cells stay instances in the GDS. A hardened block is filled from its own ``build/<block>/final.gds``: at the top, each slice instance takes the slice's GDS. Any of the block's via cells whose names the top also uses is renamed after the block before it is read, so that cells of the same name but other geometry never merge. A cell that has no layout stops the stream unless it matches ``finish(gds_allow_empty)``. The memories have no layout in the kit and stay empty cells, which sign-off treats as black boxes. The result is ``build/<level>/final.gds``, and the stream's own messages are in ``gds.log``.
+The GDS is streamed by KLayout with ``flow/scripts/gds.py``. The final DEF is read with the platform's layer map and with every LEF named by its full path: the platform's KLayout technology file names its LEF relative to the DEF's folder, and a DEF read from another folder loses its vias with only a warning. Each cell is left as a placeholder and filled from the kit's cell layouts, so the cells stay instances in the GDS. A hardened block is filled from the layout of its last stage, ``build/<block>/eco.gds`` (``flow(block_gds)``), so at the top each slice instance takes the slice's ECO layout. Any of the block's via cells whose names the top also uses is renamed after the block before it is read, so that cells of the same name but other geometry never merge. A cell that has no layout stops the stream unless it matches ``finish(gds_allow_empty)``. The memories have no layout in the kit and stay empty cells, which sign-off treats as black boxes. The result is ``build/<level>/final.gds``, and the stream's own messages are in ``gds.log``.
 
-The slice's abstract and its timing views for the top are written after the finish stage by ``abstract.tcl``, from ``7_final``, one corner a session.
 
 ECO
 ---
 
-A change after RTL freeze is made by ``eco.tcl`` on the finished checkpoint, so that the frozen scripts still rebuild the database. ``make eco-slice`` and ``make eco-top`` run it, and like every stage it is redone when its inputs change. The stage reads ``7_final`` (``ECO_FROM`` names another) with both corners. It extracts the layout itself, unless ``ECO_SPEF_DIR`` names a folder with sign-off's own ``SS.spef`` and ``FF.spef`` (``build/signoff/<level>/parasitics``), each then read for its corner. The default keeps the stage reproducible by make, whatever sign-off runs have left behind. At the top the ECO is part of ``make flow``: its repair takes the scan enable nets too (``tools/hooks/eco.tcl``), which the flow's case analysis keeps from the earlier repairs, and sign-off reads ``8_eco.def`` and ``eco.gds``.
+The ECO stage is the last stage of ``make flow`` at both levels, and sign-off reads its database and layout. It takes the last hold and slew repairs, and a change after RTL freeze is made here too, so that the frozen scripts still rebuild the database. ``make eco-slice`` and ``make eco-top`` run it, and like every stage it is redone when its inputs change. The stage reads ``7_final`` (``ECO_FROM`` names another) with both corners. It extracts the layout itself, unless ``ECO_SPEF_DIR`` names a folder with sign-off's own ``SS.spef`` and ``FF.spef`` (``build/signoff/<level>/parasitics``), each then read for its corner. The default keeps the stage reproducible by make, whatever sign-off runs have left behind. Its repair also takes the scan enable nets (``tools/hooks/eco.tcl``), which the flow's case analysis keeps from the earlier repairs.
 
 The stage then:
 
@@ -196,14 +180,19 @@ The stage then:
 4. locks every instance that kept its cell, legalizes, so that only new and resized cells move, and unlocks them again;
 5. removes the wires of every net whose pins changed or whose cells moved or changed, and closes the incremental global route;
 6. routes in detail as the route stage does, with a second call where violations are left, and writes ``eco_drc.rpt``;
-7. fills the rows again, connects the supplies and writes ``8_eco``.
+7. fills the rows again, connects the supplies and writes ``8_eco`` and the netlist ``eco.v`` without physical cells.
 
-``eco.rpt`` gives the router's violations, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The stage streams ``8_eco.def`` to ``eco.gds`` as the finish stage does, with its messages in ``eco_gds.log``.
+``eco.rpt`` gives the router's violations, the unrouted nets, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The stage streams ``8_eco.def`` to ``eco.gds`` as the finish stage does, with its messages in ``eco_gds.log``, and writes ``8_eco.spef``.
+
+Slice views
+-----------
+
+The slice's abstract and its timing views for the top are written by ``abstract.tcl`` from the slice's ``8_eco`` (``ABSTRACT_STAGE``), one view a session, named by ``VIEW``. ``lef`` writes ``build/mou_slice/mou_slice.lef`` with every layer in use blocked over the outline (``write_abstract_lef -bloat_occupied_layers``), and ``SS``, ``TT`` or ``FF`` write ``build/mou_slice/mou_slice_<corner>.lib`` from that corner alone. With several corners loaded, every view would carry the slow clock-to-output and hide hold at the top. The timing views are written from the slice's views SDC, which has no driving cells (constraints manual, Slice ports). The checkpoint's own parasitics (``8_eco.spef``) are read. The script propagates the clocks only for the checkpoints ``5_cts`` to ``7_final``, so timing views written from ``8_eco`` are at present written with ideal clocks and without the slice's insertion delay, which the top's clock tree needs. This must be mended before the next build of the top.
 
 Margins
 -------
 
-The repair margins of the clock tree and global route stages are derived with those of placement in the floorplan and power grid manual (Margins by stage). The other bounds of these stages are:
+The repair margins of every stage are derived in the flow set-up manual (Stage margins). The other bounds of these stages are:
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +225,3 @@ The repair margins of the clock tree and global route stages are derived with th
    * - ``route(antenna_margin)``
      - 10%
      - The detailed routes of long nets run somewhat longer on each layer than their global routes.
-   * - ``eco(setup_margin)``, ``eco(hold_margin)``
-     - 5 ps, 5 ps
-     - An ECO repairs against sign-off's own parasitics, so only the wires that it routes again are unknown, and those are short.

@@ -13,7 +13,7 @@ Both levels are judged by the sign-off command, each with its own configuration 
      - Bad case
    * - ``check-slvt``
      - The specification's Vt mix: SLVT cells at most 32% of the cells of the unit
-     - Final DEF of both levels
+     - Last DEF (``8_eco``) of both levels
      - ``checks_slvt_over.def``
    * - ``check-flat-timing``
      - No negative setup or hold slack across the hierarchy, in ``func`` and ``shift``, at the slow and the fast corner
@@ -33,7 +33,7 @@ Both levels are judged by the sign-off command, each with its own configuration 
      - ``checks_xprop_unreset.sv``
    * - ``check-scan``
      - Every scan chain of both levels returns its input at ``scan_out`` after exactly its length in cycles, with the polarity that its netlist gives
-     - Final netlist and ``reports/scan_chains.txt`` of both levels, the kit's cell models, the register file model
+     - Last netlist (``eco.v``) and ``reports/scan_chains.txt`` of both levels, the kit's cell models, the register file model
      - The slice netlist with one chain shortened, made at run time
 
 ``make checks`` runs every check and fails if any of them does. The limits and the default inputs are make variables in ``tests/checks/checks.mk`` and can be pointed at another build on the command line.
@@ -66,7 +66,7 @@ Each check has a target ``check-NAME-selftest`` that runs it on a small bad case
      - A stand-in ``mou_top`` whose link request register has no reset
      - FAIL, 12 unknown control output bits
    * - ``check-scan-selftest``
-     - The slice's final netlist with two neighbouring flip-flops in the middle of chain 3 left out, which shortens the chain by two cycles and keeps its polarity. The unchanged netlist must pass.
+     - The slice's last netlist with two neighbouring flip-flops in the middle of chain 3 left out, which shortens the chain by two cycles and keeps its polarity. The unchanged netlist must pass.
      - FAIL for chain 3, whose output follows the input 2 cycles early
 
 Vt mix
@@ -79,7 +79,7 @@ Flat timing
 
 The sign-off runs time each level alone, and the top sees the slice only through its timing views. This check links both final netlists into one design, reads the top's parasitics and then the slice's parasitics once for each instance of ``mou_slice`` (``read_spef -path``), and times the result with the top's constraints. Every driver must carry parasitics, or the check fails to run, because a partly annotated design gives optimistic slack.
 
-Each mode and corner is timed in a session of its own, with that corner's libraries and parasitics only. A session that loads several corners and reads the parasitics once annotates one corner alone. The two corners are SS with maximum RC and FF with minimum RC, as in sign-off. ASAP7 has one set of extraction rules, so both parasitics files of a level come from the same extraction and only the libraries differ. Clocks are propagated, and the port budgets of the top's SDC count from the mean clock arrival over every register of the flat design, the slices' included. The 10% derate on the register file, which the slice's SDC applies, is applied here as well. The setup figure is the worst slack of the late checks (setup and recovery), and the hold figure that of the early checks (hold and removal).
+Each mode and corner is timed in a session of its own, with that corner's libraries and parasitics only. A session that loads several corners and reads the parasitics once annotates one corner alone. The two corners are SS with maximum RC and FF with minimum RC, as in sign-off. ASAP7 has one set of extraction rules, so both parasitics files of a level come from the same extraction and only the libraries differ. Clocks are propagated, and the port budgets of the top's SDC count from the mean clock arrival over every register of the flat design, the slices' included. The register file's own derate, which the slice's SDC applies (constraints manual, Clocks), is applied here as well. The setup figure is the worst slack of the late checks (setup and recovery), and the hold figure that of the early checks (hold and removal).
 
 The sign-off command's notes on ASAP7 (closing) report hold inside a block 4 to 6 ps worse in flat timing than in the block's own run, and the flow keeps that margin in the slice (``cts(hold_margin)``). This check is where such a loss shows.
 
@@ -94,18 +94,7 @@ The routed slice is read from its DEF and extracted with OpenRCX and the platfor
 
 A layer is judged when it carries at least 1% of the slice's routed length. Fewer microns than that give no stable figure, and such a layer enters the estimate of few nets. The slice routes signals on M2 to M5, so M1 is listed with its length and not judged. Once the top is routed, M6 and M7 are judged on the top's layout in the same way. The layers below them stay judged on the slice, since the specification names a routed slice. Resistors that fall on no wire segment or via fail the check when they hold more than 1% of the resistance or capacitance.
 
-Fitted table
-~~~~~~~~~~~~
-
-``flow/tech/fit_layer_rc.tcl`` performs this measurement and writes the fitted table from it: one ``set_layer_rc`` line for each judged layer, and the measurement beside it as a ``.tsv`` file. With ``LAYERS`` it fits only the layers named, and with ``BASE`` it keeps the other lines of an earlier table, so the top's fit of M6 and M7 can be added to the slice's. It runs in OpenROAD:
-
-.. code-block:: sh
-
-   env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 TECH_DIR=build/tech DEF=build/mou_slice/7_final.def \
-       LEFS=$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef \
-       openroad -no_init -exit flow/tech/fit_layer_rc.tcl
-
-This writes ``build/tech/layer_rc_fitted.tcl`` and ``build/tech/layer_rc_fitted.tsv``. ``make fit-layer-rc`` runs it on the routed slice and commits the table as ``flow/tech/layer_rc_fit.tcl``, which the flow's technology generator then takes as its source, replacing the platform's figures of every layer that it names. A fit is only as good as the layout it came from, so the table is fitted on a routed slice and the check is run again on the next routed slice, which was placed and routed with the fitted values.
+``flow/tech/fit_layer_rc.tcl`` takes the same measurement to write the fitted table that the flow uses, and the fit and its record are described in the flow set-up manual (Layer RC).
 
 Correlation
 -----------
@@ -120,13 +109,13 @@ The simulator runs ``mou_top`` from its RTL in four states. Both resets are held
 Scan shift
 ----------
 
-Each level's final netlist is simulated in the shift mode with the kit's cell models and without their specify blocks, so every cell has zero delay. ``test_mode`` and ``scan_en`` are held at 1, the resets are low for four cycles and then released, and both clocks run at 100 MHz with ``clk_fab`` 3 ns behind ``clk_core``. Every other input is held at 0. All chains then shift at once, each on the clock of its flip-flops. Each chain gets a 31-bit maximal-length sequence from a seed of its own, driven a quarter period after every rising edge, and its output is sampled at the same point. The output must repeat the input exactly the chain's length in cycles later, for 256 cycles. Such a sequence has no period shorter than 2^31 - 1 bits and no run longer than 31 equal bits, so a chain that is shorter or longer by any number of cycles, or of the wrong polarity, fails on many of the 256 bits. For a failing chain the testbench tries every lag within 64 cycles of the expected one, in both polarities, and reports the one that fits.
+Each level's last netlist is simulated in the shift mode with the kit's cell models and without their specify blocks, so every cell has zero delay. ``test_mode`` and ``scan_en`` are held at 1, the resets are low for four cycles and then released, and both clocks run at 100 MHz with ``clk_fab`` 3 ns behind ``clk_core``. Every other input is held at 0. All chains then shift at once, each on the clock of its flip-flops. Each chain gets a 31-bit maximal-length sequence from a seed of its own, driven a quarter period after every rising edge, and its output is sampled at the same point. The output must repeat the input exactly the chain's length in cycles later, for 256 cycles. Such a sequence has no period shorter than 2^31 - 1 bits and no run longer than 31 equal bits, so a chain that is shorter or longer by any number of cycles, or of the wrong polarity, fails on many of the 256 bits. For a failing chain the testbench tries every lag within 64 cycles of the expected one, in both polarities, and reports the one that fits.
 
 The length of each chain is read from the level's ``reports/scan_chains.txt``, and its polarity from the netlist. The ASAP7 scan flip-flop has only ``QN``, and repair adds inverters on chain nets, so the polarity differs from chain to chain. The check traces each chain from ``scan_out[i]`` back to ``scan_in[i]`` through buffers, inverters, scan flip-flops (from ``QN`` to ``SI``) and lockup latches, and counts the inversions. The trace must reach ``scan_in[i]``, meet the report's flip-flops in the report's order, and find every flip-flop on the report's clock. A difference is reported with the chain and fails the check even when the simulation passes. Because the length comes from the report and the polarity from the netlist, a chain that differs from its report also fails in the simulation.
 
-The top is judged on its chains 0 to 7. With ``SCAN_TOP_SLICES=netlist``, the default, the slice's final netlist stands in for every instance of ``mou_slice``, and the top's scan ports 8 to 55 are judged as well. Port ``8+8*s+i`` must pass chain ``i`` of exactly one slice instance, each group of eight ports must pass the same instance, and the expected length is that of the slice's chain. With ``SCAN_TOP_SLICES=quiet`` the slices are replaced by a model that ties every output low, and only chains 0 to 7 are judged. On one core, in a run of ``make check-scan`` on the routed slice and on the top after its clock tree, the slice took 7 s, the top with six slice netlists 20 s and the top with the quiet model 9 s. A netlist without a clock tree runs far slower, because one clock net then loads every flip-flop (59 s for the placed top with the quiet model).
+The top is judged on its chains 0 to 7. With ``SCAN_TOP_SLICES=netlist``, the default, the slice's last netlist stands in for every instance of ``mou_slice``, and the top's scan ports 8 to 55 are judged as well. Port ``8+8*s+i`` must pass chain ``i`` of exactly one slice instance, each group of eight ports must pass the same instance, and the expected length is that of the slice's chain. With ``SCAN_TOP_SLICES=quiet`` the slices are replaced by a model that ties every output low, and only chains 0 to 7 are judged. On one core, in a run of ``make check-scan`` on the routed slice and on the top after its clock tree, the slice took 7 s, the top with six slice netlists 20 s and the top with the quiet model 9 s. A netlist without a clock tree runs far slower, because one clock net then loads every flip-flop (59 s for the placed top with the quiet model).
 
-The kit has cell models for the RVT cells only. Because the LVT and SLVT cells have the same functions, the check writes a file that maps every LVT and SLVT cell of the netlists to its RVT model. The netlists must contain no physical cells, which the finishing stage leaves out of ``final.v``. The inputs can be pointed elsewhere with ``SCAN_SLICE_NETLIST`` and ``SCAN_TOP_NETLIST``, and each report is then read from ``reports/scan_chains.txt`` beside the netlist unless ``SCAN_SLICE_REPORT`` or ``SCAN_TOP_REPORT`` is given. The trace, the generated testbench files and the simulator's log are written to ``build/checks/scan/<level>/``. The chain trace and the generated files come from ``tests/checks/scan_chains.py``, the testbench is ``tests/checks/scan_tb.sv``, and the simulator's command stands under ``tools/``. ``make check-scan-slice`` and ``make check-scan-top`` run one level each.
+The kit has cell models for the RVT cells only. Because the LVT and SLVT cells have the same functions, the check writes a file that maps every LVT and SLVT cell of the netlists to its RVT model. The netlists must contain no physical cells, which the finish and ECO stages leave out of ``final.v`` and ``eco.v``. The inputs can be pointed elsewhere with ``SCAN_SLICE_NETLIST`` and ``SCAN_TOP_NETLIST``, and each report is then read from ``reports/scan_chains.txt`` beside the netlist unless ``SCAN_SLICE_REPORT`` or ``SCAN_TOP_REPORT`` is given. The trace, the generated testbench files and the simulator's log are written to ``build/checks/scan/<level>/``. The chain trace and the generated files come from ``tests/checks/scan_chains.py``, the testbench is ``tests/checks/scan_tb.sv``, and the simulator's command stands under ``tools/``. ``make check-scan-slice`` and ``make check-scan-top`` run one level each.
 
 The simulation has zero delay, so it shows how the chains are connected but not their timing, which the sign-off command times in the shift mode. A chain that mixes ``clk_core`` and ``clk_fab`` flip-flops would still shift here, because both clocks run at the same rate, and only the trace catches it. The netlists have no falling-edge flip-flops and no lockup latches, so the expected lag of a chain that changes edge is computed by the trace but has never been exercised in the simulation. Capture with ``scan_en`` low is not simulated.
 

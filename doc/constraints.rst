@@ -14,7 +14,7 @@ Each level has one functional SDC, which the flow reads and which sign-off reads
      - Clock, derates, drivers, loads, port budgets
    * - ``constraints/mou_slice_views.sdc``
      - Timing views of the slice
-     - The slice SDC without its driving cells
+     - The slice SDC, read with ``without_drivers`` set so that it leaves out its driving cells
    * - ``constraints/mou_top_func.sdc``
      - Synthesis, layout and sign-off of the top
      - Clocks, derates, drivers, loads, port budgets, exceptions
@@ -23,84 +23,23 @@ Each level has one functional SDC, which the flow reads and which sign-off reads
      - ``scan_en`` and ``test_mode`` held at 0
    * - ``constraints/shift_mode.sdc``
      - Sign-off in ``shift``, ahead of the level's SDC
-     - Periods of 10 ns, ``scan_en`` and ``test_mode`` held at 1
+     - Shift periods, ``scan_en`` and ``test_mode`` held at 1
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that the shift paths along the scan chains are timed at the functional period and get hold repair in every stage. Sign-off times each mode separately with both pins held by case analysis.
 
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Port
-     - ``func`` period
-     - ``shift`` period
-     - Setup uncertainty
-     - Hold uncertainty
-   * - ``clk_core``
-     - ``clk_core``
-     - 952
-     - 10000
-     - 30
-     - 8
-   * - ``clk_fab``
-     - ``clk_fab`` (top only)
-     - 2857
-     - 10000
-     - 85
-     - 8
-
-Both clocks are created on their ports and propagated through the built tree. They are asynchronous, and the paths between them are bounded as described under Exceptions. Every cell and net carries a derate of 5% early and late. The ``fakeregfile_64x64`` memories have only a typical view and carry 10% on their cell delays instead, so every path through a memory is an estimate. The memories sit inside the slice, so the top SDC has no memory derate of its own, and the slice's timing views already contain it.
+Both clocks are created on their ports with the periods and uncertainties of the specification (Clocking and test), and are propagated through the built tree. Each mode file sets the periods before the level's SDC is read, and the SDC keeps the functional periods when no mode file has set them. The clocks are asynchronous, and the paths between them are bounded as described under Exceptions. Every cell and net carries a derate of 5% early and late. The ``fakeregfile_64x64`` memories have only a typical view and carry 10% on their cell delays instead, so every path through a memory is an estimate. The memories sit inside the slice, so the top SDC has no memory derate of its own, and the slice's timing views already contain it.
 
 The SDC sets no slew, capacitance or fanout limit, so the limits in the libraries apply.
 
 Top ports
 ---------
 
-Every input is driven by ``BUFx4_ASAP7_75t_L``, the clock and reset pins included. Budgets are the delay outside the unit, counted from the mean arrival of the clock at the registers. The SDC takes that reference from ``at_mean_arrival``, which gives the bare clock before the tree is built and a reference register near the mean after it. The minimum delay is 0 on every port.
+Every input is driven by ``BUFx4_ASAP7_75t_L``, the clock and reset pins included, and every output carries the load of its interface. Budgets are the delay outside the unit, counted from the mean arrival of the clock at the registers. The SDC takes that reference from ``at_mean_arrival``, which gives the bare clock before the tree is built and a reference register near the mean after it. The minimum delay is 0 on every port. The budgets and loads of each port group are tabulated in the integration notes (Port timing).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input budget
-     - Output budget
-     - Load
-   * - ``lane_*``
-     - ``clk_core``
-     - 380
-     - 380
-     - 4
-   * - ``link_*``
-     - ``clk_core``
-     - 475
-     - 475
-     - 12
-   * - ``ahb_*``
-     - ``clk_fab``
-     - 1300
-     - 1300
-     - 6
-   * - ``scan_in``, ``scan_en``, ``scan_out``
-     - ``clk_core``
-     - 100
-     - 100
-     - 4
-   * - ``test_mode``
-     - ``clk_fab``
-     - 100
-     -
-     -
-   * - ``rst_core_n``, ``rst_fab_n``
-     - none
-     - bounded
-     -
-     -
-
-The lane, link and AHB budgets are the specification's. The scan and test budgets are the project's own. They are set for the functional period because the flow times the chains at that period, and they leave room for the 560 um from the west edge to the far slice (see below). The chain on ``clk_fab`` is timed against ``clk_core`` at its ports, so the crossing bound holds its ports to one core period. ``test_mode`` is timed on ``clk_fab`` because it reaches ``ahb_hreadyout`` through the bypass of the fabric reset synchronizer. Timed on ``clk_core``, that path would have to fit the 1300 ps output budget of a ``clk_fab`` port into the 952 ps crossing bound. The shift mode keeps the same figures against its 10 ns clocks.
+The lane, link and AHB budgets are the specification's. The scan and test budgets are the project's own. They are set for the functional period because the flow times the chains at that period, and they leave room for the 560 um from the west edge to the far slice (see below). The chain on ``clk_fab`` is timed against ``clk_core`` at its ports, so the crossing bound holds its ports to one core period. ``test_mode`` is timed on ``clk_fab`` because it reaches ``ahb_hreadyout`` through the bypass of the fabric reset synchronizer. Timed on ``clk_core``, that path would have to fit the 1300 ps output budget of a ``clk_fab`` port into the 952 ps crossing bound. The shift mode keeps the same figures against its slower clocks.
 
 Slice ports
 -----------
@@ -191,7 +130,7 @@ The distances come from the floorplan in the specification. The lane edge band l
 
 The slice keeps 952 less the setup uncertainty of 30 and the budget. Every budget is rounded up from the top's part, so that the top has margin where its wires are long, because the slice's share is spent mostly on a pin-to-register or register-to-pin path. The watermark output keeps the least margin, because the merge logic at the top is an estimate until the top is synthesized. The slice's own logic behind ``time_stamp``, ``cfg_slice_index`` and ``rst_n`` (the stamp and frontier, and the reset fan-out to about 15,000 flops) must fit in what the slice keeps.
 
-Inputs are driven by ``BUFx4_ASAP7_75t_L``. Outputs toward the edge bands and ``scan_out`` carry 4 fF, and the watermark and status outputs, whose nets are long at the top, carry 8 fF. The minimum delay is 0 on every port. ``cfg_slice_index`` is tied at the top, and gets the configuration budget in the slice so that its paths are timed in the hardened block.
+Inputs are driven by ``BUFx4_ASAP7_75t_L``. Outputs toward the edge bands and ``scan_out`` carry 4 fF, and the status outputs, whose nets are long at the top, carry 8 fF. ``token_out_watermark`` carries 20 fF, because each bit runs up the channel to the first merge stage over the next slice and loads several compares there. Driven for 8 fF, it left the top to string six to eight small buffers along each bit. The minimum delay is 0 on every port. ``cfg_slice_index`` is tied at the top, and gets the configuration budget in the slice so that its paths are timed in the hardened block.
 
 The timing views of the slice are written from ``constraints/mou_slice_views.sdc``, which leaves out the driving cells. A model written with them counts the clock port's driver into every arc, and the top, which drives the slice's clock from its own tree, would then see that delay twice.
 
@@ -206,16 +145,16 @@ The slice SDC has no exception. The top has these, each with its reason written 
    * - Exception
      - Paths
      - Reason
-   * - ``set_max_delay -ignore_clock_latency 952``
+   * - ``set_max_delay -ignore_clock_latency``, one ``clk_core`` period of the mode
      - From ``rst_core_n``
      - The core reset is asserted asynchronously. Every ``clk_core`` register clears on the first ``clk_core`` edge of the reset, so the pin must reach the core reset synchronizer and, through its test bypass, every register within one core period.
-   * - ``set_max_delay -ignore_clock_latency 2857``
+   * - ``set_max_delay -ignore_clock_latency``, one ``clk_fab`` period of the mode
      - From ``rst_fab_n``
-     - The same for the fabric reset and one ``clk_fab`` period. The bound includes the path to ``ahb_hreadyout`` and ``ahb_hresp``, which the reset forces as soon as it is asserted, less their 1300 ps output budget.
+     - The same for the fabric reset and one ``clk_fab`` period. The bound includes the path to ``ahb_hreadyout`` and ``ahb_hresp``, which the reset forces as soon as it is asserted.
    * - ``set_false_path -hold``
      - From ``rst_core_n`` and ``rst_fab_n``
      - An asynchronous reset has no launching edge to hold against.
-   * - ``set_max_delay -ignore_clock_latency 952``
+   * - ``set_max_delay -ignore_clock_latency``, one ``clk_core`` period of the mode
      - From ``clk_fab`` to ``clk_core`` and from ``clk_core`` to ``clk_fab``
      - The clocks are asynchronous. Every path between them ends in a ``mou_sync2`` or is the transmit register's data, which the core loads only while the synchronized request has been high for several cycles. One core period keeps the data ahead of the synchronized control that qualifies it.
    * - ``set_false_path -hold``
@@ -241,7 +180,7 @@ There is no multicycle path and no false path inside one clock. The crossings th
      - Synchronizer
    * - Error events (``clk_core``)
      - ``ERROR``
-     - Synchronizer, on toggles spaced seven core cycles apart
+     - Synchronizer, on toggles spaced as the top-level design gives (Status and errors)
    * - ``rst_core_n``, ``rst_fab_n``
      - ``mou_reset_sync`` of each clock
      - Reset
@@ -249,23 +188,6 @@ There is no multicycle path and no false path inside one clock. The crossings th
 Modes
 -----
 
-.. list-table::
-   :header-rows: 1
+In ``func`` the mode file holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and the functional paths are timed at the functional periods. The reset synchronizers are in the reset path, and the scan inputs of the flops are not selected. In ``shift`` both pins are held at 1 and both clocks run at the shift period. Each flop then loads its scan input, so the chains are timed, and the reset pins reach the registers through the synchronizer bypass. The periods of each mode are those of the specification (Clocking and test).
 
-   * - Mode
-     - ``scan_en``
-     - ``test_mode``
-     - Periods
-     - Timed
-   * - ``func``
-     - 0
-     - 0
-     - 952 and 2857
-     - Functional paths. The reset synchronizers are in the reset path, and the scan inputs of the flops are not selected.
-   * - ``shift``
-     - 1
-     - 1
-     - 10000 and 10000
-     - The chains, and the reset pins through the synchronizer bypass. Each flop loads its scan input.
-
-Both modes use the same port budgets and the same exceptions. The reset bounds stay at one functional period in ``shift`` too, because they bound a wire and not a cycle.
+Both modes use the same port budgets and the same exceptions. The exceptions scale with the mode's periods. In ``shift`` the reset pins reach every register through the bypass, a path that missed the functional period by 674 ps in signoff-top-01, and a tester needs it settled only within a shift cycle.

@@ -1,45 +1,7 @@
 Stonewall-MOU floorplan and power grid
 ======================================
 
-The layout is built at two levels. ``mou_slice`` is hardened once, as a rectangle with its six memories in two columns, and placed six times in one row along the south edge of ``mou_top``, whose outline is an L. Both floorplans are computed by the floorplan stage from the synthesized netlist, so that the outlines follow the design until RTL freeze. Each stage script under ``flow/scripts/`` reads the checkpoint of the stage before it, and the settings of each level, grouped by stage, are in ``flow/mou_slice.tcl`` and ``flow/mou_top.tcl``. Flow defaults that both levels share are in ``flow/scripts/defaults.tcl``.
-
-.. list-table:: Stages
-   :header-rows: 1
-
-   * - Stage
-     - Script
-     - Reads
-     - Writes
-   * - Floorplan
-     - ``floorplan.tcl`` with ``floorplan_slice.tcl`` or ``floorplan_top.tcl``
-     - ``synth.v``
-     - ``2_floorplan``
-   * - Power grid
-     - ``pdn.tcl``
-     - ``2_floorplan``
-     - ``3_pdn``, ``feed_points.toml``
-   * - Placement
-     - ``place.tcl``
-     - ``3_pdn``
-     - ``4_place``
-   * - Clock tree
-     - ``cts.tcl``
-     - ``4_place``
-     - ``5_cts``
-   * - Routing
-     - ``route.tcl``
-     - ``5_cts``
-     - ``6_route``
-   * - Finish
-     - ``finish.tcl``
-     - ``6_route``
-     - ``7_final``, ``7_final.spef``
-   * - Slice views
-     - ``abstract.tcl``
-     - the slice checkpoint named by ``ABSTRACT_STAGE``
-     - ``mou_slice.lef``, ``mou_slice_<corner>.lib``
-
-Each checkpoint is written as ``.odb`` and ``.def`` in ``build/<level>/``, and reports go to ``build/<level>/reports/``. ``picture.tcl`` draws a DEF as ``build/<level>/reports/<stage>.png``. The tools that run each script are named in ``tools/``.
+The layout is built at two levels. ``mou_slice`` is hardened once, as a rectangle with its six memories in two columns, and placed six times in one row along the south edge of ``mou_top``, whose outline is an L. Both floorplans are computed by the floorplan stage from the synthesized netlist, so that the outlines followed the design until they were frozen with the RTL. The settings of each level, grouped by stage, are in ``flow/mou_slice.tcl`` and ``flow/mou_top.tcl``, and the stages with their scripts and checkpoints are listed in the flow set-up manual (Stages and checkpoints). ``picture.tcl`` draws a DEF as ``build/<level>/reports/<stage>.png``.
 
 Slice
 -----
@@ -114,7 +76,7 @@ Pins
 
 Pins are spread evenly over the tracks of their stretch, at least two tracks apart and 2 um from the corners. The side pins fill the edge from the north end down to the top of the memory column.
 
-The slice routes signals on M2 to M5 and clocks on M4 and M5. Its abstract blocks M1 to M5 over the whole outline, so the top routes over it on M6 and M7 alone.
+The slice's abstract blocks M1 to M5 over the whole outline, so the top routes over it on M6 and M7 alone. The routing layers of both levels are listed in the back-end manual (Routing, Layers).
 
 Slice power grid
 ----------------
@@ -139,9 +101,11 @@ Drop derivation
 
 The slice's share of the drop is 1.5% of 0.70 V, 10.5 mV per rail. M5 has 0.463 ohm a square.
 
-A column of three memories at 3 mW draws 12.9 mA. With feeds 12 um apart along a strap, each 12 um of column draws 12.9 x 12 / 84 = 1.84 mA between two feeds, and the 2.09 um of M5 over that length has 0.463 x 12 / 2.09 = 2.66 ohm. For current drawn evenly between two feeds the drop at the middle is I x R / 8, 0.61 mV (0.09%). The same column fed from stacks 40 um apart through one 0.12 um strap per rail would drop about 76 mV.
+A column of three memories at 3 mW draws 12.9 mA. With feeds 12 um apart along a strap, each 12 um of column draws 12.9 x 12 / 84 = 1.84 mA between two feeds, and the 2.09 um of M5 over that length has 0.463 x 12 / 2.09 = 2.66 ohm. For current drawn evenly between two feeds the drop at the middle is I x R / 8, 0.61 mV (0.09%), against the 76 mV of plain straps fed 40 um apart (specification, Power).
 
-Over the logic, the first placement of the slice gives 36 mW of standard-cell power at the typical corner, with an ideal clock and 10% activity. Allowing 50 mW for the clock tree, that is 2.4 uW/um2. One 0.312 um strap collects from a strip 5.4 um wide: 0.22 mA between two feeds, through 1.48 ohm/um x 12 um = 17.8 ohm, 0.5 mV at the middle. An M2 rail between straps of its net (5.4 um, 250 ohm) carries 5 uA and drops 0.16 mV. The slice's drop is therefore about 1.3 mV (0.2%) by this estimate, well inside its share. The core straps could be narrower; they are kept at 0.312 um for the dense flip-flop rows of the ordering table, whose power the estimate averages away.
+Over the logic, the first placement of the slice gives 36 mW of standard-cell power at the typical corner, with an ideal clock and 10% activity. Allowing 50 mW for the clock tree, that is 2.4 uW/um2. One 0.312 um strap collects from a strip 5.4 um wide: 0.22 mA between two feeds, through 1.48 ohm/um x 12 um = 17.8 ohm, 0.5 mV at the middle. An M2 rail between straps of its net (5.4 um, 250 ohm) carries 5 uA and drops 0.16 mV. The slice's drop is therefore about 1.3 mV (0.2%) by this estimate. The core straps are kept at 0.312 um for the dense flip-flop rows of the ordering table, whose power the estimate averages away.
+
+Sign-off measures several times this estimate, though still inside the share (integration notes, Drop and power). Its worst points in signoff-slice-04 lie at an input buffer in the bottom row, below the lowest ``VDD`` feed row, and at the clock buffer of a memory in the east column. The difference from the estimate has not been analysed.
 
 Top
 ---
@@ -181,7 +145,7 @@ The lane band is sized by its wiring rather than by its cells. The lane wires cr
 
 The channel between slices is set to 10.8 um, the largest number of rows (40) that stays under the 12 um limit once the slice pitch is rounded up by as much as 0.432 um. With the frozen slice the rounding gives 11.016 um. A channel at each end of the row leaves the side pins of slices 0 and 5 the same room. About 1,000 side pins of two facing slices come out into each channel on M4, and its 690 vertical tracks on M3, M5 and M7 take most of them up to the lane band. The rest climb to M6 and M7 over the slices.
 
-With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. The outlines frozen at RTL freeze come from the netlists of run route-top-07 (slice of 46,025 cells, 86.616 x 152.820 um, top of 51,579 cells):
+With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. The outline frozen at RTL freeze comes from the netlists of run route-top-07 (the slice above and a top of 51,579 cells), and the resulting corners and notch are given in the integration notes (Outline).
 
 .. list-table:: Top outline frozen at RTL freeze (route-top-07)
    :header-rows: 1
@@ -200,10 +164,8 @@ With the plan's 90 x 160 um slice, ``p`` is 101.088 um and ``W`` 619.5 um. The o
      - 7.56 um
    * - Lane band
      - 65.34 um between the slice halos and the notch margin (25.89 um for its cells)
-   * - Bounding box
-     - 598.752 x 330.480 um
-   * - Notch
-     - from x = 109.728 um and y = 228.960 um, 25.1% of the bounding box
+   * - Slice pitch
+     - 97.632 um
    * - Channels
      - 11.016 um
 
@@ -251,45 +213,21 @@ The top is placed at a target density of 55%. The lane band is about a third ful
 Pins
 ~~~~
 
-.. list-table:: Top pins
-   :header-rows: 1
+The lanes follow the outline in lane order: lanes 0 and 1 on the north edge of the west arm, lanes 2 and 3 on the notch's west edge and lanes 4 to 23 on its south edge. The links stand on the south edge under their slices, and the clock, reset, test, scan and AHB-Lite pins on the west edge of the west arm. On each edge the pins are dealt out over two layers in turn and spread evenly, at least two tracks apart. The edges, layers and spans of the pins are tabulated in the integration notes (Pins).
 
-   * - Edge
-     - Ports
-     - Layers
-   * - North, west arm
-     - Lanes 0 and 1, west to east
-     - M5, M7
-   * - Notch west edge
-     - Lanes 2 and 3, north to south
-     - M4, M6
-   * - Notch south edge
-     - Lanes 4 to 23, west to east
-     - M5, M7
-   * - South
-     - Links ``2s`` and ``2s+1`` under slice ``s``
-     - M5, M7
-   * - West, west arm
-     - Clocks, resets, test, scan, AHB-Lite
-     - M4, M6
-
-The lanes follow the outline in lane order. On each edge the pins are dealt out over the two layers in turn and spread evenly, at least two tracks apart.
-
-Pins on the notch's two edges stand 0.08 um inside the die. The router takes the notch as an obstruction, and a pin that touches it counts as a short and an end-of-line space fault, which no wire can mend (8,888 on the 4,444 pins of lanes 2 to 23). 0.08 um clears the largest end-of-line and corner spacing of M4 to M7 (0.075 um on M7).
-
-The top routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only.
+Pins on the notch's two edges stand inside the die by ``floorplan(notch_pin_inset)`` (integration notes, Routing and keep-outs). The router takes the notch as an obstruction, and a pin that touches it counts as a short and an end-of-line space fault, which no wire can mend (8,888 on the 4,444 pins of lanes 2 to 23). The inset clears the largest end-of-line and corner spacing of M4 to M7 (0.075 um on M7).
 
 Outline in the database
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is written as a polygon (``initialize_floorplan -die_area`` with six corners, core likewise), which the placer, the grid generator, the global router and the layout viewer take. A rectangle of the bounding box with the notch obstructed on every routing layer and cleared of rows was tried beside it. The global router found the same congestion in both (section Known issues), and its overflow at the notch's inner corner fell from 2,062% to 1,369% of capacity. The polygon is kept because it is the outline that the array reserves. ``floorplan(outline)`` in the top's settings selects the other form. Sign-off has not yet read a routed top, so whether it takes the polygon is still to be seen. The detailed router takes it, with the notch as an obstruction.
+The die is written as a polygon (``initialize_floorplan -die_area`` with six corners, core likewise), which the placer, the grid generator, the global router and the layout viewer take. A rectangle of the bounding box with the notch obstructed on every routing layer and cleared of rows was tried beside it on an early placement. The global router found the same congestion in both, and its overflow at the notch's inner corner fell from 2,062% to 1,369% of capacity. The polygon is kept because it is the outline that the array reserves. ``floorplan(outline)`` in the top's settings selects the other form. The detailed router takes the polygon with the notch as an obstruction, and sign-off read it in signoff-top-02 with no fault in its placement, routing, DRC or LVS checks.
 
 Top power grid
 --------------
 
-The top's rails are M1 and M2, joined to M5 straps (0.312 um, 5.4 um pair pitch) in its own rows. M8 straps of 1.6 um run east to west on a 12 um pitch, VDD and VSS alternating every 6 um, with the VDD straps on the slices' feed rows (slice origin + 3 um + 12k). Stacked vias join them to every M5 strap of the top and of the slices that they cross. The stacks are three cuts tall, at a cut pitch of 0.114 um, so that they take few of the M6 tracks over the slices. M9 straps of 1.6 um run north to south on a 40 um pitch, one rail every 20 um, and are the top's supply pins. The bumps stand on a 40 um pitch, and the power-grid stage writes one feed point where each M9 strap crosses a bump row (y = 20 + 40k um) to ``build/mou_top/feed_points.toml`` in the format above.
+The top's rails are M1 and M2, joined to M5 straps (0.312 um, 5.4 um pair pitch) in its own rows. These straps stop 0.5 um short of each slice (``pdn(block_halo)``), because a ``VSS`` strap that ended on slice 3's edge stood closer to the slice's own M5 than the spacing rule allows (route-top-07). M8 straps of 1.6 um run east to west on a 12 um pitch, ``VDD`` and ``VSS`` alternating every 6 um, with the ``VDD`` straps on the slices' feed rows (slice origin + 3 um + 12k). Stacked vias join them to every M5 strap of the top and of the slices that they cross. The stacks are three cuts tall, at a cut pitch of 0.114 um, so that they take few of the M6 tracks over the slices. M9 straps run north to south, ``VDD`` and ``VSS`` alternating every 20 um, and are the top's supply pins. The power-grid stage writes one feed point where each M9 strap crosses a bump row to ``build/mou_top/feed_points.toml`` in the format above. The positions of the straps and of the bump rows are given in the integration notes (Supply pins, Feed points).
 
-The top's drop has not been measured yet. At the estimated power (six slices at 50 mW of cells and 18 mW of memories, about 2.6 W/mm2 over the outline), one bump carries about 6 mA, and the 1.6 um M9 strap between two bumps would drop about 8 mV, close to the top's 10.5 mV share. Feeding each bump over its pad rather than at one point, or wider M9 straps, may be needed.
+Before the first sign-off of the top, one bump was estimated to carry about 6 mA, and the M9 strap between two bumps to drop about 8 mV, close to the top's 10.5 mV share. The measured drop is in the integration notes (Drop and power).
 
 Scan
 ----
@@ -304,40 +242,16 @@ After the first global placement the chains are stitched by place:
 - A synchronizer's first stage (``stage1`` of a ``mou_sync2``) never ends a chain.
 - Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` at both levels; the top's ports 8 and up belong to the slices. The tie cells that held ``scan_out`` low are removed.
 - ``scan_en`` drives a buffer tree: ``BUFx4`` leaves of at most 32 pins each, grouped by place, then levels of at most 16.
+- At the top, ``test_mode`` gets a repeater tree planned from its port (``scan(spine_ports)``), because its few loads, the six slices and the bypass gates of the reset synchronizers, lie far apart. A minimum spanning tree from the port joins the loads, a ``BUFx4`` stands at the port and at each load that feeds others, and repeaters cut every edge into runs of at most 60 um (``scan(spine_span)``). The net is under case analysis in the flow, so repair never buffers it, and in signoff-top-02 it reached slice 4 with 0.375 ns of slew against sign-off's limit of 0.32 ns. The tree's buffers are kept from repair.
 
 Every ``SDFH`` inverts, so a chain of ``n`` flip-flops returns its input inverted ``n`` times, and repair may add inverter pairs or single inverters on a chain net. The chain lists are written to ``build/<level>/reports/scan_chains.txt``. A shift test must take the polarity of each chain from the netlist of the stage that it tests.
 
-Margins by stage
-----------------
+Port buffers
+------------
 
-Each stage repairs toward a margin beyond the constraints, set in ``flow/scripts/defaults.tcl``:
+Sign-off asks for a buffer at every port that switches, so that a level's views do not depend on what drives or loads its pins at the next level. The placement stage buffers the ports before global placement (``buffer_ports``), which leaves out the inputs under case analysis. After the chains are stitched, every input whose net still reaches more than one load, or a load that is not a buffer, gets a ``BUFx4`` of its own at its pin. Every port buffer is then kept from repair (``dont_touch``). Without that, setup repair of route-top-07 rebuilt the buffer of ``rst_core_n`` into a chain of inverters and removed that of ``scan_in[7]``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Setup
-     - Hold
-     - Reason
-   * - Placement
-     - 40 ps
-     -
-     - The clock tree adds about 25 ps of skew at the worst pairs, and routed wires run about 15 ps longer than the placement estimate on the longest paths. Neither is seen yet.
-   * - Clock tree
-     - 20 ps
-     - 10 ps
-     - Setup: the routed wires are still unknown, and 20 ps covers their detours and the coupling that global routing sees on long nets. Hold: flat timing across the hierarchy read hold inside a block 4 to 6 ps worse than the block alone, and the rest covers the router's detours on short paths.
-   * - Global route
-     - 10 ps
-     - 10 ps
-     - Global-route parasitics must fall within 40 ps of extraction. 10 ps keeps the usual half of that error on the safe side without paying for the full spread.
-
-The synthesis margin is set with the synthesis options.
-
-Slice views for the top
------------------------
-
-``abstract.tcl`` writes one view a session, named by ``VIEW``: ``lef`` writes ``build/mou_slice/mou_slice.lef`` with every layer in use blocked over the outline (``write_abstract_lef -bloat_occupied_layers``), and ``SS``, ``TT`` or ``FF`` write ``build/mou_slice/mou_slice_<corner>.lib`` from that corner alone. With several corners loaded, every view would carry the slow clock-to-output and hide hold at the top. The timing views are written from the slice's views SDC, which has no driving cells, because the model would otherwise count the clock port's driver into every arc and the top would see it twice. Behind the clock tree the clocks are propagated, and a routed checkpoint is extracted.
+From ``4_place`` on, every checkpoint checks that each port that switches still has its own buffer, which is an input's only load or an output's driver, and the stage fails otherwise. Clock ports, unread inputs and outputs tied to a constant need none.
 
 Checks
 ------
@@ -353,7 +267,5 @@ Checks
 Known issues
 ------------
 
-These were seen on the current netlists, with the slice abstract and timing views written from the slice's placement, and are open.
-
-- The slice drives its side pins from cells too weak for the wire that the top needs to reach them. ``token_out_watermark`` lies 57 to 115 um below the top of the slice, in a channel without rows, and its pins show slews of about 450 ps at the top of the channel before the first cell of the top. The first merge stage misses by up to 0.77 ns at placement, about 0.55 ns of it on that stretch.
-- Global routing of the placed top overflows across the die, well beyond what the merge alone can explain.
+- The top's M5 straps now stop short of the slices (Top power grid). No routed run has yet shown that this clears the one router spacing fault of route-top-07.
+- The ``test_mode`` tree and the kept port buffers (Scan, Port buffers) have not yet been through sign-off.

@@ -1,6 +1,11 @@
 Stonewall-MOU flow set-up
 =========================
 
+The flow takes a block from RTL to a signed-off layout in one script per stage. Each stage reads the checkpoint of the stage before it and writes its own, and make runs the stages in order and redoes one only when the content of its inputs changes. Stonewall-MOU was the first block through the flow, and the blocks that follow take it up as it stands: the technology set-up, the stage scripts and their defaults are shared, and a block brings its RTL, its constraints, its settings and its floorplan script (see Taking up the flow).
+
+Technology set-up
+-----------------
+
 The flow reads nothing from the process kit directly. Three generators under ``flow/tech/`` build the technology set-up from the installed ASAP7 platform at build time, and every later step reads the result from ``build/tech/``. ``make tech`` runs them, and each is run again only when the content of its inputs changes. Nothing in ``build/tech/`` is committed.
 
 .. list-table::
@@ -33,7 +38,7 @@ The flow reads nothing from the process kit directly. Three generators under ``f
      - ``flow/tech/layer_rc.tcl``
 
 Corner libraries
-----------------
+~~~~~~~~~~~~~~~~
 
 The platform's make include names one dated release of each cell group (AO, OA, INVBUF, SIMPLE, SEQ) for each corner. The generator takes the file names from it rather than from the folder, which holds two releases of one group, so the flow reads the same files as sign-off. Liberty units are ps, fF and kohm.
 
@@ -57,10 +62,10 @@ The platform's make include names one dated release of each cell group (AO, OA, 
      - 0 C
      - Hold
 
-The register file ``fakeregfile_64x64`` has a typical view only. The same file stands in each corner folder, so that each folder is a complete set for its corner. The constraints derate its cell delays by 10% on top of the 5% on-chip variation, and every figure that rests on its arcs (memory read and write paths, hold into the memory pins, power) is an estimate. Its view is in ns and pF, so it is always read after a cell library, which sets the units.
+The register file ``fakeregfile_64x64`` has a typical view only. The same file stands in each corner folder, so that each folder is a complete set for its corner. The constraints give its cell delays a derate of their own (constraints manual, Clocks), and every figure that rests on its arcs (memory read and write paths, hold into the memory pins, power) is an estimate. Its view is in ns and pF, so it is always read after a cell library, which sets the units.
 
 Production cell list
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The rules are applied to the SS Liberty of each threshold group. Each group has 202 cells, of which 41 are barred from production and 14 more from synthesis. ``cell_rules.txt`` lists them with the figures that decided them.
 
@@ -105,59 +110,96 @@ Clock cells
 Clock nets may carry buffers, inverters and the ICG clock gates, and ``clock_cells.txt`` lists them for the three threshold groups (40 each). Delay cells are left out, and so is any inverter or buffer whose drive resistance is more than twice that of the weakest plain buffer (4.6 kohm for LVT at SS). Such a cell leaves a clock net almost no load within the clock slew limit of 60 ps at TT. This removes INVx1, INVxp67 and INVxp33. The list holds every threshold group and leaves the choice of group to the clock tree settings.
 
 Layer RC
---------
+~~~~~~~~
 
-``layer_rc.tcl`` holds one ``set_layer_rc`` command for each routing layer and via, in kohm and fF per um. The layout scripts source it and choose the layers for their own wire estimates. Its current values are the platform's correlation figures for M1 to M7 and the vias. The platform gives M8 and M9 none, so their resistance is taken from the extraction rules at the least width, since the power grid's drop analysis cannot run without it.
+``layer_rc.tcl`` holds one ``set_layer_rc`` command for each routing layer and via, in kohm and fF per um. The layout scripts source it and choose the layers for their own wire estimates. The generator starts from the platform's correlation figures and replaces those of every layer that the committed fit ``flow/tech/layer_rc_fit.tcl`` names. Make picks the fit up on its own (``LAYER_RC_SOURCE``), and every stage after it is run again. The platform gives M8 and M9 no figures, so their resistance is taken from the extraction rules at the least width, since the power grid's drop analysis cannot run without it.
+
+.. list-table:: Layer RC table (resistance in ohm/um, capacitance in fF/um)
+   :header-rows: 1
+
+   * - Layer
+     - Platform
+     - In the table
+     - Source of the table's figure
+   * - M1
+     - 70.4, 0 (see below)
+     - the same
+     - platform
+   * - M2
+     - 46.2, 0.185
+     - 31.5, 0.196
+     - fit on the slice
+   * - M3
+     - 36.3, 0.154
+     - 32.4, 0.169
+     - fit on the slice
+   * - M4
+     - 20.3, 0.189
+     - 18.4, 0.207
+     - fit on the slice
+   * - M5
+     - 19.3, 0.172
+     - 19.1, 0.199
+     - fit on the slice
+   * - M6
+     - 11.9, 0.176
+     - 12.0, 0.205
+     - fit on the top
+   * - M7
+     - 12.5, 0.147
+     - 12.6, 0.181
+     - fit on the top
+   * - M8, M9
+     - none
+     - 8.4 and 8.9, no capacitance
+     - extraction rules
+
+The platform's fit gave M1 a negative capacitance, which it replaced by a negligible positive value. M1 carries too little wire in either level to be fitted, so its capacitance is missing from every pre-route estimate.
+
+The specification requires each layer's pre-route resistance and capacitance to lie within 5% of OpenRCX extraction on a routed slice. The fit takes that measurement (checks manual, Layer RC) on a routed layout and writes one ``set_layer_rc`` line for each layer that the measurement judges. Two targets write the committed file, which is generated and not edited by hand:
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer
-     - Resistance (ohm/um)
-     - Capacitance (fF/um)
-     - Source
-   * - M1
-     - 70.4
-     - 0 (see below)
-     - platform
-   * - M2
-     - 46.2
-     - 0.185
-     - platform
-   * - M3
-     - 36.3
-     - 0.154
-     - platform
-   * - M4
-     - 20.3
-     - 0.189
-     - platform
-   * - M5
-     - 19.3
-     - 0.172
-     - platform
-   * - M6
-     - 11.9
-     - 0.176
-     - platform
-   * - M7
-     - 12.5
-     - 0.147
-     - platform
-   * - M8
-     - 8.4
-     -
-     - extraction rules
-   * - M9
-     - 8.9
-     -
-     - extraction rules
+   * - Target
+     - Layout fitted
+     - Layers
+   * - ``make fit-layer-rc``
+     - The slice's last checkpoint, ``build/mou_slice/8_eco.def`` (``FIT_DEF``)
+     - M2 to M5, the slice's signal layers
+   * - ``make fit-layer-rc-top``
+     - The top's last checkpoint, ``build/mou_top/8_eco.def`` (``FIT_TOP_DEF``), with the slice's abstract
+     - M6 and M7 (``FIT_TOP_LAYERS``), keeping the slice's lines for the others
 
-The platform's fit gave M1 a negative capacitance, which it replaced by a negligible positive value. M1 wires are short, but their capacitance is missing from every pre-route estimate until the fit below replaces it.
+The slice must be fitted first, because the top's fit keeps its lines. ``flow/tech/fit_layer_rc.tcl`` runs in OpenROAD, and can be run by hand on another layout:
 
-The specification requires the pre-route resistance and capacitance of each layer to lie within 5% of OpenRCX extraction on a routed slice. ``make fit-layer-rc`` extracts the routed slice (``build/mou_slice/7_final.def``) and writes ``flow/tech/layer_rc_fit.tcl``, a generated file of ``set_layer_rc`` commands for M2 to M5, which is committed. The generator reads the platform's values first and replaces those of every layer that the fit names, and make picks the fit up on its own (``LAYER_RC_SOURCE``), so that every stage after it is run again. M1 carries too little wire in the slice to be fitted, and M6 and M7 are fitted on the routed top.
+.. code-block:: sh
 
-The committed fit was taken on the slice of commit ``dfba6a7``, which had been routed with the platform's figures. Against that extraction the platform's values were off by up to +46.8% (M2 resistance) and -13.6% (M5 capacitance). After the fit, the slice was placed and routed again, and the next extraction lay within 0.8% of the table on every layer (``check-layer-rc``, run on the slice routed from the fitted table).
+   env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 TECH_DIR=build/tech DEF=build/mou_slice/8_eco.def \
+       LEFS=$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef OUTPUT=build/fit/layer_rc.tcl \
+       openroad -no_init -exit flow/tech/fit_layer_rc.tcl
+
+It writes the table to ``OUTPUT`` and the measurement beside it as a ``.tsv`` file. With ``LAYERS`` it fits only the layers named, and with ``BASE`` it keeps the other lines of an earlier table. A fit is only as good as the layout that it came from, so every fit is checked again with ``check-layer-rc`` on the next layout, placed and routed from the fitted figures.
+
+Fit record
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Layers
+     - Fitted on
+     - Platform against extraction
+     - Checked since
+   * - M2 to M5
+     - The routed slice of commit ``dfba6a7``, which had been routed with the platform's figures
+     - Up to +46.8% (M2 resistance) and -13.6% (M5 capacitance)
+     - Within 0.8% on the slice routed again from the fit, and within 2.0% on the slice of route-top-07
+   * - M6, M7
+     - The top's ECO database of route-top-07, at commit ``e44b67a``
+     - -14.0% and -18.7% in capacitance, resistance within 1%
+     - Not yet. No top has been routed from the fitted figures.
 
 Synthesis
 ---------
@@ -239,38 +281,221 @@ Reports
 
 The slack under ideal clocks counts high-fanout nets without the buffers that layout adds, so it is lower than the estimate's. The estimate's figure is the one that placement should be compared with.
 
+Stages and checkpoints
+----------------------
+
+Each layout stage is one script under ``flow/scripts/``, run in the router with the level's settings. It opens the checkpoint before it, loads the slow (SS) and fast (FF) libraries where it repairs timing, and writes its own checkpoint as ``.odb`` and ``.def`` in ``build/<level>/``. Reports go to ``build/<level>/reports/`` and the session's log to ``build/<level>/logs/<checkpoint>.log``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 30 22
+
+   * - Checkpoint
+     - Stage and script
+     - Reads
+     - Writes besides the checkpoint
+     - Make target
+   * - ``synth.v``
+     - Synthesis (tools manual)
+     - RTL file list, the level's SDC
+     - Synthesis reports
+     - ``synth-slice``, ``synth-top``
+   * - ``2_floorplan``
+     - Floorplan and scan swap, ``floorplan.tcl`` with the level's plan script
+     - ``synth.v``
+     -
+     - ``floorplan-<level>``
+   * - ``3_pdn``
+     - Power grid, ``pdn.tcl``
+     - ``2_floorplan``
+     - ``feed_points.toml``
+     - ``pdn-<level>``
+   * - ``4_place``
+     - Placement, port buffers, scan chains, repair, ``place.tcl``
+     - ``3_pdn``
+     - ``reports/scan_chains.txt``
+     - ``place-<level>``
+   * - ``5_cts``
+     - Clock tree and repair, ``cts.tcl``
+     - ``4_place``
+     -
+     - ``cts-<level>``
+   * - ``6_route``
+     - Global route, repair and detailed route, ``route.tcl``
+     - ``5_cts``
+     - ``6_route.spef``
+     - ``route-<level>``
+   * - ``7_final``
+     - Finish, ``finish.tcl``
+     - ``6_route``
+     - ``final.v``, ``final.gds``, ``7_final.spef``
+     - ``finish-<level>``
+   * - ``8_eco``
+     - ECO, ``eco.tcl``
+     - ``7_final``
+     - ``eco.v``, ``eco.gds``, ``8_eco.spef``
+     - ``eco-<level>``
+   * - Slice views
+     - Abstract and timing views, ``abstract.tcl``
+     - The slice's ``8_eco`` (``ABSTRACT_STAGE``)
+     - ``mou_slice.lef``, ``mou_slice_<corner>.lib``
+     - ``views-slice``
+
+``<level>`` in a target is ``slice`` or ``top``, and a target runs every stage before it that is out of date. ``make flow`` builds the slice through ``8_eco``, writes its views from that checkpoint, and then builds the top through ``8_eco``. The top's floorplan reads the slice's views, and its finish and ECO stages take the slice's layout from ``build/mou_slice/eco.gds``, so the top is built on exactly the slice that signs off. What each stage does is described in the floorplan manual (floorplan, power grid, placement and scan) and in the back-end manual (clock tree, routing, finish, ECO and the slice's views).
+
+Every checkpoint from ``4_place`` on is refused when a port that switches has lost its own buffer (floorplan manual, Port buffers). The stage then stops with the ports named, and ``reports/port_buffers_<checkpoint>.txt`` lists them. Each script also runs stage hooks at fixed points (``floorplan``, ``pdn``, ``place_repair``, ``cts``, ``cts_repair``, ``global_route``, ``route_repair``, ``detailed_route``, ``eco``), through which the router's own commands in ``tools/hooks/`` are added without changing the scripts.
+
+Content hashes
+~~~~~~~~~~~~~~
+
+Every checkpoint and generated file has a file beside it that lists the content hashes of its inputs (``synth.inputs``, ``4_place.inputs``, ``views.inputs`` and so on), with the tool version and the settings that change its result. A layout stage's inputs are the checkpoint before it, its script, every helper script under ``flow/scripts/``, the hooks, ``flow/<level>.tcl``, the level's SDC files and the technology set-up, and at the top also the slice's views and layout where the stage reads them. The file is rewritten only when a hash differs, and make compares the dates of these files alone. A stage is therefore run again when the content of one of its inputs changes, and never for a file that was only touched.
+
+Stage margins
+-------------
+
+Each stage that repairs timing aims past zero by a margin, which covers what the stage cannot yet see. The margins are flow defaults in ``flow/scripts/defaults.tcl`` and ``flow/scripts/defaults_back.tcl``, and the synthesis margin is a make variable. Detailed routing and finishing do not repair timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 20 50
+
+   * - Stage
+     - Setup
+     - Hold
+     - Setting
+     - Reason
+   * - Synthesis
+     - 60 ps
+     -
+     - ``SYNTH_MARGIN_PS``
+     - The scan swap and the first repeaters of placement, which the synthesis estimate does not see (see Synthesis margin).
+   * - Placement
+     - 40 ps
+     -
+     - ``place(setup_margin)``
+     - The clock tree adds about 25 ps of skew at the worst pairs, and routed wires run about 15 ps longer than the placement estimate on the longest paths. Neither is seen yet.
+   * - Clock tree
+     - 20 ps
+     - 10 ps
+     - ``cts(setup_margin)``, ``cts(hold_margin)``
+     - Setup: the routed wires are still unknown, and 20 ps covers their detours and the coupling that global routing sees on long nets. Hold: flat timing across the hierarchy read hold inside a block 4 to 6 ps worse than the block alone, and the rest covers the router's detours on short paths.
+   * - Global route
+     - 10 ps
+     - 10 ps
+     - ``grt(setup_margin)``, ``grt(hold_margin)``
+     - Global-route parasitics must fall within 40 ps of extraction. 10 ps keeps the usual half of that error on the safe side without paying for the full spread.
+   * - ECO
+     - 5 ps
+     - 5 ps, 10 ps in the slice
+     - ``eco(setup_margin)``, ``eco(hold_margin)``
+     - Against sign-off's own parasitics only the wires that the ECO routes again are unknown, and those are short. Under ``make flow`` the stage repairs on the flow's own extraction instead, which read hold at the slice's ``scan_in[0]`` 4.7 ps better than sign-off did (signoff-slice-04), so the slice keeps the hold margin of the earlier stages.
+
+The other bounds of the clock tree and routing stages, with their reasons, are in the back-end manual (Margins).
+
+Taking up the flow
+------------------
+
+Settings
+~~~~~~~~
+
+Every stage reads ``flow/scripts/defaults.tcl``, the back stages also ``flow/scripts/defaults_back.tcl``, and then ``flow/<design>.tcl``, which overrides any default. The settings are Tcl arrays, one for each stage (``flow``, ``floorplan``, ``pdn``, ``place``, ``scan``, ``cts``, ``grt``, ``route``, ``finish``, ``eco``), and each file groups them by stage. These settings have no default, so a block must give them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Setting
+     - Content
+     - Slice
+     - Top
+   * - ``flow(macros)``
+     - Each macro or hardened block with its LEF and its Liberty for each corner (a corner without a view takes the typical one)
+     - the register file
+     - the slice's views
+   * - ``flow(signal_layers)``, ``flow(clock_layers)``
+     - Routing layers of signals and of clocks
+     - M2-M5, M4-M5
+     - M2-M7, M4-M7
+   * - ``floorplan(plan)``
+     - The block's own floorplan script under ``flow/scripts/``, with the settings that it reads
+     - ``floorplan_slice.tcl``
+     - ``floorplan_top.tcl``
+   * - ``floorplan(utilization)``
+     - Starting utilization
+     - 0.62
+     - 0.62
+   * - ``pdn(pin_layers)``, ``pdn(rail_layers)``, ``pdn(core_strap)``, ``pdn(memory_master)``, ``pdn(column_gap)``
+     - Supply pin layer, rails and straps, and the memories that get straps of their own
+     - M5
+     - M9
+   * - ``pdn(source_layer)``, ``pdn(source_pitch)``, ``pdn(source_offset,VDD)``, ``pdn(source_offset,VSS)``
+     - The feed points that the power grid stage writes for the drop analysis
+     - M5, 12 um
+     - M9, 40 um
+   * - ``scan(in_port)``, ``scan(out_port)``, ``scan(stripe)``, ``scan(sync_first_stage)``
+     - Chain ports, stripe height of the stitching, and the synchronizer flops that may not end a chain
+     - ``scan_in[%d]``
+     - ``scan_in[%d]``
+
+A block with memory columns also gives the column straps (``pdn(column_strap)``, ``pdn(column_pin_clearance)``), and a level with hardened blocks gives the upper straps, their connections and the halo round the blocks (``pdn(upper_straps)``, ``pdn(upper_connects)``, ``pdn(block_connects)``, ``pdn(block_master)``, ``pdn(block_halo)``). Every other setting has a default, and a block overrides one only with a reason written beside it, as ``flow/mou_top.tcl`` does for its placement density, its clock tree and its routing.
+
+Files of a block
+~~~~~~~~~~~~~~~~
+
+Besides its settings file, a block brings:
+
+* its RTL and file list, and the lines near the top of the Makefile that name the level, its sources, its black boxes and its clocks (``LEVELS``, ``SOURCES_<design>``, ``LISTS_<design>``, ``BLACKBOXES_<design>``, ``CLOCKS_<design>``, ``short_<design>``);
+* its functional SDC, ``constraints/<design>_func.sdc``, which the flow reads and which sign-off reads after the mode files ``constraints/func_mode.sdc`` and ``constraints/shift_mode.sdc``, and, if the block is hardened for a level above, a views SDC without driving cells;
+* its floorplan script, which places the macros, pins and regions of its own plan by query;
+* its sign-off configuration ``signoff/<design>.toml``, with the limits, the committed feed points and the design description that the testbench reads.
+
+The order of the levels in ``make flow`` and the slice's views are written for this design's two levels, so a block with another hierarchy rewrites the ``flow`` and views rules of the Makefile.
+
+Sign-off
+--------
+
+Sign-off reads the last checkpoint of each level. ``signoff/<level>.toml`` names the synthesized netlist, ``build/<level>/8_eco.def`` and ``build/<level>/eco.gds``. At the top, the slice is read as a macro from its abstract, its three timing views and ``build/mou_slice/eco.gds``, all written from the slice's ``8_eco``. Sign-off reads the modes' SDC files, extracts the layout itself and compares the feed points that the power grid stage has just written with the copy committed under ``signoff/``. ``make signoff`` removes every built file, runs ``make flow``, signs off both levels and then runs the project's own checks (checks manual).
+
 Equivalence
 -----------
 
-``make equiv-slice`` and ``make equiv-top`` prove the last netlist of the flow equal to the RTL. The last netlist is that of the latest checkpoint present (final, route, clock tree, place, power grid, floorplan), written out of the database, or else the synthesized netlist. The reference is written from the same file list as synthesis. The scan enable is held at 0, and ``scan_out`` is removed from both sides, because the chains drive it in the layout while the RTL ties it low. The macros and the slice black box are compared at their pins. At the top the two clocks are listed, and crossings between them are left to the crossing check of sign-off.
+``make equiv-slice`` and ``make equiv-top`` prove the last netlist of the flow equal to the RTL. The last netlist is that of the latest checkpoint present (``8_eco`` first, then ``7_final`` and so on back to ``2_floorplan``), written out of the database, or else the synthesized netlist. The reference is written from the same file list as synthesis. The scan enable is held at 0, and ``scan_out`` is removed from both sides, because the chains drive it in the layout while the RTL ties it low. The macros and the slice black box are compared at their pins. At the top the two clocks are listed, and crossings between them are left to the crossing check of sign-off.
 
-Rebuilds
---------
-
-Every generated file and checkpoint has a file of the content hashes of its inputs beside it (``synth.inputs``, ``4_place.inputs`` and so on), with the tool version and the settings that change its result. The file is rewritten only when a hash differs, and make compares the dates of these files alone. A stage is therefore run again when the content of one of its inputs changes, and never for a file that was only touched.
+Make targets
+------------
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Effect
+   * - ``flow`` (the default)
+     - Both levels through their ECO stage, with the slice's views in between
    * - ``tech``
      - Technology set-up
    * - ``synth-slice``, ``synth-top``
      - Synthesis of one level
-   * - ``floorplan-``, ``pdn-``, ``place-``, ``cts-``, ``route-``, ``finish-`` with ``slice`` or ``top``
-     - One layout stage and those before it
+   * - ``floorplan-``, ``pdn-``, ``place-``, ``cts-``, ``route-``, ``finish-``, ``eco-`` with ``slice`` or ``top``
+     - One stage of one level and those before it
    * - ``views-slice``
      - The slice's abstract and timing views for the top
+   * - ``fit-layer-rc``, ``fit-layer-rc-top``
+     - The layer RC fit on the slice, and on the top
    * - ``equiv-slice``, ``equiv-top``
      - Equivalence of the last netlist with the RTL
    * - ``early``
      - Sign-off's early check on the last placed checkpoint of each level, or on its netlist
    * - ``check-floorplan``
      - The project's check of the placed design against the floorplan and scan targets
+   * - ``flow-checks-slice``, ``flow-checks-top``
+     - The counts that CI judges on the latest checkpoint: slack, unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, ports without a buffer, unrouted nets and router faults
+   * - ``checks``, ``check-selftests``
+     - The project's own checks and their self-tests (checks manual)
    * - ``model``, ``bench``
      - Protocol models, testbench
+   * - ``handoff``, ``handoff-check``
+     - The hand-off views and their load test (integration notes, Rebuilding the views)
    * - ``ci``
-     - The checks of every landing: sign-off's lock, design and bench groups at both levels, the flow through routing, the early check, the floorplan check and equivalence. Each part runs even when an earlier one fails.
+     - The checks of every landing: sign-off's lock, design, bench and mutant checks at both levels, run beside the flow on processors of their own, the flow through the ECO stage at both levels, the flow checks, the floorplan check, the early check, equivalence and the self-tests of the flow and floorplan checks. Each part runs even when an earlier one fails.
    * - ``signoff``
      - Removes every built file, rebuilds both levels and runs sign-off on each, then the project's own checks

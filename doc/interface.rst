@@ -20,12 +20,12 @@ Vectors are packed, with lane ``l`` (0 to 23) or link ``k`` (0 to 11) at the low
      - in
      - 1
      -
-     - Core clock, 0.952 ns
+     - Core clock (periods in the specification, Clocking and test)
    * - ``clk_fab``
      - in
      - 1
      -
-     - AHB-Lite fabric clock, 2.857 ns, asynchronous to ``clk_core``
+     - AHB-Lite fabric clock, asynchronous to ``clk_core``
    * - ``rst_core_n``
      - in
      - 1
@@ -541,7 +541,7 @@ An ``ERROR`` bit is set by every detection of its kind, at the latest 12 ``clk_f
 Resets at the ports
 -------------------
 
-No transfer happens on a port while the logic behind it is in reset. The reset synchronizers assert asynchronously, and their outputs force ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` low, and ``ahb_hreadyout`` high with ``ahb_hresp`` low, as soon as the reset pin falls, so no handshake completes at any edge of a reset. Inputs are ignored at every edge at which the logic behind them is held in reset, which includes the two edges of the synchronous release. Each reset must be held low for at least 16 ns with both clocks running (derived in the specification, Reset length).
+No transfer happens on a port while the logic behind it is in reset. The reset synchronizers assert asynchronously, and their outputs force ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` low, and ``ahb_hreadyout`` high with ``ahb_hresp`` low, as soon as the reset pin falls, so no handshake completes at any edge of a reset. Inputs are ignored at every edge at which the logic behind them is held in reset, which includes the two edges of the synchronous release. Each reset must be held low with both clocks running for at least the minimum length of the specification (Reset length).
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,7 @@ Checks
    * - Every operation can still drain
      - Liveness: from every reachable state a state with no operation is reachable, and no state stutters
 
-Runs ``messages_no_guard`` and ``messages_no_d7`` turn off the age guard and the array obligation of the interface (the array issues on a lane only when it has room for the response).
+Runs ``messages_no_guard`` and ``messages_no_d7`` turn off the age guard and the array's first obligation (specification, Obligations of the array and the cache banks).
 
 Left out
 ~~~~~~~~
@@ -171,7 +171,7 @@ The models hold only if the design keeps these rules. Each was a choice made in 
 #. An entry is ready only once its payload-written bit is set. The bit is set at the end of the cycle of its staging write, the release follows at the earliest in the next cycle, and the request-queue read in the cycle after that, so a read never meets the write of its own word.
 #. The dependency row written at allocation must leave out every entry released in the same cycle. The row write takes priority over the column clear of that release, so without this mask the bit stays set until the older entry is freed. A freed entry clears its row and column.
 #. An entry's response is chosen only after the returned bit is set, at the end of the cycle that writes the return buffer. Each link's return buffer is read once per cycle, for the oldest eligible entry.
-#. The array obligation (the array issues on a lane only when it has room for the response) is required. Without it the unit deadlocks, as below.
+#. The array's first obligation (specification, Obligations of the array and the cache banks) is required. Without it the unit deadlocks, as below.
 
 Bench test cases
 ----------------

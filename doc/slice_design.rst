@@ -74,7 +74,7 @@ Cycles are counted at the ports of ``mou_top``, with the top's edge registers in
    * - 6
      - ``lane_rsp_valid`` at the port
 
-A return in one slice reaches a dependent spanning-class operation in another slice as follows: watermark registered in cycle 2, top merge in cycle 3, watermark input register in cycle 4, cross-slice check in cycle 5, release in cycle 6 and ``link_req_valid`` at the port in cycle 9. An entry lives from allocation (cycle 2) until its response is picked (cycle 3 of the return path). With the cache answering 16 cycles after ``link_req_valid`` at the port, the entry lifetime is 25 cycles when nothing waits.
+The path from a return in one slice to a dependent spanning-class operation in another slice, through the top's two merge stages, is tabulated in the specification (Latency). An entry lives from allocation (cycle 2) until its response is picked (cycle 3 of the return path). With the cache answering 16 cycles after ``link_req_valid`` at the port, the entry lifetime is 25 cycles when nothing waits. The specification sizes the table for 28 cycles (Entry lifetime), which counts the unit's upper bounds up to the response at the lane port.
 
 Ingress
 -------
@@ -198,7 +198,7 @@ Each lane has an output register and one register behind it. A response is picke
 Link port
 ---------
 
-Each link starts with 24 credits after reset. A release takes one credit, and ``link_req_credit`` returns one. A credit that would raise the count above 24 is ignored and reported as a credit overflow. The data and slot of every return are loaded into the registers that write the return buffer, and the write is enabled only for an accepted return, because the slot lookup comes too late in the cycle for a clock gate enable.
+Each link starts with its full count of credits after reset (interface manual, Link requests and credits). A release takes one credit, and ``link_req_credit`` returns one. A credit that would raise the count above the full count is ignored and reported as a credit overflow. The data and slot of every return are loaded into the registers that write the return buffer, and the write is enabled only for an accepted return, because the slot lookup comes too late in the cycle for a clock gate enable.
 
 .. list-table:: Return checks
    :header-rows: 1

@@ -226,7 +226,7 @@ The unit is free of deadlock and meets its rates only when its neighbours keep t
    * - Cache bank
      - Every request gets exactly one return, on the link that carried it and with its slot. Returns on a link may come in any order.
    * - Cache bank
-     - The credit for a request is returned within 18 cycles of taking it, at most one per cycle per link.
+     - The credit for a request is returned within the bound derived under Credits and slots, at most one per cycle per link.
    * - Cache bank
      - The bank is reset with ``rst_core_n`` and holds no request, return or credit across it.
 
@@ -264,7 +264,7 @@ A fabric reset alone returns the registers and ``ERROR`` to their reset values a
 
 With both resets together, the reload after the core reset carries the reset values.
 
-No port accepts a transfer while the logic behind it is in reset. ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` are forced low from the fall of ``rst_core_n`` through the asynchronous assertion of the core reset synchronizer, and ``lane_req_ready`` stays low until the reload has been applied. During a fabric reset the AHB slave ignores transfers and answers with ``ahb_hreadyout`` high and ``ahb_hresp`` low. The interface manual gives the port behaviour cycle by cycle.
+No port accepts a transfer while the logic behind it is in reset, and ``lane_req_ready`` stays low after a core reset until the reload has been applied. The interface manual gives the port behaviour cycle by cycle (Resets at the ports).
 
 Reset length
 ~~~~~~~~~~~~
@@ -297,14 +297,14 @@ The fabric reset must clear the AHB slave, the registers and the fabric side of 
 Memories
 --------
 
-All 36 memories are the kit's ``fakeregfile_64x64``, 64 words of 64 bits with one read and one write port, 8.36 x 28 um, with pins on one edge on M4. The pins are ``rclk``, ``wclk``, ``ren_in``, ``raddr_in[5:0]``, ``rdata_out[63:0]``, ``wen_in``, ``waddr_in[5:0]``, ``wdata_in[63:0]`` and ``wmask_in[63:0]``. The kit has only a typical view, so paths through the memories carry a 10% derate and their figures are estimates.
+All 36 memories are the kit's ``fakeregfile_64x64``, 64 words of 64 bits with one read and one write port, 8.36 x 28 um, with pins on one edge on M4. The pins are ``rclk``, ``wclk``, ``ren_in``, ``raddr_in[5:0]``, ``rdata_out[63:0]``, ``wen_in``, ``waddr_in[5:0]``, ``wdata_in[63:0]`` and ``wmask_in[63:0]``. The kit has only a typical view, so paths through the memories carry a derate of their own (constraints manual, Clocks) and their figures are estimates.
 
 The project's own simulation model reads synchronously (data after the rising edge with ``ren_in`` high, held while ``ren_in`` is low) and writes with the mask. A read and a write of one word in the same cycle returns X on the read, and the design never does this. The wrapper ``mou_sram_64x64`` ties both clocks to one clock and the mask to all ones. Memories, clock gates (``mou_clock_gate``) and synchronizers (``mou_sync2``) are used only through their wrappers.
 
 Floorplan
 ---------
 
-The outlines below are the starting plan. The final outlines are derived from the first synthesis at 62% utilization, as memory area plus cell area divided by 0.62, and the top's bands get about 10% margin. The plan review found the slice estimate low (Design review, R9), so the figures here will change.
+The outlines below are the starting plan. The final outlines were derived from the synthesized netlists at 62% utilization and frozen with the RTL, because the plan review found the slice estimate low (Design review, R9). Their derivation is in the floorplan manual, and the outline and pins that the chip sees are given in the integration notes.
 
 Slice
 ~~~~~
@@ -398,6 +398,8 @@ Clocking and test
 
 The two clocks are asynchronous, and each path between them passes through ``mou_sync2`` or the transmit register of the crossing. ``clk_core`` has one tree at the top that feeds each slice's clock pin and the top's registers, balanced to the slices' insertion delay.
 
+The port budgets of each interface are given in the integration notes (Port timing).
+
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are low. In ``shift``, both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high, and ``test_mode`` bypasses the reset synchronizers so that the resets come straight from the pins.
 
-Every flop is an ASAP7 scan flop without asynchronous reset. Each slice has 8 chains and the top 8 more, on separate ``scan_in`` and ``scan_out`` bits, and each chain is clocked by one clock only. The slice's roughly 15,000 flops give chains of about 1,900, a shift of about 19 us at 100 MHz. At the top, one chain carries the ``clk_fab`` flops (about 600: the registers, the transmit register and the slave and crossing control) and seven carry the roughly 11,900 ``clk_core`` flops, about 1,700 each. No chain ends on the first stage of a synchronizer. Chains are stitched by location after the first global placement, and until then ``scan_out`` is tied low. All flop counts here are plan estimates.
+Every flop is an ASAP7 scan flop without asynchronous reset. Each slice has 8 chains and the top 8 more, on separate ``scan_in`` and ``scan_out`` bits, and each chain is clocked by one clock only. The slice's roughly 15,000 flops give chains of about 1,900, a shift of about 19 us at 100 MHz. At the top, one chain carries the ``clk_fab`` flops (about 600: the registers, the transmit register and the slave and crossing control) and seven carry the roughly 11,900 ``clk_core`` flops, about 1,700 each. No chain ends on the first stage of a synchronizer. Chains are stitched by location after the first global placement, and until then ``scan_out`` is tied low. All flop counts here are plan estimates, and the chain lengths of the layout are given in the integration notes (Scan and test mode).

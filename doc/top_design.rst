@@ -170,21 +170,7 @@ The gates on ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` are d
 
 The ``mou_sync2`` flops are not reset. They keep sampling through a reset, so the core side sees the true level of the request as soon as it leaves reset, and the fabric side sees the true acknowledge.
 
-.. list-table:: Core reset length
-   :header-rows: 1
-
-   * - Step
-     - Bound
-   * - ``u_reset_sync_core`` output falls with the pin, ``u_sync2_core_reset`` shows it
-     - 3 ``clk_fab`` edges, 8.571 ns
-   * - ``request_q`` cleared
-     - 1 ``clk_fab`` edge, 2.857 ns
-   * - ``u_sync2_request`` shows the low request
-     - 3 ``clk_core`` edges, 2.856 ns
-   * - Total
-     - 14.284 ns
-
-A core reset of 16 ns covers this, and the core-side registers clear at the second ``clk_core`` edge. A fabric reset needs only the second ``clk_fab`` edge (5.714 ns) to clear the slave and the fabric side, and the 16 ns minimum applies to it too.
+The ``u_sync2_core_reset`` synchronizer, the clearing of ``request_q`` on ``clk_fab`` and ``u_sync2_request`` on ``clk_core`` are the three steps from which the specification derives the minimum reset length (Reset length).
 
 Latency through the top
 -----------------------
@@ -214,7 +200,7 @@ Latency through the top
 Size
 ----
 
-Trial synthesis at the slow corner (SS, 0.63 V, 100 C) with 952 ps and 2857 ps clocks, the port delays of the specification and the slices as black boxes gives the figures below. They are estimates, because the black box's outputs are taken to arrive at 40% of the period. Registers are kept as written, so the six counter copies stay apart. The glue is mostly the inverters behind the flops at the top level.
+Trial synthesis at the slow corner (SS, 0.63 V, 100 C) with the functional clocks, the port budgets of the integration notes (Port timing) and the slices as black boxes gives the figures below. They are estimates, because the black box's outputs are taken to arrive at 40% of the period. Registers are kept as written, so the six counter copies stay apart. The glue is mostly the inverters behind the flops at the top level.
 
 .. list-table::
    :header-rows: 1

@@ -101,7 +101,7 @@ reason = "status levels for the STATUS register, each bit through its own mou_sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_config_sync*error_toggle_q*"]
-reason = "error events sent as toggles spaced seven core cycles apart, each bit through its own mou_sync2 on clk_fab"
+reason = "error events sent as toggles at most once every four core cycles, each bit through its own mou_sync2 on clk_fab"
 
 [[inserted]]
 hold = { scan_en = 0 }

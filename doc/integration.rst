@@ -1,0 +1,299 @@
+Stonewall-MOU integration notes
+===============================
+
+``mou_top`` is placed in the chip as one hard block on ASAP7. It is an L-shaped block whose notch, at the north-east corner, holds the array's configuration sequencer. The array abuts the lane pins on the north edge and on the two inner edges of the notch, the cache links leave from the south edge across a channel to the banks, and the AHB-Lite, clock, reset and test pins are on the west edge. Inside, the six slices stand in one row along the south edge (floorplan manual, Top).
+
+The block is not signed off. Its open misses are listed in ``signoff/pending``. Layout figures in these notes come from run route-top-07 and sign-off figures from runs signoff-slice-04 and signoff-top-02, each named where it is given. Those runs were built before the flow changes that keep the port buffers, plan the ``test_mode`` tree, run the slice's ECO before its views and cut the top's straps back from the slices, and the next runs will replace their figures.
+
+Outline
+-------
+
+The die is a polygon of six corners, with its origin at the south-west corner. The outline was frozen at RTL freeze, and its derivation is in the floorplan manual (Top, Outline).
+
+.. list-table:: Outline (route-top-07)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Corners, in um
+     - (0, 0), (0, 330.480), (109.728, 330.480), (109.728, 228.960), (598.752, 228.960), (598.752, 0)
+   * - Bounding box
+     - 598.752 x 330.480 um, 197,876 um2
+   * - Notch
+     - 489.024 x 101.520 um at the north-east corner, 25.1% of the bounding box
+   * - Block area
+     - 148,230 um2
+   * - Width of the west arm above the notch
+     - 109.728 um
+
+Pins
+----
+
+Signal pins lie on the edges in the table below. Every lane keeps its 202 pins together, request pins first and response pins after them in the direction of lane order, and every link keeps its 211 pins together with the request pins first. Pins on the notch edges stand a little inside the die (see Routing and keep-outs). Positions are pin centres.
+
+.. list-table:: Signal pin edges (route-top-07)
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layers
+     - Span (um)
+   * - North, west arm, y = 330.480
+     - Lane 0, then lane 1, west to east
+     - M5, M7
+     - x 2.256 to 107.484
+   * - Notch west edge, x = 109.728
+     - Lane 2, then lane 3, north to south
+     - M4, M6
+     - y 328.272 to 231.184
+   * - Notch south edge, y = 228.960
+     - Lanes 4 to 23, west to east, about 24.25 um a lane
+     - M5, M7
+     - x 111.824 to 596.688
+   * - South, y = 0
+     - Links 0 to 11, west to east, with links ``2s`` and ``2s+1`` under slice ``s``
+     - M5, M7
+     - x 12.300 to 586.668
+   * - West, x = 0
+     - Clocks, resets, test, scan and AHB-Lite, north to south as below
+     - M4, M6
+     - y 327.660 to 162.300
+
+.. list-table:: West edge, north to south (route-top-07)
+   :header-rows: 1
+
+   * - Ports
+     - y (um)
+   * - ``clk_core``, ``clk_fab``
+     - 327.632 and 327.660
+   * - ``rst_core_n``, ``rst_fab_n``
+     - 325.968 and 325.980
+   * - ``scan_en``, ``test_mode``
+     - 324.300 and 324.304
+   * - ``scan_in[0]`` to ``scan_in[55]``
+     - 322.640 to 277.548
+   * - ``scan_out[0]`` to ``scan_out[55]``
+     - 275.856 to 230.796
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``
+     - 229.136 to 217.404
+   * - ``ahb_hwdata[0]`` to ``ahb_hwdata[31]``
+     - 215.760 to 190.716
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - 189.008 and 189.036
+   * - ``ahb_hrdata[0]`` to ``ahb_hrdata[31]``
+     - 187.344 to 162.300
+
+The ports, their widths and what is seen at each of them are defined in the interface manual (Top ports). Every port that switches has a buffer of its own inside the block (floorplan manual, Port buffers), so the block's timing does not depend on the chip's wire to the pin beyond the drivers and loads below. In signoff-top-02 ``rst_core_n`` and ``scan_in[7]`` had lost theirs to repair, which the flow now refuses.
+
+Port timing
+-----------
+
+A budget is the delay outside the block, counted from the mean arrival of the clock at the block's registers (see Clocks). The minimum delay is 0 on every port. Each input is constrained as driven by ``BUFx4_ASAP7_75t_L``, and each output is constrained for the load in the table. The budgets are the same in both modes.
+
+.. list-table:: Port budgets, in ps and fF
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+     - Output load
+   * - ``lane_req_*`` and ``lane_rsp_ready`` in, ``lane_req_ready`` and ``lane_rsp_*`` out
+     - ``clk_core``
+     - 380
+     - 380
+     - 4
+   * - ``link_req_credit`` and ``link_rsp_*`` in, ``link_req_valid`` and ``link_req_payload`` out
+     - ``clk_core``
+     - 475
+     - 475
+     - 12
+   * - ``ahb_*``
+     - ``clk_fab``
+     - 1300
+     - 1300
+     - 6
+   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out
+     - ``clk_core``
+     - 100
+     - 100
+     - 4
+   * - ``test_mode``
+     - ``clk_fab``
+     - 100
+     -
+     -
+   * - ``rst_core_n``, ``rst_fab_n``
+     - none
+     - see Resets
+     -
+     -
+
+In ``func`` the clocks run at their functional periods with ``scan_en`` and ``test_mode`` held at 0. In ``shift`` both clocks run at the shift period with both pins held at 1 (specification, Clocking and test). In either mode a reset pin must reach every register that it clears within one period of that register's clock.
+
+The scan chain on ``clk_fab`` is timed against ``clk_core`` at its ports, as every ``scan_in`` and ``scan_out`` bit is. The reasons for the scan, test and reset figures and for every exception are in the constraints manual (Top ports, Exceptions, Modes). The constraints of each mode are ``constraints/func_mode.sdc`` or ``constraints/shift_mode.sdc``, read ahead of ``constraints/mou_top_func.sdc``. That file takes the reference register of each budget from ``at_mean_arrival``, a procedure that the sign-off installation provides in ``/opt/signoff/sdc.tcl``, so a chip timing run that reads the block's SDC needs that file or its own procedure of that name.
+
+Clocks
+------
+
+``clk_core`` feeds one tree in the block, which drives the top's registers and the clock pin of each slice, balanced to the slices' own insertion delay. ``clk_fab`` feeds a small tree of its own that reaches only the AHB-Lite registers and the fabric side of the configuration crossing. The two clocks are asynchronous, and their periods and uncertainties are those of the specification (Clocking and test).
+
+.. list-table:: Mean register arrival behind the clock pin, both modes (signoff-top-02)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 598 ps
+     - 467 ps
+     - 392 ps
+   * - ``clk_fab``
+     - 89 ps
+     - 66 ps
+     - 54 ps
+
+The port budgets count from this mean arrival, not from the edge at the pin. The chip's clock tree should therefore treat each clock pin as a sink whose registers lie this insertion delay behind it, and balance that arrival against the chip's own registers on the lane, link and AHB-Lite paths. Both clock pins are constrained as driven by ``BUFx4_ASAP7_75t_L``.
+
+Resets
+------
+
+``rst_core_n`` resets the ``clk_core`` domain and the cache banks, and ``rst_fab_n`` resets the ``clk_fab`` domain. Both are active low, asserted asynchronously and released inside the block through a synchronizer of their own clock. Either can be asserted alone while the other domain keeps running (specification, Resets). Each must be held low with both clocks running for at least the minimum length of the specification (Reset length), and the behaviour of every port during and after a reset is given in the interface manual (Resets at the ports).
+
+A reset pin needs no input budget. The constraints bound the path from the pin to every register that it clears to one period of its clock in the mode (see Port timing). With ``test_mode`` high the synchronizers are bypassed, and the resets then act straight from the pins.
+
+Scan and test mode
+------------------
+
+In the ``func`` mode ``scan_en`` and ``test_mode`` must be held low. For a shift both are held high and both clocks run at the shift period. ``test_mode`` also bypasses the reset synchronizers. The block has 56 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each on one clock.
+
+.. list-table:: Scan chains (route-top-07)
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Length in flip-flops
+   * - 0 to 6
+     - top
+     - ``clk_core``
+     - 2,273 or 2,274
+   * - 7
+     - top
+     - ``clk_fab``
+     - 600
+   * - ``8+8*s`` to ``15+8*s``
+     - slice ``s``
+     - ``clk_core``
+     - 1,176 or 1,177
+
+The longest chain takes 22.7 us to shift in the ``shift`` mode. Every chain returns its input inverted a number of times that differs from chain to chain, so the polarity of each chain must be taken from the netlist (floorplan manual, Scan). The flow writes the flip-flops of every chain, in order, to ``build/<level>/reports/scan_chains.txt``. Shift through every chain is checked in simulation, and capture with ``scan_en`` low is not (checks manual, Scan shift).
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide, which run north to south at x = 19.2 + 20k um (centres). ``VDD`` takes the straps at x = 19.2 + 40k um (15 straps) and ``VSS`` those at x = 39.2 + 40k um (14 straps). Under the notch the straps end at y = 227.960 um, and over the west arm they run on to about y = 329.5 um. The M8 grid below them and the straps of the slices are described in the floorplan manual (Top power grid).
+
+Feed points
+~~~~~~~~~~~
+
+The block is fed at bump sites on rows at y = 20 + 40k um. A feed point is placed wherever an M9 strap crosses a bump row, so along each row ``VDD`` and ``VSS`` sites alternate every 20 um. The power grid stage writes these points to ``build/mou_top/feed_points.toml``, and sign-off compares that file with the committed copy ``signoff/mou_top.feed_points.toml``, which lists 96 ``VDD`` and 88 ``VSS`` points. The chip's bumps must stand on these sites, because the drop figures below assume ideal supplies at exactly these points.
+
+Drop and power
+~~~~~~~~~~~~~~
+
+The block's static drop per rail is limited by the specification, which shares the limit equally between the slice and the top because their drops add (Power). Each level is analysed with ideal supplies at its feed points, so the chip's own drop up to the bumps comes on top of these figures.
+
+.. list-table:: Static IR drop, share of the 0.70 V supply
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Slice
+     - 1.15%
+     - 1.32%
+     - signoff-slice-04
+   * - Top
+     - 0.97%
+     - 1.27%
+     - signoff-top-02
+   * - Block, the two added
+     - 2.12%
+     - 2.59%
+     -
+
+The workload run at TT draws 41.1 mW in the top's own cells (signoff-top-02) and 66.9 mW in each slice, of which 52.8 mW is in the memories (signoff-slice-04), about 443 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
+
+Routing and keep-outs
+---------------------
+
+The block routes signals on M2 to M7 and its clocks on M4 to M7, with M1 used for cell pins and rails only. M8 and M9 carry its power grid. The chip must route nothing over the block on M1 to M9, and connects to it only at the signal pins on its edges and at the M9 supply straps.
+
+The block needs no halo outside its outline. The notch is outside the die and belongs to the sequencer. Pins on the north, south and west edges reach the die edge. Pins on the two notch edges stand 0.08 um inside the die, which clears the spacing rules of their layers (floorplan manual, Top, Pins), so the sequencer may abut the notch edges.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[7:0]`` and is selected by the chip's decoder through ``ahb_hsel``. The register map, with offsets, fields, access and reset values, is in the interface manual (Registers), and the rules of each transfer under Register access.
+
+Rebuilding the views
+--------------------
+
+Every view is built from a checkout with the installed tools (tools manual) and the ASAP7 platform, which make finds at ``$FLOW_HOME/platforms/asap7`` unless ``PLATFORM_DIR`` names it. ``CPUS`` names the processors that the jobs are pinned to and ``THREADS`` their thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make flow``
+     - Synthesis and every layout stage of the slice through its ECO stage, the slice's abstract and timing views, then every stage of the top through its ECO stage (flow set-up manual, Stages and checkpoints)
+   * - ``make handoff``
+     - Collects the hand-off views of both levels in ``build/handoff/`` and writes a ``MANIFEST`` that lists them
+   * - ``make handoff-check``
+     - Loads each view of the ``MANIFEST`` in turn and fails on one that does not load
+   * - ``make signoff``
+     - Removes every built file, runs ``make flow``, signs off both levels and runs the project's own checks, with the reports in ``build/signoff/<level>/``
+
+.. list-table:: Views that make flow builds
+   :header-rows: 1
+
+   * - View
+     - Level
+     - File
+   * - Layout (GDS), with the slices merged in
+     - top
+     - ``build/mou_top/eco.gds``
+   * - Layout (GDS)
+     - slice
+     - ``build/mou_slice/eco.gds``
+   * - Abstract (LEF)
+     - slice
+     - ``build/mou_slice/mou_slice.lef``
+   * - Timing views (Liberty) at SS, TT and FF
+     - slice
+     - ``build/mou_slice/mou_slice_<corner>.lib``
+   * - Placed and routed database (DEF)
+     - both
+     - ``build/<level>/8_eco.def``
+   * - Netlist without physical cells
+     - both
+     - ``build/<level>/eco.v``
+   * - Parasitics (SPEF)
+     - both
+     - ``build/<level>/8_eco.spef``
+   * - Constraints (SDC), by mode
+     - both
+     - ``constraints/``
+   * - Scan chains
+     - both
+     - ``build/<level>/reports/scan_chains.txt``
+   * - Feed points
+     - top
+     - ``signoff/mou_top.feed_points.toml``
