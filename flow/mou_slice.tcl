@@ -69,7 +69,15 @@ set scan(out_port) {scan_out[%d]}
 set scan(stripe) 4.32
 set scan(sync_first_stage) {^$}
 
+# hold
+# Chain paths between the slot registers of one lane cross two gated branches of the tree, and
+# detailed routing took up to 8 ps off the 10 ps that repair left them (ECO after route-top-08).
+# Padding them 20 ps before routing puts the buffers in place for the router. An ECO that padded
+# 20 ps after routing put in 4,338 buffers and left 39,026 router violations.
+set cts(hold_margin) 20
+set grt(hold_margin) 20
+
 # ECO
 # Without sign-off's parasitics the ECO repairs on the flow's own extraction, which read hold at
-# scan_in[0] 4.7 ps better than sign-off did (signoff-slice-04), so hold keeps the earlier stages' pad.
+# scan_in[0] 4.7 ps better than sign-off did (signoff-slice-04), so hold keeps a 10 ps pad.
 set eco(hold_margin) 10
