@@ -80,6 +80,20 @@ proc apply_constraints {} {
   set_dont_use $patterns
 }
 
+# The SDC puts its reference pins at the mean clock arrival under the parasitics in place when it
+# is read. Read before them, the top's reference sat 40 ps before the mean at FF once they were in
+# (route-top-08), and hold repair padded every port input that much too far, out of its setup. A
+# stage therefore reads the SDC again once its own parasitics are in, and loads those again after
+# it, since the SDC's loads are not seen on nets whose reduced model was already taken.
+proc read_constraints {} {
+  foreach sdc $::env(SDC) {
+    read_sdc $sdc
+  }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 proc read_text {path} {
   set channel [open $path]
   set text [read $channel]

@@ -360,6 +360,8 @@ apply_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
 stage_hook cts_repair
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)

@@ -39,20 +39,32 @@ if {$signoff_spef} {
     }
   }
 }
+set spef_files {}
 if {$signoff_spef} {
   foreach corner {SS FF} {
-    read_spef -corner $corner [file join $spef_dir $corner.spef]
+    dict set spef_files $corner [file join $spef_dir $corner.spef]
   }
 } else {
   puts "eco: ECO_SPEF_DIR is not set, so the layout is extracted here"
   if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]} message]} {
     puts "eco: extraction refused the layout ($message), so repair goes by placement estimates"
-    estimate_parasitics -placement
   } else {
     write_spef [file join $build_dir 8_eco_before.spef]
     foreach corner {SS FF} {
-      read_spef -corner $corner [file join $build_dir 8_eco_before.spef]
+      dict set spef_files $corner [file join $build_dir 8_eco_before.spef]
     }
+  }
+}
+foreach pass {1 2} {
+  if {[dict size $spef_files]} {
+    dict for {corner file} $spef_files {
+      read_spef -corner $corner $file
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+  if {$pass == 1} {
+    read_constraints
   }
 }
 set before [format "before wns_ns %.3f hold_wns_ns %.3f" [slack_ns -max SS] [slack_ns -min FF]]
@@ -149,6 +161,8 @@ if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patt
   append text "extraction_failed $message\n"
 } else {
   write_spef [file join $build_dir 8_eco.spef]
+  read_spef [file join $build_dir 8_eco.spef]
+  read_constraints
   read_spef [file join $build_dir 8_eco.spef]
   append text [format "wns_ns %.3f\nhold_wns_ns %.3f\n" [slack_ns -max SS] [slack_ns -min FF]]
   write_timing_report eco_timing.rpt

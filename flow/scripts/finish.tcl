@@ -31,5 +31,7 @@ if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patt
 } else {
   write_spef [file join $build_dir 7_final.spef]
   read_spef [file join $build_dir 7_final.spef]
+  read_constraints
+  read_spef [file join $build_dir 7_final.spef]
   write_timing_report final.rpt
 }

@@ -19,18 +19,24 @@ set lines [list "stage $stage"]
 # A routed level is judged on the parasitics that the flow extracted from it, each corner read
 # on its own. Global-route estimates stand in only where extraction refused the layout.
 set spef [file join $build_dir $stage.spef]
-if {$routed && [file exists $spef]} {
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
+foreach pass {1 2} {
+  if {$routed && [file exists $spef]} {
+    foreach corner {SS FF} {
+      read_spef -corner $corner $spef
+    }
+    set source extracted
+  } elseif {$routed} {
+    estimate_parasitics -global_routing
+    set source global_route
+  } else {
+    estimate_parasitics -placement
+    set source placement
   }
-  lappend lines "parasitics extracted"
-} elseif {$routed} {
-  estimate_parasitics -global_routing
-  lappend lines "parasitics global_route"
-} else {
-  estimate_parasitics -placement
-  lappend lines "parasitics placement"
+  if {$pass == 1} {
+    read_constraints
+  }
 }
+lappend lines "parasitics $source"
 
 # endpoints without a timing check
 # An input port that drives nothing is listed by the timer as an endpoint. Those are counted

@@ -42,6 +42,8 @@ if {[catch {global_route -congestion_report_file [file join $report_dir congesti
   exit 1
 }
 estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
 set before [format "before_repair wns_ns %.3f tns_ns %.3f hold_ns %.3f" \
   [slack_ns -max SS] [tns_ns SS] [slack_ns -min FF]]
 puts "route: $before"
@@ -127,6 +129,8 @@ if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patt
   append text "extraction_failed $message\n"
 } else {
   write_spef [file join $build_dir 6_route.spef]
+  read_spef [file join $build_dir 6_route.spef]
+  read_constraints
   read_spef [file join $build_dir 6_route.spef]
   append text [format "wns_ns %.3f\ntns_ns %.3f\nhold_wns_ns %.3f\nhold_wns_slow_ns %.3f\n" \
     [slack_ns -max SS] [tns_ns SS] [slack_ns -min FF] [slack_ns -min SS]]

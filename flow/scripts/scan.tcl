@@ -337,6 +337,8 @@ proc stitch_scan_chains {} {
 }
 
 # buffer tree on the scan enable: leaves of scan(leaf_fanout) pins, then levels of scan(tree_fanout)
+# Setup repair at placement rebuilt the top's tree into chains of small inverters, whose slews
+# reached 0.57 ns, so the tree is kept from repair. Sign-off times no path through it.
 proc buffer_scan_enable {} {
   global scan
   set block [block]
@@ -365,6 +367,8 @@ proc buffer_scan_enable {} {
       }
       connect_pin $buffer Y $branch
       connect_pin $buffer A $net
+      $buffer setDoNotTouch 1
+      $branch setDoNotTouch 1
       set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
       $buffer setLocation $x $y
