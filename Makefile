@@ -310,7 +310,7 @@ ci:
 	echo "ci passed"
 
 clean:
-	rm -rf build/mou_slice build/mou_top $(TECH_DIR) build/signoff
+	rm -rf build/mou_slice build/mou_top $(TECH_DIR) build/signoff build/handoff
 
 FORCE:
 
@@ -332,3 +332,6 @@ check-floorplan-selftest:
 	    && grep -q '^check_floorplan mou_slice: [0-9]* failed' build/check_floorplan_selftest.log; then \
 	    echo "check-floorplan-selftest: PASS, the mirrored column was refused"; \
 	else echo "check-floorplan-selftest: FAIL, the check did not run to its verdict"; exit 1; fi
+
+# hand-off views and floorplan pictures
+include flow/handoff.mk
