@@ -159,7 +159,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 # layout stages
 STAGE_SCRIPTS := $(foreach stage,$(STAGES) eco,flow/scripts/$(stage).tcl)
-FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/scripts/handoff%.tcl flow/scripts/picture_floorplan.tcl,$(wildcard flow/scripts/*.tcl))
 FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 ABSTRACT_STAGE ?= 8_eco
 VIEWS := lef SS TT FF
