@@ -152,5 +152,18 @@ set scan(out_port) {scan_out[%d]}
 set scan(stripe) 4.32
 set scan(sync_first_stage) {u_sync2_\w+\.stage1}
 
+# Setup repair at placement rebuilt the top's scan enable tree into chains of small inverters,
+# whose slews reached 0.57 ns, so the tree is kept from repair. Kept as a plain tree, its third
+# level drove eleven buffers across the die at 0.61 ns. Two levels of clusters are built, and a
+# repeater tree from the port joins them as it joins the test_mode loads. No sign-off mode times
+# a path through either. In the slice the enable has 500 ps of its budget used outside, and only
+# repair's rebuilt tree meets the clock gates' enable checks in the flow.
+set scan(keep_enable_tree) 1
+set scan(enable_levels) 2
+
+# Sign-off read up to 0.40 ns of slew on the scan enable's leaf nets where the flow's own
+# extraction read 0.27 ns (route-top-10), so the ECO upsizes a kept buffer from 0.20 ns.
+set eco(kept_slew) 200
+
 # test_mode reaches every slice and the reset synchronizers from the north-west corner
-set scan(spine_ports) test_mode
+set scan(spine_ports) {test_mode scan_en}

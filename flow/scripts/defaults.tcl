@@ -35,6 +35,10 @@ set scan(buffer) BUFx4_ASAP7_75t_L
 set scan(lockup) DLLx1_ASAP7_75t_L
 set scan(inverter) INVx2_ASAP7_75t_L
 
+# Repair may rebuild the scan enable tree, since the flow times the enable as a free input.
+set scan(keep_enable_tree) 0
+set scan(enable_levels) 8
+
 # Test inputs with few loads far apart get a planned repeater tree. At the slow corner a BUFx4
 # drives 60 um of M4 and a few pins in well under 100 ps of slew, a third of the 320 ps limit.
 set scan(spine_ports) {}

@@ -78,6 +78,34 @@ global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)]} {
   source $::env(ECO_EDITS)
 }
+# Kept buffers (port buffers and the planned test trees) are out of repair's reach. One whose
+# loads see more than eco(kept_slew) ps at the slow corner takes a stronger buffer here.
+set upsized {}
+if {[info exists eco(kept_slew)] && $eco(kept_slew) > 0} {
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch] || ![regexp {^BUFx(\d+)} $master -> drive]} {
+      continue
+    }
+    set output [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/Y]
+    set worst 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst > $eco(kept_slew)} {
+      set stronger [expr {$drive >= 12 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      $inst setDoNotTouch 1
+      lappend upsized "[$inst getName] $master $stronger [format %.0f $worst]"
+    }
+  }
+}
+puts "eco: [llength $upsized] kept buffers upsized"
+foreach line $upsized {
+  puts "eco: upsized $line"
+}
+
 stage_hook eco
 # Repair runs only where a check fails, because the sizer may otherwise resize cells all over
 # the block for area, and every net of a resized cell is routed again.

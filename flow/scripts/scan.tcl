@@ -337,8 +337,6 @@ proc stitch_scan_chains {} {
 }
 
 # buffer tree on the scan enable: leaves of scan(leaf_fanout) pins, then levels of scan(tree_fanout)
-# Setup repair at placement rebuilt the top's tree into chains of small inverters, whose slews
-# reached 0.57 ns, so the tree is kept from repair. Sign-off times no path through it.
 proc buffer_scan_enable {} {
   global scan
   set block [block]
@@ -352,7 +350,8 @@ proc buffer_scan_enable {} {
   }
   set fanout $scan(leaf_fanout)
   set level 0
-  while {[llength $loads] > $scan(tree_fanout)} {
+  set kept {}
+  while {[llength $loads] > $scan(tree_fanout) && $level < $scan(enable_levels)} {
     set groups [bisect $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]]
     set drivers {}
     set count 0
@@ -367,8 +366,7 @@ proc buffer_scan_enable {} {
       }
       connect_pin $buffer Y $branch
       connect_pin $buffer A $net
-      $buffer setDoNotTouch 1
-      $branch setDoNotTouch 1
+      lappend kept $buffer $branch
       set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
       $buffer setLocation $x $y
@@ -380,6 +378,9 @@ proc buffer_scan_enable {} {
     set loads $drivers
     set fanout $scan(tree_fanout)
     incr level
+  }
+  if {$scan(keep_enable_tree)} {
+    lappend ::kept_from_repair {*}$kept
   }
 }
 
@@ -426,7 +427,9 @@ proc buffer_bare_inputs {} {
 }
 
 # Repair may resize, rebuild or remove a port's buffer, or put an inverter pair in front of it,
-# so every port buffer and the net between it and its port are kept from repair.
+# so every port buffer and the net between it and its port are kept from repair, as are the
+# scan enable tree's buffers and nets once the port buffers are in.
+set kept_from_repair {}
 proc keep_port_buffers {} {
   set kept 0
   foreach bterm [[block] getBTerms] {
@@ -436,6 +439,9 @@ proc keep_port_buffers {} {
       [$bterm getNet] setDoNotTouch 1
       incr kept
     }
+  }
+  foreach object $::kept_from_repair {
+    $object setDoNotTouch 1
   }
   puts "keep_port_buffers: $kept port buffers kept from repair"
 }
