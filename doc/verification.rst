@@ -20,7 +20,7 @@ Structure
    * - Array model
      - Offers operations on the 24 lanes, from a queue of directed operations or from a generator per lane (workload mix, one class, fixed class and link, or random classes and addresses from a small pool so that addresses collide). An offer is held until it is accepted, and idle payloads are random. A lane issues only while its operations in flight are below its room, and each lane drives ``lane_rsp_ready`` from its own pattern (a ready percentage, a longest stall and a hold until a given cycle), so it never waits for another lane.
    * - Cache model
-     - One bank per link. It applies stores with their strobes to a shared memory, serves requests in order or shuffled, answers after 16 cycles plus an optional random delay, and returns the credit with the answer or a set number of cycles after the request. A return can be held, and credits can be withheld or sent in excess. It can corrupt a return in each of the ways of the interface manual, Errors, on request or at random (non-fatal kinds only). It is reset with the core and sends nothing until the fourth edge after the core reset ends.
+     - One bank per link. It applies stores with their strobes to a shared memory, serves requests in order or shuffled, answers after 16 cycles plus an optional random delay, and returns the credit with the answer or a set number of cycles after the request. A return can be held, and credits can be withheld or sent in excess. It can corrupt a return in each of the ways of the interface manual, Errors, on request or at random (non-fatal kinds only), and can send a return a second time in the next cycle. It is reset with the core and sends nothing until the fourth edge after the core reset ends.
    * - AHB-Lite master
      - One transfer at a time, with size, address and transfer type under test control, and a second slave on the bus that can hold ``ahb_hready`` low. Each access records its wait states and response, and whether it fell in the window around a fabric reset in which it is ignored.
    * - Reference model
@@ -68,7 +68,7 @@ Every random choice comes from the testbench's own generator, seeded by ``+seed`
 Runs
 ----
 
-Every run starts from both resets and the reset masks. The figures are from the sign-off bench run of these twelve runs on the RTL of commit ``9a68f2a``, in Verilator, where every run passes in 26 s of processor time together.
+Every run starts from both resets and the reset masks. The figures are from sign-off's bench check of these twelve runs on the RTL of commit ``9a68f2a``, in Verilator, where every run passes and the runs take 26.0 s of processor time together.
 
 .. list-table::
    :header-rows: 1
@@ -96,13 +96,13 @@ Every run starts from both resets and the reset masks. The figures are from the 
      - Ten configuration writes from ``config_writes.svh`` under full tables in five slices, with shuffled bank answers and response stalls, and two writes back to back.
      -
    * - ``errors``
-     - Twelve non-fatal corruptions, ``ERROR`` writes of zeros and ones, an excess credit, illegal sizes and addresses, IDLE and BUSY transfers, writes to read-only registers, a write behind another slave's wait states, every mask bit written as one and as zero and read back, and six fatal returns of six kinds, one in each slice, each followed by a write, a minimum core reset and a check of the written mask.
+     - Twelve non-fatal corruptions, ``ERROR`` writes of zeros and ones, an excess credit on each link of slice 3, illegal sizes and addresses, IDLE and BUSY transfers, writes to read-only registers, a write behind another slave's wait states, every mask bit written as one and as zero and read back, and six fatal returns of six kinds, one in each slice, each followed by a write, a minimum core reset and a check of the written mask. Then eight rounds from an empty table, in which every slice sends the return of one operation a second time in the next cycle and must report it as fatal. Together the rounds cover every entry on both links.
      -
    * - ``credit_starve``
      - One link starved of credits with a class-3 store at its head and a class-0 load held by the bank, while other lanes offer traffic, past 2^15 cycles. Same-address class-3 stores from slices 0 and 1 every cycle until the lanes close. Then one held load for each class in each half of the row, accepted eight open cycles apart, each of which must close the lanes by itself.
      - Lanes closed at a lag of 16,386 open cycles
    * - ``review_cases``
-     - Bursts of four same-link operations behind a blocked head in every slice, one class alone at one per cycle, response stalls with a lane holding back a spanning class for 600 cycles, a core reset during a transfer with a write in it, and a flipped slot bit followed by a write and a core reset.
+     - Bursts of four same-link operations behind a blocked head in every slice, one class alone at one per cycle, response stalls with a lane holding back a spanning class for 600 cycles, a core reset during a transfer with a write in it, and a flipped slot bit followed by a write and a core reset. Then, with every class spanning, the oldest entry of each class completes in every slice while a younger one stays open, with one older operation on link 0, one on link 1, or one on each link returning in one cycle. Last, two spanning classes of one slice clear ten entries each, for every pair of neighbouring classes.
      - One class 924 per 1,000 cycles per slice
    * - ``stalls``
      - A different response pattern and room on every lane with shuffled bank answers and random non-fatal corruption of 30% of returns, then credits returned 18 cycles after each request under the workload mix.
@@ -111,7 +111,7 @@ Every run starts from both resets and the reset masks. The figures are from the 
      - Random masks, traffic, stalls, bank order, credit policy, writes, corruptions and resets of either domain (seed 1).
      -
    * - ``case_regression``
-     - The counterexamples of the protocol models (see below).
+     - The counterexamples of the protocol models (see below), and the fifth open class-5 response of lane 3 in every slice, allocated through the third port and returned ahead of the four older ones.
      - One class on one link 1,000 requests per 1,000 cycles
 
 Every check of the model and the port checks above run in every run. After each run of directed cases a drain and, where masks were changed, an exact check of the masks in force follow (one blocked class per slice with every other class offered behind it).
@@ -200,7 +200,7 @@ Each counterexample of the protocol models is replayed as a directed case of ``c
 Four-state simulation
 ---------------------
 
-On the RTL of commit ``9a68f2a`` every run passes in the four-state simulator as well, and so does the power-up run from an unknown start and from three random, an all-ones and an all-zeros start of ``mou_top``, with no control output unknown in the 60 cycles after each reset. Six runs (``workload``, ``cross_latency``, ``errors``, ``reset_both``, ``credit_starve`` and ``case_regression``) take the same number of cycles in both simulators. The six runs with random response stalls part after about 100 cycles. In ``config_switch`` operation 60 is accepted, released and returned in the same cycles in both, and its response is taken in cycle 136 in Verilator and in cycle 138 in the four-state simulator. Neither registers started at zero nor the clock gate cell's model changes that cycle, so the cause lies elsewhere below the ports and was not found.
+On the RTL of commit ``9a68f2a`` every run passes in the four-state simulator as well, and so does the power-up run from an unknown start and from three random, an all-ones and an all-zeros start of ``mou_top``, with no control output unknown in the 60 cycles after each reset. Five runs (``workload``, ``cross_latency``, ``reset_both``, ``credit_starve`` and ``case_regression``) take the same number of cycles in both simulators. The six runs with random response stalls part after about 100 cycles. ``errors`` parts as well, at a point that was not looked for. It already did with the testbench of commit ``4976a4b`` (12,445 cycles in Verilator and 13,121 in the four-state simulator) and now takes 14,404 and 14,819 cycles. In ``config_switch`` operation 60 is accepted, released and returned in the same cycles in both, and its response is taken in cycle 136 in Verilator and in cycle 138 in the four-state simulator. Neither registers started at zero nor the clock gate cell's model changes that cycle, so the cause lies elsewhere below the ports and was not found.
 
 Mutants and coverage
 --------------------
@@ -233,54 +233,127 @@ Sign-off draws 30 mutants over all modules and 20 in control logic, and the bars
    * - Error bit of lane 5's response buffer reloaded under back-pressure
      - ``stalls``, corrupted returns under response stalls
 
-On that draw and that RTL the testbench with these checks caught 27 of 30 and 18 of 20, with the random stimulus of that time. Sign-off's own run on the RTL of commit ``9a68f2a``, with the present random stimulus, catches 24 of 30 (below the bar of 26) and 18 of 20. Three mutants that the ``random`` run caught with the earlier stimulus are not caught with the present one: a stuck bit of ``CLASS_ORDER[5]``, the class compare of slice 4's head lane update, and a stuck bit of the second look-ahead search's class in slice 5. The write of every mask bit as one and as zero in ``errors`` was added after that run to catch the first of them, and no mutant run has confirmed it yet.
+On that draw and that RTL the testbench with these checks caught 27 of 30 and 18 of 20, with the random stimulus of that time.
 
-.. list-table:: Survivors on ``9a68f2a``
+Each level has a draw of its own. At the slice level a mutant is placed in ``mou_slice`` and so in all six slices. At the top it is placed in one instance, a slice mutant in one slice. On the RTL of commit ``9a68f2a`` the runs signoff-slice-04 and signoff-top-02 left the survivors below, and a directed case was added for each one that changes what is seen at the ports.
+
+.. list-table:: Cases for the survivors on ``9a68f2a``
    :header-rows: 1
-   :widths: 40 60
+   :widths: 10 32 38 20
 
    * - Mutant
-     - Why no run sees it
-   * - Request queue free list, slots 24 to 31 of one link never offered
-     - Any slot that is not outstanding is correct at the ports. With 24 entries a link never holds more than 25 slots, so the unit still works.
-   * - Return buffer memory read enable stuck high
-     - The memory reads every cycle, but only the read of the cycle after a pick reaches the lane.
-   * - Lane bit 0 of a class head in a slice stuck high
-     - The watermark then names another lane of the same slice with the same time. No stamp of another slice lies between the two, so no comparison changes.
-   * - Same-class count of one allocation cycle forced to zero (two control mutants)
-     - Two operations of one class get the same rank only when they arrived in different cycles and are allocated in one, behind a full table, with an operation of another slice between them. No run builds that case.
-   * - Bit 15 of ``CLASS_ORDER[5]`` stuck at zero
-     - No run wrote that bit as one. The write of every mask bit in ``errors`` now does.
-   * - Class compare of the head lane update of class 11 in slice 4
-     - It moves the lane field of the watermark and, in rare states, more. The ``random`` run caught it with the earlier stimulus, and no directed case aims at it.
-   * - Bit 2 of the class served by the second look-ahead search of slice 5 stuck at one
-     - It needs two spanning classes of slice 5 waiting for a look-ahead at once, and later an older operation of the class it serves instead, held in another slice. Four spanning classes clear together only in slices 0 to 3.
+     - Change
+     - What it breaks at the ports
+     - Case
+   * - Slice 17
+     - The return lookup of link 1 does not exclude entry 6 while its completion of the previous cycle is being marked
+     - A second return for the slot, in the cycle after the first, is taken as a completion instead of a fatal ``UNKNOWN_SLOT``
+     - ``errors``, returns sent twice
+   * - Slice 19
+     - Bit 2 of the response place of entry 6, allocated from lane 3 through the third port, stuck at zero
+     - The fifth open response of a class on lane 3 is given before the four older ones (rule 3)
+     - ``case_regression``, fifth open response
+   * - Slice 22
+     - The count of completions of class 14 in one cycle reads zero when both links complete that class
+     - The open count of the class never returns to zero, its watermark stays at time 0, and spanning operations of the class in the other slices are held back for good
+     - ``review_cases``, spanning heads with an older operation on each link
+   * - Slice 30
+     - Class 1 ignores the result of the first refill search
+     - While a higher class of the slice clears, class 1 gets no look-ahead and its entries stop going out at one per cycle
+     - ``review_cases``, spanning pairs
+   * - Slice 104 (control)
+     - The credit overflow check of link 1 tests for a release instead of its absence
+     - An excess credit on link 1 is counted instead of recorded, and the link sends a 25th request
+     - ``errors``, excess credit on each link
+   * - Top 19
+     - The head update of class 11 in slice 4 from a link-0 completion compares with class 15
+     - When the head of class 11 completes on link 0, its watermark stays at the completed operation, and a dependent operation in another slice waits for the younger entry
+     - ``review_cases``, spanning heads with the older operation on link 0
+
+Each case passes on the RTL and fails with its mutant switched on.
+
+The other survivors change nothing that the interface manual defines.
+
+.. list-table:: Survivors that no test of the interface can catch
+   :header-rows: 1
+   :widths: 10 32 58
+
+   * - Mutant
+     - Change
+     - Why no test can catch it
+   * - Slice 7
+     - The slot register of lane 1, slot 1 in the ingress is clocked on the falling edge, through its clock gate's inverted clock pin
+     - The register then loads in the middle of the write cycle instead of at the next rising edge. Its data (the lane's request fields and ``time_stamp``) and its enable come from registers of the top and the slice, which change only at the rising edge, so it loads the same value. In that half cycle the slot is not yet counted in its lane buffer, and every use of its fields is masked by the buffer count or by the allocation of that lane, so nothing reads the early value. The mutant is equivalent as long as the slice's inputs come from registers, which ``mou_top`` guarantees.
+   * - Slice 23
+     - The free-slot search of link 1 in the request queue always reports a free slot
+     - It differs from the correct search only when all 64 slots of the link are taken. A slot is held from the offer until its response is picked, so a link holds at most one slot per table entry plus the one offered, 25 of 64. The mutant is equivalent.
+   * - Slice 90 (control)
+     - In the count of earlier same-class operations of one allocation cycle, the class match of port 2 counted for port 1 is inverted
+     - The count of port ``q`` reads the pair result only for a port ``p`` with a lower allocation order. A port's order is the number of valid free-entry candidates below it, so port 2 never comes before port 1, and the result is never used. The mutant is equivalent. Top mutants 96 and 97 (control) change the pairs of port 1 with ports 2 and 3 in the same statement, and are equivalent for the same reason.
+   * - Slice 105 (control)
+     - The return buffer's turn register stuck at zero
+     - The start of the rotation that shares the lanes between the two links no longer moves, so link 0 always tries lane 0 first and link 1 lane 2. Responses still come in class order and up to two per cycle per slice. The interface sets no order between responses of different lanes, and a lane that is passed over is not held back for good, because the entries it keeps leave the lanes ahead of it too few to have a response ready in every cycle. Only the timing of responses changes.
+   * - Top 3
+     - Slots 24 to 31 of link 0 in slice 1 are never offered
+     - Only the choice of slot changes, which the interface leaves free. Slot 24 is offered only when slots 0 to 23 are all held, and the mutant then offers slot 32. With at most 25 slots held per link the unit still works.
+   * - Top 13
+     - The read enable of slice 1's return buffer memory of link 0 stuck high
+     - The memory reads in every cycle, but its data is taken into a lane's output only in the cycle after a pick, when the enable is high anyway. A read of a word written in the same cycle gives an unknown value in the memory model, and that value is never used. The mutant is equivalent.
+   * - Top 29
+     - Bit 0 of the head lane register of class 15 in slice 4 stuck at one
+     - It changes only the lane bits (1:0) of the slice's watermark of class 15. A watermark is compared only with stamps and watermarks of other slices, whose slice field differs, so those bits never decide a comparison, and the age guard reads the time field alone. The mutant is equivalent.
+
+The scores of both levels are below. The figures of the present testbench come from sign-off's bench and mutant checks (``--only bench,mutants``) on the RTL of commit ``9a68f2a``.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Earlier testbench
+     - Present testbench
+   * - Slice
+     - All modules (bar 26)
+     - 24 of 30 (signoff-slice-04)
+     - 28 of 30
+   * - Slice
+     - Control logic (bar 14)
+     - 17 of 20 (signoff-slice-04)
+     - 18 of 20
+   * - Top
+     - All modules (bar 26)
+     - 26 of 30 (signoff-top-02)
+     - 27 of 30
+   * - Top
+     - Control logic (bar 14)
+     - 18 of 20 (signoff-top-02)
+     - 18 of 20
 
 Coverage
 ~~~~~~~~
 
-On the RTL of commit ``9a68f2a`` the twelve runs together reach 99.6% of the lines (915 of 919) and 99.1% of the branches (314 of 317). The lines not reached are the two searches for an empty spanning check in ``mou_order_table`` (the lowest and the highest class with ``need_empty``), with the branch that selects them. They are taken only when a class of a slice passes its check in a cycle in which neither search has found its next entry. Four spanning classes clearing together in one slice do not bring that about, and no run does.
+On the RTL of commit ``9a68f2a`` the twelve runs together reach every line and branch of the RTL, 919 lines and 317 branches at the top and 665 and 215 in the slice, in sign-off's coverage check (``--only coverage``) on the present testbench. The earlier testbench left out the two searches for an empty spanning check in ``mou_order_table`` (the lowest and the highest class with ``need_empty``). They are taken only when a class of a slice passes its check in a cycle in which neither search has found its next entry, and the spanning heads and pairs added to ``review_cases`` now bring that about.
 
 Timing
 ~~~~~~
 
-Sign-off on two cores took these times.
+Sign-off on three cores took these times on the RTL of commit ``9a68f2a`` and the present testbench, with each level's checks run alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Seconds
-     - Run
+     - Slice, seconds
+     - Top, seconds
    * - ``bench``, with the Verilator build
-     - 155
-     - RTL ``9a68f2a``, present testbench
+     - 168
+     - 270
    * - ``mutants``
-     - 2,548
-     - RTL ``9a68f2a``, testbench without the write of every mask bit
+     - 573
+     - 1,429
    * - ``coverage``
-     - 170
-     - RTL ``9a68f2a``, testbench without the write of every mask bit
+     - 111
+     - 120
 
 Misses
 ------
@@ -293,8 +366,8 @@ Weaknesses and what is not checked
 - The slot number is checked only for uniqueness on its link. The interface gives no rule for which free slot is taken.
 - The lane field of a watermark within its own slice cannot be seen at the ports, and the lane of the head entry is not checked.
 - Two operations of one class arriving in different cycles and allocated in one cycle, with another slice's operation between them, are not built on purpose, so a fault in their ranks can go unseen.
-- The refill of an empty spanning check is never reached (see Coverage).
-- The mutant score over all modules is 24 of 30 on the RTL of commit ``9a68f2a``, below the bar of 26, until a mutant run confirms the new register check and cases are added for the look-ahead class of slice 5 and the head lane update.
+- The cases that aim at one table entry (returns sent twice, the fifth open response) fill the table from empty after a core reset and rely on the order in which the ordering table offers free entries. If that order changed, they would still pass but aim elsewhere. Only the port-visible part of the setup is checked, for example that the fifth operation returned ahead of the older ones.
+- The response place is aimed at only for a fifth open response of lane 3 through the third allocation port. Other lanes, ports and deeper places are reached only by chance in the random and stall runs.
 - The stamp counter passes 2^15 in ``credit_starve`` but never wraps past 2^16 in any run.
 - ``STATUS`` and ``ERROR`` are read after fixed waits, so the 12-cycle bound is checked as an upper bound only, and a ``STATUS`` condition shorter than two ``clk_fab`` cycles is not looked for.
 - An excess credit is sent only on a quiet link. Within 6 cycles of a request the interface lets the unit count it either way, and that window is not tested.
@@ -302,4 +375,5 @@ Weaknesses and what is not checked
 - Resets shorter than the specified 16 ns, and resets with a clock stopped, are outside the specification and are not run.
 - ``scan_en``, ``scan_in`` and ``scan_out`` are held at zero. Scan shift is checked by the project's scan check, not by the testbench. ``test_mode`` is raised only for resets.
 - The random run uses one seed. Further seeds pass or fail outside sign-off and are not recorded.
-- Verilator runs in two states. Unknown values are looked for in the four-state simulator, where six runs take a different number of cycles than in Verilator for a reason not found (see Four-state simulation).
+- Verilator runs in two states. Unknown values are looked for in the four-state simulator, where seven runs take a different number of cycles than in Verilator for a reason not found (see Four-state simulation).
+- The gate-level runs of sign-off's ``gatesim`` check have not been made with the cases for the survivors on ``9a68f2a``.

@@ -112,6 +112,7 @@ module mou_tb;
   localparam int INJECT_KIND_WRONG = 6;
   localparam int INJECT_ERROR_FLIP = 7;
   localparam int INJECT_CONTROL_PARITY = 8;
+  localparam int INJECT_DUPLICATE = 9;
 
   mou_model model;
   mou_config shadow;
@@ -341,6 +342,7 @@ module mou_tb;
         rsp_drive_valid[k] = 1;
         rsp_drive_op[k] = op;
         rsp_drive_payload[k] = build_return(op);
+        if (op.inject / 100 == INJECT_DUPLICATE) extra_returns[k].push(rsp_drive_payload[k]);
         if (credit_mode[k] == CREDIT_WITH_ANSWER) credit_owed[k]++;
       end
     end

@@ -69,6 +69,15 @@
     fab_step(4);
   endtask
 
+  // a minimum core reset empties every table, so each quarter offers its lowest entry again
+  task automatic fresh_table(string label);
+    random_phase();
+    core_reset_pulse(16.0);
+    for (int l = 0; l < LANES; l++) lane_offer[l] = null;
+    wait_lanes_open(300, label);
+    settle_config(label);
+  endtask
+
   task automatic test_workload();
     real rate;
     real lowest;
@@ -619,21 +628,23 @@
     clear_errors();
     expect_error("ERROR cleared");
 
-    // an excess credit on a quiet link is recorded and ignored
+    // an excess credit on each quiet link of slice 3 is recorded and ignored
     traffic(TRAFFIC_OFF, 100, 12, 15);
     wait_accepted(12, 15, 200, "quiet slice 3");
-    step(60);
-    extra_credits[6] = 1;
-    step(20);
-    expect_error("credit overflow");
-    credit_withhold[6] = 1;
-    for (int i = 0; i < 30; i++) lane_queue[12 + i % 4].push(make_op(12 + i % 4, 0, line_address(0), 4 + i % 4));
-    step(80);
-    if (model.credits[6] != 0) fail("link 6 did not use its 24 credits");
-    credit_withhold[6] = 0;
-    step(80);
-    clear_errors();
-    expect_error("ERROR cleared after the overflow");
+    for (int k = 6; k < 8; k++) begin
+      step(60);
+      extra_credits[k] = 1;
+      step(20);
+      expect_error($sformatf("credit overflow on link %0d", k));
+      credit_withhold[k] = 1;
+      for (int i = 0; i < 30; i++) lane_queue[12 + i % 4].push(make_op(12 + i % 4, 0, line_address(k % 2), 4 + i % 4));
+      step(80);
+      if (model.credits[k] != 0) fail($sformatf("link %0d did not use its 24 credits", k));
+      credit_withhold[k] = 0;
+      step(80);
+      clear_errors();
+      expect_error($sformatf("ERROR cleared after the overflow on link %0d", k));
+    end
 
     // illegal and idle transfers get their responses and change nothing
     foreach (sizes[i]) begin
@@ -714,6 +725,38 @@
       responses_ready(100);
       probe_row(row, "write made after a fatal error");
     end
+
+    // a return sent again in the next cycle, for the operation of each table entry on each link
+    // Groups of one operation per lane fill the table from empty, so lane q of group g takes entry
+    // 4g + q, and each slice sends one return twice per round.
+    for (int round = 0; round < 2 * ((ot_entries + SLICES - 1) / SLICES); round++) begin
+      string label = $sformatf("returns sent twice, round %0d", round);
+      int first_entry = round / 2 * SLICES;
+      bit [9:0] fatal_bits;
+      mou_op held [$];
+      fresh_table(label);
+      for (int group = 0; group < ot_entries / 4; group++) begin
+        for (int l = 0; l < LANES; l++) begin
+          mou_op op = make_op(l, group % 2, line_address((l + round) % 2), l % 4);
+          op.hold = 1;
+          if (4 * group + l % 4 == first_entry + l / 4) op.inject = INJECT_DUPLICATE * 100;
+          lane_queue[l].push(op);
+          held.push_back(op);
+        end
+        step(3);
+      end
+      wait_accepted(0, LANES - 1, 50, label);
+      step(8);
+      foreach (held[i]) held[i].hold = 0;
+      drain(400, label);
+      fatal_bits = 10'(model.fatal_slices) << STATUS_FATAL;
+      fab_step(12);
+      expect_status(fatal_bits, BITS_FATAL & ~fatal_bits, label);
+      expect_error(label);
+    end
+    fresh_table("after returns sent twice");
+    clear_errors();
+    expect_error("ERROR cleared after returns sent twice");
   endtask
 
   task automatic test_credit_starve();
@@ -932,6 +975,143 @@
     clear_errors();
     expect_error("cleared");
     probe_row(12, "write after a flipped slot bit");
+
+    // every class spanning: the head of a class completes while a younger entry stays open
+    set_config(config_of(16'hffff, -1, 0), "every class spanning");
+    for (int rotation = 0; rotation < SLICES; rotation++)
+      for (int variant = 0; variant < 3; variant++) span_head_round(rotation, variant);
+
+    // two spanning classes of one slice clearing together
+    begin
+      int lower [3][SLICES] = '{'{0, 2, 4, 6, 8, 10}, '{12, 14, 1, 3, 5, 7}, '{9, 11, 13, -1, -1, -1}};
+      foreach (lower[round]) span_pair_round(lower[round], $sformatf("spanning pairs, round %0d", round));
+    end
+    probe_span("after the spanning heads and pairs");
+  endtask
+
+  // Class c's older operations are accepted in slice (c + rotation) mod 6 on lane c / 6 of the
+  // slice, so up to three classes of one slice are allocated in one cycle. Variant 0 and 1 put one
+  // older operation on link 0 or 1, variant 2 one on each link, whose returns arrive together.
+  // The dependent operation in the next slice lies between the older and the younger one and must
+  // go out within the cross-slice latency of the older returns.
+  task automatic span_head_round(int rotation, int variant);
+    mou_op first [CLASSES];
+    mou_op second [CLASSES];
+    mou_op dependent [CLASSES];
+    mou_op younger [CLASSES];
+    int source [CLASSES];
+    int waited = 0;
+    bit done;
+    string label = $sformatf("spanning head, rotation %0d variant %0d", rotation, variant);
+
+    for (int c = 0; c < CLASSES; c++) begin
+      source[c] = 4 * ((c + rotation) % SLICES) + c / SLICES;
+      first[c] = make_op(source[c], 0, line_address(variant == 1), c);
+      first[c].hold = 1;
+      lane_queue[source[c]].push(first[c]);
+      second[c] = null;
+      if (variant == 2) begin
+        second[c] = make_op(source[c], 1, line_address(1), c);
+        second[c].hold = 1;
+        lane_queue[source[c]].push(second[c]);
+      end
+    end
+    wait_accepted(0, LANES - 1, 50, label);
+
+    for (int c = 0; c < CLASSES; c++) begin
+      int lane = (source[c] + 4) % LANES;
+      dependent[c] = make_op(lane, c % 2, line_address(c % 2), c);
+      lane_queue[lane].push(dependent[c]);
+    end
+    wait_accepted(0, LANES - 1, 50, label);
+
+    for (int c = 0; c < CLASSES; c++) begin
+      younger[c] = make_op(source[c], 0, line_address(c % 2), c);
+      younger[c].hold = 1;
+      lane_queue[source[c]].push(younger[c]);
+    end
+    wait_accepted(0, LANES - 1, 50, label);
+
+    // the older operations wait at the bank until all are due, so that a pair returns in one cycle
+    do begin
+      step();
+      waited++;
+      done = 1;
+      foreach (first[c]) if (first[c].release_cycle < 0 || (second[c] != null && second[c].release_cycle < 0)) done = 0;
+    end while (!done && waited < 60);
+    step(20);
+    for (int c = 0; c < CLASSES; c++) begin
+      first[c].hold = 0;
+      if (second[c] != null) second[c].hold = 0;
+    end
+    waited = 0;
+    do begin
+      step();
+      waited++;
+      done = 1;
+      foreach (dependent[c]) if (dependent[c].release_cycle < 0) done = 0;
+    end while (!done && waited < 80);
+
+    for (int c = 0; c < CLASSES; c++) begin
+      longint returned = first[c].return_cycle;
+      if (second[c] != null && second[c].return_cycle != returned)
+        fail($sformatf("bench: %s and %s did not return in one cycle", first[c].text(), second[c].text()));
+      if (dependent[c].release_cycle < 0 || returned < 0)
+        fail($sformatf("%s: %s not released after the older class-%0d operations returned", label, dependent[c].text(), c));
+      else if (dependent[c].release_cycle - returned > 10)
+        fail($sformatf("%s: %s released %0d cycles after the return of %s, specified at most 10", label,
+                       dependent[c].text(), dependent[c].release_cycle - returned, first[c].text()));
+    end
+    foreach (younger[c]) younger[c].hold = 0;
+    drain(400, label);
+  endtask
+
+  // Slice s clears ten entries of class lower[s] on link 0 and ten of the next class on link 1,
+  // behind one held operation of each class in the next slice. Both classes must go out at one
+  // entry per cycle, which needs both refill searches.
+  task automatic span_pair_round(int lower [SLICES], string label);
+    mou_op held [SLICES][2];
+    mou_op ops [SLICES][2][10];
+    for (int s = 0; s < SLICES; s++) begin
+      if (lower[s] < 0) continue;
+      for (int j = 0; j < 2; j++) begin
+        int lane = 4 * ((s + 1) % SLICES) + j;
+        held[s][j] = make_op(lane, 0, line_address(j), lower[s] + j);
+        held[s][j].hold = 1;
+        lane_queue[lane].push(held[s][j]);
+      end
+    end
+    wait_accepted(0, LANES - 1, 20, label);
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (lower[s] < 0) continue;
+      for (int j = 0; j < 2; j++)
+        for (int i = 0; i < 10; i++) begin
+          int lane = 4 * s + 2 * j + i % 2;
+          ops[s][j][i] = make_op(lane, i % 3 == 2, line_address(j), lower[s] + j);
+          lane_queue[lane].push(ops[s][j][i]);
+        end
+    end
+    wait_accepted(0, LANES - 1, 100, label);
+    wait_quiet(label);
+    void'(model.check_stuck(label));
+    release_holds();
+    drain(400, label);
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (lower[s] < 0) continue;
+      for (int j = 0; j < 2; j++) begin
+        longint first = ops[s][j][0].release_cycle;
+        longint last = ops[s][j][0].release_cycle;
+        for (int i = 1; i < 10; i++) begin
+          if (ops[s][j][i].release_cycle < first) first = ops[s][j][i].release_cycle;
+          if (ops[s][j][i].release_cycle > last) last = ops[s][j][i].release_cycle;
+        end
+        if (last - first > 9)
+          fail($sformatf("%s: slice %0d sent 10 entries of spanning class %0d over %0d cycles beside class %0d, specified one per cycle",
+                         label, s, lower[s] + j, last - first + 1, lower[s] + 1 - j));
+      end
+    end
   endtask
 
   task automatic test_stalls();
@@ -1055,6 +1235,45 @@
         fail($sformatf("bench: returns on lane %0d were not reordered", 4 * s));
       if (older.response_cycle < 0 || younger.response_cycle <= older.response_cycle)
         fail($sformatf("lane %0d: the younger class-0 response came first", 4 * s));
+    end
+
+    // lane 3 of every slice holds four open class-5 responses, and its fifth takes the third
+    // allocation port into the second entry of that quarter, returns first and must wait
+    begin
+      mou_op fifth [SLICES];
+      int waited = 0;
+      fresh_table("fifth open response");
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 4; i++) begin
+          mou_op op = make_op(4 * s + 3, i % 2, line_address(i % 2), 5);
+          op.hold = 1;
+          lane_queue[4 * s + 3].push(op);
+        end
+      wait_accepted(0, LANES - 1, 50, "fifth open response");
+      step(4);
+      for (int s = 0; s < SLICES; s++)
+        for (int l = 0; l < 3; l++) lane_queue[4 * s + l].push(make_op(4 * s + l, 0, line_address(l % 2), 6 + l));
+      wait_accepted(0, LANES - 1, 50, "fifth open response");
+      step(4);
+      for (int s = 0; s < SLICES; s++) begin
+        fifth[s] = make_op(4 * s + 3, 0, line_address(0), 5);
+        lane_queue[4 * s].push(make_op(4 * s, 0, line_address(0), 6));
+        lane_queue[4 * s + 1].push(make_op(4 * s + 1, 0, line_address(1), 7));
+        lane_queue[4 * s + 3].push(fifth[s]);
+      end
+      wait_accepted(0, LANES - 1, 50, "fifth open response");
+      while (waited < 60) begin
+        bit returned = 1;
+        foreach (fifth[s]) if (fifth[s].return_cycle < 0) returned = 0;
+        if (returned) break;
+        step();
+        waited++;
+      end
+      foreach (fifth[s])
+        if (fifth[s].return_cycle < 0) fail($sformatf("bench: %s did not return ahead of the older ones", fifth[s].text()));
+      step(12);
+      release_holds();
+      drain(200, "fifth open response");
     end
   endtask
 
