@@ -226,3 +226,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck)
      - 110,302 cells placed
      - ``signoff-top-02.rst``
+   * - route-top-08 (slice)
+     - slice
+     - 24
+     - ECO (GDS) from make flow, views from the ECO
+     - +36 extracted
+     - 0
+     - +13 (FF)
+     - none after repair
+     - 0, 0 unrouted
+     - 9,439 with memories
+     - ``route-top-08.rst``
+   * - route-top-08
+     - top
+     - 24
+     - ECO (GDS) from make flow
+     - +12 extracted after the ECO
+     - 0
+     - +7 (FF) after the ECO
+     - none after repair
+     - 0, 0 unrouted
+     - 92,773 with slices
+     - ``route-top-08.rst``
