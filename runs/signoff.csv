@@ -14,18 +14,18 @@ mou_slice,bench_span_release_cycles,10
 mou_slice,bench_span_release_together_cycles,10
 mou_slice,bench_steady_end_ns,2550
 mou_slice,bench_steady_start_ns,646
-mou_slice,cell_area_um2,7756.05
+mou_slice,cell_area_um2,7981.76
 mou_slice,core_area_um2,12724.1
 mou_slice,die_area_um2,13236.7
 mou_slice,excepted_endpoints,0
 mou_slice,exceptions,4
-mou_slice,hold_slack_ns,-0.001984
+mou_slice,hold_slack_ns,0.01066
 mou_slice,period_ns,0.952
-mou_slice,power_mw,66.8772
-mou_slice,setup_slack_ns,0.050611
+mou_slice,power_mw,66.0958
+mou_slice,setup_slack_ns,0.039924
 mou_slice,synth_cells,46019
 mou_slice,timed_endpoints,40496
-mou_slice,wire_length_um,451576
+mou_slice,wire_length_um,458835
 mou_top,bench_credit18_ops_per_kcycle_per_slice,925
 mou_top,bench_cross_slice_latency_cycles,10
 mou_top,bench_cycles,2834
