@@ -3,7 +3,7 @@ Stonewall-MOU integration notes
 
 ``mou_top`` is placed in the chip as one hard block on ASAP7. It is an L-shaped block whose notch, at the north-east corner, holds the array's configuration sequencer. The array abuts the lane pins on the north edge and on the two inner edges of the notch, the cache links leave from the south edge across a channel to the banks, and the AHB-Lite, clock, reset and test pins are on the west edge. Inside, the six slices stand in one row along the south edge (floorplan manual, Top).
 
-The block is not signed off. Its open misses are listed in ``signoff/pending``. Layout figures in these notes come from run route-top-07 and sign-off figures from runs signoff-slice-04 and signoff-top-02, each named where it is given. Those runs were built before the flow changes that keep the port buffers, plan the ``test_mode`` tree, run the slice's ECO before its views and cut the top's straps back from the slices, and the next runs will replace their figures.
+The slice is signed off and the top is not; the top's open items (the clock arrival of its port registers and the clock slew at TT) are listed in ``signoff/pending``. Clock, power and drop figures in these notes come from the release runs signoff-slice-05 and signoff-top-03 on the layouts of route-top-08. Outline, pins and scan chains come from route-top-07, whose outline and pin placement the release layouts keep; each figure names its run.
 
 Outline
 -------
@@ -138,7 +138,7 @@ Clocks
 
 ``clk_core`` feeds one tree in the block, which drives the top's registers and the clock pin of each slice, balanced to the slices' own insertion delay. ``clk_fab`` feeds a small tree of its own that reaches only the AHB-Lite registers and the fabric side of the configuration crossing. The two clocks are asynchronous, and their periods and uncertainties are those of the specification (Clocking and test).
 
-.. list-table:: Mean register arrival behind the clock pin, both modes (signoff-top-02)
+.. list-table:: Mean register arrival behind the clock pin, both modes (signoff-top-03)
    :header-rows: 1
 
    * - Clock
@@ -146,9 +146,9 @@ Clocks
      - TT
      - FF
    * - ``clk_core``
-     - 598 ps
-     - 467 ps
-     - 392 ps
+     - 566 ps
+     - 438 ps
+     - 365 ps
    * - ``clk_fab``
      - 89 ps
      - 66 ps
@@ -208,27 +208,23 @@ Drop and power
 
 The block's static drop per rail is limited by the specification, which shares the limit equally between the slice and the top because their drops add (Power). Each level is analysed with ideal supplies at its feed points, so the chip's own drop up to the bumps comes on top of these figures.
 
-.. list-table:: Static IR drop, share of the 0.70 V supply
+.. list-table:: Static IR drop, share of the 0.70 V supply, worst of VDD and VSS
    :header-rows: 1
 
    * - Level
-     - ``VDD``
-     - ``VSS``
+     - Drop
      - Run
    * - Slice
-     - 1.15%
-     - 1.32%
-     - signoff-slice-04
+     - 1.48%
+     - signoff-slice-05
    * - Top
-     - 0.97%
-     - 1.27%
-     - signoff-top-02
+     - 1.21%
+     - signoff-top-03
    * - Block, the two added
-     - 2.12%
-     - 2.59%
+     - 2.69%
      -
 
-The workload run at TT draws 41.1 mW in the top's own cells (signoff-top-02) and 66.9 mW in each slice, of which 52.8 mW is in the memories (signoff-slice-04), about 443 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
+The workload run at TT draws 41.3 mW in the top's own cells (signoff-top-03) and 66.1 mW in each slice, of which 52.8 mW is in the memories (signoff-slice-05), about 438 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
 
 Routing and keep-outs
 ---------------------

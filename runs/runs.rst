@@ -248,3 +248,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0, 0 unrouted
      - 92,773 with slices
      - ``route-top-08.rst``
+   * - signoff-slice-05
+     - slice
+     - 24
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +39.9 extracted
+     - 0
+     - +10.7 (FF)
+     - none
+     - 0
+     - 7,982
+     - ``signoff-slice-05.rst``
+   * - signoff-top-03
+     - top
+     - 24
+     - sign-off, 28 of 30 checks pass (clocks and levels fail)
+     - +17.7 extracted
+     - 0
+     - +7.3 (FF)
+     - none
+     - 0 (deck and router)
+     - 13,234 in the top's own cells
+     - ``signoff-top-03.rst``
