@@ -18,6 +18,8 @@ The back half of the layout flow takes the placed checkpoint of a level (``4_pla
    * - ECO
      - ``eco.rpt``, ``eco_timing.rpt``, ``eco_drc.rpt``, ``eco_gds.log``
 
+Port budgets count from a reference register whose clock arrival is the mean of all registers, chosen when the SDC is read. A stage therefore reads the SDC again once its own parasitics are in (``read_constraints``), and loads the parasitics again after it. Read before them, the top's reference sat 40 ps before the mean at FF once they were in, hold repair padded every lane input that much too far, and sign-off read setup -19 ps on ``lane_rsp_ready[4]`` behind nine hold buffers (route-top-08). With the SDC read again, the reference lies within 0.2 ps of the mean at both corners.
+
 The settings of these stages are flow defaults in ``flow/scripts/defaults.tcl`` and ``flow/scripts/defaults_back.tcl``, which a level's own settings file can override. Each script runs a stage hook (``stage_hook``) at the points named below, through which the router's own commands can be added without changing the scripts.
 
 Clock tree

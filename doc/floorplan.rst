@@ -241,7 +241,7 @@ After the first global placement the chains are stitched by place:
 - Falling-edge flip-flops come first in a chain, and a ``DLLx1`` lockup latch on the chain's clock stands where the chain changes edge.
 - A synchronizer's first stage (``stage1`` of a ``mou_sync2``) never ends a chain.
 - Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` at both levels; the top's ports 8 and up belong to the slices. The tie cells that held ``scan_out`` low are removed.
-- ``scan_en`` drives a buffer tree: ``BUFx4`` leaves of at most 32 pins each, grouped by place, then levels of at most 16.
+- ``scan_en`` drives a buffer tree: ``BUFx4`` leaves of at most 32 pins each, grouped by place, then levels of at most 16. In the slice, repair may rebuild it, because the flow times the enable as a free input with 500 ps of its budget used outside, and only a rebuilt tree meets the clock gates' enable checks there. At the top the tree stops after two levels (517 and 33 buffers in route-top-08), a repeater tree from the port joins them as it joins the ``test_mode`` loads (40 buffers), and the whole tree is kept from repair (``scan(keep_enable_tree)``). Setup repair had rebuilt the top's tree into small inverters with 0.57 ns of slew, and kept as a plain tree its third level drove eleven buffers across the die at 0.61 ns. The top's ECO gives a kept buffer whose loads see over 200 ps at SS a ``BUFx12f`` (five leaves in route-top-08), because sign-off read up to 0.40 ns where the flow read 0.27 ns.
 - At the top, ``test_mode`` gets a repeater tree planned from its port (``scan(spine_ports)``), because its few loads, the six slices and the bypass gates of the reset synchronizers, lie far apart. A minimum spanning tree from the port joins the loads, a ``BUFx4`` stands at the port and at each load that feeds others, and repeaters cut every edge into runs of at most 60 um (``scan(spine_span)``). The net is under case analysis in the flow, so repair never buffers it, and in signoff-top-02 it reached slice 4 with 0.375 ns of slew against sign-off's limit of 0.32 ns. The tree's buffers are kept from repair.
 
 Every ``SDFH`` inverts, so a chain of ``n`` flip-flops returns its input inverted ``n`` times, and repair may add inverter pairs or single inverters on a chain net. The chain lists are written to ``build/<level>/reports/scan_chains.txt``. A shift test must take the polarity of each chain from the netlist of the stage that it tests.
@@ -267,5 +267,5 @@ Checks
 Known issues
 ------------
 
-- The top's M5 straps now stop short of the slices (Top power grid). No routed run has yet shown that this clears the one router spacing fault of route-top-07.
-- The ``test_mode`` tree and the kept port buffers (Scan, Port buffers) have not yet been through sign-off.
+- The port registers of the top's lane and link bands are clocked up to 56 ps from the mean arrival of all registers, against 47.6 ps, and 212 leaf pins of the token merge see up to 68 ps of clock slew at TT, against 60 ps (signoff-top-03). Neither is fixed, and both are listed in ``signoff/pending``.
+- The M5 straps' stop short of the slices, the ``test_mode`` and scan enable trees and the kept port buffers cleared the router fault, the slews and the bare inputs of route-top-07 (route-top-08, signoff-top-03).
