@@ -139,6 +139,13 @@ set cts(route_latency_scale) 1.15
 # to eight buffers. At the default 20% hold repair stopped with 1,519 ends failing.
 set cts(hold_buffer_percent) 40
 
+# The tree builder keeps its cells out of the fences, and legalization pushed the leaf buffers
+# of the merge fences' registers up to 43 um away (route-top-08), where their long leaf wires gave
+# 68 ps of clock slew at the typical corner against the 60 allowed. Leaf buffers more than 10 um
+# from the middle of their registers are moved there; the mean distance is then 1.9 um and the
+# worst 9.3 um, and the worst register clock pin at the typical corner 49 ps.
+set cts(leaf_gap) 10
+
 # routing
 # Detailed routing of the top is bounded, so that a layout that does not converge still ends
 # with its count of violations in reasonable time. Run f converged in 550 s, while runs g and j
@@ -164,6 +171,17 @@ set scan(enable_levels) 2
 # Sign-off read up to 0.40 ns of slew on the scan enable's leaf nets where the flow's own
 # extraction read 0.27 ns (route-top-10), so the ECO upsizes a kept buffer from 0.20 ns.
 set eco(kept_slew) 200
+
+# Port registers of clk_core more than 30 ps early against the mean clock arrival at a corner, on
+# the flow's extraction, get a delay in front of their subtree of the tree in the ECO. Sign-off
+# allows 47.6 ps (5% of the period); its figures were within 7 ps of the extraction's on
+# route-top-08, and typical lies between the two corners that the ECO reads.
+set eco(port_skew) {clk_core 30}
+
+# After the delays in the tree the ECO adds some 4,800 hold buffers, whose wires its repair cannot
+# see: setup repaired to +10 ps read -5 ps once routed and extracted. A second round repairs on
+# the new extraction.
+set eco(rounds) 2
 
 # test_mode reaches every slice and the reset synchronizers from the north-west corner
 set scan(spine_ports) {test_mode scan_en}

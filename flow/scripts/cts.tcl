@@ -165,6 +165,47 @@ set tree_buffers [clock_cells $cts(buffers)]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $cts(root_buffer) \
   -max_skew $cts(max_skew) -max_slew $cts(max_slew) -apply_ndr $cts(ndr)
 set ::clock_tree_built 1
+
+# The tree builder keeps its cells out of the fences, so the leaf buffers of fenced registers
+# stood up to 43 um from their registers (route-top-08: the first merge stages, whose long leaf
+# wires gave 68 ps of clock slew at the typical corner, against 4.5 um for the mean leaf). A leaf
+# buffer more than cts(leaf_gap) um from the middle of its registers moves there, and joins the
+# fence that it then stands in.
+set moved_leaves 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [[block] findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach leaf [register_leaves [$bterm getNet]] {
+      set net [lindex $leaf 0]
+      set buffer [[driver $net] getInst]
+      if {![is_buffer $buffer] || [$buffer isDoNotTouch]} {
+        continue
+      }
+      set points {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+          lappend points [inst_centre [$iterm getInst]]
+        }
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      lassign [inst_centre $buffer] bx by
+      if {$cts(leaf_gap) > 0 && abs($bx - $x) + abs($by - $y) > [dbu $cts(leaf_gap)]} {
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+        incr moved_leaves
+      }
+    }
+  }
+}
+puts "cts: $moved_leaves leaf buffers moved beside their registers"
+if {$moved_leaves} {
+  join_fences
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Each memory gets a buffer of its own beside its clock pins, fed from the parent of the nearest

@@ -8,8 +8,13 @@ set cts(block_clock) clk_core
 set cts(max_skew) 25
 
 # Register clock pins may see at most 60 ps of slew at the typical corner. The tree is built for
-# that slew at the slow corner, whose edges are the slowest, so typical is met with room.
+# that slew at the slow corner, whose edges are the slowest; typical is then met with room as
+# long as each leaf buffer stands by its registers (see cts(leaf_gap)).
 set cts(max_slew) 60
+
+# A leaf buffer of the tree more than this far (um) from the middle of its registers is moved
+# there after the tree is built (cts.tcl); 0 leaves them where the tree builder put them.
+set cts(leaf_gap) 0
 
 # the tree builder's own choice of non-default rules, and no scaling of a block's offset
 set cts(ndr) half
@@ -62,3 +67,13 @@ set flow(block_gds) eco.gds
 # covers the detours of the nets that it touches.
 set eco(setup_margin) 5
 set eco(hold_margin) 5
+
+# Cells that the ECO may put in front of a subtree of the clock tree to delay its registers, from
+# the slowest, and how many in a row; eco(port_skew), {CLOCK PS}, turns that step on (eco.tcl).
+set eco(delay_cells) {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set eco(delay_stages) 3
+
+# ECO rounds: a round whose routed, extracted result misses setup or hold is followed by another
+# on that extraction, up to this many in all.
+set eco(rounds) 1

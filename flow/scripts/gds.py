@@ -94,7 +94,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
 
-    layout.write(args.out)
+    # No dates in the stream, so that the same layout gives the same file on every build, and
+    # sign-off's record of a block's GDS holds for a rebuild of it.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out} with {layout.cells()} cells")
 
 
