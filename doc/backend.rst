@@ -32,6 +32,8 @@ Slice
 
 The tree builder is bounded by ``-max_skew`` and ``-max_slew`` (see Margins). Without a skew bound it would spend skew on the data paths, and the port budgets, which count from the mean clock arrival, would then move with each run.
 
+The tree builder keeps its own cells out of the fences. A register leaf whose registers stand in a fence therefore gets its leaf buffer outside it: at the top the leaf buffers of the first merge stages stood up to 43 um from their registers, against 4.5 um for the mean leaf, and their leaf wires gave up to 68 ps of clock slew at the typical corner, where 60 ps is allowed (signoff-top-03). With ``cts(leaf_gap)`` above 0, every leaf buffer farther than that from the middle of its registers is moved there right after the tree is built, joins the fence that it then stands in, and is legalized (top: 10 um, 56 buffers; the worst leaf buffer then stands 9.3 um from the middle of its registers, route-top-09). The default, 0, moves nothing; the slice's few far leaf buffers drive one to four registers beside its memories and meet the slew limit.
+
 The memories are not sinks of the tree. The tree builder would give them a tree of their own, which clocks them well before the registers that write and read them. Their clock pins (``rclk``, ``wclk``) are taken off the clock net before the tree is built. Afterwards each memory gets a buffer of its own, placed just outside the keep-out on the logic side of its column and fed from the parent net of the register leaf nearest to the memory's clock pins. The buffer is not put on the leaf itself: the two clock pins of a memory load it with 50 fF, which would make the leaf's own registers late. The size of each memory's buffer is chosen among the tree buffers as the one whose arrival at the memory comes nearest the arrival at a register of that leaf, at the slow corner. The choice and the remaining offset are listed in ``cts.rpt`` as lines ``clock``.
 
 Top
@@ -166,7 +168,7 @@ The finish stage fills every gap in the rows with ``finish(fill_cells)``, connec
 
 The layout picture ``final.png`` is drawn by OpenROAD from ``7_final.def`` with ``picture.tcl``, because the router draws none.
 
-The GDS is streamed by KLayout with ``flow/scripts/gds.py``. The final DEF is read with the platform's layer map and with every LEF named by its full path: the platform's KLayout technology file names its LEF relative to the DEF's folder, and a DEF read from another folder loses its vias with only a warning. Each cell is left as a placeholder and filled from the kit's cell layouts, so the cells stay instances in the GDS. A hardened block is filled from the layout of its last stage, ``build/<block>/eco.gds`` (``flow(block_gds)``), so at the top each slice instance takes the slice's ECO layout. Any of the block's via cells whose names the top also uses is renamed after the block before it is read, so that cells of the same name but other geometry never merge. A cell that has no layout stops the stream unless it matches ``finish(gds_allow_empty)``. The memories have no layout in the kit and stay empty cells, which sign-off treats as black boxes. The result is ``build/<level>/final.gds``, and the stream's own messages are in ``gds.log``.
+The GDS is streamed by KLayout with ``flow/scripts/gds.py``. The final DEF is read with the platform's layer map and with every LEF named by its full path: the platform's KLayout technology file names its LEF relative to the DEF's folder, and a DEF read from another folder loses its vias with only a warning. Each cell is left as a placeholder and filled from the kit's cell layouts, so the cells stay instances in the GDS. A hardened block is filled from the layout of its last stage, ``build/<block>/eco.gds`` (``flow(block_gds)``), so at the top each slice instance takes the slice's ECO layout. Any of the block's via cells whose names the top also uses is renamed after the block before it is read, so that cells of the same name but other geometry never merge. A cell that has no layout stops the stream unless it matches ``finish(gds_allow_empty)``. The memories have no layout in the kit and stay empty cells, which sign-off treats as black boxes. The result is ``build/<level>/final.gds``, and the stream's own messages are in ``gds.log``. The stream carries no dates, so a rebuild of the same layout gives the same file, and sign-off's record of a block's GDS holds for it; with dates, each rebuild of the slice gave a new file and the top's check of the levels failed until the slice was judged again.
 
 
 ECO
@@ -178,18 +180,23 @@ The stage then:
 
 1. records the cell and place of every instance and the pins of every net;
 2. removes the fill and opens an incremental global route;
-3. sources the edits of ``ECO_EDITS``, when named, and then repairs design rules, setup with ``eco(setup_margin)`` and hold with ``eco(hold_margin)``. Setup and hold are repaired only where they fail, because the sizer may otherwise resize cells all over the block for area, and every net of a resized cell is routed again;
+3. sources the edits of ``ECO_EDITS``, when named, upsizes kept buffers whose loads see more than ``eco(kept_slew)``, balances the port registers against the mean clock arrival where ``eco(port_skew)`` is set (below), and then repairs design rules, setup with ``eco(setup_margin)`` and hold with ``eco(hold_margin)``, and setup again if hold repair took it below its margin. Setup and hold are repaired only where they fail, because the sizer may otherwise resize cells all over the block for area, and every net of a resized cell is routed again;
 4. locks every instance that kept its cell, legalizes, so that only new and resized cells move, and unlocks them again;
 5. removes the wires of every net whose pins changed or whose cells moved or changed, and closes the incremental global route;
 6. routes in detail as the route stage does, with a second call where violations are left, and writes ``eco_drc.rpt``;
-7. fills the rows again, connects the supplies and writes ``8_eco`` and the netlist ``eco.v`` without physical cells.
+7. where ``eco(rounds)`` allows another round and the routed layout, extracted again, misses setup or hold, repeats steps 1 to 6 on that extraction;
+8. fills the rows again, connects the supplies and writes ``8_eco`` and the netlist ``eco.v`` without physical cells.
 
-``eco.rpt`` gives the router's violations, the unrouted nets, the count of nets routed again, and the worst setup and hold slack before and after on the extracted layout. The stage streams ``8_eco.def`` to ``eco.gds`` as the finish stage does, with its messages in ``eco_gds.log``, and writes ``8_eco.spef``.
+A round repairs on parasitics in which the wires that it adds are still unknown. At the top the port-register balance below is followed by some 4,800 hold buffers, and setup that the first round had repaired read -4 ps once routed and extracted; the second round (``eco(rounds)`` 2 at the top, 1 by default) brought it to +7 ps (route-top-09).
+
+Port registers. Sign-off holds every register on a port path within 5% of the period (47.6 ps) of the mean clock arrival at every corner. The tree is balanced on placement estimates, and the routes change its branches unevenly: on route-top-08 the west end of the top's tree came some 45 ps earlier against the rest than the estimate had it, and on route-top-09 a trunk net to the east half came 29 ps later, so that port registers lay from -81 to +35 ps off the mean. The flow's extraction reads these offsets within 7 ps of sign-off's, so they are mended here. ``eco(port_skew)`` names the clock and the limit (top: ``clk_core`` and 30 ps). The port registers are the edge-triggered registers in the fan-out of an input or the fan-in of an output, clock ports and hardened blocks aside. From the root down, the first subtree whose port registers lie more than the limit early at a corner, and whose range a delay can bring within the limit on both sides, gets up to ``eco(delay_stages)`` buffers in a row in front of it, each of the cell in ``eco(delay_cells)`` that brings the registers nearest the mean at both corners, counting the shift of the mean that the subtree's share of the registers makes. A subtree whose range is too wide is split into its children; a leaf that is still too wide is listed and left. Delaying whole subtrees keeps the paths among their registers as they were, where delaying each leaf on its own had added about 5,700 hold buffers. Late registers are left, since only a later tree above them could help. A second pass with the new mean follows. ``eco.rpt`` lists each delay with the subtree's range before and after, and the port registers' range at both corners before, after, and on the extracted layout (``port_offsets_extracted_ps``).
+
+``eco.rpt`` gives the router's violations, the unrouted nets, the count of nets routed again, each round's routed slack, and the worst setup and hold slack before and after on the extracted layout. The stage streams ``8_eco.def`` to ``eco.gds`` as the finish stage does, with its messages in ``eco_gds.log``, and writes ``8_eco.spef``.
 
 Slice views
 -----------
 
-The slice's abstract and its timing views for the top are written by ``abstract.tcl`` from the slice's ``8_eco`` (``ABSTRACT_STAGE``), one view a session, named by ``VIEW``. ``lef`` writes ``build/mou_slice/mou_slice.lef`` with every layer in use blocked over the outline (``write_abstract_lef -bloat_occupied_layers``), and ``SS``, ``TT`` or ``FF`` write ``build/mou_slice/mou_slice_<corner>.lib`` from that corner alone. With several corners loaded, every view would carry the slow clock-to-output and hide hold at the top. The timing views are written from the slice's views SDC, which has no driving cells (constraints manual, Slice ports). The checkpoint's own parasitics (``8_eco.spef``) are read. The script propagates the clocks only for the checkpoints ``5_cts`` to ``7_final``, so timing views written from ``8_eco`` are at present written with ideal clocks and without the slice's insertion delay, which the top's clock tree needs. This must be mended before the next build of the top.
+The slice's abstract and its timing views for the top are written by ``abstract.tcl`` from the slice's ``8_eco`` (``ABSTRACT_STAGE``), one view a session, named by ``VIEW``. ``lef`` writes ``build/mou_slice/mou_slice.lef`` with every layer in use blocked over the outline (``write_abstract_lef -bloat_occupied_layers``), and ``SS``, ``TT`` or ``FF`` write ``build/mou_slice/mou_slice_<corner>.lib`` from that corner alone. With several corners loaded, every view would carry the slow clock-to-output and hide hold at the top. The timing views are written from the slice's views SDC, which has no driving cells (constraints manual, Slice ports). The checkpoint's own parasitics (``8_eco.spef``) are read. The clocks are propagated for every checkpoint from ``5_cts`` on, ``8_eco`` included, so the views carry the slice's insertion delay, which the top's clock tree balances against.
 
 Margins
 -------

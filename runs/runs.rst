@@ -270,3 +270,14 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 13,234 in the top's own cells
      - ``signoff-top-03.rst``
+   * - route-top-09
+     - top
+     - 24
+     - ECO (GDS) from make flow, two ECO rounds
+     - +7 extracted after the ECO
+     - 0
+     - +9 (FF) after the ECO
+     - none after repair
+     - 0, 0 unrouted
+     - 93,089 with slices
+     - ``route-top-09.rst``
