@@ -35,6 +35,10 @@ Both levels are judged by the sign-off command, each with its own configuration 
      - Every scan chain of both levels returns its input at ``scan_out`` after exactly its length in cycles, with the polarity that its netlist gives
      - Last netlist (``eco.v``) and ``reports/scan_chains.txt`` of both levels, the kit's cell models, the register file model
      - The slice netlist with one chain shortened, made at run time
+   * - ``check-ir-blocks``
+     - The specification's static IR drop, shared between the levels: at most 1.5% on the top's grid, and at most 3% with the slice's own drop added, with each slice's current taken where its own grid takes it
+     - The top's last database, the top's cell powers and the slice's power and drop from the two sign-off runs, both levels' feed points
+     - ``checks_ir_blocks_one_point.toml``
 
 ``make checks`` runs every check and fails if any of them does. The limits and the default inputs are make variables in ``tests/checks/checks.mk`` and can be pointed at another build on the command line.
 
@@ -65,6 +69,9 @@ Each check has a target ``check-NAME-selftest`` that runs it on a small bad case
    * - ``check-xprop-selftest``
      - A stand-in ``mou_top`` whose link request register has no reset
      - FAIL, 12 unknown control output bits
+   * - ``check-ir-blocks-selftest``
+     - Each slice's power at one feed point of each net, the first of the slice's list. The clean case, the slices at 0.1 mW each with the top's cells at their sign-off powers, must pass.
+     - FAIL, with the whole slice current at one point; the clean case passes
    * - ``check-scan-selftest``
      - The slice's last netlist with two neighbouring flip-flops in the middle of chain 3 left out, which shortens the chain by two cycles and keeps its polarity. The unchanged netlist must pass.
      - FAIL for chain 3, whose output follows the input 2 cycles early
@@ -118,6 +125,15 @@ The top is judged on its chains 0 to 7. With ``SCAN_TOP_SLICES=netlist``, the de
 The kit has cell models for the RVT cells only. Because the LVT and SLVT cells have the same functions, the check writes a file that maps every LVT and SLVT cell of the netlists to its RVT model. The netlists must contain no physical cells, which the finish and ECO stages leave out of ``final.v`` and ``eco.v``. The inputs can be pointed elsewhere with ``SCAN_SLICE_NETLIST`` and ``SCAN_TOP_NETLIST``, and each report is then read from ``reports/scan_chains.txt`` beside the netlist unless ``SCAN_SLICE_REPORT`` or ``SCAN_TOP_REPORT`` is given. The trace, the generated testbench files and the simulator's log are written to ``build/checks/scan/<level>/``. The chain trace and the generated files come from ``tests/checks/scan_chains.py``, the testbench is ``tests/checks/scan_tb.sv``, and the simulator's command stands under ``tools/``. ``make check-scan-slice`` and ``make check-scan-top`` run one level each.
 
 The simulation has zero delay, so it shows how the chains are connected but not their timing, which the sign-off command times in the shift mode. A chain that mixes ``clk_core`` and ``clk_fab`` flip-flops would still shift here, because both clocks run at the same rate, and only the trace catches it. The netlists have no falling-edge flip-flops and no lockup latches, so the expected lag of a chain that changes edge is computed by the trace but has never been exercised in the simulation. Capture with ``scan_en`` low is not simulated.
+
+IR drop with the slices' current
+--------------------------------
+
+Sign-off's drop analysis of the top gives each slice instance its own run's power, and on route-top-09 the solver took that power at one node in the middle of each slice (the voltage file lists ``u_slice_0`` as one terminal on M1 at (54.056, 85.05) um), so that a whole slice's 94 mA met there and the top read 9.0% (signoff-top-05). A slice draws its current through its own M5 straps at the sites where the top's via stacks land, which are the feed points of the slice's own sign-off (``signoff/mou_slice.feed_points.toml``). This check stands in for that figure until sign-off spreads a block's current; it does not judge the top's own cells, whose drop sign-off judges when no slice run stands beside it (1.19%, signoff-top-04).
+
+The check reads the top's last database in the router and adds, for each slice instance and each supply net, one small cell at each of the slice's feed points, with a 0.1 um pin on M5 that lands on the slice's strap there. Each such cell draws the slice's power (``power_mw`` of the slice's sign-off report) divided by the number of feed points of its net, and the slice instance itself draws nothing. The top's cells draw their powers from the top's sign-off run (``power/instances.tsv``). The grid is fed at the top's bump sites (``signoff/mou_top.feed_points.toml``) with 1.6 um sources, as sign-off feeds it. Layer resistances are the kit's resistance per micron at each layer's minimum width, and each cut's resistance (``$PLATFORM_DIR/setRC.tcl``); M8 and M9, which the kit gives none, take M7's sheet resistance, and V9 takes V8's. The drop on each net is the worst over every cell pin and feed point; the top's share must be at most 1.5%, and its drop at the slices' feed points plus the slice's own drop (``ir_drop_pct`` of the slice's report) at most 3%. The solver warns that the feed-point cells join the top's grid only through the slices' pins: the feed points lie on the slice's straps, and the top's stacks land on the same straps a few microns away, so the current runs along the strap to them, as it does in the slice.
+
+On route-top-09 with signoff-slice-06 and signoff-top-04 the check fails: VDD 1.90% at a feed point of ``u_slice_3`` and VSS 2.80% at one of ``u_slice_0``, 3.38% and 4.29% with the slice's 1.48%. It took 5 s.
 
 Clock-path slew
 ---------------
