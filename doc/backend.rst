@@ -189,7 +189,7 @@ The stage then:
 
 A round repairs on parasitics in which the wires that it adds are still unknown. At the top the port-register balance below is followed by some 4,800 hold buffers, and setup that the first round had repaired read -4 ps once routed and extracted; the second round (``eco(rounds)`` 2 at the top, 1 by default) brought it to +7 ps (route-top-09).
 
-Port registers. Sign-off holds every register on a port path within 5% of the period (47.6 ps) of the mean clock arrival at every corner. The tree is balanced on placement estimates, and the routes change its branches unevenly: on route-top-08 the west end of the top's tree came some 45 ps earlier against the rest than the estimate had it, and on route-top-09 a trunk net to the east half came 29 ps later, so that port registers lay from -81 to +35 ps off the mean. The flow's extraction reads these offsets within 7 ps of sign-off's, so they are mended here. ``eco(port_skew)`` names the clock and the limit (top: ``clk_core`` and 30 ps). The port registers are the edge-triggered registers in the fan-out of an input or the fan-in of an output, clock ports and hardened blocks aside. From the root down, the first subtree whose port registers lie more than the limit early at a corner, and whose range a delay can bring within the limit on both sides, gets up to ``eco(delay_stages)`` buffers in a row in front of it, each of the cell in ``eco(delay_cells)`` that brings the registers nearest the mean at both corners, counting the shift of the mean that the subtree's share of the registers makes. A subtree whose range is too wide is split into its children; a leaf that is still too wide is listed and left. Delaying whole subtrees keeps the paths among their registers as they were, where delaying each leaf on its own had added about 5,700 hold buffers. Late registers are left, since only a later tree above them could help. A second pass with the new mean follows. ``eco.rpt`` lists each delay with the subtree's range before and after, and the port registers' range at both corners before, after, and on the extracted layout (``port_offsets_extracted_ps``).
+Port registers. Sign-off holds every register on a port path within 5% of the period (47.6 ps) of the mean clock arrival at every corner. The tree is balanced on placement estimates, and the routes change its branches unevenly: on route-top-08 the west end of the top's tree came some 45 ps earlier against the rest than the estimate had it, and on route-top-09 a trunk net to the east half came 29 ps later, so that port registers lay from -81 to +35 ps off the mean. The flow's extraction reads these offsets within 7 ps of sign-off's, so they are mended here. ``eco(port_skew)`` names the clock and the limit (top: ``clk_core`` and 30 ps). The port registers are the edge-triggered registers in the fan-out of an input or the fan-in of an output, clock ports and hardened blocks aside. From the root down, the first subtree whose port registers lie more than the limit early at a corner, and whose range a delay can bring within the limit on both sides, gets up to ``eco(delay_stages)`` buffers in a row in front of it, each of the cell in ``eco(delay_cells)`` that brings the registers nearest the mean at both corners, counting the shift of the mean that the subtree's share of the registers makes. A subtree whose range is too wide is split into its children; a leaf that is still too wide is listed and left. Delaying whole subtrees keeps the paths among their registers as they were, where delaying each leaf on its own had added about 5,700 hold buffers (route-top-09, trials). Late registers are left, since only a later tree above them could help. A second pass with the new mean follows. ``eco.rpt`` lists each delay with the subtree's range before and after, and the port registers' range at both corners before, after, and on the extracted layout (``port_offsets_extracted_ps``).
 
 ``eco.rpt`` gives the router's violations, the unrouted nets, the count of nets routed again, each round's routed slack, and the worst setup and hold slack before and after on the extracted layout. The stage streams ``8_eco.def`` to ``eco.gds`` as the finish stage does, with its messages in ``eco_gds.log``, and writes ``8_eco.spef``.
 
@@ -212,16 +212,16 @@ The repair margins of every stage are derived in the flow set-up manual (Stage m
      - Reason
    * - ``cts(max_skew)``
      - 25 ps
-     - Placement repair counted on 25 ps of skew at the worst pairs. Sign-off holds the registers on port paths to 30 ps of the mean arrival on ASAP7, and a tree whose whole skew is 25 ps keeps every register within 25 ps of the mean.
+     - Placement repair counted on 25 ps of skew at the worst pairs. Sign-off holds the registers on port paths to 5% of the period (47.6 ps) of the mean arrival on ASAP7. The bound holds on the placement estimates only: the routed top spread 97 ps (signoff-top-03), so the ECO mends the port registers on the extraction (``eco(port_skew)``).
    * - ``cts(max_slew)``
      - 60 ps
-     - Sign-off's limit on register clock pins is 60 ps at the typical corner. The tree is built for 60 ps at the slow corner, whose edges are the slowest, so the typical corner meets the limit with room.
+     - Sign-off's limit on register clock pins is 60 ps at the typical corner. The tree is built for 60 ps at the slow corner, whose edges are the slowest, so the typical corner meets the limit with room, as long as each leaf buffer stands by its registers (``cts(leaf_gap)``).
    * - ``cts(ndr)``
      - none at the top, half in the slice
      - With the tree builder's non-default rule on every level but the last, the global routes made the top's registers 106 ps later at SS than the placement estimate, slices 3 to 5 about 100 ps later and slices 0 to 2 only 35. Without it every part of the tree grows alike, which a trim on the estimate can allow for.
    * - ``cts(route_latency_scale)``
      - 1.15 at the top
-     - Measured on one placement without the rule: the mean register arrival went from 586 to 674 ps at SS and from 380 to 440 ps at FF on the global routes, and the slice pins 13% to 18% later. A slice's own insertion delay does not grow, so only the top's part of its offset is scaled.
+     - Measured on one placement without the rule: the mean register arrival went from 586 to 674 ps at SS and from 380 to 440 ps at FF on the global routes, and the slice pins 13% to 18% later. A slice's own insertion delay does not grow, so only the top's part of its offset is scaled. Since then the routed mean of the top's registers has come out near the estimate (576 ps estimated at SS; 566 ps routed on route-top-08 and 586 ps on route-top-09), while single branches moved by up to 45 ps either way, so the scale no longer rests on a current measurement. It was left as it is, since the slices meet their timing with it.
    * - ``cts(block_feed_levels)``
      - 1
      - The tree builder delivers a slice's pin up to 35 ps late, and one tree level takes 30 to 50 ps at the slow corner. Higher up, the leaf buffer's wire loads nets that most of the tree shares.
@@ -230,7 +230,19 @@ The repair margins of every stage are derived in the flow set-up manual (Stage m
      - Every lane and link input is held against the mean clock arrival, and sign-off gives such a check no credit for the tree that the reference register shares with the capturing one. The 5% derates on a tree of about 530 ps at the slow corner then cost about 53 ps, which with the hold time and the 8 ps uncertainty asks 60 to 110 ps of padding on each of about 4,000 inputs, three to eight buffers each. The default cap of 20% of the instances stopped hold repair with thousands of inputs failing.
    * - ``cts(block_tolerance)``
      - 15 ps
-     - Half of the 30 ps that port registers may stand from the mean. The other half is left to the spread of the top's own registers around their mean.
+     - Set when port registers were taken to be held to 30 ps of the mean. Sign-off's limit is 47.6 ps and applies to the top's own registers, the slices being timed by their views, so the tolerance now only marks a slice in ``cts.rpt``.
+   * - ``cts(leaf_gap)``
+     - 10 um at the top, off in the slice
+     - The mean leaf buffer stands 4.5 um from the middle of its registers; those kept out of the merge fences stood up to 43 um away and gave 68 ps of clock slew at TT (signoff-top-03). In the slice the few far leaf buffers drive one to four registers and meet the limit.
+   * - ``eco(port_skew)``
+     - ``clk_core`` 30 ps at the top
+     - Sign-off allows 47.6 ps. The flow's extraction reads the offsets within 7 ps of sign-off's, and typical lies between the two corners that the ECO reads, which leaves about 10 ps for the wires that the ECO routes again.
+   * - ``eco(delay_cells)``, ``eco(delay_stages)``
+     - BUFx2 (RVT and LVT) to BUFx12, up to 3 in a row
+     - One buffer in front of a tree buffer adds about 15 to 30 ps at SS and half to two thirds of that at FF; the west end of route-top-09 needed about 60 ps at SS.
+   * - ``eco(rounds)``
+     - 2 at the top, 1 in the slice
+     - The ECO's repair does not see the wires of the buffers that it adds; after the port-register delays and their 4,839 hold buffers, setup repaired in the first round read -4 ps once routed (route-top-09).
    * - ``route(antenna_margin)``
      - 10%
      - The detailed routes of long nets run somewhat longer on each layer than their global routes.

@@ -267,5 +267,6 @@ Checks
 Known issues
 ------------
 
-- The port registers of the top's lane and link bands are clocked up to 56 ps from the mean arrival of all registers, against 47.6 ps, and 212 leaf pins of the token merge see up to 68 ps of clock slew at TT, against 60 ps (signoff-top-03). Neither is fixed, and both are listed in ``signoff/pending``.
+- The tree builder keeps its cells out of the fences, so the leaf buffers of the merge fences' registers stood up to 43 um away and gave 68 ps of clock slew at TT (signoff-top-03). The clock tree stage now moves a leaf buffer beside its registers and into their fence (``cts(leaf_gap)``), and the worst clock slew at TT is 47.8 ps (signoff-top-04). The port registers of the lane and link bands, up to 56 ps from the mean clock arrival against 47.6 ps, are brought to within 30.7 ps by delays that the ECO puts in front of the early subtrees (back-end manual, ECO; signoff-top-04).
+- The top's M8 and M9 straps do not carry the slices' current within the top's 1.5% share of the static drop: with each slice's current at the feed points of its own grid the top reads 1.90% on VDD and 2.80% on VSS, worst over slice 0's west straps, 25 um from the first VSS bump column (check-ir-blocks on route-top-09). In what-ifs on the same layout the straps of M8 and M9 carried most of the drop and the via stacks to the slices little (Stonewall-MOU run record signoff-top-05). Sign-off's own figure, 9.04%, draws each slice's current at one node. No change to the grid has been tried yet.
 - The M5 straps' stop short of the slices, the ``test_mode`` and scan enable trees and the kept port buffers cleared the router fault, the slews and the bare inputs of route-top-07 (route-top-08, signoff-top-03).

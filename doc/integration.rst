@@ -3,7 +3,7 @@ Stonewall-MOU integration notes
 
 ``mou_top`` is placed in the chip as one hard block on ASAP7. It is an L-shaped block whose notch, at the north-east corner, holds the array's configuration sequencer. The array abuts the lane pins on the north edge and on the two inner edges of the notch, the cache links leave from the south edge across a channel to the banks, and the AHB-Lite, clock, reset and test pins are on the west edge. Inside, the six slices stand in one row along the south edge (floorplan manual, Top).
 
-The slice is signed off and the top is not; the top's open items (the clock arrival of its port registers and the clock slew at TT) are listed in ``signoff/pending``. Clock, power and drop figures in these notes come from the release runs signoff-slice-05 and signoff-top-03 on the layouts of route-top-08. Outline, pins and scan chains come from route-top-07, whose outline and pin placement the release layouts keep; each figure names its run.
+Clock, power and drop figures in these notes come from the sign-off runs signoff-slice-06, signoff-top-04 and signoff-top-05 on the layouts of route-top-09. The top is not signed off: its static IR drop with the slices' current misses the specification (below, and ``signoff/pending``). Outline, pins and scan chains come from route-top-07, whose outline and pin placement these layouts keep; each figure names its run.
 
 Outline
 -------
@@ -138,7 +138,7 @@ Clocks
 
 ``clk_core`` feeds one tree in the block, which drives the top's registers and the clock pin of each slice, balanced to the slices' own insertion delay. ``clk_fab`` feeds a small tree of its own that reaches only the AHB-Lite registers and the fabric side of the configuration crossing. The two clocks are asynchronous, and their periods and uncertainties are those of the specification (Clocking and test).
 
-.. list-table:: Mean register arrival behind the clock pin, both modes (signoff-top-03)
+.. list-table:: Mean register arrival behind the clock pin, both modes (signoff-top-05)
    :header-rows: 1
 
    * - Clock
@@ -146,13 +146,13 @@ Clocks
      - TT
      - FF
    * - ``clk_core``
-     - 566 ps
-     - 438 ps
-     - 365 ps
+     - 615 ps
+     - 475 ps
+     - 396 ps
    * - ``clk_fab``
-     - 89 ps
-     - 66 ps
-     - 54 ps
+     - 94 ps
+     - 70 ps
+     - 57 ps
 
 The port budgets count from this mean arrival, not from the edge at the pin. The chip's clock tree should therefore treat each clock pin as a sink whose registers lie this insertion delay behind it, and balance that arrival against the chip's own registers on the lane, link and AHB-Lite paths. Both clock pins are constrained as driven by ``BUFx4_ASAP7_75t_L``.
 
@@ -216,15 +216,18 @@ The block's static drop per rail is limited by the specification, which shares t
      - Run
    * - Slice
      - 1.48%
-     - signoff-slice-05
-   * - Top
-     - 1.21%
-     - signoff-top-03
-   * - Block, the two added
-     - 2.69%
-     -
+     - signoff-slice-06
+   * - Top, its own cells
+     - 1.19%
+     - signoff-top-04
+   * - Top, with the slices' current at their feed points
+     - 1.90% (VDD), 2.80% (VSS)
+     - check-ir-blocks on route-top-09
+   * - Block, the slice's and the top's added
+     - 3.38% (VDD), 4.29% (VSS)
+     - 
 
-The workload run at TT draws 41.3 mW in the top's own cells (signoff-top-03) and 66.1 mW in each slice, of which 52.8 mW is in the memories (signoff-slice-05), about 438 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
+The workload run at TT draws 41.8 mW in the top's own cells (signoff-top-05) and 66.1 mW in each slice, of which 52.8 mW is in the memories (signoff-slice-06), about 438 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
 
 Routing and keep-outs
 ---------------------

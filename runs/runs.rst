@@ -281,3 +281,36 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0, 0 unrouted
      - 93,089 with slices
      - ``route-top-09.rst``
+   * - signoff-slice-06
+     - slice
+     - 24
+     - sign-off, SIGNOFF PASS (29 checks), the layout of signoff-slice-05
+     - +39.9 extracted
+     - 0
+     - +10.7 (FF)
+     - none
+     - 0
+     - 7,982
+     - ``signoff-slice-06.rst``
+   * - signoff-top-04
+     - top
+     - 24
+     - sign-off, 29 of 30 checks pass (levels fails: the slice's run not yet in place)
+     - +8.3 extracted
+     - 0
+     - +8.5 (FF)
+     - none
+     - 0 (deck and router)
+     - 13,550 in the top's own cells
+     - ``signoff-top-04.rst``
+   * - signoff-top-05
+     - top
+     - 24
+     - sign-off, 29 of 30 checks pass (ir fails with the slices' power)
+     - +8.3 extracted
+     - 0
+     - +8.5 (FF)
+     - none
+     - 0 (deck and router)
+     - 13,550 in the top's own cells
+     - ``signoff-top-05.rst``
