@@ -52,3 +52,5 @@ Own checks on route-top-09 (``make own-checks`` with signoff-slice-06 and signof
 - check-ir-blocks: FAIL, VDD 1.90% and VSS 2.80% on the top's grid (limit 1.5%), 3.38% and 4.29% with the slice's 1.48% (limit 3%)
 
 What-ifs with the stand-in on this layout, with layer resistances scaled in the analysis and no layout changed: the via stacks from M8 to the slices at a quarter of their resistance, 1.74% and 2.71%; M8 and M9 at half, 1.15% and 1.56%; M8 at 0.8 (its 2.0 um width limit) and M9 at an eighth, 0.92% and 1.49%. The straps of M8 and M9 carry most of the drop, and VSS is worst over slice 0's west straps, 25 um from the first VSS bump column at x = 39.2 um, where the first VDD column stands at 19.2 um.
+
+One layout trial followed, on a scratch build from the top's floorplan of this commit, with the top's grid alone changed (``pdn(upper_straps)`` M8 2.0 um wide, its width limit, and M9 4.8 um wide with its straps, and so the bump columns, 10 um further west: VDD at x = 10 um and VSS at 30 um). Its ECO ended at setup +6 ps and hold +7 ps on the flow's extraction, with port registers within 33 ps. check-ir-blocks passed at the limit: VDD 1.50% and VSS 1.16%, 2.98% and 2.64% with the slice's drop. The powers of 109,000 of its cells, mostly repair buffers named differently from this run's, were not in signoff-top-04's list, so the figure is low by their share. The trial was not kept and no sign-off judged it; a grid with margin, and its sign-off, are still to come.
