@@ -225,9 +225,11 @@ The die is written as a polygon (``initialize_floorplan -die_area`` with six cor
 Top power grid
 --------------
 
-The top's rails are M1 and M2, joined to M5 straps (0.312 um, 5.4 um pair pitch) in its own rows. These straps stop 0.5 um short of each slice (``pdn(block_halo)``), because a ``VSS`` strap that ended on slice 3's edge stood closer to the slice's own M5 than the spacing rule allows (route-top-07). M8 straps of 1.6 um run east to west on a 12 um pitch, ``VDD`` and ``VSS`` alternating every 6 um, with the ``VDD`` straps on the slices' feed rows (slice origin + 3 um + 12k). Stacked vias join them to every M5 strap of the top and of the slices that they cross. The stacks are three cuts tall, at a cut pitch of 0.114 um, so that they take few of the M6 tracks over the slices. M9 straps run north to south, ``VDD`` and ``VSS`` alternating every 20 um, and are the top's supply pins. The power-grid stage writes one feed point where each M9 strap crosses a bump row to ``build/mou_top/feed_points.toml`` in the format above. The positions of the straps and of the bump rows are given in the integration notes (Supply pins, Feed points).
+The top's rails are M1 and M2, joined to M5 straps (0.312 um, 5.4 um pair pitch) in its own rows. These straps stop 0.5 um short of each slice (``pdn(block_halo)``), because a ``VSS`` strap that ended on slice 3's edge stood closer to the slice's own M5 than the spacing rule allows (route-top-07). M8 straps of 1.8 um run east to west on a 12 um pitch, ``VDD`` and ``VSS`` alternating every 6 um, with the ``VDD`` straps on the slices' feed rows (slice origin + 3 um + 12k). Stacked vias join them to every M5 strap of the top and of the slices that they cross. The stacks are three cuts tall, at a cut pitch of 0.114 um, so that they take few of the M6 tracks over the slices. At 2.0 um the generator dropped the stacks of the first feed row on the slices' memory-column straps (36 places), so M8 stays at 1.8 um.
 
-Before the first sign-off of the top, one bump was estimated to carry about 6 mA, and the M9 strap between two bumps to drop about 8 mV, close to the top's 10.5 mV share. The measured drop is in the integration notes (Drop and power).
+M9 runs north to south in bump columns, ``VDD`` and ``VSS`` alternating every 20 um. Each column is a bundle of three 2.0 um straps, 1.2 um apart and 8.4 um across, and the straps are the top's supply pins. M8 and M9 are 0.4 ohm a square, and the deck allows no strap wider than 2.0 um on either, so a column takes three straps where one wide strap would be refused. The columns stand at x = 9.0 + 40k um (``VDD``) and 29.0 + 40k um (``VSS``), 10 um further west than on route-top-09, so that slice 0's west straps and slice 5's east straps each have a column of either rail within 18 um. A bump lands on a 10 um square pad over its column, which joins all three straps along 10 um (``pdn(bump_pad)``). The power-grid stage writes, for each bump site, points a strap width apart along each strap under the pad, which tile the pad's footprint, to ``build/mou_top/feed_points.toml`` in the format above. The positions of the straps and of the bump sites are given in the integration notes (Supply pins, Feed points).
+
+Before the first sign-off of the top, one bump was estimated to carry about 6 mA, and the M9 strap between two bumps to drop about 8 mV, close to the top's 10.5 mV share. Both were for the top's own cells. With the slices' current the single 1.6 um strap of each column, fed at one 1.6 um point, read 1.90% on ``VDD`` and 2.80% on ``VSS`` against the top's 1.5% share (check-ir-blocks on route-top-09), worst over slice 0's west straps, 27 um from the first ``VSS`` column. What-ifs on resistances pointed at the M8 and M9 straps rather than the via stacks. The bundles, the pads and the shifted columns are the fix. The measured drop is in the integration notes (Drop and power).
 
 Scan
 ----

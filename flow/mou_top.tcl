@@ -105,7 +105,17 @@ set pdn(memory_master) none
 set pdn(block_master) mou_slice
 set pdn(core_strap) {M5 0.312 0.096 5.4}
 set pdn(column_gap) 0
-set pdn(upper_straps) {{M8 1.6 12.0 feed} {M9 1.6 40.0 20.0}}
+# M8 and M9 are 0.4 ohm a square, and the deck allows no strap over 2.0 um on either. M8 keeps
+# the 12 um pitch of the slices' feed rows at 1.8 um: at 2.0 um the generator dropped the stacks
+# of the first feed row on the slices' memory-column straps (36 places). Under each bump column M9 is a
+# bundle of three 2.0 um straps 1.2 um apart, 8.4 um across, all under the bump's pad: a single
+# 1.6 um strap per column carried the bump's current along 20 um of thin metal, and the top's
+# drop with the slices' current was 1.90% (VDD) and 2.80% (VSS) against its 1.5% share
+# (route-top-09). The columns stand 10 um further west than on route-top-09, so that slice 0's
+# west straps and slice 5's east straps each have a column of either rail within 18 um; VSS's
+# first column had been 27 um from slice 0's west edge. check-ir-blocks read 0.81% and 0.86% on
+# route-top-10.
+set pdn(upper_straps) {{M8 1.8 12.0 feed} {M9 2.0 40.0 10.0 3 1.2}}
 # stacks down to M5 are three cuts tall, so that they take few of the M6 tracks over the slices
 set pdn(upper_connects) {{M5 M8 0.114 3} {M8 M9 0.114}}
 set pdn(block_connects) {{M5 M8 0.114 3}}
@@ -115,6 +125,9 @@ set pdn(block_connects) {{M5 M8 0.114 3}}
 set pdn(block_halo) 0.5
 set pdn(source_layer) M9
 set pdn(source_pitch) 40.0
+# Each bump lands on a 10 um square pad, which joins every M9 strap of its bundle along 10 um.
+# Bumps of the two rails stand 20 um apart along a row, which leaves 10 um between pads.
+set pdn(bump_pad) 10.0
 set pdn(source_offset,VDD) 20.0
 set pdn(source_offset,VSS) 20.0
 

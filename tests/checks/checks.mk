@@ -192,11 +192,13 @@ IR_SLICE_FEEDS ?= signoff/mou_slice.feed_points.toml
 IR_LEVEL_LIMIT_PCT ?= 1.5
 IR_ALL_LIMIT_PCT ?= 3
 IR_VOLTS ?= 0.7
+# each feed point is a square as wide as the M9 straps (2.0 um)
+IR_SOURCE_UM ?= 2.0
 slice_figure = $(shell python3 -c "import json; f = json.load(open('$(IR_SIGNOFF_SLICE)/report.json'))['figures']['$(1)']; print(f['value'] if isinstance(f, dict) else f)" 2>/dev/null)
 ir_blocks = env IR_DB=$(IR_TOP_DB) IR_BLOCK=mou_slice IR_BLOCK_FEEDS=$(1) IR_BLOCK_MW=$(2) IR_BLOCK_DROP_PCT=$(3) \
     IR_SOURCES=signoff/mou_top.feed_points.toml IR_POWERS=$(IR_SIGNOFF_TOP)/power/instances.tsv \
     IR_RC=$(PLATFORM_DIR)/setRC.tcl IR_VOLTS=$(IR_VOLTS) IR_LEVEL_LIMIT_PCT=$(IR_LEVEL_LIMIT_PCT) \
-    IR_ALL_LIMIT_PCT=$(IR_ALL_LIMIT_PCT) IR_SOURCE_UM=1.6 IR_OUT=$(4) $(ROUTER) tests/checks/ir_blocks.tcl
+    IR_ALL_LIMIT_PCT=$(IR_ALL_LIMIT_PCT) IR_SOURCE_UM=$(IR_SOURCE_UM) IR_OUT=$(4) $(ROUTER) tests/checks/ir_blocks.tcl
 
 check-ir-blocks:
 	@mkdir -p $(CHECK_DIR)/ir_blocks
