@@ -182,7 +182,7 @@ set scan(keep_enable_tree) 1
 set scan(enable_levels) 2
 
 # Sign-off read up to 0.40 ns of slew on the scan enable's leaf nets where the flow's own
-# extraction read 0.27 ns (route-top-10), so the ECO upsizes a kept buffer from 0.20 ns.
+# extraction read 0.27 ns (route-top-08, before this step), so the ECO upsizes a kept buffer from 0.20 ns.
 set eco(kept_slew) 200
 
 # Port registers of clk_core more than 30 ps early against the mean clock arrival at a corner, on
@@ -195,6 +195,15 @@ set eco(port_skew) {clk_core 30}
 # see: setup repaired to +10 ps read -5 ps once routed and extracted. A second round repairs on
 # the new extraction.
 set eco(rounds) 2
+
+# Flat timing across both levels counts the input budgets from the register nearest the mean
+# clock arrival of both levels' registers, which at FF lay about 8 ps before the top's own, and
+# the flow's extraction read hold on input paths about 6 ps better than sign-off's: the worst
+# input, 14.7 ps here, was +8.5 ps at sign-off and -0.15 ps flat (route-top-09). Endpoints of
+# inputs below 22 ps of hold get delay buffers while they keep 100 ps of setup; those below
+# 22 ps had 200 ps or more of setup. On route-top-10 the first ECO round put in 348.
+set eco(port_hold_margin) 22
+set eco(port_hold_setup) 100
 
 # test_mode reaches every slice and the reset synchronizers from the north-west corner
 set scan(spine_ports) {test_mode scan_en}

@@ -258,6 +258,46 @@ proc clock_means {clock corners} {
   return $means
 }
 
+# Delay buffers in front of each endpoint of an input port whose hold slack lies below
+# eco(port_hold_margin) ps, one at a time, while the endpoint keeps eco(port_hold_setup) ps of
+# setup slack. Returns the number of buffers.
+proc port_hold_repair {} {
+  global eco
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in $sources} continue
+    set port
+  }]
+  set added 0
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [inst_centre $inst] x y
+    for {set stage 0} {$stage < $eco(delay_stages)} {incr stage} {
+      if {[get_property $pin slack_min] >= $eco(port_hold_margin) ||
+          [get_property $pin slack_max] < $eco(port_hold_setup)} {
+        break
+      }
+      set name port_hold_$added
+      if {[catch {insert_buffer -buffer_cell [lindex $eco(delay_cells) 0] -load_pins [get_pins $pin_name] \
+          -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name} buffer]} {
+        break
+      }
+      [[block] findInst [get_full_name $buffer]] setDoNotTouch 1
+      incr added
+    }
+  }
+  return $added
+}
+
 proc repair_and_route {insts_before nets_before} {
   global eco flow route report_dir
   # Repair runs only where a check fails, because the sizer may otherwise resize cells all over
@@ -272,6 +312,9 @@ proc repair_and_route {insts_before nets_before} {
     if {[worst_slack -max] < $eco(setup_margin)} {
       repair_timing -setup -setup_margin $eco(setup_margin)
     }
+  }
+  if {[info exists eco(port_hold_margin)]} {
+    puts "eco: [port_hold_repair] delay buffers on input paths"
   }
 
   # only new and resized cells move
