@@ -180,7 +180,7 @@ The stage then:
 
 1. records the cell and place of every instance and the pins of every net;
 2. removes the fill and opens an incremental global route;
-3. sources the edits of ``ECO_EDITS``, when named, upsizes kept buffers whose loads see more than ``eco(kept_slew)``, balances the port registers against the mean clock arrival where ``eco(port_skew)`` is set (below), and then repairs design rules, setup with ``eco(setup_margin)`` and hold with ``eco(hold_margin)``, and setup again if hold repair took it below its margin. Setup and hold are repaired only where they fail, because the sizer may otherwise resize cells all over the block for area, and every net of a resized cell is routed again;
+3. sources the edits of ``ECO_EDITS``, when named, mends kept buffers whose loads see more than ``eco(kept_slew)`` (below), balances the port registers against the mean clock arrival where ``eco(port_skew)`` is set (below), and then repairs design rules, setup with ``eco(setup_margin)`` and hold with ``eco(hold_margin)``, and setup again if hold repair took it below its margin, and puts delay buffers on input paths below ``eco(port_hold_margin)`` where that is set (below). Setup and hold are repaired only where they fail, because the sizer may otherwise resize cells all over the block for area, and every net of a resized cell is routed again;
 4. locks every instance that kept its cell, legalizes, so that only new and resized cells move, and unlocks them again;
 5. removes the wires of every net whose pins changed or whose cells moved or changed, and closes the incremental global route;
 6. routes in detail as the route stage does, with a second call where violations are left, and writes ``eco_drc.rpt``;
@@ -190,6 +190,10 @@ The stage then:
 A round repairs on parasitics in which the wires that it adds are still unknown. At the top the port-register balance below is followed by some 4,800 hold buffers, and setup that the first round had repaired read -4 ps once routed and extracted; the second round (``eco(rounds)`` 2 at the top, 1 by default) brought it to +7 ps (route-top-09).
 
 Port registers. Sign-off holds every register on a port path within 5% of the period (47.6 ps) of the mean clock arrival at every corner. The tree is balanced on placement estimates, and the routes change its branches unevenly: on route-top-08 the west end of the top's tree came some 45 ps earlier against the rest than the estimate had it, and on route-top-09 a trunk net to the east half came 29 ps later, so that port registers lay from -81 to +35 ps off the mean. The flow's extraction reads these offsets within 7 ps of sign-off's, so they are mended here. ``eco(port_skew)`` names the clock and the limit (top: ``clk_core`` and 30 ps). The port registers are the edge-triggered registers in the fan-out of an input or the fan-in of an output, clock ports and hardened blocks aside. From the root down, the first subtree whose port registers lie more than the limit early at a corner, and whose range a delay can bring within the limit on both sides, gets up to ``eco(delay_stages)`` buffers in a row in front of it, each of the cell in ``eco(delay_cells)`` that brings the registers nearest the mean at both corners, counting the shift of the mean that the subtree's share of the registers makes. A subtree whose range is too wide is split into its children; a leaf that is still too wide is listed and left. Delaying whole subtrees keeps the paths among their registers as they were, where delaying each leaf on its own had added about 5,700 hold buffers (route-top-09, trials). Late registers are left, since only a later tree above them could help. A second pass with the new mean follows. ``eco.rpt`` lists each delay with the subtree's range before and after, and the port registers' range at both corners before, after, and on the extracted layout (``port_offsets_extracted_ps``).
+
+Kept buffers. The port buffers and the top's planned ``test_mode`` and scan enable trees are kept from repair, so the ECO mends their slews itself. A kept buffer whose loads see more than ``eco(kept_slew)`` at the slow corner on the flow's extraction takes a stronger buffer (BUFx12f, or BUFx16f above that). Where its loads lie on both sides of an empty band wider than ``eco(kept_gap)``, they are cut in two at the widest such band, each side of more than one load gets a buffer (``eco(kept_split_cell)``) at the middle of its loads, and each side is cut again below its buffer, so that the net's buffers follow the bands. Buffers on one level fed from the kept buffer left it a star of 394 um to eight loads, which the flow read at 226 ps (scratch build). The scan enable's clusters are cut by count at placement, and some took loads from both the lane band and the link band, across the slices: on route-top-10 a second-level net ran 430 um to 16 loads and leaf nets of 32 loads spanned 156 um, and sign-off read up to 0.37 ns of slew (limit 0.32 ns) behind a BUFx12f (signoff-top-06). Cutting the clusters at the gaps at placement was tried on a scratch build: it changed the clock tree so much that port registers came out up to 51 ps late after the ECO, so the nets are cut in the ECO instead. The stage's log lists each buffer that it upsized or split.
+
+Input hold. Flat timing across both levels counts the input budgets from the register nearest the mean clock arrival of both levels' registers. At FF that lay about 8 ps before the top's own reference, and the flow's extraction read hold on input paths about 6 ps better than sign-off's: the worst input, ``link_rsp_valid[0]``, read 14.7 ps in the flow, +8.5 ps at sign-off and -0.15 ps flat (route-top-09). Where ``eco(port_hold_margin)`` is set, each round ends its repair by putting delay buffers (the first of ``eco(delay_cells)``) in front of every endpoint of an input port whose hold slack lies below it, one at a time and kept from repair, while the endpoint keeps ``eco(port_hold_setup)`` of setup slack. The inputs below 22 ps had 200 ps or more of setup.
 
 ``eco.rpt`` gives the router's violations, the unrouted nets, the count of nets routed again, each round's routed slack, and the worst setup and hold slack before and after on the extracted layout. The stage streams ``8_eco.def`` to ``eco.gds`` as the finish stage does, with its messages in ``eco_gds.log``, and writes ``8_eco.spef``.
 
@@ -240,6 +244,12 @@ The repair margins of every stage are derived in the flow set-up manual (Stage m
    * - ``eco(delay_cells)``, ``eco(delay_stages)``
      - BUFx2 (RVT and LVT) to BUFx12, up to 3 in a row
      - One buffer in front of a tree buffer adds about 15 to 30 ps at SS and half to two thirds of that at FF; the west end of route-top-09 needed about 60 ps at SS.
+   * - ``eco(kept_slew)``, ``eco(kept_gap)``, ``eco(kept_split_cell)``
+     - 140 ps, 20 um and BUFx6f at the top; off in the slice
+     - Sign-off read 0.37 to 0.40 ns on kept nets where the flow's extraction read 0.18 to 0.28 ns (route-top-08, signoff-top-06), against a limit of 0.32 ns. A gap of 20 um is wider than the channels between the slices (11 um), and the slices part the lane band from the link band by some 150 um.
+   * - ``eco(port_hold_margin)``, ``eco(port_hold_setup)``
+     - 22 ps and 100 ps at the top; off in the slice
+     - The flow read input hold up to 15 ps better than flat timing (14.7 ps against -0.15 ps on route-top-09). The slice's inputs are held by its own hold margin of 10 ps.
    * - ``eco(rounds)``
      - 2 at the top, 1 in the slice
      - The ECO's repair does not see the wires of the buffers that it adds; after the port-register delays and their 4,839 hold buffers, setup repaired in the first round read -4 ps once routed (route-top-09).

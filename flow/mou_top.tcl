@@ -182,8 +182,16 @@ set scan(keep_enable_tree) 1
 set scan(enable_levels) 2
 
 # Sign-off read up to 0.40 ns of slew on the scan enable's leaf nets where the flow's own
-# extraction read 0.27 ns (route-top-08, before this step), so the ECO upsizes a kept buffer from 0.20 ns.
-set eco(kept_slew) 200
+# extraction read 0.27 ns (route-top-08, before this step), so the ECO mends a kept buffer from
+# 0.20 ns. On route-top-10 that was not enough: clusters cut by count had taken loads from both the
+# lane band and the link band, across the slices, so that a second-level net ran 430 um to 16
+# loads and leaf nets of 32 loads spanned 156 um. Sign-off read up to 0.37 ns (limit 0.32) behind
+# the ECO's BUFx12f, on nets where the flow read 0.18 to 0.28 ns (signoff-top-06). The ECO now
+# mends from 0.14 ns, and a kept net whose loads lie on both sides of an empty band wider than
+# 20 um gets a buffer for each side.
+set eco(kept_slew) 140
+set eco(kept_gap) 20
+set eco(kept_split_cell) BUFx6f_ASAP7_75t_L
 
 # Port registers of clk_core more than 30 ps early against the mean clock arrival at a corner, on
 # the flow's extraction, get a delay in front of their subtree of the tree in the ECO. Sign-off

@@ -298,6 +298,74 @@ proc port_hold_repair {} {
   return $added
 }
 
+# Cuts items {x y ...} in two at their widest empty band, along either axis, where that is wider
+# than gap; otherwise returns them whole.
+proc cut_at_band {items gap} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set best [list 0 0 {}]
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $items]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set width [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$width > [lindex $best 0]} {
+        set best [list $width $i $sorted]
+      }
+    }
+  }
+  lassign $best width cut sorted
+  if {$width <= $gap} {
+    return [list $items]
+  }
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+# Gives the loads {x y pin} of a kept net a tree that follows their empty bands: each side of the
+# widest band wider than gap gets a buffer at the middle of its loads, and each side is cut again
+# below its buffer. A side of one load is left on the net. Returns the number of buffers.
+proc split_kept_loads {items gap} {
+  global eco kept_splits
+  set parts [cut_at_band $items $gap]
+  if {[llength $parts] == 1} {
+    return 0
+  }
+  set added 0
+  foreach part $parts {
+    if {[llength $part] == 1} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 0}]] / double([llength $part])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / double([llength $part])}]
+    set pins [get_pins [lmap item $part {lindex $item 2}]]
+    set net [[block] findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
+    # the kept net and kept loads (the next level of a tree) are out of reach while it goes in
+    set held [list $net]
+    foreach pin $pins {
+      set load_inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[$load_inst isDoNotTouch]} {
+        lappend held $load_inst
+      }
+    }
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+    set name kept_split_$kept_splits
+    incr kept_splits
+    set buffer [insert_buffer -buffer_cell $eco(kept_split_cell) -load_pins $pins \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
+    foreach object $held {
+      $object setDoNotTouch 1
+    }
+    set split_inst [[block] findInst [get_full_name $buffer]]
+    $split_inst setDoNotTouch 1
+    [[$split_inst findITerm Y] getNet] setDoNotTouch 1
+    incr added
+    incr added [split_kept_loads $part $gap]
+  }
+  return $added
+}
+
 proc repair_and_route {insts_before nets_before} {
   global eco flow route report_dir
   # Repair runs only where a check fails, because the sizer may otherwise resize cells all over
@@ -432,26 +500,42 @@ if {[info exists ::env(ECO_EDITS)]} {
   source $::env(ECO_EDITS)
 }
 # Kept buffers (port buffers and the planned test trees) are out of repair's reach. One whose
-# loads see more than eco(kept_slew) ps at the slow corner takes a stronger buffer here.
+# loads see more than eco(kept_slew) ps at the slow corner takes a stronger buffer here, and where
+# its loads lie on both sides of an empty band wider than eco(kept_gap) um, they get a tree of
+# eco(kept_split_cell) that follows the bands (split_kept_loads).
 set upsized {}
+set kept_splits 0
 if {[info exists eco(kept_slew)] && $eco(kept_slew) > 0} {
+  set kept_gap [expr {[info exists eco(kept_gap)] ? round($eco(kept_gap) * [[block] getDbUnitsPerMicron]) : 0}]
   foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![$inst isDoNotTouch] || ![regexp {^BUFx(\d+)} $master -> drive]} {
       continue
     }
+    # the clock trees' kept buffers (the slices' trimmed leaf buffers) are the tree's own
+    if {[[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
     set output [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/Y]
     set worst 0
+    set items {}
     foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
       set worst [expr {max($worst, [get_property $load slew_max])}]
+      set load_inst [[block] findInst [get_full_name [get_cells -of_objects $load]]]
+      lappend items [list {*}[inst_centre $load_inst] [get_full_name $load]]
     }
-    if {$worst > $eco(kept_slew)} {
-      set stronger [expr {$drive >= 12 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-      $inst setDoNotTouch 0
-      $inst swapMaster [[ord::get_db] findMaster $stronger]
-      $inst setDoNotTouch 1
-      lappend upsized "[$inst getName] $master $stronger [format %.0f $worst]"
+    if {$worst <= $eco(kept_slew)} {
+      continue
     }
+    set split 0
+    if {$kept_gap > 0} {
+      set split [split_kept_loads $items $kept_gap]
+    }
+    set stronger [expr {$drive >= 12 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    $inst setDoNotTouch 1
+    lappend upsized "[$inst getName] $master $stronger [format %.0f $worst][expr {$split ? ", $split buffers below it" : ""}]"
   }
 }
 puts "eco: [llength $upsized] kept buffers upsized"
