@@ -196,12 +196,12 @@ Power
 Supply pins
 ~~~~~~~~~~~
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.6 um wide, which run north to south at x = 19.2 + 20k um (centres). ``VDD`` takes the straps at x = 19.2 + 40k um (15 straps) and ``VSS`` those at x = 39.2 + 40k um (14 straps). Under the notch the straps end at y = 227.960 um, and over the west arm they run on to about y = 329.5 um. The M8 grid below them and the straps of the slices are described in the floorplan manual (Top power grid).
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to south in bump columns of three 2.0 um straps each, 1.2 um apart (strap centres at the column's centre and 3.2 um to either side). The ``VDD`` columns stand at x = 9.0 + 40k um and the ``VSS`` columns at x = 29.0 + 40k um (column centres, 15 columns each). Under the notch the straps end at y = 227.960 um, and over the west arm they run on to about y = 329.5 um. The M8 grid below them and the straps of the slices are described in the floorplan manual (Top power grid).
 
 Feed points
 ~~~~~~~~~~~
 
-The block is fed at bump sites on rows at y = 20 + 40k um. A feed point is placed wherever an M9 strap crosses a bump row, so along each row ``VDD`` and ``VSS`` sites alternate every 20 um. The power grid stage writes these points to ``build/mou_top/feed_points.toml``, and sign-off compares that file with the committed copy ``signoff/mou_top.feed_points.toml``, which lists 96 ``VDD`` and 88 ``VSS`` points. The chip's bumps must stand on these sites, because the drop figures below assume ideal supplies at exactly these points.
+The block is fed at bump sites on rows at y = 20 + 40k um, one where each column crosses a row, so along each row ``VDD`` and ``VSS`` sites alternate every 20 um; there are 96 sites a rail. Each bump is taken to land on a 10 um square pad centred on its site, which joins all three straps of the column along 10 um. The power grid stage writes, for each site, five points 2 um apart along each strap under the pad to ``build/mou_top/feed_points.toml``, and sign-off compares that file with the committed copy ``signoff/mou_top.feed_points.toml``, which lists 1,440 ``VDD`` and 1,420 ``VSS`` points (over the west arm, two ``VSS`` sites beside the notch's west edge reach one strap of their column). The chip's bumps must stand on these sites with pads at least this large, because the drop figures below assume ideal supplies over exactly these pads.
 
 Drop and power
 ~~~~~~~~~~~~~~

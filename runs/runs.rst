@@ -314,3 +314,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 13,550 in the top's own cells
      - ``signoff-top-05.rst``
+   * - route-top-10
+     - top
+     - 24
+     - ECO (``8_eco``), top grid of M9 bundles, input hold margin
+     - +4 extracted
+     - 0
+     - +8 (FF)
+     - none
+     - 0, 0 unrouted
+     - 14,408 in the top's own cells (signoff-top-06)
+     - ``route-top-10.rst``
+   * - signoff-top-06
+     - top
+     - 24
+     - sign-off, 28 of 31 checks pass (electrical and record fail, ir open)
+     - +5.6 extracted
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 (deck and router)
+     - 14,408 in the top's own cells
+     - ``signoff-top-06.rst``
