@@ -217,17 +217,17 @@ The block's static drop per rail is limited by the specification, which shares t
    * - Slice
      - 1.48%
      - signoff-slice-06
-   * - Top, its own cells
-     - 1.19%
-     - signoff-top-04
    * - Top, with the slices' current at their feed points
-     - 1.90% (VDD), 2.80% (VSS)
-     - check-ir-blocks on route-top-09
+     - 0.83% (VDD), 0.86% (VSS)
+     - check-ir-blocks on route-top-11, with signoff-top-07's powers
    * - Block, the slice's and the top's added
-     - 3.38% (VDD), 4.29% (VSS)
-     - 
+     - 2.29% (VDD), 2.34% (VSS)
+     - the two rows above
+   * - Top, in sign-off, with each slice's current at one node in its middle
+     - 4.71% (VDD), 5.72% (VSS)
+     - signoff-top-07 (open as a fault of the tool's model, ``signoff/pending``)
 
-The workload run at TT draws 41.8 mW in the top's own cells (signoff-top-05) and 66.1 mW in each slice, of which 52.8 mW is in the memories (signoff-slice-06), about 438 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
+The workload run at TT draws 43.0 mW in the top's own cells (signoff-top-07) and 66.1 mW in each slice, of which 52.8 mW is in the memories (signoff-slice-06), 439.6 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
 
 Routing and keep-outs
 ---------------------

@@ -336,3 +336,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 14,408 in the top's own cells
      - ``signoff-top-06.rst``
+   * - route-top-11
+     - top
+     - 24
+     - ECO (``8_eco``), buffer trees on the scan enable's long kept nets
+     - +4 extracted
+     - 0
+     - +8 (FF)
+     - none
+     - 0, 0 unrouted
+     - 14,413 in the top's own cells (signoff-top-07)
+     - ``route-top-11.rst``
+   * - signoff-top-07
+     - top
+     - 24
+     - sign-off, 29 of 31 checks pass (record fails on release 1.1's figures, ir open as a fault of the tool)
+     - +5.6 extracted
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 (deck and router)
+     - 14,413 in the top's own cells
+     - ``signoff-top-07.rst``
