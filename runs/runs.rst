@@ -358,3 +358,14 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 14,413 in the top's own cells
      - ``signoff-top-07.rst``
+   * - signoff-top-08
+     - top
+     - 24
+     - sign-off, SIGNOFF OPEN (30 checks pass, ir open as a fault of the tool), the layout of signoff-top-07
+     - +5.6 extracted
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 (deck and router)
+     - 14,413 in the top's own cells
+     - ``signoff-top-08.rst``
