@@ -74,7 +74,7 @@ Cycles are counted at the ports of ``mou_top``, with the top's edge registers in
    * - 6
      - ``lane_rsp_valid`` at the port
 
-The path from a return in one slice to a dependent spanning-class operation in another slice, through the top's two merge stages, is tabulated in the specification (Latency). An entry lives from allocation (cycle 2) until its response is picked (cycle 3 of the return path). With the cache answering 16 cycles after ``link_req_valid`` at the port, the entry lifetime is 25 cycles when nothing waits. The specification sizes the table for 28 cycles (Entry lifetime), which counts the unit's upper bounds up to the response at the lane port.
+The path from a return in one slice to a dependent spanning-class operation in another slice, through the top's two merge stages, is tabulated in the specification (Latency). An entry is held from allocation (cycle 2) until its response is picked (cycle 3 of the return path). Its quarter registers it as the free entry in cycle 4, and it can be allocated again in cycle 5. With the cache answering ``L`` cycles after ``link_req_valid`` at the port, the round trip of an entry is therefore ``L + 10`` cycles when nothing waits, 28 with the testbench's cache model (specification, Round trip).
 
 Ingress
 -------

@@ -154,15 +154,33 @@ The cross-slice path takes 10 cycles, which is the requirement. The merge networ
 
 The spanning-class bound of 10 cycles follows from the same stages. An operation accepted in cycle ``t`` reaches its slice in ``t+1``. The other slices publish a frontier past its stamp in ``t+2`` at the latest, which takes the place of cycle 2 above, so the request is at the port by ``t+10``. Both cross-slice bounds are therefore met with no cycle to spare.
 
-Entry lifetime
-~~~~~~~~~~~~~~
+Round trip
+~~~~~~~~~~
 
-An ordering-table entry is allocated when its operation reaches the slice, one cycle after port acceptance at the earliest, and is held until the response is accepted at the lane port. The unit's own part of that lifetime is at most 12 cycles: 6 from allocation to ``link_req_valid`` (7 from acceptance, less the cycle to reach the slice) and 6 from ``link_rsp_valid`` to ``lane_rsp_valid``. The testbench's cache model answers 16 cycles after the request is at the port, which gives the lifetime of 28 cycles for which the table is sized. The model returns the credit with its answer.
+The round trip is the number of cycles that an operation holds its ordering-table entry, from the cycle in which the entry is allocated to the first cycle in which the entry can be allocated again, counted when no operation waits for another. It is the figure against which the table is sized (Throughput). The entry is allocated two cycles after port acceptance and freed when its response is picked from the return buffer, so the round trip is the unit's own 10 cycles plus the bank's answer time ``L`` from ``link_req_valid`` to ``link_rsp_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Allocation to ``link_req_valid``. The request is at the port 7 cycles after acceptance (Latency), and the entry is allocated in cycle 2.
+     - 5
+   * - ``link_req_valid`` to ``link_rsp_valid``, the bank
+     - ``L``
+   * - ``link_rsp_valid`` to the next allocation of the entry. The response is at the lane port in cycle 6 (Latency), and the entry is allocated again one cycle earlier: return checks in cycle 1, completion in 2, the response pick that frees the entry in 3, the free entry offered by its quarter in 4, allocation in 5.
+     - 5
+   * - Round trip
+     - ``L + 10``
+
+The testbench's cache model answers 18 cycles after the request is at the port, which gives the round trip of 28 cycles. It returns the credit with its answer, which is the latest that Credits and slots allows.
+
+At the ports the round trip is the time from ``link_req_valid`` of an operation to the transfer of its response at the lane port, ``L + 6`` when nothing waits, plus 4 cycles: the 5 cycles from allocation to release, less the cycle by which the response at the lane port trails the next allocation of the entry. The time from lane acceptance is not used, because it includes the wait for a free entry in the lane buffer while the table is full. The workload run reports the mean of this figure over its measurement window and fails when it is below 28.
 
 Throughput
 ~~~~~~~~~~
 
-A slice releases at most two operations per cycle, one per link, and only with a credit in hand, so a released request never stalls. With each entry held for 28 cycles, a slice of ``OT_ENTRIES`` entries sustains ``OT_ENTRIES/28`` operations per cycle, and two per cycle needs 56 entries.
+A slice releases at most two operations per cycle, one per link, and only with a credit in hand, so a released request never stalls. With each entry held for the 28-cycle round trip, a slice of ``OT_ENTRIES`` entries sustains ``OT_ENTRIES/28`` operations per cycle, and two per cycle needs 56 entries.
 
 .. list-table::
    :header-rows: 1
@@ -180,14 +198,16 @@ A slice releases at most two operations per cycle, one per link, and only with a
 
 Between 24 and 56 the rate is ``OT_ENTRIES/28``. ``OT_ENTRIES`` is fixed after the first synthesis of the slice, within 24 to 80, to bring the slice nearest 40,000 cells.
 
-Two per cycle also needs at least two local classes ready and operations on both links. A release in cycle ``t`` drops the entry from every dependency row from the decision in ``t+1`` on, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. The throughput workload therefore uses several local classes spread over both links.
+These rates hold for traffic in which every class is local, each lane uses classes that no other lane of its slice uses, and the consecutive operations of each lane alternate between the two links (address bit 6), with ``lane_rsp_ready`` high and credits returned within the bound of Credits and slots. A release in cycle ``t`` drops the entry from every dependency row from the decision in ``t+1`` on, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. Two per cycle therefore needs at least two local classes ready with operations for both links. The throughput workload is such traffic. Each lane cycles through four classes of its own, lane ``i`` of a slice through classes ``i``, ``i+4``, ``i+8`` and ``i+12``, and alternates its links, and every fourth operation is a store.
 
-Spanning classes are rated separately. A spanning-class operation whose next older operation of the class lies in another slice waits for that operation's return and then for the 10-cycle cross-slice path. A spanning class used in turn by lanes of two slices therefore moves one operation per ``L + 10`` cycles, where ``L`` is the bank's time from ``link_req_valid`` to ``link_rsp_valid`` (26 cycles with the testbench's cache model, whose ``L`` is 16). Operations of a spanning class that follow each other in one slice issue at one per cycle once the first has cleared.
+With the link taken from random addresses, the rate is lower even with enough entries. With ``k`` local classes ready, at most ``2 - 1/k`` operations per cycle are released (1.5 with two classes, 1.94 with sixteen), because in a cycle in which the ready classes all want one link only one operation leaves. The random run measures the rate with random addresses over all sixteen classes and reports it. No target applies to it, and below 56 entries the table limits it first.
+
+Spanning classes are rated separately. A spanning-class operation whose next older operation of the class lies in another slice waits for that operation's return and then for the 10-cycle cross-slice path. A spanning class used in turn by lanes of two slices therefore moves one operation per ``L + 10`` cycles, where ``L`` is the bank's time from ``link_req_valid`` to ``link_rsp_valid`` (28 cycles with the testbench's cache model, whose ``L`` is 18). Operations of a spanning class that follow each other in one slice issue at one per cycle once the first has cleared.
 
 Credits and slots
 ~~~~~~~~~~~~~~~~~
 
-Each link has 24 request credits after reset. A link runs at one request per cycle only if the 24 credits cover the credit loop, which is the bank's time from taking a request to returning its credit plus the unit's time from a credit at ``link_req_credit`` to the request that it allows at ``link_req_valid``. The unit's part is at most 6 cycles, so the bank must return every credit within 18 cycles of taking the request. The testbench's cache model returns it after 16, a loop of 22 cycles.
+Each link has 24 request credits after reset. A link runs at one request per cycle only if the 24 credits cover the credit loop, which is the bank's time from taking a request to returning its credit plus the unit's time from a credit at ``link_req_credit`` to the request that it allows at ``link_req_valid``. The unit's part is at most 6 cycles, so the bank must return every credit within 18 cycles of taking the request. The testbench's cache model returns it with its answer after 18 cycles, a loop of exactly 24 cycles.
 
 Each link has 64 request-queue slots and 64 return-buffer words, indexed by slot. A slot is held from allocation until its response has been read from the return buffer, so a link holds at most 64 operations. With more than 64 entries and every operation on one link, allocation waits for a free slot.
 

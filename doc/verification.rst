@@ -20,7 +20,7 @@ Structure
    * - Array model
      - Offers operations on the 24 lanes, from a queue of directed operations or from a generator per lane (workload mix, one class, fixed class and link, or random classes and addresses from a small pool so that addresses collide). An offer is held until it is accepted, and idle payloads are random. A lane issues only while its operations in flight are below its room, and each lane drives ``lane_rsp_ready`` from its own pattern (a ready percentage, a longest stall and a hold until a given cycle), so it never waits for another lane.
    * - Cache model
-     - One bank per link. It applies stores with their strobes to a shared memory, serves requests in order or shuffled, answers after 16 cycles plus an optional random delay, and returns the credit with the answer or a set number of cycles after the request. A return can be held, and credits can be withheld or sent in excess. It can corrupt a return in each of the ways of the interface manual, Errors, on request or at random (non-fatal kinds only), and can send a return a second time in the next cycle. It is reset with the core and sends nothing until the fourth edge after the core reset ends.
+     - One bank per link. It applies stores with their strobes to a shared memory, serves requests in order or shuffled, answers 18 cycles after ``link_req_valid`` plus an optional random delay, which makes the round trip of the specification 28 cycles, and returns the credit with the answer or a set number of cycles after the request. A return can be held, and credits can be withheld or sent in excess. It can corrupt a return in each of the ways of the interface manual, Errors, on request or at random (non-fatal kinds only), and can send a return a second time in the next cycle. It is reset with the core and sends nothing until the fourth edge after the core reset ends.
    * - AHB-Lite master
      - One transfer at a time, with size, address and transfer type under test control, and a second slave on the bus that can hold ``ahb_hready`` low. Each access records its wait states and response, and whether it fell in the window around a fabric reset in which it is ignored.
    * - Reference model
@@ -78,11 +78,11 @@ Every run starts from both resets and the reset masks. The figures are from sign
      - Content
      - Figures
    * - ``workload``
-     - Registers after reset. Every lane issues the workload mix (four classes per slice, both links, one store in four) and the rate is measured over 2,000 cycles after 400. Every slice then holds as many operations as ``ID`` gives entries, with every return held, and all of them must be released.
-     - 924 operations per 1,000 cycles per slice (target 857 at 24 entries), lowest slice 924
+     - Registers after reset. Every lane issues the workload mix (four classes of its own, links alternating, one store in four) and the rate is measured over 2,000 cycles after 400, together with the round trip: the mean time from ``link_req_valid`` to the response at the lane port plus the 4 cycles of the specification, Round trip. The run fails when the rate is below 0.99 of the target or the round trip below 28 cycles. Every slice then holds as many operations as ``ID`` gives entries, with every return held, and all of them must be released.
+     - 852 operations per 1,000 cycles per slice (target 0.99 x 857 = 849 at 24 entries), lowest slice 852, round trip 28.00 cycles
    * - ``cross_latency``
      - Uncontended local and spanning latency on six lanes, return in one slice to the dependent request in ten slice pairs, a spanning class used in turn by two slices, the spanning latency of every slice and class from both parities of the acceptance time, the same for six operations accepted together, a spanning class used by each slice alone while the others run their own, twenty entries of a spanning class clearing behind an operation held in the next slice (every slice and class), four spanning classes clearing together in one slice, and spanning entries clearing in order behind a held operation of another slice.
-     - Cross-slice 10 cycles, spanning release 10 cycles (also when accepted together), spanning pair 39 per 1,000 cycles, spanning class alone in each slice 927 per 1,000 cycles, 20 entries cleared in 20 cycles
+     - Cross-slice 10 cycles, spanning release 10 cycles (also when accepted together), spanning pair 36 per 1,000 cycles (one per 28 cycles is 35.7), spanning class alone in each slice 860 per 1,000 cycles, 20 entries cleared in 20 cycles
    * - ``reset_core``
      - Minimum core reset at a random phase in mid-traffic, with operations offered through it that must be accepted in the first open cycle, a long core reset with registers written and read throughout it, a minimum core reset in every other cycle of a configuration transfer, and core and fabric resets with ``test_mode`` high. Each step ends with a drain and an exact check of the masks in force.
      -
@@ -102,14 +102,14 @@ Every run starts from both resets and the reset masks. The figures are from sign
      - One link starved of credits with a class-3 store at its head and a class-0 load held by the bank, while other lanes offer traffic, past 2^15 cycles. Same-address class-3 stores from slices 0 and 1 every cycle until the lanes close. Then one held load for each class in each half of the row, accepted eight open cycles apart, each of which must close the lanes by itself.
      - Lanes closed at a lag of 16,386 open cycles
    * - ``review_cases``
-     - Bursts of four same-link operations behind a blocked head in every slice, one class alone at one per cycle, response stalls with a lane holding back a spanning class for 600 cycles, a core reset during a transfer with a write in it, and a flipped slot bit followed by a write and a core reset. Then, with every class spanning, the oldest entry of each class completes in every slice while a younger one stays open, with one older operation on link 0, one on link 1, or one on each link returning in one cycle. Last, two spanning classes of one slice clear ten entries each, for every pair of neighbouring classes.
-     - One class 924 per 1,000 cycles per slice
+     - Bursts of four same-link operations behind a blocked head in every slice, one class alone at one per cycle, response stalls with a lane holding back a spanning class for 600 cycles, a core reset during a transfer with a write in it, and a flipped slot bit followed by a write and a core reset. Then, with every class spanning, the oldest entry of each class completes in every slice while a younger one stays open, with one older operation on link 0, one on link 1, or one on each link returning in one cycle. Then two spanning classes of one slice clear ten entries each, for every pair of neighbouring classes. Last, from an empty table in each round, a spanning operation held back by the cross-slice rule is placed in each table entry in turn, and every other entry is filled with class-7 operations that wait for that entry alone (``CLASS_ORDER[7]`` holds only the two spanning classes). None may go out before it.
+     - One class 856 per 1,000 cycles per slice
    * - ``stalls``
      - A different response pattern and room on every lane with shuffled bank answers and random non-fatal corruption of 30% of returns, then credits returned 18 cycles after each request under the workload mix.
-     - 925 per 1,000 cycles per slice with credits after 18 cycles
+     - 858 per 1,000 cycles per slice with credits after 18 cycles
    * - ``random``
-     - Random masks, traffic, stalls, bank order, credit policy, writes, corruptions and resets of either domain (seed 1).
-     -
+     - First every lane issues operations of random classes to random addresses, so that address bit 6 picks the link at random, and the rate is measured over 1,000 cycles after 400 with no target. Then random masks, traffic, stalls, bank order, credit policy, writes, corruptions and resets of either domain (seed 1).
+     - 860 per 1,000 cycles per slice with random links
    * - ``case_regression``
      - The counterexamples of the protocol models (see below), and the fifth open class-5 response of lane 3 in every slice, allocated through the third port and returned ahead of the four older ones.
      - One class on one link 1,000 requests per 1,000 cycles
@@ -271,6 +271,8 @@ Each level has a draw of its own. At the slice level a mutant is placed in ``mou
      - ``review_cases``, spanning heads with the older operation on link 0
 
 Each case passes on the RTL and fails with its mutant switched on.
+
+With the testbench of release 1.3, whose cache model answers after 18 cycles and whose random run starts with a measured phase, the slice draw's mutant 11 survived in a bench, mutant and coverage run of sign-off (``--only bench,mutants,coverage``) on the RTL of ``9a68f2a``. It was caught before by the random run alone. It drops bit 12 of one entry's dependency row, so that entry no longer waits for an older operation in entry 12 that is not released. The blocked-entry case of ``review_cases`` now places a held-back operation in every entry with every other entry depending on it alone. Built with sign-off's mutated netlist, ``review_cases`` passes with no mutant and fails with mutant 11 switched on (rule 1, in slices 2 to 5 in the round for entry 12, and in slices 0 and 1 in the round for entry 8, where their quarter 0 runs one group late).
 
 The other survivors change nothing that the interface manual defines.
 

@@ -254,6 +254,8 @@ package mou_ref_pkg;
     int completions;
     int responses;
     int trace_serial;
+    longint release_to_response_total;
+    longint release_to_response_count;
 
     function new();
       cycle = 0;
@@ -563,6 +565,10 @@ package mou_ref_pkg;
       end
       awaiting_response[l][c_found].remove(position);
       op.response_cycle = cycle;
+      if (op.release_cycle >= 0) begin
+        release_to_response_total += cycle - op.release_cycle;
+        release_to_response_count++;
+      end
       if (op.serial == trace_serial) $display("trace cycle %0d: response for %s", cycle, op.text());
       live--;
       responses++;

@@ -103,6 +103,10 @@ module mou_tb;
   localparam int CREDIT_WITH_ANSWER = 0;
   localparam int CREDIT_LAG = 1;
 
+  // cache answer time of a 28-cycle round trip, and the entry's cycles outside release to response
+  localparam int BANK_ANSWER_CYCLES = 18;
+  localparam int ROUND_TRIP_OFFSET = 4;
+
   // return corruptions, code * 100 + bit
   localparam int INJECT_DATA_BIT = 1;
   localparam int INJECT_DATA_PARITY = 2;
@@ -992,7 +996,7 @@ module mou_tb;
       credit_mode[k] = CREDIT_WITH_ANSWER;
       credit_withhold[k] = 0;
     end
-    bank_latency = 16;
+    bank_latency = BANK_ANSWER_CYCLES;
     bank_extra_max = 0;
     bank_shuffle = 0;
     credit_lag = 18;

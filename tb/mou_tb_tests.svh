@@ -82,6 +82,9 @@
     real rate;
     real lowest;
     real start_ns;
+    real round_trip;
+    longint total;
+    longint count;
     expect_status(BIT_IDLE, STATUS_ALL & ~BIT_IDLE, "after reset");
     check_registers("after reset");
 
@@ -89,12 +92,20 @@
     step(400);
     expect_status(0, BIT_IDLE | BIT_PENDING | BIT_CORE_RESET | BIT_AGE_HOLD | BITS_FATAL, "under load");
     start_ns = $realtime;
+    total = model.release_to_response_total;
+    count = model.release_to_response_count;
     measure(2000, rate, lowest);
+    total = model.release_to_response_total - total;
+    count = model.release_to_response_count - count;
+    round_trip = count > 0 ? real'(total) / count + ROUND_TRIP_OFFSET : 0.0;
     $display("FIGURE steady_start_ns %0d", int'(start_ns));
     $display("FIGURE steady_end_ns %0d", int'($realtime));
     $display("FIGURE ot_entries %0d", ot_entries);
     $display("FIGURE ops_per_kcycle_per_slice %0d", int'(rate));
     $display("FIGURE lowest_slice_ops_per_kcycle %0d", int'(lowest));
+    $display("FIGURE round_trip_cycles %0.2f", round_trip);
+    if (round_trip < 28.0)
+      fail($sformatf("workload: round trip of %0.2f cycles, specified 28", round_trip));
     if (rate < 0.99 * target_rate())
       fail($sformatf("workload: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
 
@@ -987,6 +998,62 @@
       foreach (lower[round]) span_pair_round(lower[round], $sformatf("spanning pairs, round %0d", round));
     end
     probe_span("after the spanning heads and pairs");
+
+    // a blocked operation in each table entry in turn, with the rest of the table behind it
+    set_config(config_of(16'h0060, 7, 16'h0060), "classes 5 and 6 spanning, class 7 behind them");
+    for (int entry = 0; entry < ot_entries; entry++) blocked_entry_round(entry);
+    set_config(config_of(16'h0000, -1, 0), "reset values");
+    probe_row(7, "after the blocked entries");
+  endtask
+
+  // From an empty table, lane q of group g takes entry 4g + q, so the spanning operation of lane
+  // entry % 4 in group entry / 4 lands in the chosen entry. It is of class 5 in slice 0 and class 6
+  // elsewhere, and a held, released operation of the other class in slice 1 or 0 keeps it in. Those
+  // two are allocated first, into entry 0, so in slices 0 and 1 quarter 0 runs one group later.
+  // Class 7 waits only for older operations of classes 5 and 6 that are not released, so each
+  // class-7 operation depends on the blocked entry alone, and together they fill the other entries.
+  task automatic blocked_entry_round(int entry);
+    string label = $sformatf("blocked operation in entry %0d", entry);
+    int group = entry / 4;
+    int quarter = entry % 4;
+    mou_op blockers [2];
+    mou_op fillers [$];
+    fresh_table(label);
+
+    blockers[0] = make_op(0, 0, line_address(0), 6);
+    blockers[1] = make_op(4, 0, line_address(0), 5);
+    foreach (blockers[s]) begin
+      blockers[s].hold = 1;
+      lane_queue[4 * s].push(blockers[s]);
+    end
+    wait_accepted(0, LANES - 1, 20, label);
+    step(8);
+
+    for (int g = 0; g <= group; g++) begin
+      for (int l = 0; l < LANES; l++) begin
+        mou_op op;
+        if (g == group && l % 4 == quarter) op = make_op(l, 0, line_address(1), l < 4 ? 5 : 6);
+        else begin
+          op = make_op(l, g % 2, line_address(l % 2), 8);
+          op.hold = 1;
+          fillers.push_back(op);
+        end
+        lane_queue[l].push(op);
+      end
+      step(3);
+    end
+    wait_accepted(0, LANES - 1, 50, label);
+    step(8);
+    foreach (fillers[i]) fillers[i].hold = 0;
+    step(40);
+
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < (ot_entries + 3) / 4; i++) lane_queue[l].push(make_op(l, i % 2, line_address((l + i) % 2), 7));
+    step(60);
+    wait_quiet(label);
+    void'(model.check_stuck(label));
+    foreach (blockers[s]) blockers[s].hold = 0;
+    drain(800, label);
   endtask
 
   // Class c's older operations are accepted in slice (c + rotation) mod 6 on lane c / 6 of the
@@ -1206,7 +1273,7 @@
         fail($sformatf("one class on one link: %0.1f requests per 1000 cycles, specified one per cycle", lowest));
     end
     drain(400, "allocation in a release cycle");
-    bank_latency = 16;
+    bank_latency = BANK_ANSWER_CYCLES;
     for (int l = 0; l < LANES; l++) lane_link[l] = -1;
 
     // array obligation: lane 0 holds its responses while slice 0 is full of completed class-0 operations
@@ -1278,7 +1345,17 @@
   endtask
 
   task automatic test_random();
+    real rate;
+    real lowest;
     mou_config values = new();
+
+    // links taken from random addresses, every class local
+    random_traffic(100, 16'hffff);
+    step(400);
+    measure(1000, rate, lowest);
+    $display("FIGURE random_ops_per_kcycle_per_slice %0d", int'(rate));
+    drain(600, "random addresses");
+
     for (int c = 0; c < CLASSES; c++) if (chance(40)) values.order[c] |= random32()[15:0] & random32()[15:0];
     values.span = random32()[15:0] & random32()[15:0];
     set_config(values, "random masks");
