@@ -3,8 +3,9 @@ set cts(small_clock) 10
 set cts(small_clock_buffer) BUFx4_ASAP7_75t_L
 set cts(block_clock) clk_core
 
-# The tree may spend at most 25 ps of skew. Placement repair counted on that much at the worst
-# pairs, and port registers must sit within 30 ps of the mean arrival for the port budgets.
+# The tree may spend at most 25 ps of skew, since placement repair counted on that much at the
+# worst pairs. Port registers must sit within 47.6 ps (5% of the period) of the mean arrival, which
+# holds on placement estimates only, so the ECO mends them on the routed top (eco(port_skew)).
 set cts(max_skew) 25
 
 # Register clock pins may see at most 60 ps of slew at the typical corner. The tree is built for
