@@ -25,6 +25,8 @@ LAYER_RC_SOURCE ?= $(firstword $(wildcard flow/tech/layer_rc_fit.tcl) platform)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 OWN_CHECKS ?= $(if $(wildcard tests/checks/checks.mk),checks)
 SIGNOFF = taskset -c $(CPUS) signoff
+# sign-off's own parallel jobs; the layout's THREADS stay fixed so that its results repeat
+SIGNOFF_JOBS ?= $(THREADS)
 
 LEVELS := mou_slice mou_top
 STAGES := floorplan pdn place cts route finish
@@ -267,7 +269,7 @@ signoff:
 	$(MAKE) flow
 	@failed=""; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
