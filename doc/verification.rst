@@ -200,7 +200,9 @@ Each counterexample of the protocol models is replayed as a directed case of ``c
 Four-state simulation
 ---------------------
 
-On the RTL of commit ``9a68f2a`` every run passes in the four-state simulator as well, and so does the power-up run from an unknown start and from three random, an all-ones and an all-zeros start of ``mou_top``, with no control output unknown in the 60 cycles after each reset. Five runs (``workload``, ``cross_latency``, ``reset_both``, ``credit_starve`` and ``case_regression``) take the same number of cycles in both simulators. The six runs with random response stalls part after about 100 cycles. ``errors`` parts as well, at a point that was not looked for. It already did with the testbench of commit ``4976a4b`` (12,445 cycles in Verilator and 13,121 in the four-state simulator) and now takes 14,404 and 14,819 cycles. In ``config_switch`` operation 60 is accepted, released and returned in the same cycles in both, and its response is taken in cycle 136 in Verilator and in cycle 138 in the four-state simulator. Neither registers started at zero nor the clock gate cell's model changes that cycle, so the cause lies elsewhere below the ports and was not found.
+On the RTL of commit ``9a68f2a`` and the testbench of release 1.3 every run passes in the four-state simulator as well, and so does the power-up run from an unknown start and from three random, an all-ones and an all-zeros start of ``mou_top``, with no control output unknown in the 60 cycles after each reset. Every run now takes the same number of cycles in both simulators and prints the same figures (``errors`` 15,122 cycles, ``random`` 7,287, ``power_up`` 1,012), and the logs are the same apart from the simulators' own lines.
+
+Before that, seven to eight of the twelve runs parted, ``errors`` for example at 14,404 cycles in Verilator and 14,819 in the four-state simulator, with the same verdicts. Traces of every random draw in both simulators were equal up to cycle 114, the first cycle with a valid return on a link. There the cache model drove ``link_rsp_payload`` with ``valid ? payload : {random64(), random32()}``. Verilator evaluates both sides of a conditional that wide and so drew three numbers for the idle filler in every cycle with a return, while the four-state simulator drew none, as the language requires. The array and cache models share one stream, so the lanes' offers differed from cycle 116 on. Verilator also turns an ``if``/``else`` of that form back into the same conditional. The filler is therefore drawn in every cycle before the choice, and no draw is left as an operand of ``?:``, ``&&`` or ``||`` or beside another draw in one expression, whose order of evaluation the simulators also choose differently. Rounding of the delays was ruled out (both simulators round the ``clk_fab`` half period to 1.429 ns), as were unknown values, which appear only before reset.
 
 Mutants and coverage
 --------------------
@@ -377,5 +379,6 @@ Weaknesses and what is not checked
 - Resets shorter than the specified 16 ns, and resets with a clock stopped, are outside the specification and are not run.
 - ``scan_en``, ``scan_in`` and ``scan_out`` are held at zero. Scan shift is checked by the project's scan check, not by the testbench. ``test_mode`` is raised only for resets.
 - The random run uses one seed. Further seeds pass or fail outside sign-off and are not recorded.
-- Verilator runs in two states. Unknown values are looked for in the four-state simulator, where seven runs take a different number of cycles than in Verilator for a reason not found (see Four-state simulation).
+- Verilator runs in two states. Unknown values are looked for in the four-state simulator.
+- Some test code goes on from a ``clk_fab`` edge, for example after an AHB transfer, and such an edge can fall at the same instant as a ``clk_core`` edge. No run shows a difference between the simulators from this, but it is where they could next disagree.
 - The gate-level runs of sign-off's ``gatesim`` check have not been made with the cases for the survivors on ``9a68f2a``.

@@ -201,8 +201,11 @@ module mou_tb;
     return random_state[63:32];
   endfunction
 
+  // Each draw is a statement of its own, never an operand of ?:, && or || nor one of two draws in an
+  // expression. Simulators differ in the order in which they evaluate such operands.
   function automatic int below(int n);
-    return n <= 1 ? 0 : int'(random32() % 32'(n));
+    if (n <= 1) return 0;
+    return int'(random32() % 32'(n));
   endfunction
 
   function automatic bit chance(int percent);
@@ -210,7 +213,13 @@ module mou_tb;
   endfunction
 
   function automatic bit [63:0] random64();
-    return {random32(), random32()};
+    bit [31:0] high = random32();
+    return {high, random32()};
+  endfunction
+
+  function automatic bit [79:0] random80();
+    bit [63:0] high = random64();
+    return {high, random32()[15:0]};
   endfunction
 
   function automatic void fail(string message);
@@ -219,7 +228,7 @@ module mou_tb;
 
   // operations
   function automatic bit [39:0] line_address(int link_bit);
-    bit [39:0] address = {random32(), random32()}[39:0];
+    bit [39:0] address = random64()[39:0];
     address[6] = link_bit[0];
     address[2:0] = 3'b000;
     return address;
@@ -229,7 +238,8 @@ module mou_tb;
     mou_op op;
     bit [63:0] data;
     bit [7:0] tag = lane_next_tag[lane];
-    bit [7:0] strobe = bit'(chance(80)) ? 8'hff : random32()[7:0];
+    bit [7:0] strobe = 8'hff;
+    if (!chance(80)) strobe = random32()[7:0];
     lane_next_tag[lane] = tag + 8'd1;
     serial++;
     data = {32'(serial), random32()};
@@ -252,7 +262,8 @@ module mou_tb;
         int class_id;
         bit [39:0] address;
         do class_id = below(CLASSES); while (!random_classes[class_id]);
-        address = random_pool > 0 ? address_pool[below(random_pool)] : line_address(below(2));
+        if (random_pool > 0) address = address_pool[below(random_pool)];
+        else address = line_address(below(2));
         return make_op(l, chance(random_store_pct), address, class_id);
       end
     endcase
@@ -315,6 +326,7 @@ module mou_tb;
 
   function automatic void drive_bank(int k);
     int pick = -1;
+    bit [79:0] filler;
     rsp_drive_valid[k] = 0;
     rsp_drive_op[k] = null;
     credit_drive[k] = 0;
@@ -323,7 +335,7 @@ module mou_tb;
     if (rst_core_n !== 1'b1 || core_in_reset || core_release_edges < 3) begin
       link_rsp_valid[k] = 0;
       link_req_credit[k] = 0;
-      link_rsp_payload[80 * k +: 80] = {random64(), 16'(random32())};
+      link_rsp_payload[80 * k +: 80] = random80();
       return;
     end
 
@@ -335,14 +347,19 @@ module mou_tb;
       foreach (waiting.items[i]) begin
         mou_op op = waiting.items[i];
         if (op.hold || op.return_due > cycle + 1) continue;
-        if (pick < 0 || (bank_shuffle && chance(40))) pick = i;
+        if (pick < 0) pick = i;
+        else if (bank_shuffle) begin
+          if (chance(40)) pick = i;
+        end
         if (!bank_shuffle) break;
       end
       if (pick >= 0) begin
         mou_op op = bank_queue[k].items[pick];
         bank_queue[k].remove(pick);
         if (op.inject == 0 && inject_next[k].size() > 0) op.inject = inject_next[k].pop();
-        else if (op.inject == 0 && inject_pct > 0 && chance(inject_pct)) op.inject = random_data_error();
+        else if (op.inject == 0 && inject_pct > 0) begin
+          if (chance(inject_pct)) op.inject = random_data_error();
+        end
         rsp_drive_valid[k] = 1;
         rsp_drive_op[k] = op;
         rsp_drive_payload[k] = build_return(op);
@@ -364,7 +381,10 @@ module mou_tb;
     end
 
     link_rsp_valid[k] = rsp_drive_valid[k];
-    link_rsp_payload[80 * k +: 80] = rsp_drive_valid[k] ? rsp_drive_payload[k] : {random64(), 16'(random32())};
+    // the filler is drawn in every cycle, because a simulator may evaluate both sides of a wide
+    // conditional, even one written as if and else
+    filler = random80();
+    link_rsp_payload[80 * k +: 80] = rsp_drive_valid[k] ? rsp_drive_payload[k] : filler;
     link_req_credit[k] = credit_drive[k];
   endfunction
 
@@ -395,7 +415,7 @@ module mou_tb;
         lane_req_tag[8 * l +: 8] = op.tag;
       end else begin
         lane_req_store[l] = random32()[0];
-        lane_req_addr[40 * l +: 40] = {random32(), random32()}[39:0];
+        lane_req_addr[40 * l +: 40] = random64()[39:0];
         lane_req_data[64 * l +: 64] = random64();
         lane_req_strobe[8 * l +: 8] = random32()[7:0];
         lane_req_class[4 * l +: 4] = random32()[3:0];
@@ -898,8 +918,10 @@ module mou_tb;
     if (!done) fail($sformatf("%s: link credits not used up by the filler operations", label));
 
     for (int s = 0; s < SLICES; s++) begin
+      bit store;
       if (blocked[s] < 0) continue;
-      blockers[s] = make_op(4 * s, chance(50), line_address(0), blocked[s]);
+      store = chance(50);
+      blockers[s] = make_op(4 * s, store, line_address(0), blocked[s]);
       lane_queue[4 * s].push(blockers[s]);
     end
     wait_accepted(0, LANES - 1, 100, label);
@@ -909,8 +931,10 @@ module mou_tb;
       int lane = 1;
       if (blocked[s] < 0) continue;
       for (int c = 0; c < CLASSES; c++) begin
+        bit store;
         if (!probe_classes[c] || c == blocked[s]) continue;
-        lane_queue[4 * s + lane].push(make_op(4 * s + lane, chance(50), line_address(1), c));
+        store = chance(50);
+        lane_queue[4 * s + lane].push(make_op(4 * s + lane, store, line_address(1), c));
         lane = lane == 3 ? 1 : lane + 1;
       end
     end

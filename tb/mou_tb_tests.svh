@@ -1348,6 +1348,14 @@
     real rate;
     real lowest;
     mou_config values = new();
+    int rate_percent;
+    int pool = 0;
+    int ready_percent;
+    int stall_limit;
+    int link;
+    int code;
+    bit [7:0] address;
+    bit [15:0] bits;
 
     // links taken from random addresses, every class local
     random_traffic(100, 16'hffff);
@@ -1356,11 +1364,20 @@
     $display("FIGURE random_ops_per_kcycle_per_slice %0d", int'(rate));
     drain(600, "random addresses");
 
-    for (int c = 0; c < CLASSES; c++) if (chance(40)) values.order[c] |= random32()[15:0] & random32()[15:0];
-    values.span = random32()[15:0] & random32()[15:0];
+    for (int c = 0; c < CLASSES; c++)
+      if (chance(40)) begin
+        bits = random32()[15:0];
+        values.order[c] |= bits & random32()[15:0];
+      end
+    bits = random32()[15:0];
+    values.span = bits & random32()[15:0];
     set_config(values, "random masks");
-    random_traffic(30 + below(70), 16'hffff, chance(50) ? 16 + below(48) : 0);
-    responses_ready(50 + below(51), 1 + below(30));
+    rate_percent = 30 + below(70);
+    if (chance(50)) pool = 16 + below(48);
+    random_traffic(rate_percent, 16'hffff, pool);
+    ready_percent = 50 + below(51);
+    stall_limit = 1 + below(30);
+    responses_ready(ready_percent, stall_limit);
     bank_shuffle = chance(70);
     bank_extra_max = below(24);
     for (int k = 0; k < LINKS; k++) credit_mode[k] = chance(50) ? CREDIT_LAG : CREDIT_WITH_ANSWER;
@@ -1369,14 +1386,20 @@
       step(300 + below(300));
       case (below(5))
         0: begin
-          write(8'(4 * below(CLASSES)), random32() & 32'h0000_ffff);
+          address = 8'(4 * below(CLASSES));
+          write(address, random32() & 32'h0000_ffff);
           settle_config("random write");
         end
         1: begin
           write(REG_CLASS_SPAN, random32() & 32'h0000_ffff);
           settle_config("random span");
         end
-        2: inject_next[below(LINKS)].push(chance(50) ? INJECT_DATA_BIT * 100 + below(64) : INJECT_BANK_ERROR * 100);
+        2: begin
+          link = below(LINKS);
+          code = INJECT_BANK_ERROR * 100;
+          if (chance(50)) code = INJECT_DATA_BIT * 100 + below(64);
+          inject_next[link].push(code);
+        end
         4: begin
           // a detection shortly before a fabric reset may survive it, so none is left pending
           for (int k = 0; k < LINKS; k++) inject_next[k].clear();
