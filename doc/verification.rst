@@ -68,7 +68,7 @@ Every random choice comes from the testbench's own generator, seeded by ``+seed`
 Runs
 ----
 
-Every run starts from both resets and the reset masks. The figures are from sign-off's bench check of these twelve runs on the RTL of commit ``9a68f2a``, in Verilator, where every run passes and the runs take 26.0 s of processor time together.
+Every run starts from both resets and the reset masks. The figures are from sign-off's bench check of these twelve runs on the RTL of commit ``9a68f2a`` and the testbench of commit ``201b889`` (release 1.3), in Verilator, where every run passes. The same figures come from ``make bench`` and, run by run, from the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,7 @@ The other survivors change nothing that the interface manual defines.
      - Bit 0 of the head lane register of class 15 in slice 4 stuck at one
      - It changes only the lane bits (1:0) of the slice's watermark of class 15. A watermark is compared only with stamps and watermarks of other slices, whose slice field differs, so those bits never decide a comparison, and the age guard reads the time field alone. The mutant is equivalent.
 
-The scores of both levels are below. The figures of the present testbench come from sign-off's bench and mutant checks (``--only bench,mutants``) on the RTL of commit ``9a68f2a``.
+The scores of both levels are below. The figures of the present testbench come from sign-off's bench, mutant and coverage checks (``--only bench,mutants,coverage``) on the RTL of commit ``9a68f2a`` and the testbench of commit ``201b889`` (release 1.3). They left exactly the survivors of the tables above, slice mutants 7, 23, 90 and 105 and top mutants 3, 13, 29, 96 and 97.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -336,7 +336,7 @@ The scores of both levels are below. The figures of the present testbench come f
 Coverage
 ~~~~~~~~
 
-On the RTL of commit ``9a68f2a`` the twelve runs together reach every line and branch of the RTL, 919 lines and 317 branches at the top and 665 and 215 in the slice, in sign-off's coverage check (``--only coverage``) on the present testbench. The earlier testbench left out the two searches for an empty spanning check in ``mou_order_table`` (the lowest and the highest class with ``need_empty``). They are taken only when a class of a slice passes its check in a cycle in which neither search has found its next entry, and the spanning heads and pairs added to ``review_cases`` now bring that about.
+On the RTL of commit ``9a68f2a`` the twelve runs together reach every line and branch of the RTL, 919 lines and 317 branches at the top and 665 and 215 in the slice, in sign-off's coverage check on the present testbench (commit ``201b889``). The earlier testbench left out the two searches for an empty spanning check in ``mou_order_table`` (the lowest and the highest class with ``need_empty``). They are taken only when a class of a slice passes its check in a cycle in which neither search has found its next entry, and the spanning heads and pairs added to ``review_cases`` now bring that about.
 
 Timing
 ~~~~~~

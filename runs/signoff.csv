@@ -1,15 +1,17 @@
 name,figure,value
-mou_slice,bench_credit18_ops_per_kcycle_per_slice,925
+mou_slice,bench_credit18_ops_per_kcycle_per_slice,858
 mou_slice,bench_cross_slice_latency_cycles,10
-mou_slice,bench_cycles,2834
-mou_slice,bench_lowest_slice_ops_per_kcycle,924
+mou_slice,bench_cycles,2828
+mou_slice,bench_lowest_slice_ops_per_kcycle,852
 mou_slice,bench_one_link_ops_per_kcycle,1000
-mou_slice,bench_ops_per_kcycle_per_slice,924
+mou_slice,bench_ops_per_kcycle_per_slice,852
 mou_slice,bench_ot_entries,24
-mou_slice,bench_single_class_ops_per_kcycle_per_slice,924
+mou_slice,bench_random_ops_per_kcycle_per_slice,860
+mou_slice,bench_round_trip_cycles,28
+mou_slice,bench_single_class_ops_per_kcycle_per_slice,856
 mou_slice,bench_span_clear_20_cycles,20
-mou_slice,bench_span_local_ops_per_kcycle,927
-mou_slice,bench_span_pair_ops_per_kcycle,39
+mou_slice,bench_span_local_ops_per_kcycle,860
+mou_slice,bench_span_pair_ops_per_kcycle,36
 mou_slice,bench_span_release_cycles,10
 mou_slice,bench_span_release_together_cycles,10
 mou_slice,bench_steady_end_ns,2550
@@ -21,22 +23,24 @@ mou_slice,excepted_endpoints,0
 mou_slice,exceptions,4
 mou_slice,hold_slack_ns,0.01066
 mou_slice,period_ns,0.952
-mou_slice,power_mw,66.0958
+mou_slice,power_mw,65.7828
 mou_slice,setup_slack_ns,0.039924
 mou_slice,synth_cells,46019
 mou_slice,timed_endpoints,40496
 mou_slice,wire_length_um,458835
-mou_top,bench_credit18_ops_per_kcycle_per_slice,925
+mou_top,bench_credit18_ops_per_kcycle_per_slice,858
 mou_top,bench_cross_slice_latency_cycles,10
-mou_top,bench_cycles,2834
-mou_top,bench_lowest_slice_ops_per_kcycle,924
+mou_top,bench_cycles,2828
+mou_top,bench_lowest_slice_ops_per_kcycle,852
 mou_top,bench_one_link_ops_per_kcycle,1000
-mou_top,bench_ops_per_kcycle_per_slice,924
+mou_top,bench_ops_per_kcycle_per_slice,852
 mou_top,bench_ot_entries,24
-mou_top,bench_single_class_ops_per_kcycle_per_slice,924
+mou_top,bench_random_ops_per_kcycle_per_slice,860
+mou_top,bench_round_trip_cycles,28
+mou_top,bench_single_class_ops_per_kcycle_per_slice,856
 mou_top,bench_span_clear_20_cycles,20
-mou_top,bench_span_local_ops_per_kcycle,927
-mou_top,bench_span_pair_ops_per_kcycle,39
+mou_top,bench_span_local_ops_per_kcycle,860
+mou_top,bench_span_pair_ops_per_kcycle,36
 mou_top,bench_span_release_cycles,10
 mou_top,bench_span_release_together_cycles,10
 mou_top,bench_steady_end_ns,2550
@@ -52,6 +56,6 @@ mou_top,period_ns,0.952
 mou_top,power_mw,439.635
 mou_top,setup_slack_ns,0.005567
 mou_top,synth_cells,51560
-mou_top,throughput_of_target,1.078
+mou_top,throughput_of_target,0.994
 mou_top,timed_endpoints,88608
 mou_top,wire_length_um,2.11236e+06
