@@ -53,7 +53,7 @@ mou_top,exceptions,11
 mou_top,hold_slack_ns,0.007944
 mou_top,max_delays_ns,13.809
 mou_top,period_ns,0.952
-mou_top,power_mw,439.635
+mou_top,power_mw,437.245
 mou_top,setup_slack_ns,0.005567
 mou_top,synth_cells,51560
 mou_top,throughput_of_target,0.994
