@@ -216,18 +216,18 @@ The block's static drop per rail is limited by the specification, which shares t
      - Run
    * - Slice
      - 1.48%
-     - signoff-slice-06
+     - signoff-slice-07
    * - Top, with the slices' current at their feed points
      - 0.83% (VDD), 0.86% (VSS)
-     - check-ir-blocks on route-top-11, with signoff-top-07's powers
+     - check-ir-blocks in release-1.3, with signoff-slice-07's power
    * - Block, the slice's and the top's added
      - 2.29% (VDD), 2.34% (VSS)
      - the two rows above
    * - Top, in sign-off, with each slice's current at one node in its middle
-     - 4.71% (VDD), 5.72% (VSS)
-     - signoff-top-07 (open as a fault of the tool's model, ``signoff/pending``)
+     - 4.69% (VDD), 5.69% (VSS)
+     - signoff-top-09 (open as a fault of the tool's model, ``signoff/pending``)
 
-The workload run at TT draws 43.0 mW in the top's own cells (signoff-top-07) and 66.1 mW in each slice, of which 52.8 mW is in the memories (signoff-slice-06), 439.6 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
+The workload run at TT draws 42.5 mW in the top's own cells and 65.8 mW in each slice, of which 52.8 mW is in the memories (signoff-top-09 and signoff-slice-07), 437.2 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
 
 Routing and keep-outs
 ---------------------

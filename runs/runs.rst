@@ -369,3 +369,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 14,413 in the top's own cells
      - ``signoff-top-08.rst``
+   * - signoff-slice-07
+     - slice
+     - 24
+     - sign-off in release 1.3's ``make signoff`` on a clean checkout, SIGNOFF PASS (29 checks pass), layout rebuilt equal to route-top-08's
+     - +39.9 extracted
+     - 0
+     - +10.7 (FF)
+     - none
+     - 0 (deck and router)
+     - 7,982
+     - ``release-1.3.rst``
+   * - signoff-top-09
+     - top
+     - 24
+     - sign-off in the same run, SIGNOFF OPEN (29 checks pass, ir open as a fault of the tool), layout rebuilt equal to route-top-11's
+     - +5.6 extracted
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 (deck and router)
+     - 14,413 in the top's own cells
+     - ``release-1.3.rst``
