@@ -29,6 +29,18 @@ SIGNOFF = taskset -c $(CPUS) signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
 LEVELS := mou_slice mou_top
+
+# configuration
+# OT_ENTRIES sets the ordering table's size through a define that the RTL package reads. The base
+# size builds in build/LEVEL with signoff/LEVEL.toml; any other size builds in build/LEVELNN, reads
+# flow/LEVELNN.tcl after flow/LEVEL.tcl where that exists, and is judged by signoff/LEVELNN.toml.
+BASE_ENTRIES := 24
+OT_ENTRIES ?= $(BASE_ENTRIES)
+CONFIG := $(if $(filter $(BASE_ENTRIES),$(OT_ENTRIES)),,$(OT_ENTRIES))
+RTL_DEFINES := $(if $(CONFIG),MOU_OT_ENTRIES=$(OT_ENTRIES))
+$(foreach level,$(LEVELS),$(eval BUILD_$(level) := build/$(level)$(CONFIG)))
+$(foreach level,$(LEVELS),$(eval NAME_$(level) := $(level)$(CONFIG)))
+flow_configs = flow/$(1).tcl $(if $(CONFIG),$(wildcard flow/$(1)$(CONFIG).tcl))
 STAGES := floorplan pdn place cts route finish
 checkpoint_floorplan := 2_floorplan
 checkpoint_pdn := 3_pdn
@@ -104,7 +116,7 @@ $(TECH_DIR)/layer_rc.tcl: $(TECH_DIR)/rc.inputs
 # layer-RC fit
 # The fit is taken on the routed slice and committed as flow/tech/layer_rc_fit.tcl, which the
 # technology set-up then prefers to the platform's figures. Every stage is redone after a new fit.
-FIT_DEF ?= build/mou_slice/8_eco.def
+FIT_DEF ?= $(BUILD_mou_slice)/8_eco.def
 FIT_LEFS ?= $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 .PHONY: fit-layer-rc
@@ -121,17 +133,17 @@ fit-layer-rc:
 
 # The layers above the slice (M6, M7) are fitted on the routed top and added to the slice's fit,
 # whose rows for the other layers are kept.
-FIT_TOP_DEF ?= build/mou_top/8_eco.def
+FIT_TOP_DEF ?= $(BUILD_mou_top)/8_eco.def
 FIT_TOP_LAYERS ?= M6 M7
 
 .PHONY: fit-layer-rc-top
 fit-layer-rc-top:
 	@[ -f $(FIT_TOP_DEF) ] || { echo "fit-layer-rc-top: no routed top $(FIT_TOP_DEF)"; exit 1; }
-	@[ -f build/mou_slice/mou_slice.lef ] || { echo "fit-layer-rc-top: no abstract of the slice"; exit 1; }
+	@[ -f $(BUILD_mou_slice)/mou_slice.lef ] || { echo "fit-layer-rc-top: no abstract of the slice"; exit 1; }
 	@[ -f flow/tech/layer_rc_fit.tcl ] || { echo "fit-layer-rc-top: fit the slice first (make fit-layer-rc)"; exit 1; }
 	@mkdir -p build/fit
 	env PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) DEF=$(FIT_TOP_DEF) \
-	    LEFS="$(FIT_LEFS) build/mou_slice/mou_slice.lef" LAYERS="$(FIT_TOP_LAYERS)" BASE=flow/tech/layer_rc_fit.tcl \
+	    LEFS="$(FIT_LEFS) $(BUILD_mou_slice)/mou_slice.lef" LAYERS="$(FIT_TOP_LAYERS)" BASE=flow/tech/layer_rc_fit.tcl \
 	    OUTPUT=build/fit/layer_rc_top.tcl \
 	    $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/tech/fit_layer_rc.tcl > build/fit/fit_top.log 2>&1 \
 	    || { tail -n 5 build/fit/fit_top.log; exit 1; }
@@ -146,16 +158,17 @@ fit-layer-rc-top:
 define synthesis_rules
 SYNTH_INPUTS_$(1) := $(LISTS_$(1)) $(SOURCES_$(1)) $(call sdc_files,$(1)) tools/synth.tcl $(TECH_FILES)
 SYNTH_SETTINGS_$(1) := $(SYNTHESIS_VERSION) margin $(SYNTH_MARGIN_PS) corner $(SYNTH_CORNER) \
-    order $(SYNTH_VT_ORDER) leak $(SYNTH_LEAK_PRICE) effort $(SYNTH_EFFORT) threads $(THREADS)
+    order $(SYNTH_VT_ORDER) leak $(SYNTH_LEAK_PRICE) effort $(SYNTH_EFFORT) threads $(THREADS) \
+    $(if $(RTL_DEFINES),defines $(RTL_DEFINES))
 
-build/$(1)/synth.inputs: FORCE $(TECH_FILES)
+$(BUILD_$(1))/synth.inputs: FORCE $(TECH_FILES)
 	$$(call record_inputs,$$(SYNTH_INPUTS_$(1)),$$(SYNTH_SETTINGS_$(1)))
 
-build/$(1)/synth.v: build/$(1)/synth.inputs
+$(BUILD_$(1))/synth.v: $(BUILD_$(1))/synth.inputs
 	$$(call synthesize,$(1),$(SOURCES_$(1)),$(BLACKBOXES_$(1)),$(call sdc_of,$(1)))
 
 .PHONY: synth-$(short_$(1))
-synth-$(short_$(1)): build/$(1)/synth.v
+synth-$(short_$(1)): $(BUILD_$(1))/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
@@ -165,31 +178,32 @@ FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/scripts/handoff%.tcl flow/scr
 FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 ABSTRACT_STAGE ?= 8_eco
 VIEWS := lef SS TT FF
-SLICE_VIEWS := build/mou_slice/mou_slice.lef $(foreach corner,SS TT FF,build/mou_slice/mou_slice_$(corner).lib)
+SLICE_VIEWS := $(BUILD_mou_slice)/mou_slice.lef $(foreach corner,SS TT FF,$(BUILD_mou_slice)/mou_slice_$(corner).lib)
 EXTRA_INPUTS_mou_top_floorplan := $(SLICE_VIEWS)
 EXTRA_INPUTS_mou_slice_finish := flow/scripts/gds.py
-EXTRA_INPUTS_mou_top_finish := flow/scripts/gds.py build/mou_slice/eco.gds
+EXTRA_INPUTS_mou_top_finish := flow/scripts/gds.py $(BUILD_mou_slice)/eco.gds
 EXTRA_INPUTS_mou_slice_eco := flow/scripts/gds.py
-EXTRA_INPUTS_mou_top_eco := flow/scripts/gds.py build/mou_slice/eco.gds
+EXTRA_INPUTS_mou_top_eco := flow/scripts/gds.py $(BUILD_mou_slice)/eco.gds
 
-stage_env = env DESIGN=$(1) BUILD_DIR=build/$(1) TECH_DIR=$(TECH_DIR) NETLIST=build/$(1)/synth.v \
-    SDC="$(strip $(call sdc_of,$(1)))" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/hooks
+stage_env = env DESIGN=$(1) BUILD_DIR=$(BUILD_$(1)) TECH_DIR=$(TECH_DIR) NETLIST=$(BUILD_$(1))/synth.v \
+    SDC="$(strip $(call sdc_of,$(1)))" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/hooks \
+    FLOW_CONFIGS="$(call flow_configs,$(1))"
 
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS)
 define stage_rules
-STAGE_INPUTS_$(1)_$(2) := build/$(1)/$(3) flow/scripts/$(2).tcl $(FLOW_HELPERS) $(FLOW_HOOK_FILES) flow/$(1).tcl \
+STAGE_INPUTS_$(1)_$(2) := $(BUILD_$(1))/$(3) flow/scripts/$(2).tcl $(FLOW_HELPERS) $(FLOW_HOOK_FILES) $(call flow_configs,$(1)) \
     $(call sdc_files,$(1)) $(TECH_FILES) $(EXTRA_INPUTS_$(1)_$(2))
 
-build/$(1)/$(checkpoint_$(2)).inputs: FORCE build/$(1)/$(3) $(EXTRA_INPUTS_$(1)_$(2))
+$(BUILD_$(1))/$(checkpoint_$(2)).inputs: FORCE $(BUILD_$(1))/$(3) $(EXTRA_INPUTS_$(1)_$(2))
 	$$(call record_inputs,$$(STAGE_INPUTS_$(1)_$(2)),$(ROUTER_VERSION) threads $(THREADS))
 
-build/$(1)/$(checkpoint_$(2)).odb: build/$(1)/$(checkpoint_$(2)).inputs
-	@mkdir -p build/$(1)/logs build/$(1)/reports
-	$(call stage_env,$(1)) $$(PNR) flow/scripts/$(2).tcl > build/$(1)/logs/$(checkpoint_$(2)).log 2>&1 \
-	    || { tail -n 30 build/$(1)/logs/$(checkpoint_$(2)).log; exit 1; }
+$(BUILD_$(1))/$(checkpoint_$(2)).odb: $(BUILD_$(1))/$(checkpoint_$(2)).inputs
+	@mkdir -p $(BUILD_$(1))/logs $(BUILD_$(1))/reports
+	$(call stage_env,$(1)) $$(PNR) flow/scripts/$(2).tcl > $(BUILD_$(1))/logs/$(checkpoint_$(2)).log 2>&1 \
+	    || { tail -n 30 $(BUILD_$(1))/logs/$(checkpoint_$(2)).log; exit 1; }
 
 .PHONY: $(2)-$(short_$(1))
-$(2)-$(short_$(1)): build/$(1)/$(checkpoint_$(2)).odb
+$(2)-$(short_$(1)): $(BUILD_$(1))/$(checkpoint_$(2)).odb
 endef
 $(foreach level,$(LEVELS),\
     $(eval $(call stage_rules,$(level),floorplan,synth.v))\
@@ -201,14 +215,14 @@ $(foreach level,$(LEVELS),\
     $(eval $(call stage_rules,$(level),eco,7_final.odb)))
 
 # slice views for the top, one corner a session
-build/mou_slice/views.inputs: FORCE build/mou_slice/$(ABSTRACT_STAGE).odb
-	$(call record_inputs,build/mou_slice/$(ABSTRACT_STAGE).odb $(FLOW_HELPERS) flow/mou_slice.tcl \
+$(BUILD_mou_slice)/views.inputs: FORCE $(BUILD_mou_slice)/$(ABSTRACT_STAGE).odb
+	$(call record_inputs,$(BUILD_mou_slice)/$(ABSTRACT_STAGE).odb $(FLOW_HELPERS) $(call flow_configs,mou_slice) \
 	    $(wildcard constraints/mou_slice*.sdc) $(TECH_FILES),$(ROUTER_VERSION) $(ABSTRACT_STAGE))
 
-$(SLICE_VIEWS) &: build/mou_slice/views.inputs
+$(SLICE_VIEWS) &: $(BUILD_mou_slice)/views.inputs
 	for view in $(VIEWS); do \
 	    $(call stage_env,mou_slice) VIEW=$$view ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/scripts/abstract.tcl \
-	        > build/mou_slice/logs/views_$$view.log 2>&1 || { tail -n 30 build/mou_slice/logs/views_$$view.log; exit 1; }; \
+	        > $(BUILD_mou_slice)/logs/views_$$view.log 2>&1 || { tail -n 30 $(BUILD_mou_slice)/logs/views_$$view.log; exit 1; }; \
 	done
 
 .PHONY: views-slice
@@ -227,21 +241,21 @@ equiv-$(short_$(1)): $(TECH_FILES)
 
 # the layout's counts for CI; constraints that match nothing are read off the session's warnings
 flow-checks-$(short_$(1)):
-	@mkdir -p build/$(1)/logs build/$(1)/reports
-	$(call stage_env,$(1)) $$(PNR) flow/scripts/flow_checks.tcl > build/$(1)/logs/flow_checks.log 2>&1 \
-	    || { tail -n 30 build/$(1)/logs/flow_checks.log; exit 1; }
-	@echo "unmatched_constraints $$$$(grep -cE 'not found\.|does nothing' build/$(1)/logs/flow_checks.log)" \
-	    >> build/$(1)/reports/flow_checks.txt
-	@cat build/$(1)/reports/flow_checks.txt
+	@mkdir -p $(BUILD_$(1))/logs $(BUILD_$(1))/reports
+	$(call stage_env,$(1)) $$(PNR) flow/scripts/flow_checks.tcl > $(BUILD_$(1))/logs/flow_checks.log 2>&1 \
+	    || { tail -n 30 $(BUILD_$(1))/logs/flow_checks.log; exit 1; }
+	@echo "unmatched_constraints $$$$(grep -cE 'not found\.|does nothing' $(BUILD_$(1))/logs/flow_checks.log)" \
+	    >> $(BUILD_$(1))/reports/flow_checks.txt
+	@cat $(BUILD_$(1))/reports/flow_checks.txt
 
 early-$(short_$(1)):
-	@design=$$$$(for file in build/$(1)/{4_place,3_pdn,2_floorplan}.def build/$(1)/synth.v; do [ -f $$$$file ] && echo $$$$file; done | head -n 1); \
+	@design=$$$$(for file in $(BUILD_$(1))/{4_place,3_pdn,2_floorplan}.def $(BUILD_$(1))/synth.v; do [ -f $$$$file ] && echo $$$$file; done | head -n 1); \
 	[ -n "$$$$design" ] || { echo "early-$(short_$(1)): nothing synthesized or placed"; exit 1; }; \
 	echo "early-$(short_$(1)): $$$$design"; \
-	$(SIGNOFF) run signoff/$(1).toml --early $$$$design --out build/signoff/$(1).early -j $(THREADS)
+	$(SIGNOFF) run signoff/$(NAME_$(1)).toml --early $$$$design --out build/signoff/$(NAME_$(1)).early -j $(THREADS)
 
 check-floorplan-$(short_$(1)):
-	env DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	env DESIGN=$(1) BUILD_DIR=$(BUILD_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
@@ -269,7 +283,7 @@ signoff:
 	$(MAKE) flow
 	@failed=""; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	    $(SIGNOFF) run signoff/$$level$(CONFIG).toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
@@ -295,7 +309,7 @@ test: ci
 
 ci:
 	@mkdir -p build/ci; failed=""; start=$$(date +%s); \
-	$(foreach level,$(LEVELS),taskset -c $(CI_SIGNOFF_CPUS_$(level)) signoff run signoff/$(level).toml \
+	$(foreach level,$(LEVELS),taskset -c $(CI_SIGNOFF_CPUS_$(level)) signoff run signoff/$(NAME_$(level)).toml \
 	    --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS_$(level)) > build/ci/signoff_$(level).log 2>&1 & \
 	    pid_$(short_$(level))=$$!;) \
 	$(ci_flow) eco-slice views-slice || failed="$$failed flow-slice"; \
@@ -312,7 +326,8 @@ ci:
 	echo "ci passed"
 
 clean:
-	rm -rf build/mou_slice build/mou_top $(TECH_DIR) build/signoff build/handoff
+	rm -rf $(foreach level,$(LEVELS),$(BUILD_$(level)) build/signoff/$(NAME_$(level)) build/signoff/$(NAME_$(level)).early) \
+	    $(TECH_DIR) build/handoff
 
 FORCE:
 

@@ -1,7 +1,13 @@
 package mou_pkg;
 
   // sizing
+  // The ordering table's size is chosen per configuration by a define, since a hardened slice is
+  // instantiated without a parameter override.
+`ifdef MOU_OT_ENTRIES
+  localparam int OT_ENTRIES = `MOU_OT_ENTRIES;
+`else
   localparam int OT_ENTRIES = 24;
+`endif
   localparam int LANES = 4;
   localparam int LINKS = 2;
   localparam int CLASSES = 16;

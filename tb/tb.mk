@@ -2,7 +2,12 @@
 #   make -f tb/tb.mk bench
 # The runs are the bench plusargs of design.json, each with +period_ns of clk_core added.
 
-BENCH_DIR ?= build/bench
+# OT_ENTRIES sets the ordering table's size, as the Makefile's configurations do
+BASE_ENTRIES := 24
+OT_ENTRIES ?= $(BASE_ENTRIES)
+CONFIG := $(if $(filter $(BASE_ENTRIES),$(OT_ENTRIES)),,$(OT_ENTRIES))
+DEFINES := $(if $(CONFIG),+define+MOU_OT_ENTRIES=$(OT_ENTRIES))
+BENCH_DIR ?= build/bench$(CONFIG)
 THREADS ?= 4
 KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -27,7 +32,7 @@ bench-build: $(BENCH_DIR)/obj/Vmou_tb
 $(BENCH_DIR)/obj/Vmou_tb: $(RTL_FILES) $(TB_FILES) $(TB_INCLUDES) rtl/slice.f rtl/top.f
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(THREADS) --top-module mou_tb -Wno-fatal -Wno-lint -Wno-style \
-	  -Itb -Itests/cases -v $(KIT_CELLS) $(RTL_FILES) $(TB_FILES) --Mdir $(BENCH_DIR)/obj \
+	  -Itb -Itests/cases $(DEFINES) -v $(KIT_CELLS) $(RTL_FILES) $(TB_FILES) --Mdir $(BENCH_DIR)/obj \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; false)
 
 # a run passes when its last line is BENCH PASS

@@ -7,7 +7,14 @@ set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 
 source [file join $flow_dir scripts defaults.tcl]
-source [file join $flow_dir $design.tcl]
+# the level's settings, then those of its configuration
+if {[info exists ::env(FLOW_CONFIGS)]} {
+  foreach config $::env(FLOW_CONFIGS) {
+    source $config
+  }
+} else {
+  source [file join $flow_dir $design.tcl]
+}
 
 set_thread_count $::env(THREADS)
 

@@ -1,8 +1,12 @@
 # outline
 set core_area [expr {($scan_area + $macro_area) / $floorplan(utilization)}]
-set core_width [snap_up [expr {sqrt($core_area / $floorplan(aspect_ratio))}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
 set margin $floorplan(core_margin)
+if {[info exists floorplan(die_width)]} {
+  set core_width [snap_up [expr {$floorplan(die_width) - 2 * $margin}] $site_width]
+} else {
+  set core_width [snap_up [expr {sqrt($core_area / $floorplan(aspect_ratio))}] $site_width]
+}
+set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $flow(site) \
