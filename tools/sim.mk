@@ -3,14 +3,17 @@
 #   make -f tools/sim.mk sim-power-up     no control output unknown after a reset, four-state
 #   make -f tools/sim.mk sim-start        the same from random, all-ones and all-zeros starts of mou_top
 
-SIM_DIR ?= build/sim
+BASE_ENTRIES := 24
+OT_ENTRIES ?= $(BASE_ENTRIES)
+CONFIG := $(if $(filter $(BASE_ENTRIES),$(OT_ENTRIES)),,$(OT_ENTRIES))
+SIM_DIR ?= build/sim$(CONFIG)
 THREADS ?= 4
 SEED ?= 1
 KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 RTL_FILES := model/fakeregfile_64x64.v $(shell cat rtl/slice.f rtl/top.f | awk '!seen[$$0]++')
 TB_FILES := tb/mou_ref_pkg.sv tb/mou_tb.sv
-POPPY := poppy sim $(RTL_FILES) -v $(KIT_CELLS) -Itb -Itests/cases $(TB_FILES) --top mou_tb --seed $(SEED) --threads $(THREADS)
+POPPY := poppy sim $(RTL_FILES) -v $(KIT_CELLS) -Itb -Itests/cases $(if $(CONFIG),+define+MOU_OT_ENTRIES=$(OT_ENTRIES)) $(TB_FILES) --top mou_tb --seed $(SEED) --threads $(THREADS)
 
 RUN_LINES := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
   [print(",".join(a.lstrip("+") for a in p.split()).replace("=", "-") + ":" + p.replace(" ", "~")) for p in d["bench"]["plusargs"]]')

@@ -54,6 +54,9 @@ foreach folder $includes {
 foreach box $env(BLACKBOXES) {
     lappend options -blackbox $box
 }
+foreach define $env(RTL_DEFINES) {
+    lappend options -define $define
+}
 read_rtl {*}$options $sources
 
 # registers as written
