@@ -327,7 +327,7 @@ ci:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_$(level)) build/signoff/$(NAME_$(level)) build/signoff/$(NAME_$(level)).early) \
-	    $(TECH_DIR) build/handoff
+	    $(TECH_DIR) build/handoff$(CONFIG)
 
 FORCE:
 

@@ -296,3 +296,29 @@ Every view is built from a checkout with the installed tools (tools manual) and 
    * - Feed points
      - top
      - ``signoff/mou_top.feed_points.toml``
+
+Configurations
+~~~~~~~~~~~~~~
+
+The same sources build two configurations, which differ in the ordering table's size alone. The size is set by the define ``MOU_OT_ENTRIES``, which the RTL package reads, so a hardened slice is instantiated without a parameter override. ``make`` takes it as ``OT_ENTRIES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``OT_ENTRIES``
+     - Build folders
+     - Sign-off configurations
+     - Hand-off folder
+   * - Base (released)
+     - 24
+     - ``build/mou_slice``, ``build/mou_top``
+     - ``signoff/mou_slice.toml``, ``signoff/mou_top.toml``
+     - ``build/handoff``
+   * - Full rate
+     - 56
+     - ``build/mou_slice56``, ``build/mou_top56``
+     - ``signoff/mou_slice56.toml``, ``signoff/mou_top56.toml``
+     - ``build/handoff56``
+
+Both configurations have cells named ``mou_slice`` and ``mou_top`` with different layouts, so their views must never be merged into one library. The ``MANIFEST`` of each hand-off names its configuration. ``ID`` reports the size at run time. The full-rate configuration is not yet laid out beyond the slice's placement, so only the base's views exist as a release.

@@ -1,8 +1,8 @@
 HANDOFF_RUN ?= unrecorded
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := build/handoff$(CONFIG)
 HANDOFF_CORNERS := $(filter-out lef,$(VIEWS))
 HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+HANDOFF_PYTHON := env HANDOFF_CONFIG=$(CONFIG) HANDOFF_ENTRIES=$(OT_ENTRIES) $(or $(PYTHON_EXE),python3)
 HANDOFF_OPENROAD = $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_STA = $(PIN) sta -no_init -no_splash -threads $(THREADS) -exit
 

@@ -12,6 +12,12 @@ import tomllib
 LEVELS = ["mou_slice", "mou_top"]
 SLICE = "mou_slice"
 
+# the configuration: its suffix names the sign-off configurations, and its size goes into the manifest
+SUFFIX = os.environ.get("HANDOFF_CONFIG", "")
+ENTRIES = os.environ.get("HANDOFF_ENTRIES", "24")
+SAME_NAMES = ("Both configurations have cells named mou_slice and mou_top with different layouts, so views of "
+              "the two are never merged into one library.")
+
 # sign-off's names of the corners that the flow calls SS, TT and FF
 ROLES = {"SS": ("slow", "max"), "TT": ("typical", "nominal"), "FF": ("fast", "min")}
 
@@ -30,7 +36,7 @@ class Missing(Exception):
 
 
 def configuration(level):
-    with open(f"signoff/{level}.toml", "rb") as stream:
+    with open(f"signoff/{level}{SUFFIX}.toml", "rb") as stream:
         return tomllib.load(stream)
 
 
@@ -56,7 +62,7 @@ def slice_macro():
     for macro in configuration("mou_top").get("macro", []):
         if macro["name"] == SLICE:
             return macro
-    raise Missing(f"signoff/mou_top.toml has no [[macro]] {SLICE}")
+    raise Missing(f"signoff/mou_top{SUFFIX}.toml has no [[macro]] {SLICE}")
 
 
 def sha256(path):
@@ -92,7 +98,7 @@ def plan(corners):
                 committed(path)
             views.append({"path": f"{level}/{level}_{mode['name']}.sdc", "view": "sdc", "level": level,
                           "mode": mode["name"], "from": " ".join(mode["sdc"]),
-                          "made": "the mode's files from signoff/" + level + ".toml, joined in order"})
+                          "made": "the mode's files from signoff/" + level + SUFFIX + ".toml, joined in order"})
 
     # the slice as the top reads it
     macro = slice_macro()
@@ -105,7 +111,7 @@ def plan(corners):
     for corner in corners:
         role = ROLES[corner][0]
         if role not in libraries:
-            raise Missing(f"signoff/mou_top.toml gives the slice no {role} Liberty for {corner}")
+            raise Missing(f"signoff/mou_top{SUFFIX}.toml gives the slice no {role} Liberty for {corner}")
         path = existing(libraries[role], f"slice Liberty at {corner}")
         views.append({"path": f"{SLICE}/{SLICE}_{corner}.lib", "view": "liberty", "level": SLICE,
                       "corner": corner, "from": path, "made": "copied", "estimate": ESTIMATE})
@@ -151,7 +157,7 @@ def tree_state():
 
 
 def signoff_verdict(level, def_path, def_digest):
-    report = f"build/signoff/{level}/report.json"
+    report = f"build/signoff/{level}{SUFFIX}/report.json"
     if not os.path.isfile(report):
         return "no sign-off report in build/signoff"
     with open(report) as stream:
@@ -172,6 +178,8 @@ def manifest(arguments):
         f"run = {quoted(arguments.run)}",
         f"commit = {quoted(head)}",
         f"tree = {quoted('dirty' if changed else 'clean')}",
+        f"configuration = {quoted(f'OT_ENTRIES = {ENTRIES}')}",
+        f"configuration_note = {quoted(SAME_NAMES)}",
     ]
     if changed:
         lines.append(f"changed = {quoted(changed)}")
