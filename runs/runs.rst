@@ -391,3 +391,14 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 14,413 in the top's own cells
      - ``release-1.3.rst``
+   * - config-01
+     - both
+     - 24
+     - ``make flow`` after the size became a define; every view equal to route-top-11's, byte for byte
+     - as signoff-slice-07 and signoff-top-09
+     - 0
+     - as signoff-slice-07 and signoff-top-09
+     - none
+     - 0 (router)
+     - as route-top-11
+     - ``config-01.rst``
