@@ -402,3 +402,14 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (router)
      - as route-top-11
      - ``config-01.rst``
+   * - ir-retry-01
+     - top
+     - 24
+     - sign-off's power and drop checks again on release 1.3's build; drop still open as a fault of the tool (4.688% and 5.6921%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ir-retry-01.rst``
