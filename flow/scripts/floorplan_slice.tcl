@@ -80,6 +80,9 @@ place_edge_pins $south $floorplan(vertical_pin_layers) 0 1 $keepout [expr {$die_
 # side pins above the memory columns, listed from the north end down
 set side_from [expr {$column_top + $floorplan(macro_halo_y) + $keepout}]
 set side_to [expr {$die_height - $keepout}]
+if {[info exists floorplan(side_pin_span)]} {
+  set side_from [expr {max($side_from, $side_to - $floorplan(side_pin_span))}]
+}
 foreach edge {west east} fixed [list 0 $die_width] inward {1 -1} {
   set names {}
   foreach port $floorplan(${edge}_ports) {
