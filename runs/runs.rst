@@ -391,3 +391,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 14,413 in the top's own cells
      - ``release-1.3.rst``
+   * - full-rate-synth-01
+     - slice
+     - 28, 32, 56
+     - synthesis, release settings and period free
+     - -32, -119, -182 (estimates); 912, 910, 943 ps period free between registers, 895 at 24
+     -
+     -
+     -
+     -
+     - 7,524, 8,058, 10,865 with memories (release settings)
+     - ``full-rate-synth-01.rst``
+   * - full-rate-place-01
+     - slice
+     - 56
+     - placement, 86.616 x 232.200 um
+     - -12.6
+     - -0.374
+     -
+     -
+     -
+     - 13,582 with memories
+     - ``full-rate-place-01.rst``
