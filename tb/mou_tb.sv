@@ -676,9 +676,14 @@ module mou_tb;
     end
   endtask
 
+  // operations still waiting for a credit reach the bank later and must not carry their hold there
   function automatic void release_holds();
     for (int k = 0; k < LINKS; k++) begin
       mou_list #(mou_op) waiting = bank_queue[k];
+      foreach (waiting.items[i]) waiting.items[i].hold = 0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      mou_list #(mou_op) waiting = model.awaiting_release[s];
       foreach (waiting.items[i]) waiting.items[i].hold = 0;
     end
   endfunction
