@@ -128,6 +128,8 @@ module mou_tb;
   // core reset tracking at the ports
   bit judging;
   bit core_in_reset;
+  realtime last_core_rise;
+  realtime last_fab_rise;
   int core_reset_edges;
   int core_release_edges;
   bit awaiting_reload;
@@ -559,6 +561,7 @@ module mou_tb;
   // draws the same numbers in whatever order a simulator runs the two
   always @(posedge clk_core) begin
     bit [63:0] test_random_state;
+    last_core_rise = $realtime;
     test_random_state = random_state;
     random_state = port_random_state;
     sample_core();
@@ -578,6 +581,7 @@ module mou_tb;
 
   // fabric reset at the ports
   always @(posedge clk_fab) begin
+    last_fab_rise = $realtime;
     if (rst_fab_n !== 1'b1) begin
       if (!fab_in_reset) begin
         fab_in_reset = 1;
@@ -874,19 +878,32 @@ module mou_tb;
   endtask
 
   // resets
-  task automatic core_reset_pulse(real length_ns);
+  // A reset pin that falls on a rising edge of its clock races that edge in simulation, so its fall is
+  // moved just past the edge.
+  function automatic bit at_rising_edge(realtime last_rise, real period_ns);
+    real since = $realtime - last_rise;
+    return since < 0.002 || since > period_ns - 0.002;
+  endfunction
+
+  task automatic core_reset_assert();
+    if (at_rising_edge(last_core_rise, core_period_ns)) #0.01;
     rst_core_n = 0;
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    core_reset_assert();
     #(length_ns);
     rst_core_n = 1;
   endtask
 
-  function automatic void fab_reset_assert();
+  task automatic fab_reset_assert();
     mou_config reset_values = new();
+    if (at_rising_edge(last_fab_rise, fab_period_ns)) #0.01;
     rst_fab_n = 0;
     if (!core_side_closed() || model.fatal_slices != 0) model.open_window(model.latest(), reset_values);
     shadow = reset_values;
     model.error_expected = '0;
-  endfunction
+  endtask
 
   task automatic fab_reset_pulse(real length_ns);
     fab_reset_assert();

@@ -364,7 +364,7 @@
     responses_ready(80, 8);
     step(300);
     random_phase();
-    rst_core_n = 0;
+    core_reset_assert();
     for (int l = 0; l < 8; l++) lane_offer[l] = null;
     traffic(TRAFFIC_OFF, 100, 0, 7);
     first = make_op(0, 1, line_address(0), 0);
@@ -393,7 +393,7 @@
     random_traffic(40, 16'hffff);
     step(100);
     random_phase();
-    rst_core_n = 0;
+    core_reset_assert();
     fab_step(4);
     for (int i = 0; i < 6; i++) begin
       expect_status(BIT_CORE_RESET, BIT_IDLE, "during a core reset");
@@ -432,7 +432,7 @@
     step(150);
     test_mode = 1;
     random_phase();
-    rst_core_n = 0;
+    core_reset_assert();
     #16;
     @(negedge clk_core);
     rst_core_n = 1;
@@ -510,7 +510,7 @@
     step(200);
     random_phase();
     fab_reset_assert();
-    rst_core_n = 0;
+    core_reset_assert();
     #16;
     rst_core_n = 1;
     fab_release_with_access(1, 8'h10, 32'h0000_ffff);
@@ -528,7 +528,7 @@
       fab_step(offset / 2);
       #(fab_period_ns * 0.41 * (offset % 2));
       fab_reset_assert();
-      rst_core_n = 0;
+      core_reset_assert();
       #16;
       rst_core_n = 1;
       #0.5;
@@ -543,7 +543,7 @@
     write(8'h20, 32'h0000_0f00);
     settle_config("before staggered resets");
     fab_reset_assert();
-    rst_core_n = 0;
+    core_reset_assert();
     #16;
     rst_core_n = 1;
     #7;
@@ -553,7 +553,7 @@
     settle_config("core released first");
     write(8'h20, 32'h0000_0f00);
     settle_config("before staggered resets");
-    rst_core_n = 0;
+    core_reset_assert();
     fab_reset_assert();
     #16;
     rst_fab_n = 1;
@@ -941,7 +941,7 @@
 
     // S2: a core reset before the core acknowledges a transfer, a write during the reset
     write(8'h04, 32'h0000_0003);
-    rst_core_n = 0;
+    core_reset_assert();
     fork
       #16 rst_core_n = 1;
     join_none
@@ -1434,7 +1434,7 @@
     for (int i = 0; i < 3; i++) begin
       step(150);
       random_phase();
-      if (i != 1) rst_core_n = 0;
+      if (i != 1) core_reset_assert();
       if (i != 0) fab_reset_assert();
       #16;
       rst_core_n = 1;
