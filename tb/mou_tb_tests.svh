@@ -1206,16 +1206,31 @@
     bank_extra_max = 0;
     set_config(config_of(16'h0000, -1, 0), "reset values");
 
-    // credits returned 18 cycles after each request still carry the full rate
+    // credits returned 18 cycles after each request still carry the full rate, on the workload's own mix
     for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_LAG;
     credit_lag = 18;
+    for (int l = 0; l < LANES; l++) lane_generated[l] = 0;
     traffic(TRAFFIC_WORKLOAD);
     step(400);
     measure(1000, rate, lowest);
     $display("FIGURE credit18_ops_per_kcycle_per_slice %0d", int'(rate));
     if (rate < 0.99 * target_rate())
       fail($sformatf("credits after 18 cycles: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
+    if (lowest < 0.99 * target_rate())
+      fail($sformatf("credits after 18 cycles: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f", lowest, target_rate()));
     drain(600, "credit lag");
+
+    // the same mix with three lanes of each slice on one link in every step
+    for (int l = 0; l < LANES; l++) lane_generated[l] = l % 4 == 1;
+    traffic(TRAFFIC_WORKLOAD);
+    step(400);
+    measure(1000, rate, lowest);
+    $display("FIGURE out_of_step_ops_per_kcycle_per_slice %0d", int'(rate));
+    if (rate < 0.99 * target_rate())
+      fail($sformatf("lanes out of step: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
+    if (lowest < 0.99 * target_rate())
+      fail($sformatf("lanes out of step: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f", lowest, target_rate()));
+    drain(600, "lanes out of step");
     for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_WITH_ANSWER;
   endtask
 
