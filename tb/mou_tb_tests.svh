@@ -108,6 +108,8 @@
       fail($sformatf("workload: round trip of %0.2f cycles, specified 28", round_trip));
     if (rate < 0.99 * target_rate())
       fail($sformatf("workload: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
+    if (lowest < 0.99 * target_rate())
+      fail($sformatf("workload: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f", lowest, target_rate()));
 
     drain(600, "workload");
 
@@ -123,6 +125,19 @@
     void'(model.check_stuck("full tables"));
     release_holds();
     drain(600, "full tables");
+
+    // full tables on one link of each slice, returns held; above 64 entries allocation waits for a slot
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < ot_entries; i++) begin
+        mou_op op = make_op(4 * s + i % 4, i % 3 == 0, line_address(s % 2), 4 * (i % 4) + s % 4);
+        op.hold = 1;
+        lane_queue[4 * s + i % 4].push(op);
+      end
+    wait_accepted(0, LANES - 1, 200, "one link");
+    wait_quiet("one link");
+    void'(model.check_stuck("one link"));
+    release_holds();
+    drain(600, "one link");
 
     fab_step(12);
     expect_status(BIT_IDLE, STATUS_ALL & ~BIT_IDLE, "after the workload");
