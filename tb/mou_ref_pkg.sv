@@ -392,12 +392,21 @@ package mou_ref_pkg;
         windows[$].operations++;
       end
       if (pending_data.exists(op.data)) fail($sformatf("bench reused data %016h", op.data));
+      if (tag_open(op.lane, op.tag)) fail($sformatf("bench reused tag %02h of lane %0d while it is open", op.tag, op.lane));
       pending_data[op.data] = op;
       awaiting_release[op.slice_index].push(op);
       incomplete[op.slice_index][op.class_id].push(op);
       awaiting_response[op.lane][op.class_id].push(op);
       live++;
       if (op.serial == trace_serial) $display("trace cycle %0d: accepted %s", cycle, op.text());
+    endfunction
+
+    function bit tag_open(int l, bit [7:0] tag);
+      for (int c = 0; c < CLASSES; c++) begin
+        mou_list #(mou_op) waiting = awaiting_response[l][c];
+        foreach (waiting.items[i]) if (waiting.items[i].tag == tag) return 1;
+      end
+      return 0;
     endfunction
 
     function void record(mou_op op, bit old_bad, bit new_bad, string old_reason, string new_reason);

@@ -241,6 +241,7 @@ module mou_tb;
     bit [63:0] data;
     bit [7:0] tag = lane_next_tag[lane];
     bit [7:0] strobe = 8'hff;
+    while (model.tag_open(lane, tag)) tag++;
     if (!chance(80)) strobe = random32()[7:0];
     lane_next_tag[lane] = tag + 8'd1;
     serial++;
