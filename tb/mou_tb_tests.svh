@@ -789,6 +789,7 @@
     mou_op stuck;
     mou_op held;
     mou_op pair_ops [$];
+    mou_op held_loads [$];
     bit [39:0] shared = line_address(1);
     longint start;
     set_config(config_of(16'h0009, -1, 0), "classes 0 and 3 spanning");
@@ -807,6 +808,19 @@
     start = stuck.accept_cycle;
     step(10);
     lane_queue[4].push(make_op(4, 0, line_address(0), 3));
+
+    // One held load per class in each half of the row, eight open cycles apart, each to close the
+    // lanes by itself later. They are accepted here so that their lag grows with the stuck store's.
+    for (int half = 0; half < 2; half++)
+      for (int c = 0; c < CLASSES; c++) begin
+        int lane = 4 * (3 * half + c % 3) + (c / 3) % 4;
+        mou_op op = make_op(lane, 0, line_address(c % 2), c);
+        op.hold = 1;
+        lane_queue[lane].push(op);
+        held_loads.push_back(op);
+        wait_accepted(lane, lane, 20, "held loads");
+        step(7);
+      end
     for (int l = 8; l < 16; l++) lane_class[l] = 4'(1 + l % 2);
     traffic(TRAFFIC_FIXED, 3, 8, 15);
 
@@ -841,6 +855,25 @@
     expect_status(BIT_AGE_HOLD, 0, "age guard past 2^15 cycles");
     held.hold = 0;
     credit_withhold[0] = 0;
+    for (int waited = 0; waited < 400 && stuck.response_cycle < 0; waited++) step();
+    if (stuck.response_cycle < 0) fail($sformatf("%s did not complete after the age guard", stuck.text()));
+
+    // the held loads in turn, each closing the lanes until its return
+    foreach (held_loads[i]) begin
+      int waited = 0;
+      while (lane_req_ready != 0 && waited < 60) begin
+        step();
+        waited++;
+      end
+      if (lane_req_ready != 0) fail($sformatf("lanes still open behind %s", held_loads[i].text()));
+      held_loads[i].hold = 0;
+      waited = 0;
+      while ((held_loads[i].return_cycle < 0 || lane_req_ready == 0) && waited < 100) begin
+        step();
+        waited++;
+      end
+      if (lane_req_ready == 0) fail($sformatf("lanes still closed after the return of %s", held_loads[i].text()));
+    end
     drain(4000, "after the age guard");
     fab_step(14);
     expect_status(BIT_IDLE, BIT_AGE_HOLD, "after the age guard");
@@ -849,41 +882,6 @@
       foreach (pair_ops[i]) if (pair_ops[i].accept_cycle >= 0 && (youngest == null || pair_ops[i].age > youngest.age)) youngest = pair_ops[i];
       if (youngest != null && memory[shared[39:3]] !== youngest.data)
         fail($sformatf("memory at %010h holds %016h, the youngest store wrote %016h", shared, memory[shared[39:3]], youngest.data));
-    end
-
-    // age guard of every class in each half of the row
-    begin
-      mou_op held_loads [$];
-      set_config(config_of(16'h0000, -1, 0), "reset values");
-      for (int half = 0; half < 2; half++)
-        for (int c = 0; c < CLASSES; c++) begin
-          int lane = 4 * (3 * half + c % 3) + (c / 3) % 4;
-          mou_op op = make_op(lane, 0, line_address(c % 2), c);
-          op.hold = 1;
-          lane_queue[lane].push(op);
-          held_loads.push_back(op);
-          wait_accepted(lane, lane, 20, "held loads");
-          step(7);
-        end
-      watch_idle_lanes = 1;
-      while (model.oldest_lag() < GUARD_LAG - 8) wait_cycles(GUARD_LAG - 8 - model.oldest_lag());
-      watch_idle_lanes = 0;
-      foreach (held_loads[i]) begin
-        int waited = 0;
-        while (lane_req_ready != 0 && waited < 60) begin
-          step();
-          waited++;
-        end
-        if (lane_req_ready != 0) fail($sformatf("lanes still open behind %s", held_loads[i].text()));
-        held_loads[i].hold = 0;
-        waited = 0;
-        while ((held_loads[i].return_cycle < 0 || lane_req_ready == 0) && waited < 100) begin
-          step();
-          waited++;
-        end
-        if (lane_req_ready == 0) fail($sformatf("lanes still closed after the return of %s", held_loads[i].text()));
-      end
-      drain(400, "age guard of every class");
     end
   endtask
 
