@@ -1219,9 +1219,22 @@
     bank_extra_max = 0;
     set_config(config_of(16'h0000, -1, 0), "reset values");
 
-    // credits returned 18 cycles after each request still carry the full rate, on the workload's own mix
+    // credits returned 18 cycles after each request, with the lanes' phases as the random traffic left them
     for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_LAG;
     credit_lag = 18;
+    traffic(TRAFFIC_WORKLOAD);
+    step(400);
+    measure(1000, rate, lowest);
+    $display("FIGURE phases_after_random_ops_per_kcycle_per_slice %0d", int'(rate));
+    if (rate < 0.99 * target_rate())
+      fail($sformatf("credits after 18 cycles, lanes as the random traffic left them: %0.1f operations per 1000 cycles per slice, target %0.1f",
+                     rate, target_rate()));
+    if (lowest < 0.99 * target_rate())
+      fail($sformatf("credits after 18 cycles, lanes as the random traffic left them: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f",
+                     lowest, target_rate()));
+    drain(600, "credit lag, lanes as the random traffic left them");
+
+    // the same with the workload's own mix, started afresh
     for (int l = 0; l < LANES; l++) lane_generated[l] = 0;
     traffic(TRAFFIC_WORKLOAD);
     step(400);
@@ -1233,8 +1246,8 @@
       fail($sformatf("credits after 18 cycles: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f", lowest, target_rate()));
     drain(600, "credit lag");
 
-    // the same mix with three lanes of each slice on one link in every step
-    for (int l = 0; l < LANES; l++) lane_generated[l] = l % 4 == 1;
+    // the same mix with the four lanes of each slice on one link in every step
+    for (int l = 0; l < LANES; l++) lane_generated[l] = l % 2;
     traffic(TRAFFIC_WORKLOAD);
     step(400);
     measure(1000, rate, lowest);
