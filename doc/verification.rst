@@ -9,7 +9,7 @@ Testbench
 Structure
 ~~~~~~~~~
 
-``clk_core`` runs at the period given by ``+period_ns`` (0.952 ns in every run) and ``clk_fab`` at 2.857 ns, started 0.31 ns later, so the two clocks drift through every phase. Both resets are held low for 40 ns at power-up, and nothing is judged before they have acted. The testbench has four parts.
+``clk_core`` runs at the period given by ``+period_ns`` (0.952 ns in every run) and ``clk_fab`` at 2.857 ns, started 0.31 ns later, so the two clocks drift through every phase. Both resets are held low for 40 ns at power-up, and nothing is judged before they have acted. A reset pin is never lowered on a rising edge of its own clock. The ports follow the fall of the pin (interface manual, Resets at the ports), so at an edge that coincides with it they may still show their old values, and which of the two a simulator shows depends on the order in which it runs the two events. Such a fall is moved 10 ps past the edge. The testbench has four parts.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Structure
    * - Part
      - Function
    * - Array model
-     - Offers operations on the 24 lanes, from a queue of directed operations or from a generator per lane (workload mix, one class, fixed class and link, or random classes and addresses from a small pool so that addresses collide). An offer is held until it is accepted, and idle payloads are random. A lane issues only while its operations in flight are below its room, and each lane drives ``lane_rsp_ready`` from its own pattern (a ready percentage, a longest stall and a hold until a given cycle), so it never waits for another lane.
+     - Offers operations on the 24 lanes, from a queue of directed operations or from a generator per lane (workload mix, one class, fixed class and link, or random classes and addresses from a small pool so that addresses collide). An offer is held until it is accepted, and idle payloads are random. A lane never gets a tag that is still open on it. A lane issues only while its operations in flight are below its room, and each lane drives ``lane_rsp_ready`` from its own pattern (a ready percentage, a longest stall and a hold until a given cycle), so it never waits for another lane.
    * - Cache model
      - One bank per link. It applies stores with their strobes to a shared memory, serves requests in order or shuffled, answers 18 cycles after ``link_req_valid`` plus an optional random delay, which makes the round trip of the specification 28 cycles, and returns the credit with the answer or a set number of cycles after the request. A return can be held, and credits can be withheld or sent in excess. It can corrupt a return in each of the ways of the interface manual, Errors, on request or at random (non-fatal kinds only), and can send a return a second time in the next cycle. It is reset with the core and sends nothing until the fourth edge after the core reset ends.
    * - AHB-Lite master
@@ -61,14 +61,14 @@ A run prints ``BENCH PASS`` as its last line only when no check failed, and ``BE
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command builds the testbench in Verilator and runs the twelve plusargs of ``design.json``. ``make -f tb/tb.mk bench`` does the same outside it and prints a summary with each run's time and figures. The build takes about seven minutes on two threads. The four-state simulator runs the same testbench through ``make -f tools/sim.mk sim``, which adds a short power-up run (``+test=power_up``) from unknown, random, all-ones and all-zeros start states of ``mou_top``. The Tools manual names the simulator.
+The sign-off command builds the testbench in Verilator and runs the twelve plusargs of ``design.json``. ``make -f tb/tb.mk bench`` does the same outside it and prints a summary with each run's time and figures. ``OT_ENTRIES=N`` builds the testbench for a table of ``N`` entries (the define ``MOU_OT_ENTRIES``) in ``build/benchN``, and the four-state simulator takes the same variable. The testbench reads the size from ``ID`` and judges every rate against the target of that size. A build takes about ten minutes on three threads. The four-state simulator runs the same testbench through ``make -f tools/sim.mk sim``, which adds a short power-up run (``+test=power_up``) from unknown, random, all-ones and all-zeros start states of ``mou_top``. The Tools manual names the simulator.
 
 Every random choice comes from the testbench's own generator, seeded by ``+seed``. The array and cache models draw from one stream and the test code from another, so a run gives the same stimulus whatever order a simulator runs the processes of one time step in. The clocks are two-state variables, so that a four-state simulator sees no clock edge at time zero.
 
 Runs
 ----
 
-Every run starts from both resets and the reset masks. The figures are from sign-off's bench check of these twelve runs on the RTL of commit ``9a68f2a`` and the testbench of commit ``201b889`` (release 1.3), in Verilator, where every run passes. The same figures come from ``make bench`` and, run by run, from the four-state simulator.
+Every run starts from both resets and the reset masks. The figures are from ``make -f tb/tb.mk bench`` at 24 entries on the RTL of commit ``4ac1b81`` (the RTL of ``9a68f2a`` with the size define) and the testbench of commit ``6b2fe0b``, in Verilator, where every run passes. The four-state simulator gives the same figures run by run. The other sizes are under Sizes below.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ Every run starts from both resets and the reset masks. The figures are from sign
      - Content
      - Figures
    * - ``workload``
-     - Registers after reset. Every lane issues the workload mix (four classes of its own, links alternating, one store in four) and the rate is measured over 2,000 cycles after 400, together with the round trip: the mean time from ``link_req_valid`` to the response at the lane port plus the 4 cycles of the specification, Round trip. The run fails when the rate is below 0.99 of the target or the round trip below 28 cycles. Every slice then holds as many operations as ``ID`` gives entries, with every return held, and all of them must be released.
+     - Registers after reset. Every lane issues the workload mix (four classes of its own, links alternating, one store in four) and the rate is measured over 2,000 cycles after 400, together with the round trip: the mean time from ``link_req_valid`` to the response at the lane port plus the 4 cycles of the specification, Round trip. The run fails when the rate of the six slices or of the slowest one is below 0.99 of the target, or the round trip below 28 cycles. Every slice then holds as many operations as ``ID`` gives entries, half on each link, with every return held, and all of them must be released. From 56 entries this is more than the 48 credits of a slice, and the rest go out as the returns bring their credits back. The same follows with every operation of a slice on one link, so that above 64 entries allocation waits for a free slot (specification, Credits and slots).
      - 852 operations per 1,000 cycles per slice (target 0.99 x 857 = 849 at 24 entries), lowest slice 852, round trip 28.00 cycles
    * - ``cross_latency``
      - Uncontended local and spanning latency on six lanes, return in one slice to the dependent request in ten slice pairs, a spanning class used in turn by two slices, the spanning latency of every slice and class from both parities of the acceptance time, the same for six operations accepted together, a spanning class used by each slice alone while the others run their own, twenty entries of a spanning class clearing behind an operation held in the next slice (every slice and class), four spanning classes clearing together in one slice, and spanning entries clearing in order behind a held operation of another slice.
@@ -96,17 +96,17 @@ Every run starts from both resets and the reset masks. The figures are from sign
      - Ten configuration writes from ``config_writes.svh`` under full tables in five slices, with shuffled bank answers and response stalls, and two writes back to back.
      -
    * - ``errors``
-     - Twelve non-fatal corruptions, ``ERROR`` writes of zeros and ones, an excess credit on each link of slice 3, illegal sizes and addresses, IDLE and BUSY transfers, writes to read-only registers, a write behind another slave's wait states, every mask bit written as one and as zero and read back, and six fatal returns of six kinds, one in each slice, each followed by a write, a minimum core reset and a check of the written mask. Then eight rounds from an empty table, in which every slice sends the return of one operation a second time in the next cycle and must report it as fatal. Together the rounds cover every entry on both links.
+     - Twelve non-fatal corruptions, ``ERROR`` writes of zeros and ones, an excess credit on each link of slice 3, illegal sizes and addresses, IDLE and BUSY transfers, writes to read-only registers, a write behind another slave's wait states, every mask bit written as one and as zero and read back, and six fatal returns of six kinds, one in each slice, each followed by a write, a minimum core reset and a check of the written mask. Then rounds from an empty table (eight at 24 entries, two for every six entries of ``ID``), in which every slice sends the return of one operation a second time in the next cycle and must report it as fatal. Together the rounds cover every entry on both links.
      -
    * - ``credit_starve``
-     - One link starved of credits with a class-3 store at its head and a class-0 load held by the bank, while other lanes offer traffic, past 2^15 cycles. Same-address class-3 stores from slices 0 and 1 every cycle until the lanes close. Then one held load for each class in each half of the row, accepted eight open cycles apart, each of which must close the lanes by itself.
+     - One link starved of credits with a class-3 store at its head and a class-0 load held by the bank, while other lanes offer traffic, past 2^15 cycles. Same-address class-3 stores from slices 0 and 1 every cycle until the lanes close. One held load for each class in each half of the row is accepted, eight open cycles apart, while the stuck store ages, and once the store has completed the loads return one at a time. Each must close the lanes by itself until its return.
      - Lanes closed at a lag of 16,386 open cycles
    * - ``review_cases``
      - Bursts of four same-link operations behind a blocked head in every slice, one class alone at one per cycle, response stalls with a lane holding back a spanning class for 600 cycles, a core reset during a transfer with a write in it, and a flipped slot bit followed by a write and a core reset. Then, with every class spanning, the oldest entry of each class completes in every slice while a younger one stays open, with one older operation on link 0, one on link 1, or one on each link returning in one cycle. Then two spanning classes of one slice clear ten entries each, for every pair of neighbouring classes. Last, from an empty table in each round, a spanning operation held back by the cross-slice rule is placed in each table entry in turn, and every other entry is filled with class-7 operations that wait for that entry alone (``CLASS_ORDER[7]`` holds only the two spanning classes). None may go out before it.
      - One class 856 per 1,000 cycles per slice
    * - ``stalls``
-     - A different response pattern and room on every lane with shuffled bank answers and random non-fatal corruption of 30% of returns, then credits returned 18 cycles after each request under the workload mix.
-     - 858 per 1,000 cycles per slice with credits after 18 cycles
+     - A different response pattern and room on every lane with shuffled bank answers and random non-fatal corruption of 30% of returns, then credits returned 18 cycles after each request under the workload mix, three times: with each lane's place in the mix as the random traffic left it, started afresh as in ``workload``, and with lanes 1 and 3 of each slice one operation ahead, so that the four lanes of a slice use one link in each step. Each rate must reach 0.99 of the target in the six slices together and in the slowest one.
+     - 858, 854 and 858 per 1,000 cycles per slice
    * - ``random``
      - First every lane issues operations of random classes to random addresses, so that address bit 6 picks the link at random, and the rate is measured over 1,000 cycles after 400 with no target. Then random masks, traffic, stalls, bank order, credit policy, writes, corruptions and resets of either domain (seed 1).
      - 860 per 1,000 cycles per slice with random links
@@ -115,6 +115,86 @@ Every run starts from both resets and the reset masks. The figures are from sign
      - One class on one link 1,000 requests per 1,000 cycles
 
 Every check of the model and the port checks above run in every run. After each run of directed cases a drain and, where masks were changed, an exact check of the masks in force follow (one blocked class per slice with every other class offered behind it).
+
+Sizes
+~~~~~
+
+The testbench is the same at every accepted size and holds each rate to the target of the size that ``ID`` gives. The table gives the twelve runs in Verilator on the RTL of commit ``4ac1b81`` and the testbench of commit ``6b2fe0b``. Rates are operations per 1,000 cycles per slice. The three ``stalls`` rates have credits returned 18 cycles after each request, with the lanes as the random traffic left them, with the mix started afresh, and with the four lanes of a slice on one link in each step. The time is the sum of the twelve runs, measured while another build or bench ran beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Target
+     - ``workload`` (slowest slice)
+     - Round trip
+     - ``stalls``
+     - Random links
+     - One class
+     - Runs passing
+     - Seconds
+   * - 24
+     - 857
+     - 852 (852)
+     - 28.00
+     - 858, 854, 858
+     - 860
+     - 856
+     - 12
+     - 39.1
+   * - 32
+     - 1,143
+     - 1,139 (1,139)
+     - 28.00
+     - 1,145, 1,142, 1,147
+     - 1,134
+     - 1,000
+     - 12
+     - 51.3
+   * - 48
+     - 1,714
+     - 1,715 (1,715)
+     - 28.00
+     - 1,688, 1,718, 1,650
+     - 1,602
+     - 1,000
+     - 11, ``stalls`` fails
+     - 76.2
+   * - 56
+     - 2,000
+     - 2,000 (2,000)
+     - 28.00
+     - 1,936, 2,000, 1,895
+     - 1,743
+     - 1,000
+     - 11, ``stalls`` fails
+     - 99.7
+   * - 64
+     - 2,000
+     - 2,000 (2,000)
+     - 28.00
+     - 2,000, 2,000, 1,998
+     - 1,802
+     - 1,000
+     - 12
+     - 123.5
+   * - 80
+     - 2,000
+     - 2,000 (2,000)
+     - 28.00
+     - 2,000, 2,000, 2,000
+     - 1,806
+     - 1,000
+     - 12
+     - 177.4
+
+Release 1.3's testbench failed in three places at the larger sizes, and each failure was traced at the ports.
+
+The full-table step of ``workload`` left 8, 16 and 32 operations per slice live at 56, 64 and 80 entries, and ``STATUS`` did not read idle. From 56 entries a slice holds more operations than the 48 credits of its links. The operations that waited for a credit reached the cache model only after the held returns had been released, still marked as held, so the model never answered them. That broke the specification, Obligations of the array and the cache banks, under which every request gets exactly one return. The fault was the testbench's. Releasing the returns now clears the mark of every operation not yet sent, and the step passes at every size.
+
+At 80 entries ``review_cases`` failed with ``lane_req_ready`` at ``ffffff`` at edge 1 of a core reset (cycle 39,297). The random phase of a minimum core reset had put the fall of ``rst_core_n`` exactly on a rising edge of ``clk_core``, and both simulators sampled the ports at that edge before the fall had reached them. The interface manual, Resets at the ports, forces the ports low once the pin has fallen, so the testbench had judged an edge that the unit sees before the reset. The fault was the testbench's, and the fix is under Structure.
+
+The credit-lag case of ``stalls`` measured 1,936 per 1,000 cycles at 56 entries against 0.99 x 2,000, and 1,688 at 48 entries against 0.99 x 1,714, where ``workload`` measured 2,000 and 1,715. The credit loop is not the cause. At 56 entries every link kept at least 6 credits in hand at the ports in every cycle of the measurement. Link 4, for example, sent a request in slot 12 in cycle 5,600, got its credit back in cycle 5,618 and sent its next request in cycle 5,619. With the credits held back longer, so that the unit's own count ran out, a credit at ``link_req_credit`` in cycle ``t`` allowed a request at ``link_req_valid`` in cycle ``t+5``. The loop is therefore 18 + 5 = 23 cycles, within the 24 credits of the specification, Credits and slots. The case had left each lane where the random traffic before it had stopped in the mix, so that at 56 entries three lanes of slices 2 to 5 used one link in each step. The same traffic with credits returned with the answer also gave 1,936, and the mix started afresh gave 2,000 with either policy. The case stays as it was, the credit policy is now also measured on the mix started afresh, and the failure is a miss of the design (Misses).
 
 Review findings
 ---------------
@@ -158,7 +238,7 @@ Review findings
      - Static IR drop of the slice, judged by sign-off, not by the bench.
    * - R11
      - ``workload``, ``stalls``
-     - Full rate with credits returned with the answer and with credits returned 18 cycles after the request.
+     - Full rate with credits returned with the answer, and with credits returned 18 cycles after the request on the workload's own mix.
    * - S1
      - ``stalls``, ``review_cases``, ``case_regression``
      - Independent response stalls on every lane, a lane holding back a spanning class for 600 cycles while the other 23 lanes give at least 230 responses, and lane 0 holding its responses while a class-0 operation of slice 1 must still go out.
@@ -200,7 +280,7 @@ Each counterexample of the protocol models is replayed as a directed case of ``c
 Four-state simulation
 ---------------------
 
-On the RTL of commit ``9a68f2a`` and the testbench of release 1.3 every run passes in the four-state simulator as well, and so does the power-up run from an unknown start and from three random, an all-ones and an all-zeros start of ``mou_top``, with no control output unknown in the 60 cycles after each reset. Every run now takes the same number of cycles in both simulators and prints the same figures (``errors`` 15,122 cycles, ``random`` 7,287, ``power_up`` 1,012), and the logs are the same apart from the simulators' own lines.
+On the RTL of commit ``4ac1b81`` and the testbench of commit ``6b2fe0b`` every run passes in the four-state simulator at 24 entries, and so does the power-up run from an unknown start and from three random, an all-ones and an all-zeros start of ``mou_top``, with no control output unknown in the 60 cycles after each reset. Every run takes the same number of cycles in both simulators and prints the same figures (``credit_starve`` 34,386 cycles, ``errors`` 15,122, ``random`` 7,287, ``power_up`` 1,012), and the logs are the same apart from the simulators' own lines. At 32 to 80 entries the two simulators give the same cycles, figures and verdicts run by run, with ``stalls`` failing at 48 and 56 entries in both, and the power-up and start-state runs pass at every size.
 
 Before that, seven to eight of the twelve runs parted, ``errors`` for example at 14,404 cycles in Verilator and 14,819 in the four-state simulator, with the same verdicts. Traces of every random draw in both simulators were equal up to cycle 114, the first cycle with a valid return on a link. There the cache model drove ``link_rsp_payload`` with ``valid ? payload : {random64(), random32()}``. Verilator evaluates both sides of a conditional that wide and so drew three numbers for the idle filler in every cycle with a return, while the four-state simulator drew none, as the language requires. The array and cache models share one stream, so the lanes' offers differed from cycle 116 on. Verilator also turns an ``if``/``else`` of that form back into the same conditional. The filler is therefore drawn in every cycle before the choice, and no draw is left as an operand of ``?:``, ``&&`` or ``||`` or beside another draw in one expression, whose order of evaluation the simulators also choose differently. Rounding of the delays was ruled out (both simulators round the ``clk_fab`` half period to 1.429 ns), as were unknown values, which appear only before reset.
 
@@ -359,15 +439,22 @@ Sign-off on three cores took these times on the RTL of commit ``9a68f2a`` and th
      - 111
      - 120
 
+The twelve runs of ``make -f tb/tb.mk bench`` take 38.7 s in Verilator at 24 entries, one run after another on one core, against 42.6 s for the testbench of release 1.3 on the same host. ``credit_starve`` shares one build-up of 2^14 open cycles between its two age-guard steps, 34,386 cycles instead of 50,997, which pays for the added steps. The larger sizes take longer (Sizes).
+
 Misses
 ------
 
-On the RTL of commit ``1bf813b`` two checks of ``cross_latency`` failed. Six spanning operations of six classes, one per slice, accepted in one cycle went out 11 cycles after acceptance in slices 1 to 5, where the specification, Latency, allows 10 (operations 510 to 514, accepted in cycle 6023 and released in cycle 6034). A spanning class used by each slice alone, while the others ran classes of their own, moved 663 to 700 operations per 1,000 cycles against the 857 of the specification, Throughput. The slice published its oldest waiting operation, of any class, as the watermark of every class, where the specification, Watermarks and cross-slice release, counts class-``c`` operations only. Commit ``9a68f2a`` takes each class's watermark from its own waiting operations, and both checks pass on it. No run fails on that RTL.
+On the RTL of commit ``1bf813b`` two checks of ``cross_latency`` failed. Six spanning operations of six classes, one per slice, accepted in one cycle went out 11 cycles after acceptance in slices 1 to 5, where the specification, Latency, allows 10 (operations 510 to 514, accepted in cycle 6023 and released in cycle 6034). A spanning class used by each slice alone, while the others ran classes of their own, moved 663 to 700 operations per 1,000 cycles against the 857 of the specification, Throughput. The slice published its oldest waiting operation, of any class, as the watermark of every class, where the specification, Watermarks and cross-slice release, counts class-``c`` operations only. Commit ``9a68f2a`` takes each class's watermark from its own waiting operations, and both checks pass on it. No run fails on that RTL at 24 entries.
+
+On the RTL of commit ``4ac1b81`` the ``stalls`` run fails at 48 and 56 entries, where the workload mix runs out of step. With each lane where the random traffic left it in the mix, a slice moves 1,688 operations per 1,000 cycles at 48 entries (slowest slice 1,659) against 0.99 x 1,714, and 1,936 at 56 entries (slowest 1,898) against 0.99 x 2,000. With the four lanes of a slice on one link in each step it moves 1,650 at 48 entries and 1,895 at 56. At 24 and 32 entries the table alone sets the rate, and at 64 and 80 entries the spare entries cover the loss (1,998 and 2,000). The credits are not the cause (Sizes). In the cycles traced in slice 2 at 56 entries, three to seven entries stood free in every cycle while all four lanes offered operations, and the ingress allocated one or two entries per cycle, so entries stayed unused between a response and their next allocation. The specification, Throughput, gives the full rate for traffic in which each lane uses classes of its own and alternates its links, which this traffic does. The checks stay as they are, and both misses stand against the design.
 
 Weaknesses and what is not checked
 ----------------------------------
 
 - The slot number is checked only for uniqueness on its link. The interface gives no rule for which free slot is taken.
+- Sizes that are not a multiple of four have not been run. The returns sent twice in ``errors`` fill the table in ``ID``/4 groups of one operation per lane, and at such a size would leave the last entries out.
+- The mutant tables were drawn and argued at 24 entries. From 63 entries every slot of a link can be taken, so slice mutant 23 (a free slot always reported) is no longer equivalent there. The one-link step of ``workload`` reaches that case at 64 and 80 entries, but no mutant run has been made at any size but 24.
+- The workload mix runs out of step in two ways only, as the random traffic leaves it and with the four lanes of a slice on one link. Other phases give other rates, for example 1,714 at 48 entries (a pass) and 1,895 at 56 with three lanes of a slice on one link.
 - The lane field of a watermark within its own slice cannot be seen at the ports, and the lane of the head entry is not checked.
 - Two operations of one class arriving in different cycles and allocated in one cycle, with another slice's operation between them, are not built on purpose, so a fault in their ranks can go unseen.
 - The cases that aim at one table entry (returns sent twice, the fifth open response) fill the table from empty after a core reset and rely on the order in which the ordering table offers free entries. If that order changed, they would still pass but aim elsewhere. Only the port-visible part of the setup is checked, for example that the fifth operation returned ahead of the older ones.
