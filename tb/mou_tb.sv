@@ -128,6 +128,8 @@ module mou_tb;
   // core reset tracking at the ports
   bit judging;
   bit core_in_reset;
+  realtime last_core_rise;
+  realtime last_fab_rise;
   int core_reset_edges;
   int core_release_edges;
   bit awaiting_reload;
@@ -239,6 +241,7 @@ module mou_tb;
     bit [63:0] data;
     bit [7:0] tag = lane_next_tag[lane];
     bit [7:0] strobe = 8'hff;
+    while (model.tag_open(lane, tag)) tag++;
     if (!chance(80)) strobe = random32()[7:0];
     lane_next_tag[lane] = tag + 8'd1;
     serial++;
@@ -559,6 +562,7 @@ module mou_tb;
   // draws the same numbers in whatever order a simulator runs the two
   always @(posedge clk_core) begin
     bit [63:0] test_random_state;
+    last_core_rise = $realtime;
     test_random_state = random_state;
     random_state = port_random_state;
     sample_core();
@@ -578,6 +582,7 @@ module mou_tb;
 
   // fabric reset at the ports
   always @(posedge clk_fab) begin
+    last_fab_rise = $realtime;
     if (rst_fab_n !== 1'b1) begin
       if (!fab_in_reset) begin
         fab_in_reset = 1;
@@ -676,9 +681,14 @@ module mou_tb;
     end
   endtask
 
+  // operations still waiting for a credit reach the bank later and must not carry their hold there
   function automatic void release_holds();
     for (int k = 0; k < LINKS; k++) begin
       mou_list #(mou_op) waiting = bank_queue[k];
+      foreach (waiting.items[i]) waiting.items[i].hold = 0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      mou_list #(mou_op) waiting = model.awaiting_release[s];
       foreach (waiting.items[i]) waiting.items[i].hold = 0;
     end
   endfunction
@@ -869,19 +879,32 @@ module mou_tb;
   endtask
 
   // resets
-  task automatic core_reset_pulse(real length_ns);
+  // A reset pin that falls on a rising edge of its clock races that edge in simulation, so its fall is
+  // moved just past the edge.
+  function automatic bit at_rising_edge(realtime last_rise, real period_ns);
+    real since = $realtime - last_rise;
+    return since < 0.002 || since > period_ns - 0.002;
+  endfunction
+
+  task automatic core_reset_assert();
+    if (at_rising_edge(last_core_rise, core_period_ns)) #0.01;
     rst_core_n = 0;
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    core_reset_assert();
     #(length_ns);
     rst_core_n = 1;
   endtask
 
-  function automatic void fab_reset_assert();
+  task automatic fab_reset_assert();
     mou_config reset_values = new();
+    if (at_rising_edge(last_fab_rise, fab_period_ns)) #0.01;
     rst_fab_n = 0;
     if (!core_side_closed() || model.fatal_slices != 0) model.open_window(model.latest(), reset_values);
     shadow = reset_values;
     model.error_expected = '0;
-  endfunction
+  endtask
 
   task automatic fab_reset_pulse(real length_ns);
     fab_reset_assert();

@@ -108,6 +108,8 @@
       fail($sformatf("workload: round trip of %0.2f cycles, specified 28", round_trip));
     if (rate < 0.99 * target_rate())
       fail($sformatf("workload: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
+    if (lowest < 0.99 * target_rate())
+      fail($sformatf("workload: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f", lowest, target_rate()));
 
     drain(600, "workload");
 
@@ -123,6 +125,19 @@
     void'(model.check_stuck("full tables"));
     release_holds();
     drain(600, "full tables");
+
+    // full tables on one link of each slice, returns held; above 64 entries allocation waits for a slot
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < ot_entries; i++) begin
+        mou_op op = make_op(4 * s + i % 4, i % 3 == 0, line_address(s % 2), 4 * (i % 4) + s % 4);
+        op.hold = 1;
+        lane_queue[4 * s + i % 4].push(op);
+      end
+    wait_accepted(0, LANES - 1, 200, "one link");
+    wait_quiet("one link");
+    void'(model.check_stuck("one link"));
+    release_holds();
+    drain(600, "one link");
 
     fab_step(12);
     expect_status(BIT_IDLE, STATUS_ALL & ~BIT_IDLE, "after the workload");
@@ -364,7 +379,7 @@
     responses_ready(80, 8);
     step(300);
     random_phase();
-    rst_core_n = 0;
+    core_reset_assert();
     for (int l = 0; l < 8; l++) lane_offer[l] = null;
     traffic(TRAFFIC_OFF, 100, 0, 7);
     first = make_op(0, 1, line_address(0), 0);
@@ -393,7 +408,7 @@
     random_traffic(40, 16'hffff);
     step(100);
     random_phase();
-    rst_core_n = 0;
+    core_reset_assert();
     fab_step(4);
     for (int i = 0; i < 6; i++) begin
       expect_status(BIT_CORE_RESET, BIT_IDLE, "during a core reset");
@@ -432,7 +447,7 @@
     step(150);
     test_mode = 1;
     random_phase();
-    rst_core_n = 0;
+    core_reset_assert();
     #16;
     @(negedge clk_core);
     rst_core_n = 1;
@@ -510,7 +525,7 @@
     step(200);
     random_phase();
     fab_reset_assert();
-    rst_core_n = 0;
+    core_reset_assert();
     #16;
     rst_core_n = 1;
     fab_release_with_access(1, 8'h10, 32'h0000_ffff);
@@ -528,7 +543,7 @@
       fab_step(offset / 2);
       #(fab_period_ns * 0.41 * (offset % 2));
       fab_reset_assert();
-      rst_core_n = 0;
+      core_reset_assert();
       #16;
       rst_core_n = 1;
       #0.5;
@@ -543,7 +558,7 @@
     write(8'h20, 32'h0000_0f00);
     settle_config("before staggered resets");
     fab_reset_assert();
-    rst_core_n = 0;
+    core_reset_assert();
     #16;
     rst_core_n = 1;
     #7;
@@ -553,7 +568,7 @@
     settle_config("core released first");
     write(8'h20, 32'h0000_0f00);
     settle_config("before staggered resets");
-    rst_core_n = 0;
+    core_reset_assert();
     fab_reset_assert();
     #16;
     rst_fab_n = 1;
@@ -774,6 +789,7 @@
     mou_op stuck;
     mou_op held;
     mou_op pair_ops [$];
+    mou_op held_loads [$];
     bit [39:0] shared = line_address(1);
     longint start;
     set_config(config_of(16'h0009, -1, 0), "classes 0 and 3 spanning");
@@ -792,6 +808,19 @@
     start = stuck.accept_cycle;
     step(10);
     lane_queue[4].push(make_op(4, 0, line_address(0), 3));
+
+    // One held load per class in each half of the row, eight open cycles apart, each to close the
+    // lanes by itself later. They are accepted here so that their lag grows with the stuck store's.
+    for (int half = 0; half < 2; half++)
+      for (int c = 0; c < CLASSES; c++) begin
+        int lane = 4 * (3 * half + c % 3) + (c / 3) % 4;
+        mou_op op = make_op(lane, 0, line_address(c % 2), c);
+        op.hold = 1;
+        lane_queue[lane].push(op);
+        held_loads.push_back(op);
+        wait_accepted(lane, lane, 20, "held loads");
+        step(7);
+      end
     for (int l = 8; l < 16; l++) lane_class[l] = 4'(1 + l % 2);
     traffic(TRAFFIC_FIXED, 3, 8, 15);
 
@@ -826,6 +855,25 @@
     expect_status(BIT_AGE_HOLD, 0, "age guard past 2^15 cycles");
     held.hold = 0;
     credit_withhold[0] = 0;
+    for (int waited = 0; waited < 400 && stuck.response_cycle < 0; waited++) step();
+    if (stuck.response_cycle < 0) fail($sformatf("%s did not complete after the age guard", stuck.text()));
+
+    // the held loads in turn, each closing the lanes until its return
+    foreach (held_loads[i]) begin
+      int waited = 0;
+      while (lane_req_ready != 0 && waited < 60) begin
+        step();
+        waited++;
+      end
+      if (lane_req_ready != 0) fail($sformatf("lanes still open behind %s", held_loads[i].text()));
+      held_loads[i].hold = 0;
+      waited = 0;
+      while ((held_loads[i].return_cycle < 0 || lane_req_ready == 0) && waited < 100) begin
+        step();
+        waited++;
+      end
+      if (lane_req_ready == 0) fail($sformatf("lanes still closed after the return of %s", held_loads[i].text()));
+    end
     drain(4000, "after the age guard");
     fab_step(14);
     expect_status(BIT_IDLE, BIT_AGE_HOLD, "after the age guard");
@@ -834,41 +882,6 @@
       foreach (pair_ops[i]) if (pair_ops[i].accept_cycle >= 0 && (youngest == null || pair_ops[i].age > youngest.age)) youngest = pair_ops[i];
       if (youngest != null && memory[shared[39:3]] !== youngest.data)
         fail($sformatf("memory at %010h holds %016h, the youngest store wrote %016h", shared, memory[shared[39:3]], youngest.data));
-    end
-
-    // age guard of every class in each half of the row
-    begin
-      mou_op held_loads [$];
-      set_config(config_of(16'h0000, -1, 0), "reset values");
-      for (int half = 0; half < 2; half++)
-        for (int c = 0; c < CLASSES; c++) begin
-          int lane = 4 * (3 * half + c % 3) + (c / 3) % 4;
-          mou_op op = make_op(lane, 0, line_address(c % 2), c);
-          op.hold = 1;
-          lane_queue[lane].push(op);
-          held_loads.push_back(op);
-          wait_accepted(lane, lane, 20, "held loads");
-          step(7);
-        end
-      watch_idle_lanes = 1;
-      while (model.oldest_lag() < GUARD_LAG - 8) wait_cycles(GUARD_LAG - 8 - model.oldest_lag());
-      watch_idle_lanes = 0;
-      foreach (held_loads[i]) begin
-        int waited = 0;
-        while (lane_req_ready != 0 && waited < 60) begin
-          step();
-          waited++;
-        end
-        if (lane_req_ready != 0) fail($sformatf("lanes still open behind %s", held_loads[i].text()));
-        held_loads[i].hold = 0;
-        waited = 0;
-        while ((held_loads[i].return_cycle < 0 || lane_req_ready == 0) && waited < 100) begin
-          step();
-          waited++;
-        end
-        if (lane_req_ready == 0) fail($sformatf("lanes still closed after the return of %s", held_loads[i].text()));
-      end
-      drain(400, "age guard of every class");
     end
   endtask
 
@@ -941,7 +954,7 @@
 
     // S2: a core reset before the core acknowledges a transfer, a write during the reset
     write(8'h04, 32'h0000_0003);
-    rst_core_n = 0;
+    core_reset_assert();
     fork
       #16 rst_core_n = 1;
     join_none
@@ -1206,16 +1219,44 @@
     bank_extra_max = 0;
     set_config(config_of(16'h0000, -1, 0), "reset values");
 
-    // credits returned 18 cycles after each request still carry the full rate
+    // credits returned 18 cycles after each request, with the lanes' phases as the random traffic left them
     for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_LAG;
     credit_lag = 18;
+    traffic(TRAFFIC_WORKLOAD);
+    step(400);
+    measure(1000, rate, lowest);
+    $display("FIGURE phases_after_random_ops_per_kcycle_per_slice %0d", int'(rate));
+    if (rate < 0.99 * target_rate())
+      fail($sformatf("credits after 18 cycles, lanes as the random traffic left them: %0.1f operations per 1000 cycles per slice, target %0.1f",
+                     rate, target_rate()));
+    if (lowest < 0.99 * target_rate())
+      fail($sformatf("credits after 18 cycles, lanes as the random traffic left them: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f",
+                     lowest, target_rate()));
+    drain(600, "credit lag, lanes as the random traffic left them");
+
+    // the same with the workload's own mix, started afresh
+    for (int l = 0; l < LANES; l++) lane_generated[l] = 0;
     traffic(TRAFFIC_WORKLOAD);
     step(400);
     measure(1000, rate, lowest);
     $display("FIGURE credit18_ops_per_kcycle_per_slice %0d", int'(rate));
     if (rate < 0.99 * target_rate())
       fail($sformatf("credits after 18 cycles: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
+    if (lowest < 0.99 * target_rate())
+      fail($sformatf("credits after 18 cycles: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f", lowest, target_rate()));
     drain(600, "credit lag");
+
+    // the same mix with the four lanes of each slice on one link in every step
+    for (int l = 0; l < LANES; l++) lane_generated[l] = l % 2;
+    traffic(TRAFFIC_WORKLOAD);
+    step(400);
+    measure(1000, rate, lowest);
+    $display("FIGURE out_of_step_ops_per_kcycle_per_slice %0d", int'(rate));
+    if (rate < 0.99 * target_rate())
+      fail($sformatf("lanes out of step: %0.1f operations per 1000 cycles per slice, target %0.1f", rate, target_rate()));
+    if (lowest < 0.99 * target_rate())
+      fail($sformatf("lanes out of step: %0.1f operations per 1000 cycles in the slowest slice, target %0.1f", lowest, target_rate()));
+    drain(600, "lanes out of step");
     for (int k = 0; k < LINKS; k++) credit_mode[k] = CREDIT_WITH_ANSWER;
   endtask
 
@@ -1434,7 +1475,7 @@
     for (int i = 0; i < 3; i++) begin
       step(150);
       random_phase();
-      if (i != 1) rst_core_n = 0;
+      if (i != 1) core_reset_assert();
       if (i != 0) fab_reset_assert();
       #16;
       rst_core_n = 1;
