@@ -435,3 +435,14 @@ Each run that decided something has a record beside this table. Slack is at the 
      -
      - 13,582 with memories
      - ``full-rate-place-01.rst``
+   * - bench-sizes-01
+     - both
+     - 24, 32, 48, 56, 64, 80
+     - testbench at every accepted size; three faults of the testbench fixed, ``stalls`` failing at 48 and 56 entries as a miss of the design
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench-sizes-01.rst``
