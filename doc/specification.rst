@@ -196,7 +196,7 @@ A slice releases at most two operations per cycle, one per link, and only with a
    * - 80 (highest accepted)
      - 2 per cycle
 
-Between 24 and 56 the rate is ``OT_ENTRIES/28``. ``OT_ENTRIES`` is fixed after the first synthesis of the slice, within 24 to 80, to bring the slice nearest 40,000 cells.
+Between 24 and 56 the rate is ``OT_ENTRIES/28``. ``OT_ENTRIES`` is set for each configuration by the define ``MOU_OT_ENTRIES``, within 24 to 80. The base configuration has 24 entries, the size that brings the slice nearest 40,000 cells, and the full-rate configuration has 56.
 
 These rates hold for traffic in which every class is local, each lane uses classes that no other lane of its slice uses, and the consecutive operations of each lane alternate between the two links (address bit 6), with ``lane_rsp_ready`` high and credits returned within the bound of Credits and slots. A release in cycle ``t`` drops the entry from every dependency row from the decision in ``t+1`` on, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. Two per cycle therefore needs at least two local classes ready with operations for both links. The throughput workload is such traffic. Each lane cycles through four classes of its own, lane ``i`` of a slice through classes ``i``, ``i+4``, ``i+8`` and ``i+12``, and alternates its links, and every fourth operation is a store.
 
