@@ -1,11 +1,13 @@
 name,figure,value
-mou_slice,bench_credit18_ops_per_kcycle_per_slice,858
+mou_slice,bench_credit18_ops_per_kcycle_per_slice,854
 mou_slice,bench_cross_slice_latency_cycles,10
-mou_slice,bench_cycles,2828
+mou_slice,bench_cycles,2918
 mou_slice,bench_lowest_slice_ops_per_kcycle,852
 mou_slice,bench_one_link_ops_per_kcycle,1000
 mou_slice,bench_ops_per_kcycle_per_slice,852
 mou_slice,bench_ot_entries,24
+mou_slice,bench_out_of_step_ops_per_kcycle_per_slice,858
+mou_slice,bench_phases_after_random_ops_per_kcycle_per_slice,858
 mou_slice,bench_random_ops_per_kcycle_per_slice,860
 mou_slice,bench_round_trip_cycles,28
 mou_slice,bench_single_class_ops_per_kcycle_per_slice,856
@@ -28,13 +30,15 @@ mou_slice,setup_slack_ns,0.039924
 mou_slice,synth_cells,46019
 mou_slice,timed_endpoints,40496
 mou_slice,wire_length_um,458835
-mou_top,bench_credit18_ops_per_kcycle_per_slice,858
+mou_top,bench_credit18_ops_per_kcycle_per_slice,854
 mou_top,bench_cross_slice_latency_cycles,10
-mou_top,bench_cycles,2828
+mou_top,bench_cycles,2918
 mou_top,bench_lowest_slice_ops_per_kcycle,852
 mou_top,bench_one_link_ops_per_kcycle,1000
 mou_top,bench_ops_per_kcycle_per_slice,852
 mou_top,bench_ot_entries,24
+mou_top,bench_out_of_step_ops_per_kcycle_per_slice,858
+mou_top,bench_phases_after_random_ops_per_kcycle_per_slice,858
 mou_top,bench_random_ops_per_kcycle_per_slice,860
 mou_top,bench_round_trip_cycles,28
 mou_top,bench_single_class_ops_per_kcycle_per_slice,856
