@@ -387,7 +387,7 @@ The other survivors change nothing that the interface manual defines.
      - Bit 0 of the head lane register of class 15 in slice 4 stuck at one
      - It changes only the lane bits (1:0) of the slice's watermark of class 15. A watermark is compared only with stamps and watermarks of other slices, whose slice field differs, so those bits never decide a comparison, and the age guard reads the time field alone. The mutant is equivalent.
 
-The scores of both levels are below. The figures of the present testbench come from sign-off's bench, mutant and coverage checks (``--only bench,mutants,coverage``) on the RTL of commit ``9a68f2a`` and the testbench of commit ``201b889`` (release 1.3). They left exactly the survivors of the tables above, slice mutants 7, 23, 90 and 105 and top mutants 3, 13, 29, 96 and 97.
+The scores of both levels are below. The figures of the present testbench come from sign-off's design, bench, coverage and mutant checks (``--only design,bench,coverage,mutants``) at 24 entries, on the RTL of commit ``4ac1b81`` (the RTL of ``9a68f2a`` with the size define) and the testbench of commit ``6b2fe0b`` (bench-sizes-01). They left exactly the survivors of the tables above, slice mutants 7, 23, 90 and 105 and top mutants 3, 13, 29, 96 and 97, as the testbench of release 1.3 did. Lines and branches are covered to 100% at both levels.
 
 .. list-table:: Mutants caught
    :header-rows: 1

@@ -121,4 +121,19 @@ Testbench of commit ``6b2fe0b`` on the RTL of ``4ac1b81``, Verilator. Rates are 
 
 Cross-slice latency was 10 cycles and the one-link rate 1,000 at every size. The four-state simulator gave the same cycles, figures and verdicts run by run at every size, and its power-up and start-state runs passed at every size. The seconds were measured with another build or bench beside the runs. The runs at 56 entries and above exceed the 40 s that sign-off's repeated runs are planned around.
 
+Sign-off on the new testbench
+-----------------------------
+
+At 24 entries sign-off's design, bench, coverage and mutant checks passed at both levels: lines and branches 100%, mutants 28 of 30 and 18 of 20 in the slice and 27 of 30 and 18 of 20 at the top, with the survivors of release 1.3 (slice 7, 23, 90 and 105, top 3, 13, 29, 96 and 97), which the verification plan argues. The bench figures were renewed in ``runs/signoff.csv`` with ``--record``. The full-rate configurations build and run the same testbench under ``signoff run --only design,bench``, and both report the one listed miss:
+
+::
+
+   PASS  design       14 of 14 items passed, 12 s
+   OPEN  bench        14 of 15 items passed, 139 s
+           fail run/test=stalls: BENCH FAIL 4 errors, after: BENCH ERROR cycle 6294: credits after 18 cycles,
+           lanes as the random traffic left them: 1935.7 operations per 1000 cycles per slice, target 2000.0
+   SIGNOFF PARTIAL mou_slice56 (not signed off): 1 passed; open: bench
+
+``mou_top56`` gives the same with 15 of 16 bench items, and both report ``bench_ot_entries`` = 56, which their locked limits require.
+
 Not run: seeds other than 1, sizes that are not a multiple of four, mutant runs at any size but 24.
