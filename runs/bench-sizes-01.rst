@@ -124,7 +124,7 @@ Cross-slice latency was 10 cycles and the one-link rate 1,000 at every size. The
 Sign-off on the new testbench
 -----------------------------
 
-At 24 entries sign-off's design, bench, coverage and mutant checks passed at both levels: lines and branches 100%, mutants 28 of 30 and 18 of 20 in the slice and 27 of 30 and 18 of 20 at the top, with the survivors of release 1.3 (slice 7, 23, 90 and 105, top 3, 13, 29, 96 and 97), which the verification plan argues. The bench figures were renewed in ``runs/signoff.csv`` with ``--record``. The full-rate configurations build and run the same testbench under ``signoff run --only design,bench``, and both report the one listed miss:
+At 24 entries sign-off's design, bench, coverage and mutant checks passed at both levels: lines and branches 100%, mutants 28 of 30 and 18 of 20 in the slice and 27 of 30 and 18 of 20 at the top, with the survivors of release 1.3 (slice 7, 23, 90 and 105, top 3, 13, 29, 96 and 97), which the verification plan argues. Sign-off's gate-level check, every run on the synthesized and the final netlist from three random starts and from all ones, passed at both levels as well (24 of 24 items each). The bench figures were renewed in ``runs/signoff.csv`` with ``--record``. The full-rate configurations build and run the same testbench under ``signoff run --only design,bench``, and both report the one listed miss:
 
 ::
 
