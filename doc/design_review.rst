@@ -126,3 +126,85 @@ Review of the specification
      - Fixed in the specification (Errors): after a fatal error, writes complete at once, including one already waiting, and reach the core with the reload after the core reset. The RTL follows the rule, and the run named here passes on it.
      - ``+test=errors``
      - signoff-slice-04, signoff-top-02
+
+Review of the full-rate configuration
+-------------------------------------
+
+The full-rate configuration (``OT_ENTRIES`` = 56, integration notes, Configurations) was reviewed once before work on it, from the requirements, the plan and the full-rate plan alone. Most fixes fall to the full-rate design work, so the last column says where each one stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - F1
+     - Slice power scaled by cell count alone, where the full-rate workload moves about 2.1 times as many operations, so the slice would draw about 146 mW and drop about 2.1% against its 1.5% share.
+     - serious
+     - The slice current comes from a power run of the 56-entry layout on the full-rate workload before its grid is derived.
+     - the full-rate slice's ir check, the top's stand-in
+     - not yet run
+   * - F2
+     - The -98 ps at 56 entries was put down to the release loop, while the sweep lost 150 ps from 24 to 32 entries and 9 ps from 32 to 56.
+     - serious
+     - The worst paths of a 32-entry and a 56-entry synthesis are named before any RTL change.
+     - run record of the syntheses
+     - full-rate-synth-01
+   * - F3
+     - Two configurations in series take at least 52 minutes of CI against the aim of 30.
+     - serious
+     - Both configurations run side by side on cores of their own, and the README records the time.
+     - a timed CI run
+     - not yet run; CI builds the base alone
+   * - F4
+     - With random addresses all heads sit on one link a share ``1/k`` of the time, so two per cycle holds only for traffic that alternates links.
+     - serious
+     - The specification states the traffic condition and the random-address rate (Throughput).
+     - ``+test=workload``, ``+test=random``
+     - bench-sizes-01
+   * - F5
+     - The testbench's entry lifetime was about 26 cycles, not the specified 28.
+     - serious
+     - The cache model answers after 18 cycles and the workload prints the round trip and fails below 28 (specification, Round trip).
+     - ``+test=workload``
+     - release 1.3, bench-sizes-01
+   * - F6
+     - A taller slice stretches the return-to-watermark stage and the release-to-queue stages, which the plan did not name.
+     - minor
+     - Both stay single-cycle and the placed tall outline reports them.
+     - placed timing of the tall outline
+     - full-rate-place-01
+   * - F7
+     - The plan kept the RTL unchanged while changing it, and named the rebuilt base release 1.2.
+     - minor
+     - The released base stays the product until a rebuilt 24-entry configuration signs off as a new release.
+     - the base rebuilt equal to route-top-11
+     - config-01
+   * - F8
+     - A register added to the release loop is outside a combinational equivalence proof.
+     - minor
+     - A sequential proof, or a testbench run comparing both RTL versions' port events cycle by cycle.
+     - that proof or run
+     - not yet needed, no RTL change
+   * - F9
+     - Both configurations' slices are cells named ``mou_slice`` with different layouts.
+     - minor
+     - The two are never merged into one library, and the manifest and integration notes name each view's configuration.
+     - ``MANIFEST`` of ``make handoff``
+     - config-01
+   * - F10
+     - The wider fallback outline would be decided after outline freeze.
+     - minor
+     - The tall outline is placed before RTL freeze, and the fallback's geometry is stated.
+     - placed timing of the tall outline
+     - full-rate-place-01
+   * - F11
+     - Clock slew was shown at typical only.
+     - minor
+     - None: sign-off judges clock slew at typical and the SDC sets no clock-path slew limit. The full-rate tree is built to the slow corner.
+     - sign-off's clocks check
+     - not yet run
