@@ -446,3 +446,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - -
      - -
      - ``bench-sizes-01.rst``
+   * - signoff-slice-08
+     - slice
+     - 24
+     - sign-off in a ``make signoff`` on a clean checkout of ``c216a38`` with the locked testbench, SIGNOFF PASS (29 checks pass), layout equal to route-top-11's
+     - +39.9 extracted
+     - 0
+     - +10.7 (FF)
+     - none
+     - 0 (deck and router)
+     - 7,982
+     - ``bench-lock-01.rst``
+   * - signoff-top-10
+     - top
+     - 24
+     - sign-off in the same run, SIGNOFF OPEN (29 checks pass, ir open as a fault of the tool), layout equal to route-top-11's
+     - +5.6 extracted
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 (deck and router)
+     - 14,413 in the top's own cells
+     - ``bench-lock-01.rst``
