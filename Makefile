@@ -277,6 +277,9 @@ bench:
 # the project's own checks
 -include tests/checks/checks.mk
 
+# port events of two RTL versions on the testbench's runs
+-include tests/compare/compare.mk
+
 # sign-off, every level from nothing built
 signoff:
 	$(MAKE) clean
