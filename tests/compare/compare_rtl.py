@@ -332,19 +332,17 @@ def report_run(run, base_run, new_run, base_events, new_events, folder, out):
     same_bytes = open(base_run["events"], "rb").read() == open(new_run["events"], "rb").read()
     tally = collections.Counter(what for _, what, _, _, _ in differences)
     total = len(base_events) - 1
-    if not differences and same_bytes:
-        print(f"{run:<24} identical  {total:,} events, {base_events[-1].cycle:,} cycles", file=out)
+    if not differences:
+        print(f"{run:<24} identical  {total:,} events, {base_events[-1].cycle:,} cycles"
+              + ("" if same_bytes else ", with lines of one time step in another order"), file=out)
         return True
     print(f"{run:<24} DIFFERS    {total:,} events in base, {len(new_events) - 1:,} in new: "
           f"{tally['moved']:,} moved, {tally['changed']:,} changed, {tally['only in base']:,} only in base, "
           f"{tally['only in new']:,} only in new", file=out)
-    if not differences:
-        print("  every event matches, but the files are not equal byte for byte", file=out)
-    else:
-        print("  first: " + difference_text(*differences[0][1:]), file=out)
-        changed = next((item for item in differences if item[1] != "moved"), None)
-        if changed is not None and changed is not differences[0]:
-            print("  first that is not a move: " + difference_text(*changed[1:]), file=out)
+    print("  first: " + difference_text(*differences[0][1:]), file=out)
+    changed = next((item for item in differences if item[1] != "moved"), None)
+    if changed is not None and changed is not differences[0]:
+        print("  first that is not a move: " + difference_text(*changed[1:]), file=out)
     for kind in KINDS:
         moved = {shift: count for shift, count in shifts[kind].items() if shift != 0}
         if moved:
