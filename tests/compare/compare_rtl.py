@@ -90,11 +90,11 @@ def content_hash(root, settings):
     return digest.hexdigest()[:16]
 
 
-# A version is built in a folder named by the hash of everything that goes into the build, so an
-# unchanged version reuses its snapshot and the simulator's compile cache.
-def prepare(label, commit, rtl_folder, images, settings):
-    os.makedirs(images, exist_ok=True)
-    scratch = tempfile.mkdtemp(dir=images, prefix="new-")
+# Each version's RTL is copied into a folder named by the hash of everything that goes into its
+# build, so that edits during a comparison do not reach it and an unchanged version is reused.
+def prepare(label, commit, rtl_folder, snapshots, settings):
+    os.makedirs(snapshots, exist_ok=True)
+    scratch = tempfile.mkdtemp(dir=snapshots, prefix="new-")
     try:
         if commit:
             described = take_commit(commit, scratch)
@@ -103,18 +103,18 @@ def prepare(label, commit, rtl_folder, images, settings):
             described = os.path.abspath(rtl_folder)
         rtl_sources(scratch)
         key = content_hash(scratch, settings)
-        image = os.path.join(images, key)
-        if os.path.isdir(image):
+        snapshot = os.path.join(snapshots, key)
+        if os.path.isdir(snapshot):
             shutil.rmtree(scratch)
             reused = True
         else:
-            os.rename(scratch, image)
+            os.rename(scratch, snapshot)
             reused = False
     except Exception:
         shutil.rmtree(scratch, ignore_errors=True)
         raise
-    return {"label": label, "source": described, "image": image, "key": key, "reused": reused,
-            "sources": rtl_sources(image)}
+    return {"label": label, "source": described, "snapshot": snapshot, "key": key, "reused": reused,
+            "sources": rtl_sources(snapshot)}
 
 
 def simulate(version, run, plusargs, args, folder):
@@ -123,11 +123,10 @@ def simulate(version, run, plusargs, args, folder):
     for path in (events, log):
         if os.path.exists(path):
             os.remove(path)
-    command = [word.replace("{cache}", os.path.join(version["image"], "cache"))
-               for word in shlex.split(args.simulator)]
+    command = shlex.split(args.simulator)
     if args.entries != 24:
         command.append(f"-DMOU_OT_ENTRIES={args.entries}")
-    command += [MODEL] + [os.path.join(version["image"], source) for source in version["sources"]]
+    command += [MODEL] + [os.path.join(version["snapshot"], source) for source in version["sources"]]
     command += BENCH_FILES + [PROBE] + plusargs + [f"+seed={args.seed}", f"+port_events={events}"]
     start = time.monotonic()
     with open(log, "w") as out:
@@ -375,7 +374,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the port events of two RTL versions on the testbench's runs.")
     parser.add_argument("base", help="commit whose rtl/ is the base")
     parser.add_argument("--rtl", default="rtl", help="folder of the other RTL version (default: the working tree's rtl)")
-    parser.add_argument("--simulator", required=True, help="simulator command; {cache} names the version's cache")
+    parser.add_argument("--simulator", required=True, help="simulator command, to which the sources and plusargs are added")
     parser.add_argument("--simulator-version", default="", help="taken into the build key")
     parser.add_argument("--entries", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
@@ -400,13 +399,13 @@ def main():
     out = Tee(sys.stdout, report)
     settings = f"{args.simulator}\n{args.simulator_version}\nentries {args.entries}\n"
     try:
-        versions = [prepare("base", args.base, None, os.path.join(args.out, "images"), settings),
-                    prepare("new", None, args.rtl, os.path.join(args.out, "images"), settings)]
+        versions = [prepare("base", args.base, None, os.path.join(args.out, "snapshots"), settings),
+                    prepare("new", None, args.rtl, os.path.join(args.out, "snapshots"), settings)]
     except CannotRun as problem:
         print(f"compare-rtl: FAIL (could not run) {problem}", file=out)
         return 2
     for version in versions:
-        print(f"{version['label']:<5} {version['source']}, build {version['key']}"
+        print(f"{version['label']:<5} {version['source']}, snapshot {version['key']}"
               f"{' (reused)' if version['reused'] else ''}", file=out)
     if versions[0]["key"] == versions[1]["key"]:
         print("both versions have the same content; their runs are compared all the same", file=out)
@@ -417,18 +416,12 @@ def main():
         folders[version["label"]] = os.path.join(args.out, "runs", version["label"])
         os.makedirs(folders[version["label"]], exist_ok=True)
 
-    # the first run of each version fills its compile cache before the others start
     start = time.monotonic()
-    results = {}
-    jobs = [(version, name, plusargs) for name, plusargs in runs for version in versions]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        def submit(batch):
-            return {pool.submit(simulate, version, name, plusargs, args, folders[version["label"]]):
-                    (version["label"], name) for version, name, plusargs in batch}
-        first = [job for job in jobs if job[1] == runs[0][0]]
-        for batch in (first, [job for job in jobs if job not in first]):
-            for future, label in submit(batch).items():
-                results[label] = future.result()
+        futures = {(version["label"], name): pool.submit(simulate, version, name, plusargs, args,
+                                                         folders[version["label"]])
+                   for name, plusargs in runs for version in versions}
+        results = {label: future.result() for label, future in futures.items()}
 
     failed = []
     could_not_run = []
