@@ -65,6 +65,81 @@ The sign-off command builds the testbench in Verilator and runs the twelve plusa
 
 Every random choice comes from the testbench's own generator, seeded by ``+seed``. The array and cache models draw from one stream and the test code from another, so a run gives the same stimulus whatever order a simulator runs the processes of one time step in. The clocks are two-state variables, so that a four-state simulator sees no clock edge at time zero.
 
+Comparing two RTL versions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change made for timing alone must leave every event at the ports of ``mou_top`` in the same cycle. ``make compare-rtl BASE=COMMIT`` builds the testbench once with ``rtl/`` of the commit (``d9a3aab``, release 1.3, when ``BASE`` is not given) and once with ``rtl/`` of the working tree, runs the twelve runs of ``design.json`` with the same plusargs and seed in both, and compares the events. The testbench, the memory model and the probe come from the working tree in both builds. Each RTL version is copied into ``build/compare/snapshots``, in a folder named by a hash of the content of everything that the build reads, so an unchanged version is reused.
+
+The probe ``mou_port_probe`` in ``tests/compare/`` is bound into ``mou_top`` and writes one line for each event below, with its cycle counted as the testbench counts ``cycle``, from 1 at the first rising edge of the port's clock. Each event is named so that it can be found in the other run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 26 26
+
+   * - Event
+     - Written when
+     - Fields
+     - Named by
+   * - ``accept``
+     - ``lane_req_valid`` and ``lane_req_ready`` are high at a ``clk_core`` edge
+     - tag, class, store, address, strobe, data
+     - lane and order of acceptance on it
+   * - ``request``
+     - ``link_req_valid`` is high
+     - payload
+     - the oldest operation of the link's slice with the same address, data, strobe and store that has not been sent
+   * - ``return``
+     - ``link_rsp_valid`` is high
+     - payload
+     - the operation last sent in its slot, and the count of its returns
+   * - ``response``
+     - ``lane_rsp_valid`` and ``lane_rsp_ready`` are high
+     - tag, error, data
+     - the oldest open operation of the lane with that tag
+   * - ``credit``
+     - ``link_req_credit`` is high
+     -
+     - link and order
+   * - ``ahb``
+     - a data phase ends, with the ``clk_fab`` cycle of its address phase
+     - write, address, size, transfer type, data, ``ahb_hresp``, wait states
+     - order
+   * - ``reset``
+     - ``rst_core_n`` or ``rst_fab_n`` changes, with the cycles of both clocks
+     - level
+     - pin, level and order
+   * - ``end``
+     - the run finishes
+     - cycles of both clocks
+     -
+
+An operation is named by its lane and order of acceptance, so its request, returns and response are paired with those of the same operation in the other run. A request, return or response that belongs to no open operation is named by its order on its port. A run is identical when every event has its counterpart with the same cycle and fields. Otherwise each difference is reported as moved (same fields, another cycle), changed (other fields) or present in one run only. For each run the report gives the first difference, the first difference that is not a move, a histogram of cycle shifts per event kind, and the next nine differences. ``build/compare/report.txt`` holds the report and ``build/compare/runs/new/RUN.differences`` every difference.
+
+Once an event has moved, the testbench's random stream is drawn in another order, so later operations carry other addresses, classes and data. They are still paired by lane and order and count as changed. The moves before the first change of fields are the RTL's own.
+
+The comparison exits with 0 when every run is identical, with 1 when events differ or either version fails the testbench, and with 2 when a run could not be judged: a build or run that ends without a verdict, a run over 900 s, or an event file that is missing, empty or without its ``end`` line. ``COMPARE_FLAGS=--allow-moves`` turns differing events into a pass while every run ends and passes, for a change that may move events, and ``--rtl DIR``, ``--runs`` and ``--seed`` compare another RTL folder, fewer runs or another seed. ``COMPARE_JOBS`` runs (4) go at once on the cores of ``CPUS``, one thread each.
+
+.. list-table:: Comparisons with release 1.3's RTL at 24 entries
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Changed RTL
+     - Result
+     - Time on 4 cores
+   * - The working tree at commit ``885aa1f`` (release 1.3's RTL with the size define)
+     - Identical in all 12 runs, 652,975 events
+     - 49 to 56 s
+   * - Scratch copy with ``link_req_valid`` and ``link_req_payload`` of link 5 registered once more
+     - Differs in all 12 runs, first in ``workload`` at the request of lane 9's first operation, cycle 279 to 280. The testbench fails every run.
+     - 58 s
+   * - Scratch copy with ``link_req_credit`` of link 5 registered once more before the link edge
+     - Differs in ``review_cases`` alone, first at the request of lane 11's operation 24, cycle 194 to 195. The testbench passes every run.
+     - 54 s
+
+The times were taken while other jobs loaded the host. The 24 runs take 157 to 188 s of one core in all, and each build about a second of it. The same testbench with the probe built in Verilator at ``-O0`` took 80 s to build on four threads and 39 s to run ``credit_starve``, against 4 s, so the comparison runs in the four-state simulator. Verilator gave the same events in ``workload``, ``errors`` and ``credit_starve``, apart from the order of the lines of the two reset pins that fall together.
+
+Events are seen only where a transfer happens. A ready or valid that changes without a transfer, ``ahb_hreadyout`` outside a transfer, and the scan ports are not compared. The slot is part of the request and return payloads, so another choice of slot counts as changed. ``OT_ENTRIES`` other than 24 passes the size define to both builds, which a base older than the define ignores.
+
 Runs
 ----
 
