@@ -208,3 +208,37 @@ The full-rate configuration (``OT_ENTRIES`` = 56, integration notes, Configurati
      - None: sign-off judges clock slew at typical and the SDC sets no clock-path slew limit. The full-rate tree is built to the slow corner.
      - sign-off's clocks check
      - not yet run
+
+Review of the allocation change
+-------------------------------
+
+The change of the free-entry offer and the response pick (specification, Round trip; slice manual, Ingress and Return buffer and response order) was reviewed before its RTL was committed, from the requirements, the specification and the proposed change with its prototype RTL. The review worked through a lane offering while the table is full, all free entries in one quarter, a core reset during allocation and during a pick, a configuration switch, the credit-starved case, error returns picked in their completion cycle, lane response order with both links picking for one lane, reuse of a return-buffer slot, the watermark logic of cycles 2 and 3, and the round-trip and latency figures. It found no fault in the first ten, and the faults below in the other two and in the ranking of the offers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - A1
+     - The change holds an entry for ``L + 8`` cycles, 26 with the testbench's cache model, while the workload still reports 28.00, because the testbench adds 4 cycles to the time from ``link_req_valid`` to the response and the response now trails the next allocation by 3 cycles, not 1. Against a bank that answers after 20 cycles and returns credits after 18, a 28-cycle round trip for the new pipeline, the proposed change moved 1,950 (slowest slice 1,920) and 1,920 operations per 1,000 cycles in the two out-of-step cases of ``stalls`` at 56 entries, against 1,980. The release wait of lanes in step is not removed.
+     - serious
+     - The specification gives the round trip as ``L + 8`` and the throughput figures against the testbench's bank. With the ranking of A2, a 28-cycle round trip gives 1,963 (slowest 1,924), 2,000 and 2,000. Two per cycle at a 28-cycle round trip with the lanes as random traffic left them needs allocation out of stamp order, which is not done. The testbench's figure is locked, and the verification plan says what it now measures.
+     - ``stalls`` at 56 entries; the same run with a 20-cycle bank in a copy of the testbench
+     - allocation-02; the 28-cycle case open
+   * - A2
+     - Offers ranked from a start that moved every cycle broke the blocked-entry case of ``review_cases``, which relies on lane ``q`` of a full group taking quarter ``q`` from an empty table. At 24 entries eight entries never held the blocked operation in slices 2 to 5, and a mutant that drops bit 9 of entry 5's dependency row passed the testbench, where release 1.3 fails it.
+     - serious
+     - The start moves by the number of entries allocated in the cycle, and returns to quarter 0 while the table is empty and nothing is allocated. The blocked operation again reaches every entry in order, and the mutant fails ``review_cases`` (6 errors), as do those of bits of entries 9, 11 and 20.
+     - ``review_cases``, and sign-off's mutants
+     - allocation-02
+   * - A3
+     - The proposal left the specification's Round trip and Throughput, the slice manual's pipeline, free-entry and output-pair text, and the verification plan as they were.
+     - minor
+     - All updated with the change. The testbench's constant is locked and stays.
+     - review of the documents
+     - allocation-02

@@ -64,17 +64,17 @@ Cycles are counted at the ports of ``mou_top``, with the top's edge registers in
    * - 1
      - Return checks and slot lookup, completion registered
    * - 2
-     - Completion marked, return buffer written, ranks and class heads updated, watermark registered
+     - Completion marked, return buffer written, ranks and class heads updated, watermark registered, response pick that frees the entry
    * - 3
-     - Response pick, return buffer read address
+     - Pick registered, return buffer read address, slot back to the free list
    * - 4
-     - Return buffer read, lane output register
+     - Return buffer read, lane output queue
    * - 5
      - Top response buffer
    * - 6
      - ``lane_rsp_valid`` at the port
 
-The path from a return in one slice to a dependent spanning-class operation in another slice, through the top's two merge stages, is tabulated in the specification (Latency). An entry is held from allocation (cycle 2) until its response is picked (cycle 3 of the return path). Its quarter registers it as the free entry in cycle 4, and it can be allocated again in cycle 5. With the cache answering ``L`` cycles after ``link_req_valid`` at the port, the round trip of an entry is therefore ``L + 10`` cycles when nothing waits, 28 with the testbench's cache model (specification, Round trip).
+The path from a return in one slice to a dependent spanning-class operation in another slice, through the top's two merge stages, is tabulated in the specification (Latency). An entry is held from allocation (cycle 2) until its response is picked (cycle 2 of the return path), and it can be allocated again in cycle 3. With the cache answering ``L`` cycles after ``link_req_valid`` at the port, the round trip of an entry is therefore ``L + 8`` cycles when nothing waits, 26 with the testbench's cache model (specification, Round trip).
 
 Ingress
 -------
@@ -90,7 +90,7 @@ Every cycle with at least one arrival pushes its lane mask into an arrival-order
 * a free entry is offered (one per quarter of the table, so four at most),
 * the staging buffer of each link has room for the operations of that link.
 
-At most one operation per lane and four per cycle are allocated. The free entry of quarter *q* (entries with index mod 4 equal to *q*) is picked one cycle ahead and held until it is used.
+At most one operation per lane and four per cycle are allocated. Quarter *q* of the table (entries with index mod 4 equal to *q*) offers one free entry per cycle. Its lowest free entry is picked one cycle ahead and held in a register until it is used. While that register is empty, the quarter offers its lowest free entry directly from the entry valid bits, so an entry freed by a response pick can be allocated in the next cycle. The offers are ranked from the quarter after the last one that allocated, so that allocation goes round the quarters and freed entries do not collect in the ones ranked last. While the table is empty and nothing is allocated, the ranking starts again from quarter 0, so a group of four lanes allocated into an empty table puts lane *q* in quarter *q*. The rank of an offer is the allocation order of the operation that takes it, which sets the age bits between operations allocated in one cycle.
 
 The ingress also finds, for every class, the oldest operation of that class in the lane buffers, for the watermark. Within a lane the buffer order is the stamp order. Between lanes, each pair of slots in different lanes has an age bit (96 in all), written when either slot is written, because a new operation is younger than every operation already held. Slots written in the same cycle carry the same time value, and the one on the lower lane is the older. A held operation is the oldest of its class when no older held operation has the same class, and each class takes the stamp of that operation. The search reads only the lane buffers, their pointers and the age bits, and does not depend on this cycle's allocation.
 
@@ -191,9 +191,9 @@ The data memory holds the 64 data bits. The free list of each link offers its lo
 Return buffer and response order
 --------------------------------
 
-A return is written into the return buffer of its link at its slot in the cycle after its checks. Each lane and class keeps a count of operations whose response is still due, and each entry keeps its place among those of its lane and class. An entry's response can be picked once it is returned and its place is 0. Each link picks one response per cycle, from a lane that has room, with the lanes shared out between the two links from a rotating start. So each lane receives its responses in class order, and responses of different classes may pass each other.
+A return is written into the return buffer of its link at its slot in the cycle after its checks. Each lane and class keeps a count of operations whose response is still due, and each entry keeps its place among those of its lane and class. An entry's response can be picked once its place is 0 and it is returned, or is being completed in this cycle, whose error bit the pick then takes from the completion registers. Each link picks one response per cycle, from a lane that has room, with the lanes shared out between the two links from a rotating start. Both links may pick for one lane in the same cycle when the lane has room for two. So each lane receives its responses in class order, and responses of different classes may pass each other.
 
-Each lane has an output register and one register behind it. A response is picked only if both can still hold it when its data arrives one cycle later, so ``lane_rsp_ready`` may stay low for any time.
+The pick frees the entry. It is registered, and the return buffer is read in the next cycle, after the return's data has been written, so the response reaches the lane port in cycle 6 as before. Each lane has an output queue of three registers, the response offered and two behind it, because a pick comes two cycles before its data. A response is picked only if the queue can still hold it together with the responses picked or read before it, so ``lane_rsp_ready`` may stay low for any time.
 
 Link port
 ---------

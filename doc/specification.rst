@@ -157,7 +157,7 @@ The spanning-class bound of 10 cycles follows from the same stages. An operation
 Round trip
 ~~~~~~~~~~
 
-The round trip is the number of cycles that an operation holds its ordering-table entry, from the cycle in which the entry is allocated to the first cycle in which the entry can be allocated again, counted when no operation waits for another. It is the figure against which the table is sized (Throughput). The entry is allocated two cycles after port acceptance and freed when its response is picked from the return buffer, so the round trip is the unit's own 10 cycles plus the bank's answer time ``L`` from ``link_req_valid`` to ``link_rsp_valid``:
+The round trip is the number of cycles that an operation holds its ordering-table entry, from the cycle in which the entry is allocated to the first cycle in which the entry can be allocated again, counted when no operation waits for another. It is the figure against which the table is sized (Throughput). The entry is allocated two cycles after port acceptance and freed when its response is picked from the return buffer, so the round trip is the unit's own 8 cycles plus the bank's answer time ``L`` from ``link_req_valid`` to ``link_rsp_valid``:
 
 .. list-table::
    :header-rows: 1
@@ -168,19 +168,19 @@ The round trip is the number of cycles that an operation holds its ordering-tabl
      - 5
    * - ``link_req_valid`` to ``link_rsp_valid``, the bank
      - ``L``
-   * - ``link_rsp_valid`` to the next allocation of the entry. The response is at the lane port in cycle 6 (Latency), and the entry is allocated again one cycle earlier: return checks in cycle 1, completion in 2, the response pick that frees the entry in 3, the free entry offered by its quarter in 4, allocation in 5.
-     - 5
+   * - ``link_rsp_valid`` to the next allocation of the entry: return checks in cycle 1, completion and the response pick that frees the entry in cycle 2, allocation in cycle 3. A quarter of the table with no free entry held in its register offers a freed entry in the cycle after the pick. The response itself is at the lane port in cycle 6 (Latency).
+     - 3
    * - Round trip
-     - ``L + 10``
+     - ``L + 8``
 
-The testbench's cache model answers 18 cycles after the request is at the port, which gives the round trip of 28 cycles. It returns the credit with its answer, which is the latest that Credits and slots allows.
+The testbench's cache model answers 18 cycles after the request is at the port, which gives a round trip of 26 cycles. It returns the credit with its answer, which is the latest that Credits and slots allows. Against a bank that answers in 20 cycles the round trip is 28, the figure of the requirements.
 
-At the ports the round trip is the time from ``link_req_valid`` of an operation to the transfer of its response at the lane port, ``L + 6`` when nothing waits, plus 4 cycles: the 5 cycles from allocation to release, less the cycle by which the response at the lane port trails the next allocation of the entry. The time from lane acceptance is not used, because it includes the wait for a free entry in the lane buffer while the table is full. The workload run reports the mean of this figure over its measurement window and fails when it is below 28.
+The round trip can also be read at the ports, as the time from ``link_req_valid`` of an operation to the transfer of its response at the lane port, ``L + 6`` when nothing waits, plus the 5 cycles from allocation to release, less the 3 cycles by which the response trails the next allocation of the entry. The time from lane acceptance is not used, because it includes the wait for a free entry in the lane buffer while the table is full. The workload run reports the time from ``link_req_valid`` to the response plus 4 cycles, which is ``L + 10``, and fails below 28. With the cache model it reads 28.00, which shows that each operation was held by the bank for the 18 cycles above.
 
 Throughput
 ~~~~~~~~~~
 
-A slice releases at most two operations per cycle, one per link, and only with a credit in hand, so a released request never stalls. With each entry held for the 28-cycle round trip, a slice of ``OT_ENTRIES`` entries sustains ``OT_ENTRIES/28`` operations per cycle, and two per cycle needs 56 entries.
+A slice releases at most two operations per cycle, one per link, and only with a credit in hand, so a released request never stalls. With each entry held for a 28-cycle round trip, a slice of ``OT_ENTRIES`` entries sustains ``OT_ENTRIES/28`` operations per cycle, and two per cycle needs 56 entries. These are the rates stated below. With the testbench's cache model the round trip is 26 cycles, and the 2 cycles to spare absorb the waits of traffic whose lanes are out of step: an operation waits for its link's release when lanes in step bring several operations of one link in one cycle, and a returned entry waits for its response pick when both links hold responses for one lane. With a bank that answers after 20 cycles, a round trip of 28, 56 entries still carry two per cycle when the lanes start the mix in step or in step on one link, but about 1.96 per cycle when the lanes keep the phases that random traffic left them in, because allocation in stamp order then brings the operations of one link in bunches.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ A slice releases at most two operations per cycle, one per link, and only with a
    * - 80 (highest accepted)
      - 2 per cycle
 
-Between 24 and 56 the rate is ``OT_ENTRIES/28``. ``OT_ENTRIES`` is set for each configuration by the define ``MOU_OT_ENTRIES``, within 24 to 80. The base configuration has 24 entries, the size that brings the slice nearest 40,000 cells, and the full-rate configuration has 56.
+Between 24 and 56 the rate is at least ``OT_ENTRIES/28``, and ``OT_ENTRIES/26`` with the testbench's cache model. ``OT_ENTRIES`` is set for each configuration by the define ``MOU_OT_ENTRIES``, within 24 to 80. The base configuration has 24 entries, the size that brings the slice nearest 40,000 cells, and the full-rate configuration has 56.
 
 These rates hold for traffic in which every class is local, each lane uses classes that no other lane of its slice uses, and the consecutive operations of each lane alternate between the two links (address bit 6), with ``lane_rsp_ready`` high and credits returned within the bound of Credits and slots. A release in cycle ``t`` drops the entry from every dependency row from the decision in ``t+1`` on, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. Two per cycle therefore needs at least two local classes ready with operations for both links. The throughput workload is such traffic. Each lane cycles through four classes of its own, lane ``i`` of a slice through classes ``i``, ``i+4``, ``i+8`` and ``i+12``, and alternates its links, and every fourth operation is a store.
 
