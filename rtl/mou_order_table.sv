@@ -220,19 +220,23 @@ module mou_order_table
         end
     end
 
+    // An empty register offers the pick directly, so that an entry freed by a response pick can
+    // be allocated in the next cycle. A direct offer that is used leaves the register empty.
     always_ff @(posedge clk)
       if (!rst_n)
         valid_q <= 1'b0;
-      else if (!valid_q || alloc_use[q])
-        valid_q <= found;
+      else if (alloc_use[q])
+        valid_q <= valid_q && found;
+      else
+        valid_q <= valid_q || found;
 
     always_ff @(posedge clk)
       if (!valid_q || alloc_use[q])
         entry_q <= pick;
 
-    assign candidate[q] = entry_q;
-    assign candidate_valid[q] = valid_q;
-    assign candidate_entry[q*EW +: EW] = entry_q;
+    assign candidate[q] = valid_q ? entry_q : pick;
+    assign candidate_valid[q] = valid_q || found;
+    assign candidate_entry[q*EW +: EW] = candidate[q];
   end
 
   // completion stage registers, one per link
@@ -451,7 +455,17 @@ module mou_order_table
     assign entry_class[e*CLASS_W +: CLASS_W] = class_q;
     assign entry_slot[e*SLOT_W +: SLOT_W] = slot_q;
     assign entry_tag[e*TAG_W +: TAG_W] = tag_q;
-    assign entry_error[e] = error_q;
+    // a response picked in its completion cycle takes the error bit from the completion registers
+    logic error_now;
+
+    always_comb begin
+      error_now = error_q;
+      for (int k = 0; k < LINKS; k++)
+        if (done_valid[k] && done_hit[k][e])
+          error_now = done_error[k];
+    end
+
+    assign entry_error[e] = error_now;
   end
 
   // age matrix, lower triangle: bit (x, y) with x > y is set while y is older than x
@@ -782,7 +796,7 @@ module mou_order_table
 
   assign entry_alloc = alloc;
   assign entry_valid = valid;
-  assign entry_returned = returned;
+  assign entry_returned = returned | done_any;
   assign entry_link = link;
   assign busy = |valid;
 

@@ -154,17 +154,25 @@ module mou_return_buffer
     assign first_now[e] = place_q == '0 || (place_q == CW'(1) && moved);
   end
 
-  // room in each lane's output pair for a response read now
+  // room in each lane's output queue, counting the responses picked and read before
   logic [LANES-1:0] out_valid;
   logic [LANES-1:0] hold_valid;
+  logic [LANES-1:0] spare_valid;
   logic [LANES-1:0] arriving;
   logic [LANES-1:0] taken;
   logic [LANES-1:0] room;
 
+  logic [1:0]       picked_count [LANES];
+  logic [1:0]       arriving_count [LANES];
+  logic [LANES-1:0] room_two;
+  logic [2:0]       occupied [LANES];
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       taken[l] = out_valid[l] && lane_rsp_ready[l];
-      room[l] = 3'(out_valid[l]) + 3'(hold_valid[l]) + 3'(arriving[l]) - 3'(taken[l]) <= 3'd1;
+      occupied[l] = 3'(out_valid[l]) + 3'(hold_valid[l]) + 3'(spare_valid[l]) + 3'(arriving_count[l]) + 3'(picked_count[l]) - 3'(taken[l]);
+      room[l] = occupied[l] <= 3'd2;
+      room_two[l] = occupied[l] <= 3'd1;
     end
   end
 
@@ -215,8 +223,9 @@ module mou_return_buffer
         pick_valid[0] = 1'b1;
         pick_lane[0] = turn_q + 2'(i);
       end
+    // link 1 may pick for link 0's lane when the lane's queue has room for both
     for (int i = LANES - 1; i >= 0; i--)
-      if (offer[1][turn_q + 2'(i + 2)] && !(pick_valid[0] && pick_lane[0] == turn_q + 2'(i + 2))) begin
+      if (offer[1][turn_q + 2'(i + 2)] && !(pick_valid[0] && pick_lane[0] == turn_q + 2'(i + 2) && !room_two[turn_q + 2'(i + 2)])) begin
         pick_valid[1] = 1'b1;
         pick_lane[1] = turn_q + 2'(i + 2);
       end
@@ -245,11 +254,39 @@ module mou_return_buffer
   logic [LINKS-1:0] read_error_q;
   logic [DATA_W-1:0] read_data [LINKS];
 
+  // A pick frees its entry at once. It is read from the memory one cycle later, after the
+  // return's data has been written, and its slot goes back to the free list with the read.
+  logic [LINKS-1:0]  picked_valid_q;
+  logic [1:0]        picked_lane_q [LINKS];
+  logic [SLOT_W-1:0] picked_slot_q [LINKS];
+  logic [TAG_W-1:0]  picked_tag_q [LINKS];
+  logic [LINKS-1:0]  picked_error_q;
+
+  always_comb
+    for (int l = 0; l < LANES; l++)
+      picked_count[l] = 2'(picked_valid_q[0] && picked_lane_q[0] == 2'(l)) + 2'(picked_valid_q[1] && picked_lane_q[1] == 2'(l));
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_picked
+    always_ff @(posedge clk)
+      if (!rst_n)
+        picked_valid_q[k] <= 1'b0;
+      else
+        picked_valid_q[k] <= pick_valid[k];
+
+    always_ff @(posedge clk)
+      if (pick_valid[k]) begin
+        picked_lane_q[k] <= pick_lane[k];
+        picked_slot_q[k] <= pick_slot[k];
+        picked_tag_q[k] <= pick_tag[k];
+        picked_error_q[k] <= pick_error[k];
+      end
+  end
+
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     mou_sram_64x64 u_data (
       .clk        (clk),
-      .read_en    (pick_valid[k]),
-      .read_addr  (pick_slot[k]),
+      .read_en    (picked_valid_q[k]),
+      .read_addr  (picked_slot_q[k]),
       .read_data  (read_data[k]),
       .write_en   (write_valid[k]),
       .write_addr (write_slot[k*SLOT_W +: SLOT_W]),
@@ -260,78 +297,84 @@ module mou_return_buffer
       if (!rst_n)
         read_valid_q[k] <= 1'b0;
       else
-        read_valid_q[k] <= pick_valid[k];
+        read_valid_q[k] <= picked_valid_q[k];
 
     always_ff @(posedge clk)
-      if (pick_valid[k]) begin
-        read_lane_q[k] <= pick_lane[k];
-        read_tag_q[k] <= pick_tag[k];
-        read_error_q[k] <= pick_error[k];
+      if (picked_valid_q[k]) begin
+        read_lane_q[k] <= picked_lane_q[k];
+        read_tag_q[k] <= picked_tag_q[k];
+        read_error_q[k] <= picked_error_q[k];
       end
 
-    assign free_valid[k] = pick_valid[k];
-    assign free_slot[k*SLOT_W +: SLOT_W] = pick_slot[k];
+    assign free_valid[k] = picked_valid_q[k];
+    assign free_slot[k*SLOT_W +: SLOT_W] = picked_slot_q[k];
   end
 
-  // output pair per lane: the response offered, and one held behind it
+  // output queue per lane: the response offered and two behind it
   for (genvar l = 0; l < LANES; l++) begin : g_out
     logic                incoming_link;
     logic [RSP_BITS-1:0] incoming;
-    logic                out_load;
-    logic                hold_load;
-    logic                out_from_hold;
-    logic                out_clk;
-    logic                hold_clk;
-    logic                out_valid_q;
-    logic                hold_valid_q;
-    logic [RSP_BITS-1:0] out_q;
-    logic [RSP_BITS-1:0] hold_q;
+    logic                arriving_both;
+    logic [RSP_BITS-1:0] second;
+    logic [2:0]          second_place;
+    logic [2:0]          valid_q;
+    logic [2:0]          kept;
+    logic [2:0]          place;
+    logic [2:0]          load;
+    logic [RSP_BITS-1:0] data_q [3];
 
     assign arriving[l] = (read_valid_q[0] && read_lane_q[0] == 2'(l)) || (read_valid_q[1] && read_lane_q[1] == 2'(l));
     assign incoming_link = !(read_valid_q[0] && read_lane_q[0] == 2'(l));
     assign incoming = {read_tag_q[incoming_link], read_data[incoming_link], read_error_q[incoming_link]};
+    assign arriving_both = read_valid_q[0] && read_lane_q[0] == 2'(l) && read_valid_q[1] && read_lane_q[1] == 2'(l);
+    assign arriving_count[l] = 2'(arriving[l]) + 2'(arriving_both);
+    assign second = {read_tag_q[1], read_data[1], read_error_q[1]};
+    assign second_place[0] = 1'b0;
+    assign second_place[1] = arriving_both && !kept[0];
+    assign second_place[2] = arriving_both && kept[0] && !kept[1];
 
-    assign out_from_hold = hold_valid_q && (!out_valid_q || taken[l]);
-    assign out_load = out_from_hold || (arriving[l] && (!out_valid_q || taken[l]));
-    assign hold_load = arriving[l] && !(out_load && !out_from_hold);
+    assign kept = taken[l] ? {1'b0, valid_q[2:1]} : valid_q;
+    assign place[0] = arriving[l] && !kept[0];
+    assign place[1] = arriving[l] && kept[0] && !kept[1];
+    assign place[2] = arriving[l] && kept[1] && !kept[2];
+    assign load[0] = (taken[l] && valid_q[1]) || place[0];
+    assign load[1] = (taken[l] && valid_q[2]) || place[1] || second_place[1];
+    assign load[2] = place[2] || second_place[2];
 
-    mou_clock_gate u_out_gate (
-      .clk         (clk),
-      .enable      (out_load),
-      .test_enable (test_enable),
-      .gated_clk   (out_clk)
-    );
+    for (genvar i = 0; i < 3; i++) begin : g_position
+      logic position_clk;
 
-    mou_clock_gate u_hold_gate (
-      .clk         (clk),
-      .enable      (hold_load),
-      .test_enable (test_enable),
-      .gated_clk   (hold_clk)
-    );
+      mou_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[i]),
+        .test_enable (test_enable),
+        .gated_clk   (position_clk)
+      );
 
-    always_ff @(posedge out_clk)
-      out_q <= out_from_hold ? hold_q : incoming;
-
-    always_ff @(posedge hold_clk)
-      hold_q <= incoming;
+      if (i < 2) begin : g_shift
+        always_ff @(posedge position_clk)
+          data_q[i] <= place[i] ? incoming : second_place[i] ? second : data_q[i+1];
+      end else begin : g_last
+        always_ff @(posedge position_clk)
+          data_q[i] <= place[i] ? incoming : second;
+      end
+    end
 
     always_ff @(posedge clk)
-      if (!rst_n) begin
-        out_valid_q <= 1'b0;
-        hold_valid_q <= 1'b0;
-      end else begin
-        out_valid_q <= out_load || (out_valid_q && !taken[l]);
-        hold_valid_q <= hold_load || (hold_valid_q && !out_from_hold);
-      end
+      if (!rst_n)
+        valid_q <= '0;
+      else
+        valid_q <= kept | place | second_place;
 
-    assign out_valid[l] = out_valid_q;
-    assign hold_valid[l] = hold_valid_q;
-    assign lane_rsp_valid[l] = out_valid_q;
-    assign lane_rsp_tag[l*TAG_W +: TAG_W] = out_q[RSP_BITS-1 -: TAG_W];
-    assign lane_rsp_data[l*DATA_W +: DATA_W] = out_q[DATA_W:1];
-    assign lane_rsp_error[l] = out_q[0];
+    assign out_valid[l] = valid_q[0];
+    assign hold_valid[l] = valid_q[1];
+    assign spare_valid[l] = valid_q[2];
+    assign lane_rsp_valid[l] = valid_q[0];
+    assign lane_rsp_tag[l*TAG_W +: TAG_W] = data_q[0][RSP_BITS-1 -: TAG_W];
+    assign lane_rsp_data[l*DATA_W +: DATA_W] = data_q[0][DATA_W:1];
+    assign lane_rsp_error[l] = data_q[0][0];
   end
 
-  assign busy = |read_valid_q || |out_valid || |hold_valid;
+  assign busy = |picked_valid_q || |read_valid_q || |out_valid || |hold_valid || |spare_valid;
 
 endmodule
