@@ -227,13 +227,13 @@ The change of the free-entry offer and the response pick (specification, Round t
    * - A1
      - The change holds an entry for ``L + 8`` cycles, 26 with the testbench's cache model, while the workload still reports 28.00, because the testbench adds 4 cycles to the time from ``link_req_valid`` to the response and the response now trails the next allocation by 3 cycles, not 1. Against a bank that answers after 20 cycles and returns credits after 18, a 28-cycle round trip for the new pipeline, the proposed change moved 1,950 (slowest slice 1,920) and 1,920 operations per 1,000 cycles in the two out-of-step cases of ``stalls`` at 56 entries, against 1,980. The release wait of lanes in step is not removed.
      - serious
-     - The specification gives the round trip as ``L + 8`` and the throughput figures against the testbench's bank. With the ranking of A2, a 28-cycle round trip gives 1,963 (slowest 1,924), 2,000 and 2,000. Two per cycle at a 28-cycle round trip with the lanes as random traffic left them needs allocation out of stamp order, which is not done. The testbench's figure is locked, and the verification plan says what it now measures.
+     - The specification gives the round trip as ``L + 8`` and the throughput figures against the testbench's bank. On the committed RTL a 28-cycle round trip gives 1,950 (slowest 1,917), 2,000 and 1,923. Two per cycle at a 28-cycle round trip with the lanes out of step needs allocation out of stamp order, which is not done. The testbench's figure is locked, and the verification plan says what it now measures.
      - ``stalls`` at 56 entries; the same run with a 20-cycle bank in a copy of the testbench
      - allocation-02; the 28-cycle case open
    * - A2
      - Offers ranked from a start that moved every cycle broke the blocked-entry case of ``review_cases``, which relies on lane ``q`` of a full group taking quarter ``q`` from an empty table. At 24 entries eight entries never held the blocked operation in slices 2 to 5, and a mutant that drops bit 9 of entry 5's dependency row passed the testbench, where release 1.3 fails it.
      - serious
-     - The start moves by the number of entries allocated in the cycle, and returns to quarter 0 while the table is empty and nothing is allocated. The blocked operation again reaches every entry in order, and the mutant fails ``review_cases`` (6 errors), as do those of bits of entries 9, 11 and 20.
+     - The ranking was dropped, and offers are taken in quarter order as before. With the pick in the completion cycle and the queue of three, ``stalls`` passes at 56 entries without it (1,995, 2,000 and 1,997). A start moved by the number of entries allocated, and reset to quarter 0 in an empty table, kept the blocked-entry case (the mutant then failed ``review_cases`` with 6 errors, as did those of bits of entries 9, 11 and 20) and gave 1,963, 2,000 and 2,000 at a 28-cycle round trip, but ``config_switch`` then failed at 80 entries: 5 operations of the spanning class 7 were still live after the 6,000-cycle drain.
      - ``review_cases``, and sign-off's mutants
      - allocation-02
    * - A3

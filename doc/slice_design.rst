@@ -90,7 +90,7 @@ Every cycle with at least one arrival pushes its lane mask into an arrival-order
 * a free entry is offered (one per quarter of the table, so four at most),
 * the staging buffer of each link has room for the operations of that link.
 
-At most one operation per lane and four per cycle are allocated. Quarter *q* of the table (entries with index mod 4 equal to *q*) offers one free entry per cycle. Its lowest free entry is picked one cycle ahead and held in a register until it is used. While that register is empty, the quarter offers its lowest free entry directly from the entry valid bits, so an entry freed by a response pick can be allocated in the next cycle. The offers are ranked from the quarter after the last one that allocated, so that allocation goes round the quarters and freed entries do not collect in the ones ranked last. While the table is empty and nothing is allocated, the ranking starts again from quarter 0, so a group of four lanes allocated into an empty table puts lane *q* in quarter *q*. The rank of an offer is the allocation order of the operation that takes it, which sets the age bits between operations allocated in one cycle.
+At most one operation per lane and four per cycle are allocated. Quarter *q* of the table (entries with index mod 4 equal to *q*) offers one free entry per cycle. Its lowest free entry is picked one cycle ahead and held in a register until it is used. While that register is empty, the quarter offers its lowest free entry directly from the entry valid bits, so an entry freed by a response pick can be allocated in the next cycle. The offers are taken in quarter order, so a group of four lanes allocated into an empty table puts lane *q* in quarter *q*.
 
 The ingress also finds, for every class, the oldest operation of that class in the lane buffers, for the watermark. Within a lane the buffer order is the stamp order. Between lanes, each pair of slots in different lanes has an age bit (96 in all), written when either slot is written, because a new operation is younger than every operation already held. Slots written in the same cycle carry the same time value, and the one on the lower lane is the older. A held operation is the oldest of its class when no older held operation has the same class, and each class takes the stamp of that operation. The search reads only the lane buffers, their pointers and the age bits, and does not depend on this cycle's allocation.
 

@@ -8,7 +8,6 @@ module mou_ingress
   input  logic                      rst_n,
   input  logic                      test_enable,
   input  logic                      stop,
-  input  logic                      table_busy,
 
   input  logic [LANES-1:0]          lane_req_valid,
   output logic [LANES-1:0]          lane_req_ready,
@@ -285,26 +284,6 @@ module mou_ingress
   logic [LANES-1:0] port_of_lane [LANES];
   logic [EW-1:0]    lane_entry [LANES];
 
-  // Offers are ranked from the quarter after the last one used, so that allocation goes round
-  // the quarters and freed entries do not collect in the ones ranked last. An empty table starts
-  // again from quarter 0, which keeps lane q of a full group on quarter q.
-  logic [1:0] rank_start_q;
-  logic [2:0] taken_count;
-
-  always_comb begin
-    taken_count = '0;
-    for (int l = 0; l < LANES; l++)
-      taken_count = taken_count + 3'(take[l]);
-  end
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      rank_start_q <= '0;
-    else if (!table_busy && taken_count == '0)
-      rank_start_q <= '0;
-    else
-      rank_start_q <= rank_start_q + taken_count[1:0];
-
   assign conflict = head_group & next_group;
 
   always_comb begin
@@ -315,9 +294,9 @@ module mou_ingress
           next_ready[l] = 1'b0;
     offered = head_group | next_ready;
     candidates = '0;
-    for (int i = 0; i < LANES; i++) begin
-      candidate_rank[rank_start_q + 2'(i)] = candidates[1:0];
-      candidates = candidates + 3'(candidate_valid[rank_start_q + 2'(i)]);
+    for (int q = 0; q < LANES; q++) begin
+      candidate_rank[q] = candidates[1:0];
+      candidates = candidates + 3'(candidate_valid[q]);
     end
     head_size = '0;
     for (int l = 0; l < LANES; l++) begin

@@ -138,7 +138,6 @@ module mou_slice
     .rst_n           (rst_n),
     .test_enable     (scan_en),
     .stop            (status_fatal_q),
-    .table_busy      (table_busy),
     .lane_req_valid  (lane_req_valid),
     .lane_req_ready  (lane_req_ready),
     .lane_req_store  (lane_req_store),
