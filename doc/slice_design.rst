@@ -152,6 +152,8 @@ Watermark
 
 Each class keeps the count of its incomplete entries and the stamp of the oldest one (the head). The rank of each entry is its place among the incomplete entries of its class. A new entry takes the count as its rank. A completion lowers the rank of every younger entry of its class. When the head completes, the entry of the next rank becomes the head, found by a search on class and rank, one search per link.
 
+The completion register of each link holds the rank that the completing entry had in the cycle of its lookup, and the number of older entries of its class that completed in that cycle. The rank is corrected from the two in the next cycle. The rank compares of every entry feed that number back through the slot lookup, and the correction would otherwise lie in this one-cycle loop.
+
 The watermark of class *c*, registered at ``token_out_watermark``, is:
 
 * the head stamp of *c*, if *c* has an incomplete entry after this cycle's completions,
@@ -186,12 +188,14 @@ Request queue
    * - 63:49
      - 0
 
-The data memory holds the 64 data bits. The free list of each link offers its lowest free slot one cycle ahead, and the slot leaves the list when it is offered, so the search does not depend on the slot being offered. The offered slot is used by the next staging write, and it returns to the list when the response of its operation is picked. The link port computes both parities from the memory outputs.
+The data memory holds the 64 data bits. The free list of each link offers its lowest free slot one cycle ahead, and the slot leaves the list when it is offered, so the search does not depend on the slot being offered. The offered slot is used by the next staging write, and it returns to the list when the response of its operation is picked. Because the slot comes late from the response pick, it is registered and decoded into the list in the next cycle, which is the first cycle in which the list can offer it. The link port computes both parities from the memory outputs.
 
 Return buffer and response order
 --------------------------------
 
 A return is written into the return buffer of its link at its slot in the cycle after its checks. Each lane and class keeps a count of operations whose response is still due, and each entry keeps its place among those of its lane and class. An entry's response can be picked once it is returned and its place is 0. Each link picks one response per cycle, from a lane that has room, with the lanes shared out between the two links from a rotating start. So each lane receives its responses in class order, and responses of different classes may pass each other.
+
+Which lane a link serves depends on ``lane_rsp_ready``, which arrives late in the cycle. The slot and class of the first entry of every lane are therefore formed first, and the lane pick only selects among them. The tag and error bit of a picked response are read from its entry in the cycle of the memory read. The entry still holds them then, because it is allocated again two cycles after its pick at the earliest.
 
 Each lane has an output register and one register behind it. A response is picked only if both can still hold it when its data arrives one cycle later, so ``lane_rsp_ready`` may stay low for any time.
 

@@ -78,6 +78,7 @@ module mou_order_table
   logic [SLOT_W-1:0]  slot_of [ENTRIES];
   logic [CW-1:0]      rank [ENTRIES];
   logic [CW-1:0]      rank_kept [ENTRIES];
+  logic [1:0]         rank_drop_of [ENTRIES];
   logic [CW-1:0]      span_rank [ENTRIES];
   logic [ENTRIES-1:0] dep [ENTRIES];
   logic [ENTRIES-1:0] older [ENTRIES];
@@ -394,6 +395,7 @@ module mou_order_table
     end
 
     assign rank_kept[e] = rank_q - CW'(rank_drop);
+    assign rank_drop_of[e] = rank_drop;
 
     always_ff @(posedge clk)
       if (alloc[e])
@@ -519,16 +521,19 @@ module mou_order_table
   logic [ENTRIES-1:0] match [LINKS];
   logic [CLASS_W-1:0] match_class [LINKS];
   logic [CW-1:0]      match_rank [LINKS];
+  logic [1:0]         match_drop [LINKS];
 
   always_comb begin
     for (int k = 0; k < LINKS; k++) begin
       match_class[k] = '0;
       match_rank[k] = '0;
+      match_drop[k] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         match[k][e] = lookup_valid[k] && valid[e] && released[e] && !returned[e] && !done_any[e] && link[e] == k[0] && slot_of[e] == lookup_slot[k*SLOT_W +: SLOT_W];
         if (match[k][e]) begin
           match_class[k] = match_class[k] | class_of[e];
-          match_rank[k] = match_rank[k] | rank_kept[e];
+          match_rank[k] = match_rank[k] | rank[e];
+          match_drop[k] = match_drop[k] | rank_drop_of[e];
         end
       end
       lookup_hit[k] = |match[k];
@@ -536,7 +541,13 @@ module mou_order_table
     end
   end
 
+  // The completing entry's rank is registered before this cycle's drop is taken off, and the drop
+  // is applied in the next cycle. The rank compares of every entry loop back into the drop, and
+  // the subtraction would otherwise sit in that loop.
   for (genvar k = 0; k < LINKS; k++) begin : g_done
+    logic [CW-1:0] rank_q;
+    logic [1:0]    drop_q;
+
     always_ff @(posedge clk)
       if (!rst_n)
         done_valid[k] <= 1'b0;
@@ -546,9 +557,17 @@ module mou_order_table
     always_ff @(posedge clk) begin
       done_hit[k] <= match[k];
       done_class[k] <= match_class[k];
-      done_rank[k] <= match_rank[k];
+      rank_q <= match_rank[k];
+      drop_q <= match_drop[k];
       done_error[k] <= return_error[k];
     end
+
+    always_comb
+      case (drop_q)
+        2'd0:    done_rank[k] = rank_q;
+        2'd1:    done_rank[k] = rank_q - CW'(1);
+        default: done_rank[k] = rank_q - CW'(2);
+      endcase
   end
 
   // new head of a class whose head completes: the entry ranked next

@@ -25,6 +25,9 @@ module mou_request_queue
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     logic [SLOTS-1:0]  free_q;
+    logic              freed_valid_q;
+    logic [SLOT_W-1:0] freed_slot_q;
+    logic [SLOTS-1:0]  free_now;
     logic [7:0]        group_free;
     logic [2:0]        group_low [8];
     logic              found;
@@ -36,13 +39,28 @@ module mou_request_queue
     logic              queue_valid_q;
     logic [SLOT_W-1:0] queue_slot_q;
 
+    // A freed slot is registered and decoded in the next cycle, in which the list first offers it
+    // anyway. It arrives at the end of the response pick, too late for the decode.
+    always_ff @(posedge clk)
+      if (!rst_n)
+        freed_valid_q <= 1'b0;
+      else
+        freed_valid_q <= free_valid[k];
+
+    always_ff @(posedge clk)
+      freed_slot_q <= free_slot[k*SLOT_W +: SLOT_W];
+
+    always_comb
+      for (int s = 0; s < SLOTS; s++)
+        free_now[s] = free_q[s] || (freed_valid_q && freed_slot_q == SLOT_W'(s));
+
     // free list: the lowest free slot is offered one cycle ahead and leaves the list when offered
     always_comb begin
       for (int g = 0; g < 8; g++) begin
-        group_free[g] = |free_q[8*g +: 8];
+        group_free[g] = |free_now[8*g +: 8];
         group_low[g] = '0;
         for (int b = 7; b >= 0; b--)
-          if (free_q[8*g + b])
+          if (free_now[8*g + b])
             group_low[g] = 3'(b);
       end
       found = |group_free;
@@ -59,10 +77,7 @@ module mou_request_queue
         free_q <= '1;
       else
         for (int s = 0; s < SLOTS; s++)
-          if (load && found && pick == SLOT_W'(s))
-            free_q[s] <= 1'b0;
-          else if (free_valid[k] && free_slot[k*SLOT_W +: SLOT_W] == SLOT_W'(s))
-            free_q[s] <= 1'b1;
+          free_q[s] <= free_now[s] && !(load && found && pick == SLOT_W'(s));
 
     always_ff @(posedge clk)
       if (!rst_n)

@@ -56,8 +56,6 @@ module mou_return_buffer
   logic [ENTRIES-1:0] pick [LINKS];
   logic [CLASS_W-1:0] pick_class [LINKS];
   logic [SLOT_W-1:0]  pick_slot [LINKS];
-  logic [TAG_W-1:0]   pick_tag [LINKS];
-  logic [LINKS-1:0]   pick_error;
 
   // open responses per lane and class, and each entry's place among them
   logic [CW-1:0]      lane_count [LANES][CLASSES];
@@ -197,6 +195,23 @@ module mou_return_buffer
     end
   end
 
+  // slot and class of each lane's first entry, ahead of the lane pick
+  // The pick depends on lane_rsp_ready, which arrives late, so it only selects among the lanes.
+  logic [SLOT_W-1:0]  lane_slot [LINKS][LANES];
+  logic [CLASS_W-1:0] lane_class [LINKS][LANES];
+
+  always_comb
+    for (int k = 0; k < LINKS; k++)
+      for (int l = 0; l < LANES; l++) begin
+        lane_slot[k][l] = '0;
+        lane_class[k][l] = '0;
+        for (int e = 0; e < ENTRIES; e++)
+          if (first[k][l][e]) begin
+            lane_slot[k][l] = lane_slot[k][l] | slot_of[e];
+            lane_class[k][l] = lane_class[k][l] | class_of[e];
+          end
+      end
+
   // lanes are shared out between the links from a rotating start
   logic [1:0] turn_q;
 
@@ -222,28 +237,20 @@ module mou_return_buffer
       end
     for (int k = 0; k < LINKS; k++) begin
       pick[k] = pick_valid[k] ? first[k][pick_lane[k]] : '0;
-      pick_class[k] = '0;
-      pick_slot[k] = '0;
-      pick_tag[k] = '0;
-      pick_error[k] = 1'b0;
-      for (int e = 0; e < ENTRIES; e++)
-        if (pick[k][e]) begin
-          pick_class[k] = pick_class[k] | class_of[e];
-          pick_slot[k] = pick_slot[k] | slot_of[e];
-          pick_tag[k] = pick_tag[k] | tag_of[e];
-          pick_error[k] = pick_error[k] | entry_error[e];
-        end
+      pick_slot[k] = pick_valid[k] ? lane_slot[k][pick_lane[k]] : '0;
+      pick_class[k] = pick_valid[k] ? lane_class[k][pick_lane[k]] : '0;
     end
   end
 
   assign free_entry = pick[0] | pick[1];
 
   // return data memories, one per link, and the read stage
-  logic [LINKS-1:0] read_valid_q;
-  logic [1:0]       read_lane_q [LINKS];
-  logic [TAG_W-1:0] read_tag_q [LINKS];
-  logic [LINKS-1:0] read_error_q;
-  logic [DATA_W-1:0] read_data [LINKS];
+  logic [LINKS-1:0]   read_valid_q;
+  logic [1:0]         read_lane_q [LINKS];
+  logic [ENTRIES-1:0] read_pick_q [LINKS];
+  logic [TAG_W-1:0]   read_tag [LINKS];
+  logic [LINKS-1:0]   read_error;
+  logic [DATA_W-1:0]  read_data [LINKS];
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     mou_sram_64x64 u_data (
@@ -263,11 +270,23 @@ module mou_return_buffer
         read_valid_q[k] <= pick_valid[k];
 
     always_ff @(posedge clk)
-      if (pick_valid[k]) begin
+      if (pick_valid[k])
         read_lane_q[k] <= pick_lane[k];
-        read_tag_q[k] <= pick_tag[k];
-        read_error_q[k] <= pick_error[k];
-      end
+
+    always_ff @(posedge clk)
+      read_pick_q[k] <= pick[k];
+
+    // Tag and error are read from the picked entry in the read stage. The entry keeps both until
+    // it is allocated again, which is two cycles after the pick at the earliest.
+    always_comb begin
+      read_tag[k] = '0;
+      read_error[k] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (read_pick_q[k][e]) begin
+          read_tag[k] = read_tag[k] | tag_of[e];
+          read_error[k] = read_error[k] | entry_error[e];
+        end
+    end
 
     assign free_valid[k] = pick_valid[k];
     assign free_slot[k*SLOT_W +: SLOT_W] = pick_slot[k];
@@ -289,7 +308,7 @@ module mou_return_buffer
 
     assign arriving[l] = (read_valid_q[0] && read_lane_q[0] == 2'(l)) || (read_valid_q[1] && read_lane_q[1] == 2'(l));
     assign incoming_link = !(read_valid_q[0] && read_lane_q[0] == 2'(l));
-    assign incoming = {read_tag_q[incoming_link], read_data[incoming_link], read_error_q[incoming_link]};
+    assign incoming = {read_tag[incoming_link], read_data[incoming_link], read_error[incoming_link]};
 
     assign out_from_hold = hold_valid_q && (!out_valid_q || taken[l]);
     assign out_load = out_from_hold || (arriving[l] && (!out_valid_q || taken[l]));
