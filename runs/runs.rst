@@ -468,3 +468,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 14,413 in the top's own cells
      - ``bench-lock-01.rst``
+   * - full-rate-place-02
+     - slice
+     - 56
+     - placement, 86.616 x 236.520 um, rank loop and response pick restructured
+     - +44.9 (worst slack)
+     - 0
+     -
+     -
+     -
+     - 13,673 with memories
+     - ``full-rate-place-02.rst``
+   * - full-rate-place-02
+     - slice
+     - 24
+     - placement, the same RTL, derived outline 87.156 x 153.360 um
+     - +69.3 (worst slack)
+     - 0
+     -
+     -
+     -
+     - 8,680 with memories
+     - ``full-rate-place-02.rst``
