@@ -283,7 +283,7 @@ The committed version is the fifth without the span select. It clears the margin
 Outline
 -------
 
-The change adds 1,124 cells and 96 um2 of starting cell area at 24 entries (6,467 to 6,563 um2). The floorplan stage derives the outline from that area, so the base's outline grows from 86.616 x 152.820 um (13,237 um2, the frozen outline and the locked die-area goal) to 87.156 x 153.360 um (13,366 um2). The base outline was at the edge of its rounding step, 0.3 um2 below the next one, so any added cell would move it. Kept at the frozen outline, the base would start at 62.6% utilization, above the 62.5% that the floorplan check allows. Before the base is rebuilt from this RTL, either its outline is set in the flow settings and the floorplan check accepts 62.6%, or the area is found elsewhere in the slice. The 56-entry outline grows by 4.3 um in height, and its committed feed points (``signoff/mou_slice56.feed_points.toml``) are for the old height.
+The change adds 1,124 cells and 96 um2 of starting cell area at 24 entries (6,467 to 6,563 um2). The floorplan stage derives the outline from that area, so the base's outline grows from 86.616 x 152.820 um (13,237 um2, the frozen outline and the locked die-area goal) to 87.156 x 153.360 um (13,366 um2). The base outline was at the edge of its rounding step, 0.3 um2 below the next one, so any added cell would move it. Kept at the frozen outline, the base starts at 62.6% utilization, above the 62.5% that the floorplan check allows. A scratch copy of the flow that set the frozen outline placed it at +74.0 ps worst slack. Before the base is rebuilt from this RTL, either its outline is set in the flow settings and the floorplan check accepts 62.6%, or the area is found elsewhere in the slice. The 56-entry outline grows by 4.3 um in height, and its committed feed points (``signoff/mou_slice56.feed_points.toml``) are for the old height.
 
 Checks
 ------
@@ -295,6 +295,6 @@ The released RTL and the changed RTL were each built into the testbench with a m
 Not run
 -------
 
-The clock tree, routing, hold, extraction and sign-off were not run, so the slack carries no tree skew and no routed detours. The 24-entry slice was placed on its derived outline, not on the frozen one, and the top was not built. The early constraint check and the power grid's drop were not run on these placements. The port traces cover the testbench's stimulus only; no sequential equivalence proof between the two RTL versions was run.
+The clock tree, routing, hold, extraction and sign-off were not run, so the slack carries no tree skew and no routed detours. The 24-entry figures of the tables are on the derived outline, and the top was not built. The early constraint check and the power grid's drop were not run on these placements. The port traces cover the testbench's stimulus only; no sequential equivalence proof between the two RTL versions was run.
 
 In the fifth variant above the placement stage stopped after repair because the output port ``status_error[4]`` had lost its buffer. The committed RTL did not meet it at either size, but the fault lies in the flow and can come back with another netlist.
