@@ -152,6 +152,8 @@ Watermark
 
 Each class keeps the count of its incomplete entries and the stamp of the oldest one (the head). The rank of each entry is its place among the incomplete entries of its class. A new entry takes the count as its rank. A completion lowers the rank of every younger entry of its class. When the head completes, the entry of the next rank becomes the head, found by a search on class and rank, one search per link.
 
+The completion register of each link holds the rank that the completing entry had in the cycle of its lookup, and the number of older entries of its class that completed in that cycle. The rank is corrected from the two in the next cycle. The rank compares of every entry feed that number back through the slot lookup, and the correction would otherwise lie in this one-cycle loop.
+
 The watermark of class *c*, registered at ``token_out_watermark``, is:
 
 * the head stamp of *c*, if *c* has an incomplete entry after this cycle's completions,
@@ -186,7 +188,7 @@ Request queue
    * - 63:49
      - 0
 
-The data memory holds the 64 data bits. The free list of each link offers its lowest free slot one cycle ahead, and the slot leaves the list when it is offered, so the search does not depend on the slot being offered. The offered slot is used by the next staging write, and it returns to the list when the response of its operation is picked. The link port computes both parities from the memory outputs.
+The data memory holds the 64 data bits. The free list of each link offers its lowest free slot one cycle ahead, and the slot leaves the list when it is offered, so the search does not depend on the slot being offered. The offered slot is used by the next staging write, and it returns to the list in the cycle after the response of its operation is picked, with the return buffer read. The link port computes both parities from the memory outputs.
 
 Return buffer and response order
 --------------------------------
