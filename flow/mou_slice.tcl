@@ -9,6 +9,10 @@ set flow(clock_layers) M4-M5
 set floorplan(plan) floorplan_slice.tcl
 set floorplan(utilization) 0.62
 set floorplan(aspect_ratio) 1.78
+
+# The outline was frozen with the first release's RTL, and a later RTL keeps it.
+set floorplan(die_width) 86.616
+set floorplan(die_height) 152.820
 set floorplan(memory_master) fakeregfile_64x64
 
 # memories in sorted-name order: request queue link 0 (address, data), link 1 (address, data),

@@ -7,3 +7,6 @@ set floorplan(die_width) 86.616
 # the top of it, so that they meet the top's channels and merge stages where the base's do. Spread
 # over the taller edge, they would reach 79 um further south.
 set floorplan(side_pin_span) 62.476
+
+# the height comes from the starting utilization until the full-rate outline is frozen
+unset -nocomplain floorplan(die_height)

@@ -6,7 +6,11 @@ if {[info exists floorplan(die_width)]} {
 } else {
   set core_width [snap_up [expr {sqrt($core_area / $floorplan(aspect_ratio))}] $site_width]
 }
-set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
+if {[info exists floorplan(die_height)]} {
+  set core_height [snap_up [expr {$floorplan(die_height) - 2 * $margin}] [expr {2 * $row_height}]]
+} else {
+  set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $flow(site) \
