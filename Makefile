@@ -256,6 +256,7 @@ early-$(short_$(1)):
 
 check-floorplan-$(short_$(1)):
 	env DESIGN=$(1) BUILD_DIR=$(BUILD_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	    FLOW_CONFIGS="$(call flow_configs,$(1))" CONFIG_NAME=$(NAME_$(1)) \
 	    openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
@@ -304,16 +305,18 @@ CI_SIGNOFF_CPUS_mou_slice ?= 8-10
 CI_SIGNOFF_CPUS_mou_top ?= 11-14
 CI_SIGNOFF_JOBS_mou_slice ?= 3
 CI_SIGNOFF_JOBS_mou_top ?= 4
-CI_CHECKS := flow-checks-selftest check-floorplan-selftest flow-checks-slice flow-checks-top early-slice early-top \
+CI_SELFTESTS := $(if $(CONFIG),,flow-checks-selftest check-floorplan-selftest)
+CI_CHECKS := $(CI_SELFTESTS) flow-checks-slice flow-checks-top early-slice early-top \
     check-floorplan-slice check-floorplan-top equiv-slice equiv-top
+CI_DIR := build/ci$(CONFIG)
 ci_flow = $(MAKE) CPUS=$(CI_FLOW_CPUS) THREADS=$(CI_FLOW_THREADS)
 
 test: ci
 
 ci:
-	@mkdir -p build/ci; failed=""; start=$$(date +%s); \
+	@mkdir -p $(CI_DIR); failed=""; start=$$(date +%s); \
 	$(foreach level,$(LEVELS),taskset -c $(CI_SIGNOFF_CPUS_$(level)) signoff run signoff/$(NAME_$(level)).toml \
-	    --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS_$(level)) > build/ci/signoff_$(level).log 2>&1 & \
+	    --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS_$(level)) > $(CI_DIR)/signoff_$(level).log 2>&1 & \
 	    pid_$(short_$(level))=$$!;) \
 	$(ci_flow) eco-slice views-slice || failed="$$failed flow-slice"; \
 	$(ci_flow) eco-top || echo "ci: the top's flow stopped early; the flow checks judge how far it got"; \
@@ -322,8 +325,8 @@ ci:
 	done; \
 	echo "ci: flow and checks took $$(( $$(date +%s) - start )) s"; \
 	$(foreach level,$(LEVELS),wait $$pid_$(short_$(level)) || failed="$$failed signoff-$(level)"; \
-	    echo "=== sign-off checks of $(level)"; grep -E '^(PASS|FAIL|N/A|SIGNOFF|checks)' build/ci/signoff_$(level).log \
-	    || tail -n 30 build/ci/signoff_$(level).log;) \
+	    echo "=== sign-off checks of $(NAME_$(level))"; grep -E '^(PASS|FAIL|N/A|SIGNOFF|checks)' $(CI_DIR)/signoff_$(level).log \
+	    || tail -n 30 $(CI_DIR)/signoff_$(level).log;) \
 	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed"

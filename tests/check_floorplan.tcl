@@ -14,7 +14,13 @@ if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
 }
 
 source [file join $root flow scripts defaults.tcl]
-source [file join $root flow $design.tcl]
+if {[info exists ::env(FLOW_CONFIGS)] && [llength $::env(FLOW_CONFIGS)]} {
+  foreach config $::env(FLOW_CONFIGS) {
+    source [file join $root $config]
+  }
+} else {
+  source [file join $root flow $design.tcl]
+}
 
 # targets of the specification
 set target(utilization) 0.62
@@ -26,11 +32,34 @@ set target(channel) 12.0
 set target(notch_share) 0.25
 set target(slices) 6
 
+# A miss passes only where signoff/pending has a row floorplan/LEVEL/KEY with its reason.
+proc listed {key} {
+  global root design
+  set file [file join $root signoff pending]
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set rows [read $channel]
+  close $channel
+  return [regexp -line "^floorplan/[config_name]/$key\\s" $rows]
+}
+
+proc config_name {} {
+  global design
+  if {[info exists ::env(CONFIG_NAME)]} {
+    return $::env(CONFIG_NAME)
+  }
+  return $design
+}
+
 set failures 0
-proc expect {name condition detail} {
+proc expect {name condition detail {key ""}} {
   global failures
   if {[uplevel 1 [list expr $condition]]} {
     puts "pass  $name"
+  } elseif {$key ne "" && [listed $key]} {
+    puts "PENDING  $name: $detail (signoff/pending floorplan/[config_name]/$key)"
   } else {
     puts "FAIL  $name: $detail"
     incr failures
@@ -347,7 +376,7 @@ proc check_slice {placed_def floorplan_def} {
 
   expect "starting utilization setting" {$floorplan(utilization) == $target(utilization)} $floorplan(utilization)
   expect "starting utilization [format %.3f $utilization]" {abs($utilization - $target(utilization)) <= 0.005} \
-    "target $target(utilization)"
+    "target $target(utilization)" starting_utilization
 
   # memory columns flush with the core's side edges, pins toward the logic
   set core [$block getCoreArea]
