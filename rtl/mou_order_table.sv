@@ -204,36 +204,50 @@ module mou_order_table
 
   for (genvar q = 0; q < LANES; q++) begin : g_candidate
     logic [ENTRIES-1:0] free;
+    logic [ENTRIES-1:0] free_other;
     logic               found;
+    logic               found_other;
     logic [EW-1:0]      pick;
+    logic [EW-1:0]      pick_other;
     logic               valid_q;
     logic [EW-1:0]      entry_q;
 
+    // lowest free entry, and the lowest one beside the registered entry
     always_comb begin
-      for (int e = 0; e < ENTRIES; e++)
-        free[e] = e % LANES == q && !valid[e] && !(valid_q && entry_q == EW'(e));
+      for (int e = 0; e < ENTRIES; e++) begin
+        free[e] = e % LANES == q && !valid[e];
+        free_other[e] = free[e] && !(valid_q && entry_q == EW'(e));
+      end
       found = 1'b0;
       pick = '0;
-      for (int e = ENTRIES - 1; e >= 0; e--)
+      found_other = 1'b0;
+      pick_other = '0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
         if (free[e]) begin
           found = 1'b1;
           pick = EW'(e);
         end
+        if (free_other[e]) begin
+          found_other = 1'b1;
+          pick_other = EW'(e);
+        end
+      end
     end
 
-    // An empty register offers the pick directly, so that an entry freed by a response pick can
-    // be allocated in the next cycle. A direct offer that is used leaves the register empty.
+    // An empty register offers the lowest free entry directly, so that an entry freed by a
+    // response pick can be allocated in the next cycle. A direct offer that is used leaves the
+    // register empty.
     always_ff @(posedge clk)
       if (!rst_n)
         valid_q <= 1'b0;
       else if (alloc_use[q])
-        valid_q <= valid_q && found;
+        valid_q <= valid_q && found_other;
       else
         valid_q <= valid_q || found;
 
     always_ff @(posedge clk)
       if (!valid_q || alloc_use[q])
-        entry_q <= pick;
+        entry_q <= valid_q ? pick_other : pick;
 
     assign candidate[q] = valid_q ? entry_q : pick;
     assign candidate_valid[q] = valid_q || found;
@@ -457,17 +471,7 @@ module mou_order_table
     assign entry_class[e*CLASS_W +: CLASS_W] = class_q;
     assign entry_slot[e*SLOT_W +: SLOT_W] = slot_q;
     assign entry_tag[e*TAG_W +: TAG_W] = tag_q;
-    // a response picked in its completion cycle takes the error bit from the completion registers
-    logic error_now;
-
-    always_comb begin
-      error_now = error_q;
-      for (int k = 0; k < LINKS; k++)
-        if (done_valid[k] && done_hit[k][e])
-          error_now = done_error[k];
-    end
-
-    assign entry_error[e] = error_now;
+    assign entry_error[e] = error_q;
   end
 
   // age matrix, lower triangle: bit (x, y) with x > y is set while y is older than x

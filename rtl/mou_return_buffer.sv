@@ -55,9 +55,6 @@ module mou_return_buffer
   logic [1:0]         pick_lane [LINKS];
   logic [ENTRIES-1:0] pick [LINKS];
   logic [CLASS_W-1:0] pick_class [LINKS];
-  logic [SLOT_W-1:0]  pick_slot [LINKS];
-  logic [TAG_W-1:0]   pick_tag [LINKS];
-  logic [LINKS-1:0]   pick_error;
 
   // open responses per lane and class, and each entry's place among them
   logic [CW-1:0]      lane_count [LANES][CLASSES];
@@ -205,6 +202,18 @@ module mou_return_buffer
     end
   end
 
+  // class of each lane's first entry, ahead of the lane pick, which waits for lane_rsp_ready
+  logic [CLASS_W-1:0] lane_class [LINKS][LANES];
+
+  always_comb
+    for (int k = 0; k < LINKS; k++)
+      for (int l = 0; l < LANES; l++) begin
+        lane_class[k][l] = '0;
+        for (int e = 0; e < ENTRIES; e++)
+          if (first[k][l][e])
+            lane_class[k][l] = lane_class[k][l] | class_of[e];
+      end
+
   // lanes are shared out between the links from a rotating start
   logic [1:0] turn_q;
 
@@ -231,17 +240,7 @@ module mou_return_buffer
       end
     for (int k = 0; k < LINKS; k++) begin
       pick[k] = pick_valid[k] ? first[k][pick_lane[k]] : '0;
-      pick_class[k] = '0;
-      pick_slot[k] = '0;
-      pick_tag[k] = '0;
-      pick_error[k] = 1'b0;
-      for (int e = 0; e < ENTRIES; e++)
-        if (pick[k][e]) begin
-          pick_class[k] = pick_class[k] | class_of[e];
-          pick_slot[k] = pick_slot[k] | slot_of[e];
-          pick_tag[k] = pick_tag[k] | tag_of[e];
-          pick_error[k] = pick_error[k] | entry_error[e];
-        end
+      pick_class[k] = lane_class[k][pick_lane[k]];
     end
   end
 
@@ -256,11 +255,14 @@ module mou_return_buffer
 
   // A pick frees its entry at once. It is read from the memory one cycle later, after the
   // return's data has been written, and its slot goes back to the free list with the read.
-  logic [LINKS-1:0]  picked_valid_q;
-  logic [1:0]        picked_lane_q [LINKS];
-  logic [SLOT_W-1:0] picked_slot_q [LINKS];
-  logic [TAG_W-1:0]  picked_tag_q [LINKS];
-  logic [LINKS-1:0]  picked_error_q;
+  // Slot, tag and error are taken from the entry in that cycle. The entry still holds them,
+  // because an entry allocated again in the cycle after its pick is written at the end of it.
+  logic [LINKS-1:0]   picked_valid_q;
+  logic [1:0]         picked_lane_q [LINKS];
+  logic [ENTRIES-1:0] picked_q [LINKS];
+  logic [SLOT_W-1:0]  picked_slot [LINKS];
+  logic [TAG_W-1:0]   picked_tag [LINKS];
+  logic [LINKS-1:0]   picked_error;
 
   always_comb
     for (int l = 0; l < LANES; l++)
@@ -274,19 +276,30 @@ module mou_return_buffer
         picked_valid_q[k] <= pick_valid[k];
 
     always_ff @(posedge clk)
-      if (pick_valid[k]) begin
+      if (pick_valid[k])
         picked_lane_q[k] <= pick_lane[k];
-        picked_slot_q[k] <= pick_slot[k];
-        picked_tag_q[k] <= pick_tag[k];
-        picked_error_q[k] <= pick_error[k];
-      end
+
+    always_ff @(posedge clk)
+      picked_q[k] <= pick[k];
+
+    always_comb begin
+      picked_slot[k] = '0;
+      picked_tag[k] = '0;
+      picked_error[k] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++)
+        if (picked_q[k][e]) begin
+          picked_slot[k] = picked_slot[k] | slot_of[e];
+          picked_tag[k] = picked_tag[k] | tag_of[e];
+          picked_error[k] = picked_error[k] | entry_error[e];
+        end
+    end
   end
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     mou_sram_64x64 u_data (
       .clk        (clk),
       .read_en    (picked_valid_q[k]),
-      .read_addr  (picked_slot_q[k]),
+      .read_addr  (picked_slot[k]),
       .read_data  (read_data[k]),
       .write_en   (write_valid[k]),
       .write_addr (write_slot[k*SLOT_W +: SLOT_W]),
@@ -302,12 +315,12 @@ module mou_return_buffer
     always_ff @(posedge clk)
       if (picked_valid_q[k]) begin
         read_lane_q[k] <= picked_lane_q[k];
-        read_tag_q[k] <= picked_tag_q[k];
-        read_error_q[k] <= picked_error_q[k];
+        read_tag_q[k] <= picked_tag[k];
+        read_error_q[k] <= picked_error[k];
       end
 
     assign free_valid[k] = picked_valid_q[k];
-    assign free_slot[k*SLOT_W +: SLOT_W] = picked_slot_q[k];
+    assign free_slot[k*SLOT_W +: SLOT_W] = picked_slot[k];
   end
 
   // output queue per lane: the response offered and two behind it
