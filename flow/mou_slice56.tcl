@@ -10,3 +10,6 @@ set floorplan(side_pin_span) 62.476
 
 # the height comes from the starting utilization until the full-rate outline is frozen
 unset -nocomplain floorplan(die_height)
+
+# placement
+set place(density) 0.66
