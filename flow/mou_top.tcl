@@ -38,6 +38,7 @@ set floorplan(band,link) {^g_link\[}
 set floorplan(band,lane) {^(g_lane\[|g_config\[|u_token_merge\.|u_time\.)}
 set floorplan(band,west) {^(u_ahb_regs\.|u_config_sync\.|u_reset_sync_)}
 set floorplan(west_lanes) 4
+set floorplan(north_lanes) 2
 set floorplan(merge) {^u_token_merge\.}
 
 set floorplan(crossing) {^(u_ahb_regs\.|u_config_sync\.|u_reset_sync_)}

@@ -260,10 +260,19 @@ proc stream_gds {def gds log} {
   foreach lef [macro_views lef] {
     lappend command --lef $lef
   }
+  # a hardened block's layout lies beside its abstract
+  set block_dirs [dict create]
+  foreach macro $flow(macros) {
+    lassign $macro cell lef
+    dict set block_dirs $cell [file dirname [subst $lef]]
+  }
   set blocks {}
   foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
-    set layout [file join $build_dir .. $master $flow(block_gds)]
+    if {![dict exists $block_dirs $master]} {
+      continue
+    }
+    set layout [file join [dict get $block_dirs $master] $flow(block_gds)]
     if {[[$inst getMaster] isBlock] && [file exists $layout] && $master ni $blocks} {
       lappend blocks $master
       lappend command --block $layout

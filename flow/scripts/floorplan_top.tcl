@@ -310,7 +310,7 @@ foreach band $floorplan(fences) {
 set keepout $floorplan(corner_keepout)
 set lane_edges {}
 for {set lane 0} {$lane < $floorplan(lanes)} {incr lane} {
-  set edge [expr {$lane < 2 ? "north" : ($lane < $floorplan(west_lanes) ? "notch_west" : "notch_south")}]
+  set edge [expr {$lane < $floorplan(north_lanes) ? "north" : ($lane < $floorplan(west_lanes) ? "notch_west" : "notch_south")}]
   dict lappend lane_edges $edge {*}[unit_bits $floorplan(lane_fields) $lane]
 }
 place_edge_pins [dict get $lane_edges north] $floorplan(vertical_pin_layers) $die_height -1 \
