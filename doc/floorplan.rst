@@ -231,6 +231,92 @@ M9 runs north to south in bump columns, ``VDD`` and ``VSS`` alternating every 20
 
 Before the first sign-off of the top, one bump was estimated to carry about 6 mA, and the M9 strap between two bumps to drop about 8 mV, close to the top's 10.5 mV share. Both were for the top's own cells. With the slices' current the single 1.6 um strap of each column, fed at one 1.6 um point, read 1.90% on ``VDD`` and 2.80% on ``VSS`` against the top's 1.5% share (check-ir-blocks on route-top-09), worst over slice 0's west straps, 27 um from the first ``VSS`` column. What-ifs on resistances pointed at the M8 and M9 straps rather than the via stacks. The bundles, the pads and the shifted columns are the fix. The measured drop is in the integration notes (Drop and power).
 
+Full-rate configuration
+-----------------------
+
+The full-rate configuration (``OT_ENTRIES`` = 56) keeps the base's arrangement at both levels. Only the sizes change, and they follow from the rules above with the settings of ``flow/mou_slice56.tcl`` and ``flow/mou_top56.tcl``, which are read after the base's.
+
+Full-rate slice outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps the base's width of 86.616 um, so that the top's slice pitch, channels and lane pin pitch stay as they are, and takes the height that gives the starting utilization. The side pins keep the base's stretch of 62.476 um below the north end, so that they meet the top's channels and merge stages where the base's do.
+
+.. list-table:: Full-rate slice outline (75,084 synthesized cells)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area with scan twins
+     - 10,618.23 um2
+   * - Memory area
+     - 1,404.48 um2
+   * - Core area at 62%
+     - (10,618.23 + 1,404.48) / 0.62 = 19,391.47 um2
+   * - Core height
+     - 19,391.47 / 84.456 = 229.60 um, rounded up to a pair of rows, 230.040 um
+   * - Die
+     - 86.616 x 232.200 um, 20,112.235 um2
+   * - Starting utilization
+     - 61.9%
+
+Full-rate top outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's rules are those of the base (Top, Outline). The slice width, the channel and the bands do not change, so the width, the notch's west edge and the link band are the base's. The taller slice raises the notch's south edge by the 79.38 um that the slice grew, and the notch height follows from the quarter rule.
+
+.. list-table:: Full-rate top outline
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - Slice pitch ``p``
+     - 86.616 + 10.8, rounded up to 0.432 um
+     - 97.632 um (channels 11.016 um)
+   * - Die width ``W``
+     - 6 x 97.632 + 10.8 + 2 x 1.08, rounded up to the site
+     - 598.752 um
+   * - Slice row
+     - 1.08 + 7.56 (link band), rounded up to 2.16 um
+     - 8.640 um
+   * - Notch west edge ``xn``
+     - west edge of slice 1
+     - 109.728 um
+   * - Lane band
+     - 64.8 um for its wiring, since its cells ask for 25.88 um
+     - 64.800 um
+   * - Notch south edge ``yn``
+     - 8.640 + 232.200 + 64.800 + 1.080, rounded up to 2.16 um
+     - 306.720 um
+   * - Notch height ``hn``
+     - 0.25 x 598.752 x 306.720 / (0.75 x 598.752 - 109.728) = 135.300 um, then ``H - yn``
+     - 136.080 um
+   * - Die height ``H``
+     - 306.720 + 135.300, rounded up to 2.16 um
+     - 442.800 um
+
+.. list-table:: Areas of the two tops
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Full-rate
+   * - Bounding box
+     - 598.752 x 330.480 um, 197,875.561 um2
+     - 598.752 x 442.800 um, 265,127.386 um2
+   * - Notch
+     - 489.024 x 101.520 um, 49,645.716 um2
+     - 489.024 x 136.080 um, 66,546.386 um2
+   * - Notch share
+     - 25.09%
+     - 25.10%
+   * - Block area (the L)
+     - 148,229.844 um2
+     - 198,581.000 um2
+
+The corners of the full-rate top are (0, 0), (0, 442.800), (109.728, 442.800), (109.728, 306.720), (598.752, 306.720) and (598.752, 0). The band cells are those of the base within 6 um2, since the top's logic does not depend on the size. The west arm above the notch grows to 136 um of height, far more than its 1,015 um2 of cells need, and its rows keep to the north end as in the base. Pins keep their edges and order. The west edge's pins spread over the stretch from the slice row's top to the north-west corner, which is 79.38 um longer than the base's.
+
+
 Scan
 ----
 
