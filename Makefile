@@ -174,7 +174,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 # layout stages
 STAGE_SCRIPTS := $(foreach stage,$(STAGES) eco,flow/scripts/$(stage).tcl)
-FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/scripts/handoff%.tcl flow/scripts/picture_floorplan.tcl,$(wildcard flow/scripts/*.tcl))
+FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/scripts/handoff%.tcl flow/scripts/picture_floorplan.tcl flow/scripts/power_estimate.tcl,$(wildcard flow/scripts/*.tcl))
 FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 ABSTRACT_STAGE ?= 8_eco
 VIEWS := lef SS TT FF
@@ -231,6 +231,32 @@ views-slice: $(SLICE_VIEWS)
 # Each level takes its last hold and slew repairs in the ECO stage, which sign-off reads. The
 # slice's views and layout come from its ECO database, so the top sees what the slice signs off.
 flow: eco-slice views-slice eco-top
+
+# power and drop before routing
+# Sign-off reads power and drop only on a routed layout. This reads a placed or clock-tree
+# checkpoint with the placement estimate of its wires and the activity of a sign-off run's
+# workload on the same netlist (its activity/activity.tcl), and solves the level's grid from its
+# feed points. The top's grid is left to check-ir-blocks, which needs the instance powers written here.
+POWER_STAGE ?= 5_cts
+POWER_ACTIVITY_mou_slice ?= build/signoff/$(NAME_mou_slice)/activity/activity.tcl
+POWER_ACTIVITY_mou_top ?= build/signoff/$(NAME_mou_top)/activity/activity.tcl
+POWER_MEMORY_MW ?= 3.0
+POWER_SOURCE_UM ?= 0.312
+POWER_FEEDS_mou_slice = $(BUILD_mou_slice)/feed_points.toml
+POWER_FEEDS_mou_top =
+
+define power_rules
+.PHONY: power-estimate-$(short_$(1))
+power-estimate-$(short_$(1)):
+	@mkdir -p $(BUILD_$(1))/logs
+	$(call stage_env,$(1)) POWER_STAGE=$$(POWER_STAGE) POWER_ACTIVITY=$$(POWER_ACTIVITY_$(1)) POWER_MEMORY_MW=$$(POWER_MEMORY_MW) \
+	    POWER_FEEDS="$$(POWER_FEEDS_$(1))" POWER_VOLTS=0.7 POWER_SOURCE_UM=$$(POWER_SOURCE_UM) \
+	    $$(PNR) flow/scripts/power_estimate.tcl > $(BUILD_$(1))/logs/power_estimate_$$(POWER_STAGE).log 2>&1 \
+	    || { tail -n 20 $(BUILD_$(1))/logs/power_estimate_$$(POWER_STAGE).log; exit 1; }
+	@grep -A12 '^Group' $(BUILD_$(1))/reports/power_$$(POWER_STAGE).rpt
+	@cat $(BUILD_$(1))/reports/power_estimate_$$(POWER_STAGE).txt 2>/dev/null || true
+endef
+$(foreach level,$(LEVELS),$(eval $(call power_rules,$(level))))
 
 # checks on a level
 # early: constraints and taps on the last placed checkpoint, else on the synthesized netlist
