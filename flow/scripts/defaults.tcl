@@ -17,6 +17,7 @@ set floorplan(corner_keepout) 2.0
 set pdn(feed_pitch) 12.0
 set pdn(feed_offset,VDD) 3.0
 set pdn(feed_offset,VSS) 9.0
+set pdn(centre_core_straps) 0
 
 # placement
 set place(density) 0.70

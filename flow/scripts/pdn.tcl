@@ -60,6 +60,14 @@ foreach column $columns {
 }
 set count [expr {int(($logic_right - $logic_left) / $pitch + 1e-6)}]
 set start [expr {$logic_left + ($logic_right - $logic_left - $count * $pitch) / 2}]
+# Centred, the outer pairs stand as far from both ends of the logic. Otherwise the pairs start
+# half a free pitch in from the west end, which leaves the east end a pitch and a half from its
+# last pair, so the rails there carry the cells beside the east memory column over 7 um.
+if {$pdn(centre_core_straps)} {
+  set pair [expr {2 * $width + $spacing}]
+  set count [expr {int(($logic_right - $logic_left - $pair) / $pitch + 1e-6) + 1}]
+  set start [expr {$logic_left + ($logic_right - $logic_left - ($count - 1) * $pitch - $pair) / 2}]
+}
 add_pdn_stripe -grid core -layer $strap_layer -width $width -spacing $spacing -pitch $pitch \
   -offset [expr {$start - $core_left}] -number_of_straps $count
 add_pdn_connect -grid core -layers [list [lindex $pdn(rail_layers) end] $strap_layer]
