@@ -185,10 +185,12 @@ include tools/checks_sim.mk
 # check spreads each slice's power evenly over the feed points of the slice's own sign-off, solves
 # the top's grid from its bump sites with the top's cells at their sign-off powers, and adds the
 # slice's own drop. The figures come from the two levels' sign-off runs.
-IR_TOP_DB ?= build/mou_top/8_eco.odb
-IR_SIGNOFF_TOP ?= build/signoff/mou_top
-IR_SIGNOFF_SLICE ?= build/signoff/mou_slice
-IR_SLICE_FEEDS ?= signoff/mou_slice.feed_points.toml
+IR_TOP_DB ?= $(BUILD_mou_top)/8_eco.odb
+IR_SIGNOFF_TOP ?= build/signoff/$(NAME_mou_top)
+IR_SIGNOFF_SLICE ?= build/signoff/$(NAME_mou_slice)
+IR_SLICE_FEEDS ?= signoff/$(NAME_mou_slice).feed_points.toml
+IR_TOP_SOURCES ?= signoff/$(NAME_mou_top).feed_points.toml
+IR_TOP_POWERS ?= $(IR_SIGNOFF_TOP)/power/instances.tsv
 IR_LEVEL_LIMIT_PCT ?= 1.5
 IR_ALL_LIMIT_PCT ?= 3
 IR_VOLTS ?= 0.7
@@ -196,13 +198,16 @@ IR_VOLTS ?= 0.7
 IR_SOURCE_UM ?= 2.0
 slice_figure = $(shell python3 -c "import json; f = json.load(open('$(IR_SIGNOFF_SLICE)/report.json'))['figures']['$(1)']; print(f['value'] if isinstance(f, dict) else f)" 2>/dev/null)
 ir_blocks = env IR_DB=$(IR_TOP_DB) IR_BLOCK=mou_slice IR_BLOCK_FEEDS=$(1) IR_BLOCK_MW=$(2) IR_BLOCK_DROP_PCT=$(3) \
-    IR_SOURCES=signoff/mou_top.feed_points.toml IR_POWERS=$(IR_SIGNOFF_TOP)/power/instances.tsv \
+    IR_SOURCES=$(IR_TOP_SOURCES) IR_POWERS=$(IR_TOP_POWERS) \
     IR_RC=$(PLATFORM_DIR)/setRC.tcl IR_VOLTS=$(IR_VOLTS) IR_LEVEL_LIMIT_PCT=$(IR_LEVEL_LIMIT_PCT) \
     IR_ALL_LIMIT_PCT=$(IR_ALL_LIMIT_PCT) IR_SOURCE_UM=$(IR_SOURCE_UM) IR_OUT=$(4) $(ROUTER) tests/checks/ir_blocks.tcl
 
+IR_SLICE_MW ?= $(call slice_figure,power_mw)
+IR_SLICE_DROP_PCT ?= $(call slice_figure,ir_drop_pct)
+
 check-ir-blocks:
 	@mkdir -p $(CHECK_DIR)/ir_blocks
-	@$(call ir_blocks,$(IR_SLICE_FEEDS),$(call slice_figure,power_mw),$(call slice_figure,ir_drop_pct),$(CHECK_DIR)/ir_blocks) \
+	@$(call ir_blocks,$(IR_SLICE_FEEDS),$(IR_SLICE_MW),$(IR_SLICE_DROP_PCT),$(CHECK_DIR)/ir_blocks) \
 	    > $(CHECK_DIR)/ir_blocks/check.log 2>&1; status=$$?; grep -A2 '^check-ir-blocks:' $(CHECK_DIR)/ir_blocks/check.log \
 	    || { tail -n 20 $(CHECK_DIR)/ir_blocks/check.log; echo "check-ir-blocks: FAIL (no verdict)"; exit 2; }; exit $$status
 
