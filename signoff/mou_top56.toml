@@ -1,6 +1,6 @@
 # the full-rate configuration: the same sources with OT_ENTRIES at 56, built in build/mou_top56 on the
 # full-rate slice of build/mou_slice56
-include = ["signoff/mou_top56.limits.toml"]
+include = ["signoff/mou_top56.limits.toml", "signoff/mou_top56.feed_points.toml"]
 design = "designs/mou_top56.json"
 
 # The constraint audit of the top, 110,000 placed cells with six slices, did not end within the
@@ -132,5 +132,8 @@ reason = "each scan chain ends at its scan_out bit, which is read only in shift 
 [power]
 mode = "func"
 
-# The full-rate top has no power grid yet. Its bump sites join here as signoff/mou_top56.feed_points.toml,
-# with a [[rebuilt]] entry, when its grid is built; until then its drop is not judged on real sources.
+# The top is fed at its bump sites on M9. The power grid stage writes these sites, and the
+# committed copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/mou_top56.feed_points.toml"
+built = "build/mou_top56/feed_points.toml"
