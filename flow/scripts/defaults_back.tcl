@@ -47,6 +47,7 @@ set grt(adjustment,M7) 0.10
 # detailed route
 set route(seed) 7
 set route(end_iteration) 64
+set route(allow_congestion) 0
 
 # A second call of the router opens the last knots with new starts, on the wires left.
 set route(second_call) 1

@@ -37,7 +37,10 @@ foreach layer [routing_layers $flow(signal_layers)] {
 
 stage_hook global_route
 set start [clock seconds]
-if {[catch {global_route -congestion_report_file [file join $report_dir congestion.rpt]} message]} {
+# A level whose global routes may overflow goes on to detailed routing, so that its congestion
+# and violations are counted on a routed layout.
+set congestion_options [expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
+if {[catch {global_route {*}$congestion_options -congestion_report_file [file join $report_dir congestion.rpt]} message]} {
   puts "route: global routing ends with overflow, see reports/congestion.rpt: $message"
   exit 1
 }
@@ -57,7 +60,7 @@ repair_timing -hold -hold_margin $grt(hold_margin) -max_buffer_percent $cts(hold
 join_fences
 detailed_placement
 check_placement
-if {[catch {global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]} message]} {
+if {[catch {global_route -end_incremental {*}$congestion_options -congestion_report_file [file join $report_dir congestion_repaired.rpt]} message]} {
   puts "route: global routing after repair ends with overflow: $message"
   exit 1
 }
