@@ -14,3 +14,15 @@ set floorplan(side_pin_span) 62.476
 # memories' clock buffers and hold buffers over that length: 1.21% (VDD) and 1.36% (VSS) at
 # memory_clock_2, with the slice's workload power on its placement, against 0.42% and 0.65% centred.
 set pdn(centre_core_straps) 1
+
+# placement
+set place(density) 0.66
+
+# routing
+# The 56-entry netlist still misses the clock, and the repair at global routing fills the north
+# end, where the ingress meets the side pins, until one gcell edge lacks a track (149% of
+# capacity near (22.8, 214.3) um, 38% of the die over 115%). Detailed routing goes on from there
+# and is bounded, so that the layout is counted and its grid judged while the timing is mended.
+set route(allow_congestion) 1
+set route(end_iteration) 16
+set route(second_call) 0
