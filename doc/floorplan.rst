@@ -317,6 +317,77 @@ The top's rules are those of the base (Top, Outline). The slice width, the chann
 The corners of the full-rate top are (0, 0), (0, 442.800), (109.728, 442.800), (109.728, 306.720), (598.752, 306.720) and (598.752, 0). The band cells are those of the base within 6 um2, since the top's logic does not depend on the size. The west arm above the notch grows to 136 um of height, far more than its 1,015 um2 of cells need, and its rows keep to the north end as in the base. Pins keep their edges and order. The west edge's pins spread over the stretch from the slice row's top to the north-west corner, which is 79.38 um longer than the base's.
 
 
+Full-rate power grids
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice's current is taken from its own clock-tree checkpoint (``make power-estimate-slice``). The script reads the checkpoint with the placement estimate of its wires and the typical corner, applies the activity that sign-off's power check recorded for the workload run on the same netlist, and adds 3 mW to each memory as sign-off does. Sign-off's own power and drop checks read only a routed layout. On the base's clock-tree checkpoint the script gives 65.5 mW against the 65.78 mW of signoff-slice-07 on the routed slice.
+
+.. list-table:: Slice power at the typical corner, workload activity
+   :header-rows: 1
+
+   * - Part
+     - Base (24 entries)
+     - Full-rate (56 entries)
+   * - Registers
+     - 6.3 mW
+     - 11.5 mW
+   * - Other logic
+     - 3.1 mW
+     - 8.1 mW
+   * - Clock tree and clock gates
+     - 3.3 mW
+     - 6.7 mW
+   * - Six memories, their own and 3 mW each
+     - 52.8 mW
+     - 52.9 mW
+   * - Slice
+     - 65.5 mW
+     - 79.1 mW
+
+The workload moves 2,000 operations per 1,000 cycles per slice at 56 entries, with a round trip of 28.00 cycles. The slice's logic draws about twice the base's, while the memories' power does not depend on the size, so the slice draws 79.1 mW. The plan's range of 100 to 150 mW took the memories at 18 mW and the rest of the base's power as logic, but the memories' own Liberty power is 34.8 mW of it. The full-rate grids are designed for 79.1 mW, which was measured on the first placement of the tall outline, and the final placement draws 77.3 mW.
+
+The base's estimate of the drop along the straps (Drop derivation) holds for the full-rate slice, since the strap length between feeds stays 12 um and the logic draws only about 1.4 times the base's power per unit area. The drop that sign-off reads lies elsewhere, in the rails. The base's core straps start half a free pitch in from the west end of the logic, so the last pair (x = 68.0 um) stands 7.0 um short of the rows' east end beside the east memory column (75.0 um), while the first stands 2.0 um from their west end. That strip holds the memories' clock buffers and the hold buffers of their inputs, and the drop of both slices peaks there:
+
+.. list-table:: Slice drop estimated on the clock-tree checkpoint, worst rail
+   :header-rows: 1
+
+   * - Slice and grid
+     - VDD
+     - VSS
+     - Worst place
+   * - Base, base grid
+     - 1.16%
+     - 1.28%
+     - ``memory_clock_5`` and ``memory_clock_2`` at x = 74.3 um
+   * - Full-rate, base grid
+     - 1.21%
+     - 1.36%
+     - ``memory_clock_2`` at x = 74.1 um
+   * - Full-rate, centred straps
+     - 0.42%
+     - 0.65%
+     - the memories' own supply nodes
+
+Sign-off read 1.48% (``VSS``) on the routed base (signoff-slice-07), 1.16 times the estimate, and its worst point in signoff-slice-02 was the same ``memory_clock_2``. With ``pdn(centre_core_straps)`` the pairs are centred between the columns, which puts 12 pairs where the base has 11 and leaves 1.5 um and 1.8 um of rail at the two ends. At the same ratio the full-rate slice reads about 0.75%, half its share. The straps keep their width, so M5 gives up no more tracks than one pair.
+
+.. list-table:: Full-rate slice grid
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - M1 and M2
+     - rails on every row
+   * - M4
+     - no straps, the memories' supply pins are joined from the column straps
+   * - M5 over the logic
+     - 12 pairs of 0.312 um straps, 0.096 um apart, on a 5.4 um pitch, centred between the columns (``VSS`` at x = 13.248 to 72.648 um)
+   * - M5 over each memory column
+     - three pairs of 0.696 um straps on a 2.4 um pitch, 2.09 um of M5 for each rail
+   * - Via-stack sites
+     - ``VDD`` at y = 3 + 12k um and ``VSS`` at y = 9 + 12k um, 360 ``VDD`` and 342 ``VSS`` feed points
+
+The top keeps the base's grid. Per unit area the full-rate slice draws less than the base (79.1 mW over 20,112 um2 is 3.9 uW/um2, against 5.0 uW/um2), the M8 straps stand on the same feed rows and the bumps on the same 40 um pitch, so the top's share of the drop falls. The full-rate top is fed at 129 ``VDD`` and 127 ``VSS`` bump sites, 1,935 and 1,905 feed points (``signoff/mou_top56.feed_points.toml``). With six slices at 79.1 mW at their feed points, ``check-ir-blocks`` reads 0.62% (``VDD``) and 0.63% (``VSS``) on the placed top, against the base's 0.83% and 0.86%. The figure grows in proportion to the slices' current (1.19% at 150 mW), so the grid holds the top's share of 1.5% up to about 190 mW a slice.
+
 Scan
 ----
 
