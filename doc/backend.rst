@@ -107,7 +107,7 @@ Global routing holds back part of each layer's capacity for detailed routing. ``
      - 10%
      - Detours of the top's long wires over the slices.
 
-A global route that ends with overflow stops the stage, with the congestion map in ``congestion.rpt``. Global routing within the capacity but above the reserve is reported by the router and does not stop the stage.
+A global route that ends with overflow stops the stage, with the congestion map in ``congestion.rpt``, unless ``route(allow_congestion)`` is set. The full-rate slice sets it while its netlist still misses the clock, so that its routing and grid can be judged on a routed layout (floorplan manual, Full-rate configuration). Global routing within the capacity but above the reserve is reported by the router and does not stop the stage.
 
 On the global routes the parasitics are estimated again. The stage repairs design rules, then setup with the global route margin and hold with its hold margin, legalizes the cells, and routes again only the nets that moved (``global_route -start_incremental`` and ``-end_incremental``). Hold repair here and at the clock tree may add buffers up to ``cts(hold_buffer_percent)`` of the instances. Before each legalization after repair, every cell that stands in a fence joins it (``join_fences``), because the placer would otherwise push repair buffers out of the fences, far from their nets.
 

@@ -133,6 +133,8 @@ Sign-off's drop analysis of the top gives each slice instance its own run's powe
 
 The check reads the top's last database in the router and adds, for each slice instance and each supply net, one small cell at each of the slice's feed points, with a 0.1 um pin on M5 that lands on the slice's strap there. Each such cell draws the slice's power (``power_mw`` of the slice's sign-off report) divided by the number of feed points of its net, and the slice instance itself draws nothing. The top's cells draw their powers from the top's sign-off run (``power/instances.tsv``). The grid is fed at the top's feed points (``signoff/mou_top.feed_points.toml``), each a source square as wide as the M9 straps (``IR_SOURCE_UM``, 2.0 um). Layer resistances are the kit's resistance per micron at each layer's minimum width, and each cut's resistance (``$PLATFORM_DIR/setRC.tcl``); M8 and M9, which the kit gives none, take M7's sheet resistance, and V9 takes V8's. The drop on each net is the worst over every cell pin and feed point; the top's share must be at most 1.5%, and its drop at the slices' feed points plus the slice's own drop (``ir_drop_pct`` of the slice's report) at most 3%. The solver warns that the feed-point cells join the top's grid only through the slices' pins: the feed points lie on the slice's straps, and the top's stacks land on the same straps a few microns away, so the current runs along the strap to them, as it does in the slice.
 
+The files and figures follow the configuration (``make OT_ENTRIES=56 check-ir-blocks`` judges the full-rate top with ``signoff/mou_slice56.feed_points.toml`` and ``signoff/mou_top56.feed_points.toml``). Before the levels have sign-off runs, ``IR_TOP_DB``, ``IR_TOP_POWERS``, ``IR_SLICE_MW`` and ``IR_SLICE_DROP_PCT`` name a placed database, the instance powers of ``make power-estimate-top`` and the slice's estimated figures instead.
+
 On route-top-09 with signoff-slice-06 and signoff-top-04 the check fails: VDD 1.90% at a feed point of ``u_slice_3`` and VSS 2.80% at one of ``u_slice_0``, 3.38% and 4.29% with the slice's 1.48%. It took 5 s.
 
 Clock-path slew
