@@ -281,8 +281,8 @@ early-$(short_$(1)):
 	$(SIGNOFF) run signoff/$(NAME_$(1)).toml --early $$$$design --out build/signoff/$(NAME_$(1)).early -j $(THREADS)
 
 check-floorplan-$(short_$(1)):
-	env DESIGN=$(1) BUILD_DIR=$(BUILD_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit tests/check_floorplan.tcl
+	env DESIGN=$(1) BUILD_DIR=$(BUILD_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIGS="$(call flow_configs,$(1))" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 

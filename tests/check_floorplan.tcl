@@ -14,7 +14,14 @@ if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
 }
 
 source [file join $root flow scripts defaults.tcl]
-source [file join $root flow $design.tcl]
+# the level's settings, then those of its configuration
+if {[info exists ::env(FLOW_CONFIGS)]} {
+  foreach config $::env(FLOW_CONFIGS) {
+    source [file join $root $config]
+  }
+} else {
+  source [file join $root flow $design.tcl]
+}
 
 # targets of the specification
 set target(utilization) 0.62
@@ -185,7 +192,7 @@ proc chain_step {net out_port} {
         if {[regexp {^DLL} $master] && $pin eq "D"} {
           return [list latch $inst]
         }
-        if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
