@@ -262,7 +262,7 @@ The slice keeps the base's width of 86.616 um, so that the top's slice pitch, ch
 Full-rate top outline
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top's rules are those of the base (Top, Outline). The slice width, the channel and the bands do not change, so the width, the notch's west edge and the link band are the base's. The taller slice raises the notch's south edge by the 79.38 um that the slice grew, and the notch height follows from the quarter rule.
+The top's rules are those of the base (Top, Outline). The slice width, the channel and the bands do not change, so the width, the notch's west edge and the link band are the base's. The taller slice raises the notch's south edge from 228.960 to 306.720 um, and the notch height follows from the quarter rule.
 
 .. list-table:: Full-rate top outline
    :header-rows: 1
@@ -314,7 +314,7 @@ The top's rules are those of the base (Top, Outline). The slice width, the chann
      - 148,229.844 um2
      - 198,581.000 um2
 
-The corners of the full-rate top are (0, 0), (0, 442.800), (109.728, 442.800), (109.728, 306.720), (598.752, 306.720) and (598.752, 0). The band cells are those of the base within 6 um2, since the top's logic does not depend on the size. The west arm above the notch grows to 136 um of height, far more than its 1,015 um2 of cells need, and its rows keep to the north end as in the base. Pins keep their edges and order. The west edge's pins spread over the stretch from the slice row's top to the north-west corner, which is 79.38 um longer than the base's.
+The corners of the full-rate top are (0, 0), (0, 442.800), (109.728, 442.800), (109.728, 306.720), (598.752, 306.720) and (598.752, 0). The band cells are those of the base within 6 um2, since the top's logic does not depend on the size. The west arm above the notch grows to 136 um of height, far more than its 1,015 um2 of cells need, and its rows keep to the north end as in the base. Pins keep their edges and order. The west edge's pins spread over the stretch from the slice row's top to the north-west corner, 199.96 um against the base's 167.02 um.
 
 
 Full-rate power grids
