@@ -468,3 +468,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 14,413 in the top's own cells
      - ``bench-lock-01.rst``
+   * - full-rate-floorplan-01
+     - slice
+     - 56
+     - detailed routing bounded at 16 iterations, centred core straps, 66% placement density
+     - -92 (global routes)
+     - -84.5
+     - -6 (FF, global routes)
+     - 3 gcell edges, 149% at worst
+     - 7,447
+     - 15,181 with memories
+     - ``full-rate-floorplan-01.rst``
+   * - full-rate-floorplan-01
+     - top
+     - 56
+     - detailed routing, 598.752 x 442.800 um, on the slice's clock-tree views
+     - -44 extracted
+     - -0.481
+     - -9 (FF, extracted)
+     - none
+     - 0
+     - 13,863 in the top's own cells
+     - ``full-rate-floorplan-01.rst``
