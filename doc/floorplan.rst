@@ -368,7 +368,7 @@ The base's estimate of the drop along the straps (Drop derivation) holds for the
      - 0.65%
      - the memories' own supply nodes
 
-Sign-off read 1.48% (``VSS``) on the routed base (signoff-slice-07), 1.16 times the estimate, and its worst point in signoff-slice-02 was the same ``memory_clock_2``. With ``pdn(centre_core_straps)`` the pairs are centred between the columns, which puts 12 pairs where the base has 11 and leaves 1.5 um and 1.8 um of rail at the two ends. At the same ratio the full-rate slice reads about 0.75%, half its share. The straps keep their width, so M5 gives up no more tracks than one pair.
+Sign-off read 1.48% (``VSS``) on the routed base (signoff-slice-07), 1.16 times the estimate, and its worst point in signoff-slice-02 was the same ``memory_clock_2``. With ``pdn(centre_core_straps)`` the pairs are centred between the columns, which puts 12 pairs where the base has 11 and leaves 1.5 um and 1.8 um of rail at the two ends. Sign-off read 0.39% (``VDD``) and 0.41% (``VSS``) on the routed full-rate slice, at the memories' own supply nodes, with 79.5 mW (full-rate-floorplan-01). The straps keep their width, so M5 gives up no more tracks than one pair.
 
 .. list-table:: Full-rate slice grid
    :header-rows: 1
@@ -386,7 +386,7 @@ Sign-off read 1.48% (``VSS``) on the routed base (signoff-slice-07), 1.16 times 
    * - Via-stack sites
      - ``VDD`` at y = 3 + 12k um and ``VSS`` at y = 9 + 12k um, 360 ``VDD`` and 342 ``VSS`` feed points
 
-The top keeps the base's grid. Per unit area the full-rate slice draws less than the base (79.1 mW over 20,112 um2 is 3.9 uW/um2, against 5.0 uW/um2), the M8 straps stand on the same feed rows and the bumps on the same 40 um pitch, so the top's share of the drop falls. The full-rate top is fed at 129 ``VDD`` and 127 ``VSS`` bump sites, 1,935 and 1,905 feed points (``signoff/mou_top56.feed_points.toml``). With six slices at 79.1 mW at their feed points, ``check-ir-blocks`` reads 0.62% (``VDD``) and 0.63% (``VSS``) on the placed top, against the base's 0.83% and 0.86%. The figure grows in proportion to the slices' current (1.19% at 150 mW), so the grid holds the top's share of 1.5% up to about 190 mW a slice.
+The top keeps the base's grid. Per unit area the full-rate slice draws less than the base (79.1 mW over 20,112 um2 is 3.9 uW/um2, against 5.0 uW/um2), the M8 straps stand on the same feed rows and the bumps on the same 40 um pitch, so the top's share of the drop falls. The full-rate top is fed at 129 ``VDD`` and 127 ``VSS`` bump sites, 1,935 and 1,905 feed points (``signoff/mou_top56.feed_points.toml``). With six slices at 79.1 mW at their feed points, ``check-ir-blocks`` reads 0.62% (``VDD``) and 0.63% (``VSS``) on the placed top, against the base's 0.83% and 0.86%, and 0.75% and 0.63% on the routed top with its cells at sign-off's powers, 1.05% at worst with the slice's own drop. The figure grows in proportion to the slices' current (1.19% at 150 mW), so the grid holds the top's share of 1.5% up to about 190 mW a slice.
 
 Scan
 ----

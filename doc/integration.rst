@@ -321,4 +321,4 @@ The same sources build two configurations, which differ in the ordering table's 
      - ``signoff/mou_slice56.toml``, ``signoff/mou_top56.toml``
      - ``build/handoff56``
 
-Both configurations have cells named ``mou_slice`` and ``mou_top`` with different layouts, so their views must never be merged into one library. The ``MANIFEST`` of each hand-off names its configuration. ``ID`` reports the size at run time. The full-rate configuration is not yet laid out beyond the slice's placement, so only the base's views exist as a release.
+Both configurations have cells named ``mou_slice`` and ``mou_top`` with different layouts, so their views must never be merged into one library. The ``MANIFEST`` of each hand-off names its configuration. ``ID`` reports the size at run time. The full-rate configuration has been routed once but not finished (full-rate-floorplan-01), so only the base's views exist as a release.
