@@ -147,7 +147,7 @@ The full-rate configuration (``OT_ENTRIES`` = 56, integration notes, Configurati
      - serious
      - The slice current comes from a power run of the 56-entry layout on the full-rate workload before its grid is derived.
      - the full-rate slice's ir check, the top's stand-in
-     - not yet run
+     - full-rate-floorplan-01: 79.5 mW, slice drop 0.41% in sign-off, top stand-in 0.75%
    * - F2
      - The -98 ps at 56 entries was put down to the release loop, while the sweep lost 150 ps from 24 to 32 entries and 9 ps from 32 to 56.
      - serious
