@@ -1,9 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# power and static drop of a placed level, before it is routed
-# Sign-off's power and drop checks read only a routed layout. Here the placed checkpoint takes the
-# placement estimate of its wires, the activity of the workload from sign-off's own run on that
-# netlist, and each memory the 3 mW that the specification adds to its own figure.
+# Sign-off reads power and drop only on a routed layout, so a placed level takes the placement
+# estimate of its wires and the workload's activity from a sign-off run on the same netlist.
 set stage $::env(POWER_STAGE)
 set activity $::env(POWER_ACTIVITY)
 set memory_mw $::env(POWER_MEMORY_MW)
@@ -15,7 +13,9 @@ if {[regexp {^[5-8]_} $stage]} {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
-# The activity file names the timer's setters; these take its rates, in transitions a second, in the
+
+# Sign-off's activity file calls internal setters of the timer that the router lacks. They are
+# defined here over set_power_activity, with the file's rates (transitions a second) in the
 # user's time unit.
 namespace eval ::so {}
 set seconds_per_unit [expr {[info commands sta::time_ui_sta] ne "" ? [sta::time_ui_sta 1.0] : 1e-12}]
