@@ -231,6 +231,163 @@ M9 runs north to south in bump columns, ``VDD`` and ``VSS`` alternating every 20
 
 Before the first sign-off of the top, one bump was estimated to carry about 6 mA, and the M9 strap between two bumps to drop about 8 mV, close to the top's 10.5 mV share. Both were for the top's own cells. With the slices' current the single 1.6 um strap of each column, fed at one 1.6 um point, read 1.90% on ``VDD`` and 2.80% on ``VSS`` against the top's 1.5% share (check-ir-blocks on route-top-09), worst over slice 0's west straps, 27 um from the first ``VSS`` column. What-ifs on resistances pointed at the M8 and M9 straps rather than the via stacks. The bundles, the pads and the shifted columns are the fix. The measured drop is in the integration notes (Drop and power).
 
+Full-rate configuration
+-----------------------
+
+The full-rate configuration (``OT_ENTRIES`` = 56) keeps the base's arrangement at both levels. Only the sizes change, and they follow from the rules above with the settings of ``flow/mou_slice56.tcl`` and ``flow/mou_top56.tcl``, which are read after the base's.
+
+Full-rate slice outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice keeps the base's width of 86.616 um, so that the top's slice pitch, channels and lane pin pitch stay as they are, and takes the height that gives the starting utilization. The side pins keep the base's stretch of 62.476 um below the north end, so that they meet the top's channels and merge stages where the base's do.
+
+.. list-table:: Full-rate slice outline (75,084 synthesized cells)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area with scan twins
+     - 10,618.23 um2
+   * - Memory area
+     - 1,404.48 um2
+   * - Core area at 62%
+     - (10,618.23 + 1,404.48) / 0.62 = 19,391.47 um2
+   * - Core height
+     - 19,391.47 / 84.456 = 229.60 um, rounded up to a pair of rows, 230.040 um
+   * - Die
+     - 86.616 x 232.200 um, 20,112.235 um2
+   * - Starting utilization
+     - 61.9%
+
+Full-rate top outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's rules are those of the base (Top, Outline). The slice width, the channel and the bands do not change, so the width, the notch's west edge and the link band are the base's. The taller slice raises the notch's south edge from 228.960 to 306.720 um, and the notch height follows from the quarter rule.
+
+.. list-table:: Full-rate top outline
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - Slice pitch ``p``
+     - 86.616 + 10.8, rounded up to 0.432 um
+     - 97.632 um (channels 11.016 um)
+   * - Die width ``W``
+     - 6 x 97.632 + 10.8 + 2 x 1.08, rounded up to the site
+     - 598.752 um
+   * - Slice row
+     - 1.08 + 7.56 (link band), rounded up to 2.16 um
+     - 8.640 um
+   * - Notch west edge ``xn``
+     - west edge of slice 1
+     - 109.728 um
+   * - Lane band
+     - 64.8 um for its wiring, since its cells ask for 25.88 um
+     - 64.800 um
+   * - Notch south edge ``yn``
+     - 8.640 + 232.200 + 64.800 + 1.080, rounded up to 2.16 um
+     - 306.720 um
+   * - Notch height ``hn``
+     - 0.25 x 598.752 x 306.720 / (0.75 x 598.752 - 109.728) = 135.300 um, then ``H - yn``
+     - 136.080 um
+   * - Die height ``H``
+     - 306.720 + 135.300, rounded up to 2.16 um
+     - 442.800 um
+
+.. list-table:: Areas of the two tops
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Full-rate
+   * - Bounding box
+     - 598.752 x 330.480 um, 197,875.561 um2
+     - 598.752 x 442.800 um, 265,127.386 um2
+   * - Notch
+     - 489.024 x 101.520 um, 49,645.716 um2
+     - 489.024 x 136.080 um, 66,546.386 um2
+   * - Notch share
+     - 25.09%
+     - 25.10%
+   * - Block area (the L)
+     - 148,229.844 um2
+     - 198,581.000 um2
+
+The corners of the full-rate top are (0, 0), (0, 442.800), (109.728, 442.800), (109.728, 306.720), (598.752, 306.720) and (598.752, 0). The band cells are those of the base within 6 um2, since the top's logic does not depend on the size. The west arm above the notch grows to 136 um of height, far more than its 1,015 um2 of cells need, and its rows keep to the north end as in the base. Pins keep their edges and order. The west edge's pins spread over the stretch from the slice row's top to the north-west corner, 199.96 um against the base's 167.02 um.
+
+
+Full-rate power grids
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice's current is taken from its own clock-tree checkpoint (``make power-estimate-slice``). The script reads the checkpoint with the placement estimate of its wires and the typical corner, applies the activity that sign-off's power check recorded for the workload run on the same netlist, and adds 3 mW to each memory as sign-off does. Sign-off's own power and drop checks read only a routed layout. On the base's clock-tree checkpoint the script gives 65.5 mW against the 65.78 mW of signoff-slice-07 on the routed slice.
+
+.. list-table:: Slice power at the typical corner, workload activity
+   :header-rows: 1
+
+   * - Part
+     - Base (24 entries)
+     - Full-rate (56 entries)
+   * - Registers
+     - 6.3 mW
+     - 11.5 mW
+   * - Other logic
+     - 3.1 mW
+     - 8.1 mW
+   * - Clock tree and clock gates
+     - 3.3 mW
+     - 6.7 mW
+   * - Six memories, their own and 3 mW each
+     - 52.8 mW
+     - 52.9 mW
+   * - Slice
+     - 65.5 mW
+     - 79.1 mW
+
+The workload moves 2,000 operations per 1,000 cycles per slice at 56 entries, with a round trip of 28.00 cycles. The slice's logic draws about twice the base's, while the memories' power does not depend on the size, so the slice draws 79.1 mW. The plan's range of 100 to 150 mW took the memories at 18 mW and the rest of the base's power as logic, but the memories' own Liberty power is 34.8 mW of it. The full-rate grids are designed for 79.1 mW, which was measured on the first placement of the tall outline, and the final placement draws 77.3 mW.
+
+The base's estimate of the drop along the straps (Drop derivation) holds for the full-rate slice, since the strap length between feeds stays 12 um and the logic draws only about 1.4 times the base's power per unit area. The drop that sign-off reads lies elsewhere, in the rails. The base's core straps start half a free pitch in from the west end of the logic, so the last pair (x = 68.0 um) stands 7.0 um short of the rows' east end beside the east memory column (75.0 um), while the first stands 2.0 um from their west end. That strip holds the memories' clock buffers and the hold buffers of their inputs, and the drop of both slices peaks there:
+
+.. list-table:: Slice drop estimated on the clock-tree checkpoint, worst rail
+   :header-rows: 1
+
+   * - Slice and grid
+     - VDD
+     - VSS
+     - Worst place
+   * - Base, base grid
+     - 1.16%
+     - 1.28%
+     - ``memory_clock_5`` and ``memory_clock_2`` at x = 74.3 um
+   * - Full-rate, base grid
+     - 1.21%
+     - 1.36%
+     - ``memory_clock_2`` at x = 74.1 um
+   * - Full-rate, centred straps
+     - 0.42%
+     - 0.65%
+     - the memories' own supply nodes
+
+Sign-off read 1.48% (``VSS``) on the routed base (signoff-slice-07), 1.16 times the estimate, and its worst point in signoff-slice-02 was the same ``memory_clock_2``. With ``pdn(centre_core_straps)`` the pairs are centred between the columns, which puts 12 pairs where the base has 11 and leaves 1.5 um and 1.8 um of rail at the two ends. Sign-off read 0.39% (``VDD``) and 0.41% (``VSS``) on the routed full-rate slice, at the memories' own supply nodes, with 79.5 mW (full-rate-floorplan-01). The straps keep their width, so M5 gives up no more tracks than one pair.
+
+.. list-table:: Full-rate slice grid
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - M1 and M2
+     - rails on every row
+   * - M4
+     - no straps, the memories' supply pins are joined from the column straps
+   * - M5 over the logic
+     - 12 pairs of 0.312 um straps, 0.096 um apart, on a 5.4 um pitch, centred between the columns (``VSS`` at x = 13.248 to 72.648 um)
+   * - M5 over each memory column
+     - three pairs of 0.696 um straps on a 2.4 um pitch, 2.09 um of M5 for each rail
+   * - Via-stack sites
+     - ``VDD`` at y = 3 + 12k um and ``VSS`` at y = 9 + 12k um, 360 ``VDD`` and 342 ``VSS`` feed points
+
+The top keeps the base's grid. Per unit area the full-rate slice draws less than the base (79.1 mW over 20,112 um2 is 3.9 uW/um2, against 5.0 uW/um2), the M8 straps stand on the same feed rows and the bumps on the same 40 um pitch, so the top's share of the drop falls. The full-rate top is fed at 129 ``VDD`` and 127 ``VSS`` bump sites, 1,935 and 1,905 feed points (``signoff/mou_top56.feed_points.toml``). With six slices at 79.1 mW at their feed points, ``check-ir-blocks`` reads 0.62% (``VDD``) and 0.63% (``VSS``) on the placed top, against the base's 0.83% and 0.86%, and 0.75% and 0.63% on the routed top with its cells at sign-off's powers, 1.05% at worst with the slice's own drop. The figure grows in proportion to the slices' current (1.19% at 150 mW), so the grid holds the top's share of 1.5% up to about 190 mW a slice.
+
 Scan
 ----
 

@@ -14,6 +14,7 @@ if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
 }
 
 source [file join $root flow scripts defaults.tcl]
+# the level's settings, then those of its configuration
 if {[info exists ::env(FLOW_CONFIGS)] && [llength $::env(FLOW_CONFIGS)]} {
   foreach config $::env(FLOW_CONFIGS) {
     source [file join $root $config]
@@ -214,7 +215,7 @@ proc chain_step {net out_port} {
         if {[regexp {^DLL} $master] && $pin eq "D"} {
           return [list latch $inst]
         }
-        if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
