@@ -8,8 +8,8 @@ set floorplan(die_width) 86.616
 # over the taller edge, they would reach 79 um further south.
 set floorplan(side_pin_span) 62.476
 
-# the height comes from the starting utilization until the full-rate outline is frozen
-unset -nocomplain floorplan(die_height)
+# The outline was frozen with the full-rate RTL at the height that its starting utilization gave.
+set floorplan(die_height) 235.440
 
 # power grid
 # The core straps are centred between the memory columns. Placed as in the base, the last pair
