@@ -194,7 +194,69 @@ Every check of the model and the port checks above run in every run. After each 
 Sizes
 ~~~~~
 
-The testbench is the same at every accepted size and holds each rate to the target of the size that ``ID`` gives. The table gives the twelve runs in Verilator on the RTL of commit ``4ac1b81`` and the testbench of commit ``6b2fe0b``. Rates are operations per 1,000 cycles per slice. The three ``stalls`` rates have credits returned 18 cycles after each request, with the lanes as the random traffic left them, with the mix started afresh, and with the four lanes of a slice on one link in each step. The time is the sum of the twelve runs, measured while another build or bench ran beside them.
+The testbench is the same at every accepted size and holds each rate to the target of the size that ``ID`` gives. The first table gives the twelve runs on the RTL of commit ``470fa23``, with the allocation change (specification, Round trip), in the four-state simulator (``make -f tools/sim.mk``, seed 1), where all twelve pass at every size. Sign-off runs the same testbench in Verilator at 24 and 56 entries (Runs above and the run records). Rates are operations per 1,000 cycles per slice. The three ``stalls`` rates have credits returned 18 cycles after each request, with the lanes as the random traffic left them, with the mix started afresh, and with the four lanes of a slice on one link in each step. The round trip is the testbench's figure, the time from ``link_req_valid`` to the response plus 4 cycles. It reads 28.00 because the cache model answers after 18 cycles, while the unit now holds each entry ``L + 8`` = 26 cycles (specification, Round trip), so the rates below 56 entries lie above ``OT_ENTRIES/28``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Target
+     - ``workload`` (slowest slice)
+     - Round trip
+     - ``stalls``
+     - Random links
+     - One class
+     - Runs passing
+   * - 24
+     - 857
+     - 923 (923)
+     - 28.00
+     - 924, 926, 928
+     - 924
+     - 924
+     - 12
+   * - 32
+     - 1,143
+     - 1,230 (1,230)
+     - 28.00
+     - 1,235, 1,238, 1,233
+     - 1,213
+     - 1,000
+     - 12
+   * - 48
+     - 1,714
+     - 1,846 (1,846)
+     - 28.00
+     - 1,828, 1,848, 1,784
+     - 1,679
+     - 1,000
+     - 12
+   * - 56
+     - 2,000
+     - 2,000 (2,000)
+     - 28.00
+     - 1,995, 2,000, 1,997
+     - 1,781
+     - 1,000
+     - 12
+   * - 64
+     - 2,000
+     - 2,000 (2,000)
+     - 28.00
+     - 1,999, 2,000, 2,000
+     - 1,787
+     - 1,000
+     - 12
+   * - 80
+     - 2,000
+     - 2,000 (2,000)
+     - 28.00
+     - 2,000, 2,000, 2,000
+     - 1,787
+     - 1,000
+     - 12
+
+The same runs on release 1.3's RTL with the size define (commit ``4ac1b81``) and the testbench of commit ``6b2fe0b``, in Verilator, gave the table below. The time is the sum of the twelve runs, measured while another build or bench ran beside them.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +331,7 @@ The full-table step of ``workload`` left 8, 16 and 32 operations per slice live 
 
 At 80 entries ``review_cases`` failed with ``lane_req_ready`` at ``ffffff`` at edge 1 of a core reset (cycle 39,297). The random phase of a minimum core reset had put the fall of ``rst_core_n`` exactly on a rising edge of ``clk_core``, and both simulators sampled the ports at that edge before the fall had reached them. The interface manual, Resets at the ports, forces the ports low once the pin has fallen, so the testbench had judged an edge that the unit sees before the reset. The fault was the testbench's, and the fix is under Structure.
 
-The credit-lag case of ``stalls`` measured 1,936 per 1,000 cycles at 56 entries against 0.99 x 2,000, and 1,688 at 48 entries against 0.99 x 1,714, where ``workload`` measured 2,000 and 1,715. The credit loop is not the cause. At 56 entries every link kept at least 6 credits in hand at the ports in every cycle of the measurement. Link 4, for example, sent a request in slot 12 in cycle 5,600, got its credit back in cycle 5,618 and sent its next request in cycle 5,619. With the credits held back longer, so that the unit's own count ran out, a credit at ``link_req_credit`` in cycle ``t`` allowed a request at ``link_req_valid`` in cycle ``t+5``. The loop is therefore 18 + 5 = 23 cycles, within the 24 credits of the specification, Credits and slots. The case had left each lane where the random traffic before it had stopped in the mix, so that at 56 entries three lanes of slices 2 to 5 used one link in each step. The same traffic with credits returned with the answer also gave 1,936, and the mix started afresh gave 2,000 with either policy. The case stays as it was, the credit policy is now also measured on the mix started afresh, and the failure is a miss of the design (Misses).
+The credit-lag case of ``stalls`` measured 1,936 per 1,000 cycles at 56 entries against 0.99 x 2,000, and 1,688 at 48 entries against 0.99 x 1,714, where ``workload`` measured 2,000 and 1,715. The credit loop is not the cause. At 56 entries every link kept at least 6 credits in hand at the ports in every cycle of the measurement. Link 4, for example, sent a request in slot 12 in cycle 5,600, got its credit back in cycle 5,618 and sent its next request in cycle 5,619. With the credits held back longer, so that the unit's own count ran out, a credit at ``link_req_credit`` in cycle ``t`` allowed a request at ``link_req_valid`` in cycle ``t+5``. The loop is therefore 18 + 5 = 23 cycles, within the 24 credits of the specification, Credits and slots. The case had left each lane where the random traffic before it had stopped in the mix, so that at 56 entries three lanes of slices 2 to 5 used one link in each step. The same traffic with credits returned with the answer also gave 1,936, and the mix started afresh gave 2,000 with either policy. The case stays as it was, the credit policy is now also measured on the mix started afresh, and the failure was a miss of the design. It was traced to the waits of allocation and fixed with the allocation change (run records allocation-01 and allocation-02), after which it passes at every size.
 
 Review findings
 ---------------
@@ -521,7 +583,7 @@ Misses
 
 On the RTL of commit ``1bf813b`` two checks of ``cross_latency`` failed. Six spanning operations of six classes, one per slice, accepted in one cycle went out 11 cycles after acceptance in slices 1 to 5, where the specification, Latency, allows 10 (operations 510 to 514, accepted in cycle 6023 and released in cycle 6034). A spanning class used by each slice alone, while the others ran classes of their own, moved 663 to 700 operations per 1,000 cycles against the 857 of the specification, Throughput. The slice published its oldest waiting operation, of any class, as the watermark of every class, where the specification, Watermarks and cross-slice release, counts class-``c`` operations only. Commit ``9a68f2a`` takes each class's watermark from its own waiting operations, and both checks pass on it. No run fails on that RTL at 24 entries.
 
-On the RTL of commit ``4ac1b81`` the ``stalls`` run fails at 48 and 56 entries, where the workload mix runs out of step. With each lane where the random traffic left it in the mix, a slice moves 1,688 operations per 1,000 cycles at 48 entries (slowest slice 1,659) against 0.99 x 1,714, and 1,936 at 56 entries (slowest 1,898) against 0.99 x 2,000. With the four lanes of a slice on one link in each step it moves 1,650 at 48 entries and 1,895 at 56. At 24 and 32 entries the table alone sets the rate, and at 64 and 80 entries the spare entries cover the loss (1,998 and 2,000). The credits are not the cause (Sizes). In the cycles traced in slice 2 at 56 entries, three to seven entries stood free in every cycle while all four lanes offered operations, and the ingress allocated one or two entries per cycle, so entries stayed unused between a response and their next allocation. The specification, Throughput, gives the full rate for traffic in which each lane uses classes of its own and alternates its links, which this traffic does. The checks stay as they are, and both misses stand against the design.
+On the RTL of commit ``4ac1b81`` the ``stalls`` run fails at 48 and 56 entries, where the workload mix runs out of step. With each lane where the random traffic left it in the mix, a slice moves 1,688 operations per 1,000 cycles at 48 entries (slowest slice 1,659) against 0.99 x 1,714, and 1,936 at 56 entries (slowest 1,898) against 0.99 x 2,000. With the four lanes of a slice on one link in each step it moves 1,650 at 48 entries and 1,895 at 56. At 24 and 32 entries the table alone sets the rate, and at 64 and 80 entries the spare entries cover the loss (1,998 and 2,000). The credits are not the cause (Sizes). In the cycles traced in slice 2 at 56 entries, three to seven entries stood free in every cycle while all four lanes offered operations, and the ingress allocated one or two entries per cycle, so entries stayed unused between a response and their next allocation. The specification, Throughput, gives the full rate for traffic in which each lane uses classes of its own and alternates its links, which this traffic does. The checks stayed as they were. The cause was traced entry by entry to the waits between a response and the next allocation and to the link and lane waits that lanes out of step bring (allocation-01). The allocation change of commit ``c32997b`` removes two cycles of wait from the round trip, and on commit ``470fa23`` ``stalls`` passes at every size (Sizes).
 
 Weaknesses and what is not checked
 ----------------------------------
@@ -529,7 +591,9 @@ Weaknesses and what is not checked
 - The slot number is checked only for uniqueness on its link. The interface gives no rule for which free slot is taken.
 - Sizes that are not a multiple of four have not been run. The returns sent twice in ``errors`` fill the table in ``ID``/4 groups of one operation per lane, and at such a size would leave the last entries out.
 - The mutant tables were drawn and argued at 24 entries. From 63 entries every slot of a link can be taken, so slice mutant 23 (a free slot always reported) is no longer equivalent there. The one-link step of ``workload`` reaches that case at 64 and 80 entries, but no mutant run has been made at any size but 24.
-- The workload mix runs out of step in two ways only, as the random traffic leaves it and with the four lanes of a slice on one link. Other phases give other rates, for example 1,714 at 48 entries (a pass) and 1,895 at 56 with three lanes of a slice on one link.
+- The workload mix runs out of step in two ways only, as the random traffic leaves it and with the four lanes of a slice on one link. Other phases give other rates.
+- The two per cycle at 56 entries is measured with the cache model's 18-cycle answer, a round trip of 26 cycles for the present RTL. With a bank answering after 20 cycles (a 28-cycle round trip), a copy of the testbench with that one change gave 1,950 (slowest slice 1,917), 2,000 and 1,923 in the three ``stalls`` cases on commit ``c32997b`` (design review, A1). The locked testbench does not run that bank.
+- The testbench's round-trip figure adds 4 cycles to the time from ``link_req_valid`` to the response. With the allocation change the response trails the next allocation of its entry by 3 cycles, not 1, so the figure is ``L + 10`` where the round trip is ``L + 8``, and its check below 28 now checks the cache model's answer time. The testbench is locked, and the figure is reported as it is.
 - The lane field of a watermark within its own slice cannot be seen at the ports, and the lane of the head entry is not checked.
 - Two operations of one class arriving in different cycles and allocated in one cycle, with another slice's operation between them, are not built on purpose, so a fault in their ranks can go unseen.
 - The cases that aim at one table entry (returns sent twice, the fifth open response) fill the table from empty after a core reset and rely on the order in which the ordering table offers free entries. If that order changed, they would still pass but aim elsewhere. Only the port-visible part of the setup is checked, for example that the fifth operation returned ahead of the older ones.
