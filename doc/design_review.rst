@@ -159,7 +159,7 @@ The full-rate configuration (``OT_ENTRIES`` = 56, integration notes, Configurati
      - serious
      - Both configurations run side by side on cores of their own, and the README records the time.
      - a timed CI run
-     - not yet run; CI builds the base alone
+     - README, CI row
    * - F4
      - With random addresses all heads sit on one link a share ``1/k`` of the time, so two per cycle holds only for traffic that alternates links.
      - serious
@@ -188,8 +188,8 @@ The full-rate configuration (``OT_ENTRIES`` = 56, integration notes, Configurati
      - A register added to the release loop is outside a combinational equivalence proof.
      - minor
      - A sequential proof, or a testbench run comparing both RTL versions' port events cycle by cycle.
-     - that proof or run
-     - not yet needed, no RTL change
+     - ``make compare-rtl``: the timing changes leave every port event of the twelve runs in its cycle, and the allocation change's moves are traced
+     - allocation-02
    * - F9
      - Both configurations' slices are cells named ``mou_slice`` with different layouts.
      - minor
@@ -200,8 +200,8 @@ The full-rate configuration (``OT_ENTRIES`` = 56, integration notes, Configurati
      - The wider fallback outline would be decided after outline freeze.
      - minor
      - The tall outline is placed before RTL freeze, and the fallback's geometry is stated.
-     - placed timing of the tall outline
-     - full-rate-place-01
+     - placed timing of the tall outline, frozen at 86.616 x 235.440 um after full-rate-place-03
+     - full-rate-place-01, full-rate-place-02, full-rate-place-03
    * - F11
      - Clock slew was shown at typical only.
      - minor
