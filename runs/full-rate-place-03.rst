@@ -39,6 +39,6 @@ The allocation change (allocation-01) adds a queue register and a registered pic
 
 Each step moved the worst path, and none of them is the one-cycle release loop. The direct offer puts a search of the quarter's valid bits ahead of the ingress's offer count, and synthesis first named that path (``g_candidate[1].entry_q`` to ``open_q``); written on the valid bits alone it fell out of the worst paths. The stretched stages stay in one cycle in every run above.
 
-The outline was frozen at 86.616 x 235.440 um (20,392.871 um2) with the RTL of ``470fa23``, the height that its starting utilization gave, because it met the margin at placement (+40.6 ps). With the centred straps of the full-rate grid the same netlist places at +34.6 ps, 5.4 ps short of the margin, so the margin is met in one placement of two and the difference is placement noise of the same netlist. Routing then fails on this outline (full-rate-route-01).
+The outline was frozen at 86.616 x 235.440 um (20,392.871 um2) with the RTL of ``470fa23``, which met the margin at placement on it (+40.6 ps). That height is the one that 62% starting utilization gave the netlist of ``b517db7``. The netlist of ``470fa23`` starts at 62.53% on it, 0.03% over the floorplan check's tolerance, which ``signoff/pending`` lists. With the centred straps of the full-rate grid the same netlist places at +34.6 ps, 5.4 ps short of the margin, so the margin is met in one placement of two and the difference is placement noise of the same netlist. Routing then fails on this outline (full-rate-route-01).
 
 The 24-entry slice keeps its frozen outline of 86.616 x 152.820 um. On ``b517db7`` it placed at +60.3 ps and on ``470fa23`` at +62.7 ps, against +58.7 ps for release 1.3's RTL (full-rate-place-02). Its starting utilization on that outline rose from 61.9% to 63.4%, above the 62% that sized it, which the floorplan check reports as pending (``signoff/pending``).
