@@ -239,30 +239,30 @@ The full-rate configuration (``OT_ENTRIES`` = 56) keeps the base's arrangement a
 Full-rate slice outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice keeps the base's width of 86.616 um, so that the top's slice pitch, channels and lane pin pitch stay as they are, and takes the height that gives the starting utilization. The side pins keep the base's stretch of 62.476 um below the north end, so that they meet the top's channels and merge stages where the base's do.
+The slice keeps the base's width of 86.616 um, so that the top's slice pitch, channels and lane pin pitch stay as they are, and takes the height that gives the starting utilization. The side pins keep the base's stretch of 62.476 um below the north end, so that they meet the top's channels and merge stages where the base's do. The outline was frozen with the RTL of ``470fa23`` at the height that the netlist of ``b517db7`` gave, and ``flow/mou_slice56.tcl`` sets it (``floorplan(die_height)``).
 
-.. list-table:: Full-rate slice outline (75,084 synthesized cells)
+.. list-table:: Full-rate slice outline, frozen
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Cell area with scan twins
-     - 10,618.23 um2
+   * - Die
+     - 86.616 x 235.440 um, 20,392.871 um2
+   * - Core
+     - 84.456 x 233.280 um, 19,701.896 um2
+   * - Cell area with scan twins, RTL of ``470fa23``
+     - 10,914.65 um2
    * - Memory area
      - 1,404.48 um2
-   * - Core area at 62%
-     - (10,618.23 + 1,404.48) / 0.62 = 19,391.47 um2
-   * - Core height
-     - 19,391.47 / 84.456 = 229.60 um, rounded up to a pair of rows, 230.040 um
-   * - Die
-     - 86.616 x 232.200 um, 20,112.235 um2
    * - Starting utilization
-     - 61.9%
+     - (10,914.65 + 1,404.48) / 19,701.896 = 62.53%
+
+Before the allocation change the same rule gave 86.616 x 232.200 um (full-rate-place-01). The netlist of ``470fa23`` is 0.03% over the floorplan check's tolerance of 0.5% on the frozen outline, which ``signoff/pending`` lists, and the outline does not route (full-rate-route-01).
 
 Full-rate top outline
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top's rules are those of the base (Top, Outline). The slice width, the channel and the bands do not change, so the width, the notch's west edge and the link band are the base's. The taller slice raises the notch's south edge from 228.960 to 306.720 um, and the notch height follows from the quarter rule.
+The top's rules are those of the base (Top, Outline). The slice width, the channel and the bands do not change, so the width, the notch's west edge and the link band are the base's. The taller slice raises the notch's south edge from 228.960 to 311.040 um, and the notch height follows from the quarter rule.
 
 .. list-table:: Full-rate top outline
    :header-rows: 1
@@ -286,14 +286,14 @@ The top's rules are those of the base (Top, Outline). The slice width, the chann
      - 64.8 um for its wiring, since its cells ask for 25.88 um
      - 64.800 um
    * - Notch south edge ``yn``
-     - 8.640 + 232.200 + 64.800 + 1.080, rounded up to 2.16 um
-     - 306.720 um
+     - 8.640 + 235.440 + 64.800 + 1.080, rounded up to 2.16 um
+     - 311.040 um
    * - Notch height ``hn``
-     - 0.25 x 598.752 x 306.720 / (0.75 x 598.752 - 109.728) = 135.300 um, then ``H - yn``
-     - 136.080 um
+     - 0.25 x 598.752 x 311.040 / (0.75 x 598.752 - 109.728) = 137.207 um, then ``H - yn``
+     - 138.240 um
    * - Die height ``H``
-     - 306.720 + 135.300, rounded up to 2.16 um
-     - 442.800 um
+     - 311.040 + 137.207, rounded up to 2.16 um
+     - 449.280 um
 
 .. list-table:: Areas of the two tops
    :header-rows: 1
@@ -303,18 +303,18 @@ The top's rules are those of the base (Top, Outline). The slice width, the chann
      - Full-rate
    * - Bounding box
      - 598.752 x 330.480 um, 197,875.561 um2
-     - 598.752 x 442.800 um, 265,127.386 um2
+     - 598.752 x 449.280 um, 269,007.299 um2
    * - Notch
      - 489.024 x 101.520 um, 49,645.716 um2
-     - 489.024 x 136.080 um, 66,546.386 um2
+     - 489.024 x 138.240 um, 67,602.678 um2
    * - Notch share
      - 25.09%
-     - 25.10%
+     - 25.13%
    * - Block area (the L)
      - 148,229.844 um2
-     - 198,581.000 um2
+     - 201,404.621 um2
 
-The corners of the full-rate top are (0, 0), (0, 442.800), (109.728, 442.800), (109.728, 306.720), (598.752, 306.720) and (598.752, 0). The band cells are those of the base within 6 um2, since the top's logic does not depend on the size. The west arm above the notch grows to 136 um of height, far more than its 1,015 um2 of cells need, and its rows keep to the north end as in the base. Pins keep their edges and order. The west edge's pins spread over the stretch from the slice row's top to the north-west corner, 199.96 um against the base's 167.02 um.
+The corners of the full-rate top are (0, 0), (0, 449.280), (109.728, 449.280), (109.728, 311.040), (598.752, 311.040) and (598.752, 0). They follow from the slice's abstract, and this outline was frozen with the slice's. The band cells are those of the base within 6 um2, since the top's logic does not depend on the size. The west arm above the notch grows to 138 um of height, far more than its 1,015 um2 of cells need, and its rows keep to the north end as in the base. Pins keep their edges and order. The west edge's pins spread over the stretch from the slice row's top to the north-west corner, which is 3.24 um longer than with the outline of full-rate-floorplan-01.
 
 
 Full-rate power grids
