@@ -334,7 +334,7 @@ module mou_return_buffer
     logic [2:0]          kept;
     logic [2:0]          place;
     logic [2:0]          load;
-    logic [RSP_BITS-1:0] data_q [3];
+    logic [RSP_BITS-1:0] held [3];
 
     assign arriving[l] = (read_valid_q[0] && read_lane_q[0] == 2'(l)) || (read_valid_q[1] && read_lane_q[1] == 2'(l));
     assign incoming_link = !(read_valid_q[0] && read_lane_q[0] == 2'(l));
@@ -354,8 +354,11 @@ module mou_return_buffer
     assign load[1] = (taken[l] && valid_q[2]) || place[1] || second_place[1];
     assign load[2] = place[2] || second_place[2];
 
+    // each position is a register of its own on its own gated clock, not one array, so that no
+    // reader takes the queue for a memory with three write clocks
     for (genvar i = 0; i < 3; i++) begin : g_position
-      logic position_clk;
+      logic                position_clk;
+      logic [RSP_BITS-1:0] position_q;
 
       mou_clock_gate u_gate (
         .clk         (clk),
@@ -366,11 +369,13 @@ module mou_return_buffer
 
       if (i < 2) begin : g_shift
         always_ff @(posedge position_clk)
-          data_q[i] <= place[i] ? incoming : second_place[i] ? second : data_q[i+1];
+          position_q <= place[i] ? incoming : second_place[i] ? second : held[i+1];
       end else begin : g_last
         always_ff @(posedge position_clk)
-          data_q[i] <= place[i] ? incoming : second;
+          position_q <= place[i] ? incoming : second;
       end
+
+      assign held[i] = position_q;
     end
 
     always_ff @(posedge clk)
@@ -383,9 +388,9 @@ module mou_return_buffer
     assign hold_valid[l] = valid_q[1];
     assign spare_valid[l] = valid_q[2];
     assign lane_rsp_valid[l] = valid_q[0];
-    assign lane_rsp_tag[l*TAG_W +: TAG_W] = data_q[0][RSP_BITS-1 -: TAG_W];
-    assign lane_rsp_data[l*DATA_W +: DATA_W] = data_q[0][DATA_W:1];
-    assign lane_rsp_error[l] = data_q[0][0];
+    assign lane_rsp_tag[l*TAG_W +: TAG_W] = held[0][RSP_BITS-1 -: TAG_W];
+    assign lane_rsp_data[l*DATA_W +: DATA_W] = held[0][DATA_W:1];
+    assign lane_rsp_error[l] = held[0][0];
   end
 
   assign busy = |picked_valid_q || |read_valid_q || |out_valid || |hold_valid || |spare_valid;
