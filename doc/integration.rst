@@ -321,6 +321,6 @@ The same sources build two configurations, which differ in the ordering table's 
      - ``signoff/mou_slice56.toml``, ``signoff/mou_top56.toml``
      - ``build/handoff56``
 
-Both configurations have cells named ``mou_slice`` and ``mou_top`` with different layouts, so their views must never be merged into one library. The ``MANIFEST`` of each hand-off names its configuration. ``ID`` reports the size at run time. The full-rate outlines were frozen with the RTL of ``470fa23``: the slice is 86.616 x 235.440 um and the top an L in a 598.752 x 449.280 um box, with the notch's inner corner at (109.728, 311.040) um and pins on the same edges and in the same order as the base's. The full-rate slice does not yet route on its outline (full-rate-route-01), so only the base's views exist as a release.
+Both configurations have cells named ``mou_slice`` and ``mou_top`` with different layouts, so their views must never be merged into one library. The ``MANIFEST`` of each hand-off names its configuration. ``ID`` reports the size at run time. The full-rate outlines were frozen with the RTL of ``470fa23`` and ``88c3fc9``: the slice is 86.616 x 235.440 um and the top an L in a 598.752 x 449.280 um box, with the notch's inner corner at (109.728, 311.040) um and pins on the same edges and in the same order as the base's. The full-rate slice does not yet route on its outline (full-rate-route-01), so only the base's views exist as a release.
 
 From the RTL of ``470fa23`` on, both configurations hold an ordering-table entry ``L + 8`` cycles, where ``L`` is the bank's answer time, instead of ``L + 10`` (specification, Round trip). The latencies at the ports are unchanged. A bank that answers within 18 cycles gives the base 0.92 operations per cycle per slice and the full-rate configuration two.
