@@ -512,3 +512,47 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 13,863 in the top's own cells
      - ``full-rate-floorplan-01.rst``
+   * - allocation-01
+     - both
+     - 56
+     - testbench, trace of the entries of slice 2
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``allocation-01.rst``
+   * - allocation-02
+     - both
+     - 24 to 80
+     - testbench at six sizes, port events against release 1.3
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``allocation-02.rst``
+   * - full-rate-place-03
+     - slice
+     - 56
+     - placement, 86.616 x 235.440 um, density 0.66
+     - +34.6 to +40.6 (worst slack)
+     - 0
+     -
+     -
+     -
+     - 13,813 with memories
+     - ``full-rate-place-03.rst``
+   * - full-rate-place-03
+     - slice
+     - 24
+     - placement, frozen 86.616 x 152.820 um
+     - +62.7 (worst slack)
+     - 0
+     -
+     -
+     -
+     - 8,758 with memories
+     - ``full-rate-place-03.rst``
