@@ -505,13 +505,13 @@ The other survivors change nothing that the interface manual defines.
    * - Slice 7
      - The slot register of lane 1, slot 1 in the ingress is clocked on the falling edge, through its clock gate's inverted clock pin
      - The register then loads in the middle of the write cycle instead of at the next rising edge. Its data (the lane's request fields and ``time_stamp``) and its enable come from registers of the top and the slice, which change only at the rising edge, so it loads the same value. In that half cycle the slot is not yet counted in its lane buffer, and every use of its fields is masked by the buffer count or by the allocation of that lane, so nothing reads the early value. The mutant is equivalent as long as the slice's inputs come from registers, which ``mou_top`` guarantees.
-   * - Slice 23
+   * - Slice 23 (22 on ``88c3fc9``)
      - The free-slot search of link 1 in the request queue always reports a free slot
-     - It differs from the correct search only when all 64 slots of the link are taken. A slot is held from the offer until its response is picked, so a link holds at most one slot per table entry plus the one offered, 25 of 64. The mutant is equivalent.
+     - It differs from the correct search only when all 64 slots of the link are taken. A slot is held from the offer until its response is read, one cycle after the pick on ``88c3fc9``, so a link holds at most one slot per table entry plus the one offered and the two being read, 27 of 64. The mutant is equivalent.
    * - Slice 90 (control)
      - In the count of earlier same-class operations of one allocation cycle, the class match of port 2 counted for port 1 is inverted
      - The count of port ``q`` reads the pair result only for a port ``p`` with a lower allocation order. A port's order is the number of valid free-entry candidates below it, so port 2 never comes before port 1, and the result is never used. The mutant is equivalent. Top mutants 96 and 97 (control) change the pairs of port 1 with ports 2 and 3 in the same statement, and are equivalent for the same reason.
-   * - Slice 105 (control)
+   * - Slice 105 (control; 106 on ``88c3fc9``)
      - The return buffer's turn register stuck at zero
      - The start of the rotation that shares the lanes between the two links no longer moves, so link 0 always tries lane 0 first and link 1 lane 2. Responses still come in class order and up to two per cycle per slice. The interface sets no order between responses of different lanes, and a lane that is passed over is not held back for good, because the entries it keeps leave the lanes ahead of it too few to have a response ready in every cycle. Only the timing of responses changes.
    * - Top 3
