@@ -556,3 +556,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      -
      - 8,758 with memories
      - ``full-rate-place-03.rst``
+   * - full-rate-route-01
+     - slice
+     - 56
+     - ECO stage, 86.616 x 235.440 um, detailed routing bounded at 16 iterations
+     - -44.7 (global-route parasitics)
+     -
+     - +10.1
+     - 25,512 after repair
+     - 5,971
+     - 13,813 placed, with memories
+     - ``full-rate-route-01.rst``
+   * - full-rate-route-01
+     - top
+     - 56
+     - ECO stage, 598.752 x 449.280 um
+     - -762.7
+     -
+     - +5.1
+     - 0
+     - 0
+     - 137,817 with the slices
+     - ``full-rate-route-01.rst``
