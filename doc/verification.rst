@@ -593,6 +593,7 @@ Weaknesses and what is not checked
 - The mutant tables were drawn and argued at 24 entries. From 63 entries every slot of a link can be taken, so slice mutant 23 (a free slot always reported) is no longer equivalent there. The one-link step of ``workload`` reaches that case at 64 and 80 entries, but no mutant run has been made at any size but 24.
 - The workload mix runs out of step in two ways only, as the random traffic leaves it and with the four lanes of a slice on one link. Other phases give other rates.
 - The two per cycle at 56 entries is measured with the cache model's 18-cycle answer, a round trip of 26 cycles for the present RTL. With a bank answering after 20 cycles (a 28-cycle round trip), a copy of the testbench with that one change gave 1,950 (slowest slice 1,917), 2,000 and 1,923 in the three ``stalls`` cases on commit ``c32997b`` (design review, A1). The locked testbench does not run that bank.
+- At 56 entries slice mutant 13 of the draw on ``88c3fc9`` (bit 5 of an entry's response place inverted) survives (signoff-slice56-01). A place of 32 or more needs 32 open responses of one class on one lane, which no run builds. The testbench is locked while the full-rate work runs, so the case waits for its next change.
 - The testbench's round-trip figure adds 4 cycles to the time from ``link_req_valid`` to the response. With the allocation change the response trails the next allocation of its entry by 3 cycles, not 1, so the figure is ``L + 10`` where the round trip is ``L + 8``, and its check below 28 now checks the cache model's answer time. The testbench is locked, and the figure is reported as it is.
 - The lane field of a watermark within its own slice cannot be seen at the ports, and the lane of the head entry is not checked.
 - Two operations of one class arriving in different cycles and allocated in one cycle, with another slice's operation between them, are not built on purpose, so a fault in their ranks can go unseen.

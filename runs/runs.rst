@@ -578,3 +578,14 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0
      - 137,817 with the slices
      - ``full-rate-route-01.rst``
+   * - signoff-slice56-01
+     - slice
+     - 56
+     - sign-off, every check
+     - not judged (extraction unreadable)
+     -
+     -
+     -
+     - 379 shorts in LVS
+     - die 20,392.871
+     - ``signoff-slice56-01.rst``
