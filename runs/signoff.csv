@@ -30,6 +30,30 @@ mou_slice,setup_slack_ns,0.039924
 mou_slice,synth_cells,46019
 mou_slice,timed_endpoints,40496
 mou_slice,wire_length_um,458835
+mou_slice56,bench_credit18_ops_per_kcycle_per_slice,2000
+mou_slice56,bench_cross_slice_latency_cycles,10
+mou_slice56,bench_cycles,2987
+mou_slice56,bench_lowest_slice_ops_per_kcycle,2000
+mou_slice56,bench_one_link_ops_per_kcycle,1000
+mou_slice56,bench_ops_per_kcycle_per_slice,2000
+mou_slice56,bench_ot_entries,56
+mou_slice56,bench_out_of_step_ops_per_kcycle_per_slice,1997
+mou_slice56,bench_phases_after_random_ops_per_kcycle_per_slice,1995
+mou_slice56,bench_random_ops_per_kcycle_per_slice,1781
+mou_slice56,bench_round_trip_cycles,28
+mou_slice56,bench_single_class_ops_per_kcycle_per_slice,1000
+mou_slice56,bench_span_clear_20_cycles,20
+mou_slice56,bench_span_local_ops_per_kcycle,1000
+mou_slice56,bench_span_pair_ops_per_kcycle,36
+mou_slice56,bench_span_release_cycles,10
+mou_slice56,bench_span_release_together_cycles,10
+mou_slice56,bench_steady_end_ns,2550
+mou_slice56,bench_steady_start_ns,646
+mou_slice56,cell_area_um2,13833.8
+mou_slice56,core_area_um2,19701.9
+mou_slice56,die_area_um2,20392.9
+mou_slice56,synth_cells,76453
+mou_slice56,wire_length_um,862608
 mou_top,bench_credit18_ops_per_kcycle_per_slice,854
 mou_top,bench_cross_slice_latency_cycles,10
 mou_top,bench_cycles,2918
