@@ -589,3 +589,14 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 379 shorts in LVS
      - die 20,392.871
      - ``signoff-slice56-01.rst``
+   * - signoff-slice-09
+     - slice
+     - 24
+     - sign-off, every check but the constraint audit and the final checks, which did not finish
+     - slack passes (36 of 36)
+     -
+     - passes
+     - 0
+     - 0 (deck and router)
+     - die 13,236.657
+     - ``signoff-slice-09.rst``
