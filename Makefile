@@ -76,10 +76,12 @@ sdc_files = $(sort $(call sdc_of,$(1)) $(wildcard constraints/$(1).sdc))
 # A stage's inputs are hashed into a file beside its checkpoint, which is rewritten only when a
 # hash differs. Make then compares dates of these files alone, so a touched input with the same
 # content redoes nothing.
+# The scratch file carries the shell's process number, since both configurations' builds check
+# the shared technology set-up at the same time in CI.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1) && echo '$(2)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 .PHONY: all tech flow model bench early check-floorplan signoff own-checks test ci clean FORCE
@@ -227,6 +229,12 @@ $(SLICE_VIEWS) &: $(BUILD_mou_slice)/views.inputs
 
 .PHONY: views-slice
 views-slice: $(SLICE_VIEWS)
+
+# The ECO stage also writes the slice's GDS, which the top's last stages merge. Named as a target,
+# it is looked for again once that stage has run, rather than taken from make's record of the
+# folder at start-up, where a build from nothing does not yet have it.
+$(BUILD_mou_slice)/eco.gds: $(BUILD_mou_slice)/8_eco.odb
+	@[ -s $@ ] || { echo "$@: the ECO stage wrote no GDS"; exit 1; }
 
 # Each level takes its last hold and slew repairs in the ECO stage, which sign-off reads. The
 # slice's views and layout come from its ECO database, so the top sees what the slice signs off.
