@@ -1,6 +1,7 @@
 CHECKS := check-slvt check-flat-timing check-layer-rc check-correlation check-xprop check-scan check-ir-blocks
 CHECK_SELFTESTS := $(addsuffix -selftest,$(CHECKS))
-CHECK_DIR := build/checks
+# Each configuration's checks read its own build and sign-off folders and write to their own.
+CHECK_DIR := build/checks$(CONFIG)
 
 .PHONY: checks check-selftests $(CHECKS) $(CHECK_SELFTESTS)
 
@@ -35,7 +36,7 @@ endef
 # Vt mix
 # The specification's share counts the cells of the whole unit, each slice copy included.
 SLVT_LIMIT_PCT ?= 32
-SLVT_NETLISTS ?= build/mou_slice/8_eco.def build/mou_top/8_eco.def
+SLVT_NETLISTS ?= $(BUILD_mou_slice)/8_eco.def $(BUILD_mou_top)/8_eco.def
 
 check-slvt:
 	@tclsh tests/checks/slvt_share.tcl $(SLVT_LIMIT_PCT) $(PLATFORM_DIR)/lef $(SLVT_NETLISTS)
@@ -48,8 +49,8 @@ check-slvt-selftest:
 # timed in a session of its own, because with several corners loaded one session reads each
 # parasitics file into one corner only. The router's timer links the netlists without abstracts;
 # sta serves as well but ran out of 32 GB on six full slices.
-FLAT_TOP_DIR ?= build/signoff/mou_top
-FLAT_SLICE_DIR ?= build/signoff/mou_slice
+FLAT_TOP_DIR ?= build/signoff/$(NAME_mou_top)
+FLAT_SLICE_DIR ?= build/signoff/$(NAME_mou_slice)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/parasitics/{corner}.spef
@@ -80,10 +81,10 @@ check-flat-timing-selftest:
 # slice, and only once it is routed.
 LAYER_RC_LIMIT_PCT ?= 5
 LAYER_RC_TABLE ?= $(TECH_DIR)/layer_rc.tcl
-LAYER_RC_SLICE_DEF ?= build/mou_slice/8_eco.def
-LAYER_RC_TOP_DEF ?= build/mou_top/8_eco.def
+LAYER_RC_SLICE_DEF ?= $(BUILD_mou_slice)/8_eco.def
+LAYER_RC_TOP_DEF ?= $(BUILD_mou_top)/8_eco.def
 LAYER_RC_SLICE_LEFS ?= $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-LAYER_RC_TOP_LEFS ?= $(LAYER_RC_SLICE_LEFS) build/mou_slice/mou_slice.lef
+LAYER_RC_TOP_LEFS ?= $(LAYER_RC_SLICE_LEFS) $(BUILD_mou_slice)/mou_slice.lef
 LAYER_RC_TOP_LAYERS ?= M6 M7
 LAYER_RC_EXTRACTOR ?= $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -113,8 +114,8 @@ check-layer-rc-selftest:
 
 # correlation
 CORRELATION_LIMIT_PS ?= 40
-CORRELATION_GLOBAL_ROUTE ?= build/mou_slice/reports/grt_timing.rpt
-CORRELATION_EXTRACTED ?= build/signoff/mou_slice/report.json
+CORRELATION_GLOBAL_ROUTE ?= $(BUILD_mou_slice)/reports/grt_timing.rpt
+CORRELATION_EXTRACTED ?= build/signoff/$(NAME_mou_slice)/report.json
 CORRELATION_FIGURE ?= setup_slack_func_SS_ns
 
 check-correlation:
@@ -129,9 +130,9 @@ check-correlation-selftest:
 # to netlist the top runs with the slice netlist, and its scan ports 8 to 55 are judged through the
 # slices' chains. With quiet, a model that ties every output low stands in for the slices.
 SCAN_CHAINS ?= 8
-SCAN_SLICE_NETLIST ?= build/mou_slice/eco.v
+SCAN_SLICE_NETLIST ?= $(BUILD_mou_slice)/eco.v
 SCAN_SLICE_REPORT ?= $(dir $(SCAN_SLICE_NETLIST))reports/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/mou_top/eco.v
+SCAN_TOP_NETLIST ?= $(BUILD_mou_top)/eco.v
 SCAN_TOP_REPORT ?= $(dir $(SCAN_TOP_NETLIST))reports/scan_chains.txt
 SCAN_TOP_SLICES ?= netlist
 SCAN_MODELS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) model/fakeregfile_64x64.v
