@@ -1,4 +1,4 @@
-XPROP_SOURCES ?= -f rtl/slice.f -f rtl/top.f model/fakeregfile_64x64.v
+XPROP_SOURCES ?= $(if $(CONFIG),+define+MOU_OT_ENTRIES=$(OT_ENTRIES)) -f rtl/slice.f -f rtl/top.f model/fakeregfile_64x64.v
 # the clock gate wrapper instantiates the kit's ICG cell, whose model is read from the kit
 XPROP_CELLS ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
