@@ -1,35 +1,35 @@
 name,figure,value
-mou_slice,bench_credit18_ops_per_kcycle_per_slice,854
+mou_slice,bench_credit18_ops_per_kcycle_per_slice,926
 mou_slice,bench_cross_slice_latency_cycles,10
-mou_slice,bench_cycles,2918
-mou_slice,bench_lowest_slice_ops_per_kcycle,852
+mou_slice,bench_cycles,2927
+mou_slice,bench_lowest_slice_ops_per_kcycle,923
 mou_slice,bench_one_link_ops_per_kcycle,1000
-mou_slice,bench_ops_per_kcycle_per_slice,852
+mou_slice,bench_ops_per_kcycle_per_slice,923
 mou_slice,bench_ot_entries,24
-mou_slice,bench_out_of_step_ops_per_kcycle_per_slice,858
-mou_slice,bench_phases_after_random_ops_per_kcycle_per_slice,858
-mou_slice,bench_random_ops_per_kcycle_per_slice,860
+mou_slice,bench_out_of_step_ops_per_kcycle_per_slice,928
+mou_slice,bench_phases_after_random_ops_per_kcycle_per_slice,924
+mou_slice,bench_random_ops_per_kcycle_per_slice,924
 mou_slice,bench_round_trip_cycles,28
-mou_slice,bench_single_class_ops_per_kcycle_per_slice,856
+mou_slice,bench_single_class_ops_per_kcycle_per_slice,924
 mou_slice,bench_span_clear_20_cycles,20
-mou_slice,bench_span_local_ops_per_kcycle,860
+mou_slice,bench_span_local_ops_per_kcycle,927
 mou_slice,bench_span_pair_ops_per_kcycle,36
 mou_slice,bench_span_release_cycles,10
 mou_slice,bench_span_release_together_cycles,10
 mou_slice,bench_steady_end_ns,2550
 mou_slice,bench_steady_start_ns,646
-mou_slice,cell_area_um2,7981.76
+mou_slice,cell_area_um2,8210.38
 mou_slice,core_area_um2,12724.1
 mou_slice,die_area_um2,13236.7
 mou_slice,excepted_endpoints,0
 mou_slice,exceptions,4
-mou_slice,hold_slack_ns,0.01066
+mou_slice,hold_slack_ns,0.012492
 mou_slice,period_ns,0.952
-mou_slice,power_mw,65.7828
-mou_slice,setup_slack_ns,0.039924
-mou_slice,synth_cells,46019
-mou_slice,timed_endpoints,40496
-mou_slice,wire_length_um,458835
+mou_slice,power_mw,66.1585
+mou_slice,setup_slack_ns,0.048961
+mou_slice,synth_cells,47001
+mou_slice,timed_endpoints,41920
+mou_slice,wire_length_um,469681
 mou_slice56,bench_credit18_ops_per_kcycle_per_slice,2000
 mou_slice56,bench_cross_slice_latency_cycles,10
 mou_slice56,bench_cycles,2987
@@ -54,36 +54,36 @@ mou_slice56,core_area_um2,19701.9
 mou_slice56,die_area_um2,20392.9
 mou_slice56,synth_cells,76453
 mou_slice56,wire_length_um,862608
-mou_top,bench_credit18_ops_per_kcycle_per_slice,854
+mou_top,bench_credit18_ops_per_kcycle_per_slice,926
 mou_top,bench_cross_slice_latency_cycles,10
-mou_top,bench_cycles,2918
-mou_top,bench_lowest_slice_ops_per_kcycle,852
+mou_top,bench_cycles,2927
+mou_top,bench_lowest_slice_ops_per_kcycle,923
 mou_top,bench_one_link_ops_per_kcycle,1000
-mou_top,bench_ops_per_kcycle_per_slice,852
+mou_top,bench_ops_per_kcycle_per_slice,923
 mou_top,bench_ot_entries,24
-mou_top,bench_out_of_step_ops_per_kcycle_per_slice,858
-mou_top,bench_phases_after_random_ops_per_kcycle_per_slice,858
-mou_top,bench_random_ops_per_kcycle_per_slice,860
+mou_top,bench_out_of_step_ops_per_kcycle_per_slice,928
+mou_top,bench_phases_after_random_ops_per_kcycle_per_slice,924
+mou_top,bench_random_ops_per_kcycle_per_slice,924
 mou_top,bench_round_trip_cycles,28
-mou_top,bench_single_class_ops_per_kcycle_per_slice,856
+mou_top,bench_single_class_ops_per_kcycle_per_slice,924
 mou_top,bench_span_clear_20_cycles,20
-mou_top,bench_span_local_ops_per_kcycle,860
+mou_top,bench_span_local_ops_per_kcycle,927
 mou_top,bench_span_pair_ops_per_kcycle,36
 mou_top,bench_span_release_cycles,10
 mou_top,bench_span_release_together_cycles,10
 mou_top,bench_steady_end_ns,2550
 mou_top,bench_steady_start_ns,646
-mou_top,cell_area_um2,14412.8
+mou_top,cell_area_um2,12701.2
 mou_top,core_area_um2,195873
 mou_top,die_area_um2,197876
 mou_top,excepted_endpoints,3670
 mou_top,exceptions,11
-mou_top,hold_slack_ns,0.007944
+mou_top,hold_slack_ns,0.008097
 mou_top,max_delays_ns,13.809
 mou_top,period_ns,0.952
-mou_top,power_mw,437.245
-mou_top,setup_slack_ns,0.005567
+mou_top,power_mw,41.1258
+mou_top,setup_slack_ns,0.012987
 mou_top,synth_cells,51560
-mou_top,throughput_of_target,0.994
+mou_top,throughput_of_target,1.07683
 mou_top,timed_endpoints,88608
-mou_top,wire_length_um,2.11236e+06
+mou_top,wire_length_um,2.09044e+06
