@@ -29,3 +29,14 @@ set place(density) 0.66
 set route(allow_congestion) 1
 set route(end_iteration) 16
 set route(second_call) 0
+
+# placement's wire estimate
+# Placed at the default estimate, the 300 worst endpoints at global routing read 93.6 ps better
+# than global routing's parasitics of the same placement give them (rms 105 ps; worst -2.4 ps
+# placed against -107.9 ps routed): the routes of this tall slice carry about 0.26 fF a micron,
+# where the default prices 0.18. With 0.0319 kOhm and 0.26 fF a micron the mean difference is
+# within a few picoseconds (estimate-01), so placement and the tree's repair mend what routing
+# would find. Global routing then reads -73.1 ps before its repair (from -107.9 ps) and bounded
+# detailed routing ends at 4,604 violations (from 6,363); the slice still does not route
+# (full-rate-route-02).
+set place(signal_wire_rc) {0.0319 0.26}

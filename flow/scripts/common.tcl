@@ -120,6 +120,19 @@ proc open_stage {previous corners {tree_built 0}} {
   }
 }
 
+# Placement's estimate of signal wires. By default the estimate prices every signal wire at the
+# mean of the lowest two routing layers. A level may give its own resistance (kOhm/um) and
+# capacitance (fF/um) per micron in place(signal_wire_rc), fitted against global routing's
+# parasitics of the same placement, so that placement and the tree's repair see the wires that
+# routing will build.
+proc set_signal_estimate {} {
+  global place
+  if {[info exists place(signal_wire_rc)]} {
+    lassign $place(signal_wire_rc) resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  }
+}
+
 proc clock_cells {pattern} {
   global tech_dir
   set cells {}

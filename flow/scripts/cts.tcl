@@ -140,6 +140,7 @@ proc block_view {master corner} {
 
 open_stage 4_place {SS FF}
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set_signal_estimate
 set_wire_rc -clock -layer $cts(wire_layer)
 
 # memory clock pins

@@ -3,6 +3,7 @@ source [file join $flow_dir scripts scan.tcl]
 
 open_stage 3_pdn SS
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set_signal_estimate
 
 # Sign-off asks for a buffer at every port that switches, so that a level's views do not depend
 # on what drives or loads its pins at the next level.
