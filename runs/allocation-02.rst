@@ -47,7 +47,7 @@ All twelve runs pass at 24, 32, 48, 56, 64 and 80 entries in the four-state simu
      - 2,000, 2,000, 2,000
      - 2,000, 2,000, 2,000
 
-Verilator runs the same testbench in sign-off's bench check at 24 and 56 entries, in the sign-off runs of this RTL. Outside sign-off, the twelve runs passed in Verilator at 24 entries on commit ``c32997b``, whose port events equal those of ``470fa23`` in all twelve runs (``make compare-rtl BASE=c32997b``), with the same figures. The sizes 32, 48, 64 and 80 have not been run in Verilator on this RTL.
+Verilator runs the same testbench in sign-off's bench check at 24 and 56 entries, in the sign-off runs of this RTL. Outside sign-off, the twelve runs passed in Verilator at 24 entries on commit ``c32997b``, whose port events equal those of ``470fa23`` in all twelve runs (``make compare-rtl BASE=c32997b``), with the same figures. The sizes 32, 48, 64 and 80 were run in Verilator later, on the frozen RTL: 48 of 48 pass with the same ``workload`` and ``stalls`` figures as above (bench-sizes-02).
 
 The 24-entry workload rate rose from 852 to 923, 24/26 x 1,000, with the testbench's round-trip figure at 28.00. That figure is the time from ``link_req_valid`` to the response plus 4 cycles, and it stays at 28.00 because the response keeps its cycle (specification, Round trip).
 
