@@ -600,3 +600,102 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - die 13,236.657
      - ``signoff-slice-09.rst``
+   * - estimate-01
+     - slice
+     - 24, 56
+     - clock-tree checkpoints of CI's build of ``2f30ccd``: placement's estimate against global routing's parasitics
+     - 56: -2.4 placed estimate, -107.9 global route
+     -
+     -
+     -
+     -
+     -
+     - ``estimate-01.rst``
+   * - bench-sizes-02
+     - both
+     - 32, 48, 64, 80
+     - testbench in Verilator on the frozen RTL, 48 of 48 runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench-sizes-02.rst``
+   * - signoff-slice-10
+     - slice
+     - 24
+     - sign-off, every check, on CI's build of ``2f30ccd``: SIGNOFF FAIL on the record row alone (removed)
+     - +49.0 extracted
+     -
+     - +12.5
+     - none
+     - 0 (deck and router)
+     - 8,210
+     - ``signoff-slice-10.rst``
+   * - signoff-slice-11
+     - slice
+     - 24
+     - sign-off, every check, same layout: SIGNOFF PASS (29 checks)
+     - +49.0 extracted
+     -
+     - +12.5
+     - none
+     - 0 (deck and router)
+     - 8,210
+     - ``signoff-slice-10.rst``
+   * - signoff-top-11
+     - top
+     - 24
+     - sign-off, every check, on CI's build of ``2f30ccd``: 27 pass; levels and record fail, mutants open
+     - +13.0 extracted
+     -
+     - +8.1
+     - none
+     - 0 (deck and router)
+     - 12,701
+     - ``signoff-top-11.rst``
+   * - signoff-top-12
+     - top
+     - 24
+     - sign-off, every check, same layout: 28 pass; levels fails (judged beside the slice's run), mutants open
+     - +13.0 extracted
+     -
+     - +8.1
+     - none
+     - 0 (deck and router)
+     - 12,701
+     - ``signoff-top-11.rst``
+   * - full-rate-route-02
+     - slice
+     - 56
+     - ECO stage with the fitted wire estimate, CI on ``cd6c222``
+     - -21.1 (global-route parasitics)
+     -
+     - +12.9
+     - 39% of the die over what detailed routing can fill
+     - 4,249
+     - 14,286 placed, with memories
+     - ``full-rate-route-02.rst``
+   * - full-rate-route-02
+     - top
+     - 56
+     - ECO stage, CI on ``cd6c222``
+     - -45.8
+     -
+     - +3.1
+     - 0
+     - 0
+     -
+     - ``full-rate-route-02.rst``
+   * - full-rate-checks-01
+     - both
+     - 56
+     - the project's own checks at 56 entries: xprop, scan and SLVT pass, layer RC fails, correlation and flat timing cannot run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``full-rate-checks-01.rst``
