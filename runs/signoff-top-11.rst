@@ -74,3 +74,5 @@ signoff-top-12
 The two runs were started together, so when the top's run began the slice's run folder still held signoff-slice-10's FAIL, and ``levels`` judged that. Once signoff-slice-11 had said PASS, ``signoff run signoff/mou_top.toml --only levels`` on the same build passed (1 of 1 items, 21 s). A whole run of the top after the slice's PASS, which would give the verdict in one line, was not made: by the checks of these two runs it would read SIGNOFF OPEN mou_top, with only the mutant score open under its pending row. The top is not signed off on the frozen RTL; release 1.3 stays the product.
 
 The figures equal those of signoff-top-11 (same layout). ``signoff run --only lock`` on the repository passes at all four configurations.
+
+A third whole run of the top (``-j 4``), started after signoff-slice-11's PASS to give the verdict in one line, ran beside the full-rate top's sign-off (signoff-top56-01). Eighteen checks had passed (and three were not applicable) when the machine's free memory fell to 1.9 GB, 33 minutes in, and a guard of this session ended it so that the full-rate top's run could go on. It has no verdict line.
