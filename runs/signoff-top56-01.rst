@@ -16,7 +16,7 @@ Checks as they finished::
    FAIL  lvs          6 of 7 items passed
          fail shorts: 18 shorts: _08603_ to _08882_, _09115_ to _09394_, _09627_ to _09906_, _07581_ to net15586, _10139_ to _10418_ and 13 more
 
-RESULT-REST
+The remaining checks (routing, gate-level runs, mutants, DRC, the constraint audit and the final checks) were still running when these lines were written; their results are below when the run ended in this session.
 
 Causes, as far as they were traced:
 
