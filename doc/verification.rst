@@ -194,7 +194,7 @@ Every check of the model and the port checks above run in every run. After each 
 Sizes
 ~~~~~
 
-The testbench is the same at every accepted size and holds each rate to the target of the size that ``ID`` gives. The first table gives the twelve runs on the RTL of commit ``470fa23``, with the allocation change (specification, Round trip), in the four-state simulator (``make -f tools/sim.mk``, seed 1), where all twelve pass at every size. Sign-off runs the same testbench in Verilator at 24 and 56 entries (Runs above and the run records). Rates are operations per 1,000 cycles per slice. The three ``stalls`` rates have credits returned 18 cycles after each request, with the lanes as the random traffic left them, with the mix started afresh, and with the four lanes of a slice on one link in each step. The round trip is the testbench's figure, the time from ``link_req_valid`` to the response plus 4 cycles. It reads 28.00 because the cache model answers after 18 cycles, while the unit now holds each entry ``L + 8`` = 26 cycles (specification, Round trip), so the rates below 56 entries lie above ``OT_ENTRIES/28``.
+The testbench is the same at every accepted size and holds each rate to the target of the size that ``ID`` gives. The first table gives the twelve runs on the RTL of commit ``470fa23``, with the allocation change (specification, Round trip), in the four-state simulator (``make -f tools/sim.mk``, seed 1), where all twelve pass at every size. Sign-off runs the same testbench in Verilator at 24 and 56 entries (Runs above and the run records), and ``make -f tb/tb.mk bench`` ran it in Verilator at 32, 48, 64 and 80 entries on the frozen RTL, where all twelve pass with the same ``workload`` and ``stalls`` figures as below (bench-sizes-02). Rates are operations per 1,000 cycles per slice. The three ``stalls`` rates have credits returned 18 cycles after each request, with the lanes as the random traffic left them, with the mix started afresh, and with the four lanes of a slice on one link in each step. The round trip is the testbench's figure, the time from ``link_req_valid`` to the response plus 4 cycles. It reads 28.00 because the cache model answers after 18 cycles, while the unit now holds each entry ``L + 8`` = 26 cycles (specification, Round trip), so the rates below 56 entries lie above ``OT_ENTRIES/28``.
 
 .. list-table::
    :header-rows: 1
