@@ -427,6 +427,6 @@ Known issues
 ------------
 
 - The tree builder keeps its cells out of the fences, so the leaf buffers of the merge fences' registers stood up to 43 um away and gave 68 ps of clock slew at TT (signoff-top-03). The clock tree stage now moves a leaf buffer beside its registers and into their fence (``cts(leaf_gap)``), and the worst clock slew at TT is 47.8 ps (signoff-top-04). The port registers of the lane and link bands, up to 56 ps from the mean clock arrival against 47.6 ps, are brought to within 30.7 ps by delays that the ECO puts in front of the early subtrees (back-end manual, ECO; signoff-top-04).
-- Sign-off's static drop at the top draws each slice's current at one node in the slice's middle, and reads 4.71% (VDD) and 5.72% (VSS) on the grid of route-top-10 against 1.5% (signoff-top-06), where the project's stand-in, which spreads each slice's current over the feed points of the slice's own grid, reads 0.83% and 0.86%. The item stays open as a fault of the tool's model (``signoff/pending``); the grid itself was strengthened from 1.90% and 2.80% (Top power grid).
+- Sign-off's static drop at the top draws each slice's current at one node in the slice's middle, and reads 4.71% (VDD) and 5.72% (VSS) on the grid of route-top-10 against 1.5% (signoff-top-06), where the project's stand-in, which spreads each slice's current over the feed points of the slice's own grid, reads 0.83% and 0.86%. The item stays open as a fault of the tool's model (``signoff/pending``); the grid itself was strengthened from 1.90% and 2.80% (Top power grid). Sign-off 1.6d spreads each slice's current over the slice's grid and reads 0.61% and 0.86% on the base top of the frozen RTL (signoff-top-11) and 0.72% and 0.63% on the full-rate top (signoff-top56-01), so the item is closed.
 - The scan enable's clusters at the top are cut by count at placement, and a few take loads from both the lane band and the link band, across the slices, up to 430 um of net (route-top-10). The ECO gives such nets a buffer tree that follows the gap (back-end manual, ECO). Cutting them at the gap at placement changed the clock tree so much that port registers came out up to 51 ps late on a scratch build, so the placement stage still cuts by count.
 - The M5 straps' stop short of the slices, the ``test_mode`` and scan enable trees and the kept port buffers cleared the router fault, the slews and the bare inputs of route-top-07 (route-top-08, signoff-top-03).
