@@ -699,3 +699,14 @@ Each run that decided something has a record beside this table. Slack is at the 
      - -
      - -
      - ``full-rate-checks-01.rst``
+   * - signoff-top56-01
+     - top
+     - 56
+     - sign-off, every check, on CI's build of ``cd6c222``: SIGNOFF FAIL, 23 pass; LVS, DRC, slack, electrical, mutants, levels, record fail
+     - -62.2 extracted
+     -
+     - -13.5 (FF)
+     - none
+     - 0 (router); 18 shorts in LVS, 486 deck markers
+     -
+     - ``signoff-top56-01.rst``
