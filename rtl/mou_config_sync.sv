@@ -14,6 +14,7 @@ module mou_config_sync (
 
   input  logic              clk_core,
   input  logic              rst_core_n,
+  input  logic              rst_error_n,
   input  logic [5:0]        core_drained,
   input  logic              core_edge_empty,
   input  logic              core_idle,
@@ -126,8 +127,6 @@ module mou_config_sync (
   assign fatal_any_seen = |fatal_seen;
 
   // error events
-  // Events arrive as toggles. The edge is taken one flop behind the synchronizer, so that
-  // the toggles cleared by a core reset are always masked by the core reset seen beside them.
   logic [4:0] error_toggle_q;
   logic [4:0] error_toggle_seen;
   logic [4:0] error_toggle_delay_q;
@@ -146,13 +145,7 @@ module mou_config_sync (
     error_toggle_last_q  <= error_toggle_delay_q;
   end
 
-  always_comb begin
-    if (core_reset_seen) begin
-      fab_error_event = 5'd0;
-    end else begin
-      fab_error_event = error_toggle_delay_q ^ error_toggle_last_q;
-    end
-  end
+  assign fab_error_event = error_toggle_delay_q ^ error_toggle_last_q;
 
   // core side
   typedef enum logic [1:0] {
@@ -263,6 +256,8 @@ module mou_config_sync (
   end
 
   // error toggles, spaced so that the fabric clock samples every level
+  // These registers take the fabric reset, synchronized to clk_core, and not the core reset, so
+  // that a detection made before a core reset still reaches ERROR.
   logic [4:0] error_pulse_q;
   logic [4:0] error_pending_q;
   logic [2:0] error_spacing_q;
@@ -279,7 +274,7 @@ module mou_config_sync (
   assign error_send = (error_spacing_q == 3'd0) & (|error_pending_q);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_error_n) begin
       error_pulse_q   <= 5'd0;
       error_pending_q <= 5'd0;
       error_toggle_q  <= 5'd0;

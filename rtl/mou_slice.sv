@@ -323,13 +323,15 @@ module mou_slice
       status_drained_q <= 1'b0;
       status_idle_q <= 1'b0;
       status_fatal_q <= 1'b0;
-      status_error_q <= '0;
     end else begin
       status_drained_q <= !ingress_busy && !(|lane_req_valid);
       status_idle_q <= !ingress_busy && !(|lane_req_valid) && !table_busy && !response_busy;
       status_fatal_q <= status_fatal_q || fatal;
-      status_error_q <= errors;
     end
+
+  // no reset, so that a detection in the cycle before a core reset is still passed on
+  always_ff @(posedge clk_core)
+    status_error_q <= errors;
 
   assign status_drained = status_drained_q;
   assign status_idle = status_idle_q;

@@ -60,6 +60,16 @@ module mou_top (
     .rst_out_n (fab_rst_n)
   );
 
+  // The error path to ERROR is cleared by the fabric reset, so it has a copy on clk_core.
+  logic error_rst_n;
+
+  mou_reset_sync u_reset_sync_error (
+    .clk       (clk_core),
+    .rst_in_n  (rst_fab_n),
+    .test_mode (test_mode),
+    .rst_out_n (error_rst_n)
+  );
+
   // port resets
   // Each slice's lane and link outputs are closed by a core reset synchronizer of their own,
   // placed beside them, because one copy in the west arm cannot reach the far ports in a cycle.
@@ -242,6 +252,7 @@ module mou_top (
     .fab_error_event    (fab_error_event),
     .clk_core           (clk_core),
     .rst_core_n         (core_rst_n),
+    .rst_error_n        (error_rst_n),
     .core_drained       (status_drained),
     .core_edge_empty    (~(|edge_req_valid)),
     .core_idle          (core_idle),
