@@ -526,7 +526,7 @@ STATUS and ERROR
    * - Bit
      - High while
    * - ``IDLE``
-     - The core domain is out of reset and holds no operation: every accepted operation has had its response taken.
+     - The core domain is out of reset and holds no operation: every accepted operation has had its response taken. The bit is also low for one ``clk_core`` cycle after each return at a link port.
    * - ``CONFIG_PENDING``
      - A write to ``CLASS_ORDER`` or ``CLASS_SPAN``, a reload after a core reset, or the reset values after a fabric reset, has not yet been applied and acknowledged. It rises at the end of the write's data phase or when the fabric side sees the core reset or leaves its own reset, and falls when the fabric side sees the acknowledge of the transfer fall. After a fatal error it stays high from a write until the reload after the core reset.
    * - ``CORE_RESET``
