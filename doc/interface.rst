@@ -394,7 +394,7 @@ The ready round trip passes two registers. The slice registers its ``lane_req_re
 Lane responses
 --------------
 
-A response is offered with ``lane_rsp_valid`` high and taken at a rising edge at which ``lane_rsp_ready`` is also high. Once ``lane_rsp_valid`` is high, it stays high with ``lane_rsp_tag``, ``lane_rsp_data`` and ``lane_rsp_error`` unchanged until the response is taken. A lane gives at most one response per cycle, and one in every cycle while ``lane_rsp_ready`` stays high and responses are ready.
+A response is offered with ``lane_rsp_valid`` high and taken at a rising edge at which ``lane_rsp_ready`` is also high. Once ``lane_rsp_valid`` is high, it stays high with ``lane_rsp_tag``, ``lane_rsp_data`` and ``lane_rsp_error`` unchanged until the response is taken. A lane gives at most one response per cycle. The four lanes of a slice share two picks a cycle, one from each link's return buffer, from a rotating start, so a lane gives one response in every cycle while ``lane_rsp_ready`` stays high and responses are ready only while the other lanes of its slice leave it a pick. A lane alone streams one per cycle.
 
 Every accepted operation, a store included, gets exactly one response, with its own tag and the data field of its return. ``lane_rsp_error`` is the bank's error bit of the return, or 1 if the return's data parity was wrong. Operations dropped by a core reset, and any operation whose return was dropped as fatal, get no response.
 
