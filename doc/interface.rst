@@ -507,7 +507,7 @@ An AHB-Lite transfer is sampled at a rising edge of ``clk_fab`` at which ``ahb_h
    * - Write to ``CLASS_ORDER[c]`` or ``CLASS_SPAN``, transfer open
      - ``ahb_hreadyout`` low until the fabric side sees the acknowledge low, then one cycle with it high, at whose end the register is written and a new transfer starts. If the fabric side sees a core reset or a fatal error while the write waits, the write completes at once as in the next row.
    * - Write while the fabric side sees the core in reset or a fatal error
-     - One cycle. The register is written, and the value waits for the reload after the core reset.
+     - One cycle. The register is written, and the value waits for the reload after the core reset. The fabric side sees a fatal error from the ``clk_fab`` edge at which ``STATUS.FATAL`` shows it, and a core reset from the edge at which ``STATUS.CORE_RESET`` shows it.
    * - Write to ``ERROR``
      - One cycle. Every bit written as 1 is cleared at the end of the data phase.
    * - Write to ``STATUS`` or ``ID``
