@@ -56,13 +56,27 @@ set_output_delay {*}$fab_outside -max 1300 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
 # scan
-# The chain on clk_fab is also timed against clk_core here. The crossing bound below then holds
-# its ports to one core period, which is stricter than the fabric clock needs.
-set scan_inputs [get_ports {scan_in scan_en}]
-set_input_delay {*}$core_outside -max 100 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 100 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+# Chain 7 holds the clk_fab flops, so its two ports are timed on clk_fab and every other chain's
+# on clk_core. Each chain then has setup and hold checks at both ends.
+set fab_chain 7
+set core_chains {}
+for {set chain 0} {$chain < 56} {incr chain} {
+    if {$chain != $fab_chain} {
+        lappend core_chains $chain
+    }
+}
+set core_scan_inputs [get_ports [concat scan_en [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set fab_scan_input [get_ports [format {scan_in[%d]} $fab_chain]]
+set fab_scan_output [get_ports [format {scan_out[%d]} $fab_chain]]
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fab_outside -max 100 $fab_scan_input
+set_input_delay {*}$fab_outside -min 0 $fab_scan_input
+set_output_delay {*}$fab_outside -max 100 $fab_scan_output
+set_output_delay {*}$fab_outside -min 0 $fab_scan_output
 
 # test mode
 # test_mode reaches ahb_hreadyout through the bypass of the fabric reset synchronizer, so it is
@@ -72,9 +86,11 @@ set_input_delay {*}$fab_outside -min 0 [get_ports test_mode]
 
 # resets
 # The resets are asserted asynchronously. Each must reach every register it clears, and the AHB
-# outputs that rst_fab_n forces, within one period of its own clock.
+# outputs that rst_fab_n forces, within one period of the register's clock. rst_fab_n also clears
+# the clk_core registers of the error path, through a synchronizer on clk_core.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency $fab_period -from [get_ports rst_fab_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_fab_n] -to [get_clocks clk_core]
 # no hold check, because an asynchronous reset has no launching edge
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 
