@@ -119,13 +119,6 @@ what = "constant_output"
 names = ["ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
 reason = "bits 31:17 read 0 in every register of the map; the only field above bit 15 is the version, 1, in bits 31:16 of the parameter register"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "each scan chain ends at its scan_out bit, which is read only in shift mode; in func mode the last flip-flop of the chain on clk_fab still reaches its bit, which the constraints time on clk_core, and nothing samples it"
-
 [power]
 mode = "func"
 
