@@ -69,7 +69,8 @@
       "+test=review_cases",
       "+test=stalls",
       "+test=random",
-      "+test=case_regression"
+      "+test=case_regression",
+      "+test=error_reset"
     ]
   },
   "spec": "doc/specification.rst",

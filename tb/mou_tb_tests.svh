@@ -1468,6 +1468,55 @@
     probe_config("random");
   endtask
 
+  // a minimum core reset 2 to 14 cycles after a return that sets an ERROR bit
+  task automatic test_error_reset();
+    int codes [2] = '{INJECT_DATA_PARITY * 100, INJECT_CONTROL_PARITY * 100};
+    string names [2] = '{"data parity", "control parity"};
+    bit [31:0] value;
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int delay = 2; delay <= 14; delay++) begin
+        string label = $sformatf("%s, core reset %0d cycles after the return", names[kind], delay);
+        int lane = 4 * (delay % SLICES) + kind;
+        longint returned;
+        mou_op op;
+
+        // idle unit with ERROR clear
+        clear_errors();
+        expect_error({label, ", before the load"});
+        expect_status(BIT_IDLE, BITS_FATAL | BIT_CORE_RESET | BIT_PENDING | BIT_AGE_HOLD, label);
+
+        // one load whose return is corrupted
+        op = make_op(lane, 0, line_address(delay % 2), 0);
+        op.inject = codes[kind];
+        lane_queue[lane].push(op);
+
+        // The model records the detection at the edge that samples the return, so returned is that cycle.
+        for (int waited = 0; waited < 100 && model.error_expected == 0; waited++) step();
+        if (model.error_expected == 0) begin
+          fail($sformatf("%s: %s not returned within 100 cycles", label, op.text()));
+          continue;
+        end
+        returned = cycle;
+
+        // core reset inside cycle returned + delay + 1
+        step(delay);
+        if (cycle != returned + delay) fail($sformatf("bench: %s: reset in cycle %0d", label, cycle));
+        core_reset_pulse(16.0);
+        wait_lanes_open(300, label);
+
+        // ERROR keeps the bit through the reset
+        fab_step(16);
+        reg_read(REG_ERROR, value);
+        if (!model.check_error_register(value)) $display("  (%s)", label);
+        settle_config(label);
+        expect_status(0, BITS_FATAL, label);
+      end
+
+    clear_errors();
+    expect_error("ERROR cleared after the core resets");
+  endtask
+
   // short run for four-state simulators: no control output may be unknown once a reset has acted
   task automatic test_power_up();
     int unknown = 0;
@@ -1510,6 +1559,7 @@
       "random": test_random();
       "power_up": test_power_up();
       "case_regression": test_case_regression();
+      "error_reset": test_error_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
