@@ -180,7 +180,7 @@ The round trip can also be read at the ports, as the time from ``link_req_valid`
 Throughput
 ~~~~~~~~~~
 
-A slice releases at most two operations per cycle, one per link, and only with a credit in hand, so a released request never stalls. With each entry held for a 28-cycle round trip, a slice of ``OT_ENTRIES`` entries sustains ``OT_ENTRIES/28`` operations per cycle, and two per cycle needs 56 entries. These are the rates stated below. With the testbench's cache model the round trip is 26 cycles, and the 2 cycles to spare absorb the waits of traffic whose lanes are out of step: an operation waits for its link's release when lanes in step bring several operations of one link in one cycle, and a returned entry waits for its response pick when both links hold responses for one lane. With a bank that answers after 20 cycles, a round trip of 28, 56 entries still carry two per cycle when the lanes start the mix in step or in step on one link, but about 1.96 per cycle when the lanes keep the phases that random traffic left them in, because allocation in stamp order then brings the operations of one link in bunches.
+A slice releases at most two operations per cycle, one per link, and only with a credit in hand, so a released request never stalls. With each entry held for a 28-cycle round trip, a slice of ``OT_ENTRIES`` entries sustains ``OT_ENTRIES/28`` operations per cycle, and two per cycle needs 56 entries. These are the rates stated below. With the testbench's cache model the round trip is 26 cycles, and the 2 cycles to spare absorb the waits of traffic whose lanes are out of step: an operation waits for its link's release when lanes in step bring several operations of one link in one cycle, and a returned entry waits for its response pick when both links hold responses for one lane. With a bank that answers after 20 cycles, a round trip of 28, 56 entries carry two per cycle when lanes 0 and 2 of each slice start the mix on one link and lanes 1 and 3 on the other, as the workload starts. They carry 1,917 operations per 1,000 cycles per slice when all four lanes of a slice take one link in each step, 1,925 when lanes 0 and 1 take one link and lanes 2 and 3 the other, and 1,936 (slowest slice 1,918) with the phases that random traffic left in one run, because allocation in stamp order then brings the operations of one link in bunches (phases-01).
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ A slice releases at most two operations per cycle, one per link, and only with a
 
 Between 24 and 56 the rate is at least ``OT_ENTRIES/28``, and ``OT_ENTRIES/26`` with the testbench's cache model. ``OT_ENTRIES`` is set for each configuration by the define ``MOU_OT_ENTRIES``, within 24 to 80. The base configuration has 24 entries, the size that brings the slice nearest 40,000 cells, and the full-rate configuration has 56.
 
-These rates hold for traffic in which every class is local, each lane uses classes that no other lane of its slice uses, and the consecutive operations of each lane alternate between the two links (address bit 6), with ``lane_rsp_ready`` high and credits returned within the bound of Credits and slots. A release in cycle ``t`` drops the entry from every dependency row from the decision in ``t+1`` on, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. Two per cycle therefore needs at least two local classes ready with operations for both links. The throughput workload is such traffic. Each lane cycles through four classes of its own, lane ``i`` of a slice through classes ``i``, ``i+4``, ``i+8`` and ``i+12``, and alternates its links, and every fourth operation is a store.
+These rates hold for traffic in which every class is local, each lane uses classes that no other lane of its slice uses, and the consecutive operations of each lane alternate between the two links (address bit 6), with ``lane_rsp_ready`` high and credits returned within the bound of Credits and slots. A release in cycle ``t`` drops the entry from every dependency row from the decision in ``t+1`` on, so one class alone issues at one operation per cycle per slice. A second pick inside the loop would double its logic depth at 0.952 ns and is not done. Two per cycle therefore needs at least two local classes ready with operations for both links. The throughput workload is such traffic. Each lane cycles through four classes of its own, lane ``i`` of a slice through classes ``i``, ``i+4``, ``i+8`` and ``i+12``, and alternates its links starting on link ``i mod 2``, and every fourth operation is a store.
 
 With the link taken from random addresses, the rate is lower even with enough entries. With ``k`` local classes ready, at most ``2 - 1/k`` operations per cycle are released (1.5 with two classes, 1.94 with sixteen), because in a cycle in which the ready classes all want one link only one operation leaves. The random run measures the rate with random addresses over all sixteen classes and reports it. No target applies to it, and below 56 entries the table limits it first.
 

@@ -592,7 +592,7 @@ Weaknesses and what is not checked
 - Sizes that are not a multiple of four have not been run. The returns sent twice in ``errors`` fill the table in ``ID``/4 groups of one operation per lane, and at such a size would leave the last entries out.
 - The mutant tables were drawn and argued at 24 entries. From 63 entries every slot of a link can be taken, so slice mutant 23 (a free slot always reported) is no longer equivalent there. The one-link step of ``workload`` reaches that case at 64 and 80 entries, but no mutant run has been made at any size but 24.
 - The workload mix runs out of step in two ways only, as the random traffic leaves it and with the four lanes of a slice on one link. Other phases give other rates.
-- The two per cycle at 56 entries is measured with the cache model's 18-cycle answer, a round trip of 26 cycles for the present RTL. With a bank answering after 20 cycles (a 28-cycle round trip), a copy of the testbench with that one change gave 1,950 (slowest slice 1,917), 2,000 and 1,923 in the three ``stalls`` cases on commit ``c32997b`` (design review, A1). The locked testbench does not run that bank.
+- The two per cycle at 56 entries is measured with the cache model's 18-cycle answer, a round trip of 26 cycles for the present RTL. With a bank answering after 20 cycles (a 28-cycle round trip), a copy of the testbench with that one change gave 1,936 (slowest slice 1,918), 2,000 and 1,917 in the three ``stalls`` cases, and 1,925 with lanes 0 and 1 on one link and lanes 2 and 3 on the other (phases-01). The locked testbench does not run that bank.
 - At 56 entries slice mutant 13 of the draw on ``88c3fc9`` (bit 5 of an entry's response place inverted) survives (signoff-slice56-01). A place of 32 or more needs 32 open responses of one class on one lane, which no run builds. The testbench is locked while the full-rate work runs, so the case waits for its next change.
 - At 56 entries the top's draw (signoff-top56-01, on ``cd6c222``'s build) catches 21 of 30 of all mutants (70%, against 85%) and 16 of 20 control mutants. The survivors of the whole draw are 0 (a quarter's exclusion of its registered entry, also a survivor at 24 entries), 3 (a request queue group never free, as at 24 entries), 9 (``u_config_sync.core_edge_empty`` stuck at 1), 10 (``link_rsp_valid`` stuck at 1 in a link port's return acceptance), 13 (a return buffer memory's read enable stuck at 1, as at 24 entries), 19 (an entry's valid stuck at 1 in a candidate's free search), 25 (a constant bit of a return buffer's lane count write), 28 (``picked_valid_q[1]`` dropped from the return buffer's busy term, also a survivor at 24 entries) and 29 (a constant bit in the ordering table's ``new_before``). Sign-off did not try them for differences that no output uses, since the design is too large, so some may be equivalent. They are listed under ``mou_top56:mutants:all`` in ``signoff/pending`` and wait for the testbench's next change, as the slice's survivor above.
 - The testbench's round-trip figure adds 4 cycles to the time from ``link_req_valid`` to the response. With the allocation change the response trails the next allocation of its entry by 3 cycles, not 1, so the figure is ``L + 10`` where the round trip is ``L + 8``, and its check below 28 now checks the cache model's answer time. The testbench is locked, and the figure is reported as it is.
