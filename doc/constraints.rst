@@ -39,7 +39,7 @@ Top ports
 
 Every input is driven by ``BUFx4_ASAP7_75t_L``, the clock and reset pins included, and every output carries the load of its interface. Budgets are the delay outside the unit, counted from the mean arrival of the clock at the registers. The SDC takes that reference from ``at_mean_arrival``, which gives the bare clock before the tree is built and a reference register near the mean after it. The minimum delay is 0 on every port. The budgets and loads of each port group are tabulated in the integration notes (Port timing).
 
-The lane, link and AHB budgets are the specification's. The scan and test budgets are the project's own. They are set for the functional period because the flow times the chains at that period, and they leave room for the 560 um from the west edge to the far slice (see below). The chain on ``clk_fab`` is timed against ``clk_core`` at its ports, so the crossing bound holds its ports to one core period. ``test_mode`` is timed on ``clk_fab`` because it reaches ``ahb_hreadyout`` through the bypass of the fabric reset synchronizer. Timed on ``clk_core``, that path would have to fit the 1300 ps output budget of a ``clk_fab`` port into the 952 ps crossing bound. The shift mode keeps the same figures against its slower clocks.
+The lane, link and AHB budgets are the specification's. The scan and test budgets are the project's own. They are set for the functional period because the flow times the chains at that period, and they leave room for the 560 um from the west edge to the far slice (see below). ``scan_in[7]`` and ``scan_out[7]``, the ends of the chain on ``clk_fab``, take the same budgets against ``clk_fab``, and every other scan port against ``clk_core``, so each chain's end paths are timed for setup and hold on the chain's own clock in both modes. ``test_mode`` is timed on ``clk_fab`` because it reaches ``ahb_hreadyout`` through the bypass of the fabric reset synchronizer. Timed on ``clk_core``, that path would have to fit the 1300 ps output budget of a ``clk_fab`` port into the 952 ps crossing bound. The shift mode keeps the same figures against its slower clocks.
 
 Slice ports
 -----------
@@ -151,6 +151,9 @@ The slice SDC has no exception. The top has these, each with its reason written 
    * - ``set_max_delay -ignore_clock_latency``, one ``clk_fab`` period of the mode
      - From ``rst_fab_n``
      - The same for the fabric reset and one ``clk_fab`` period. The bound includes the path to ``ahb_hreadyout`` and ``ahb_hresp``, which the reset forces as soon as it is asserted.
+   * - ``set_max_delay -ignore_clock_latency``, one ``clk_core`` period of the mode
+     - From ``rst_fab_n`` to ``clk_core`` registers
+     - The fabric reset also clears the error path's ``clk_core`` registers, through ``u_reset_sync_error``, and reaches them within one period of their clock like every other reset.
    * - ``set_false_path -hold``
      - From ``rst_core_n`` and ``rst_fab_n``
      - An asynchronous reset has no launching edge to hold against.
@@ -182,7 +185,7 @@ There is no multicycle path and no false path inside one clock. The crossings th
      - ``ERROR``
      - Synchronizer, on toggles spaced as the top-level design gives (Status and errors)
    * - ``rst_core_n``, ``rst_fab_n``
-     - ``mou_reset_sync`` of each clock
+     - ``mou_reset_sync`` of each clock, and ``u_reset_sync_error`` on ``clk_core`` for ``rst_fab_n``
      - Reset
 
 Modes

@@ -227,7 +227,7 @@ The change of the free-entry offer and the response pick (specification, Round t
    * - A1
      - The change holds an entry for ``L + 8`` cycles, 26 with the testbench's cache model, while the workload still reports 28.00, because the testbench adds 4 cycles to the time from ``link_req_valid`` to the response and the response now trails the next allocation by 3 cycles, not 1. Against a bank that answers after 20 cycles and returns credits after 18, a 28-cycle round trip for the new pipeline, the proposed change moved 1,950 (slowest slice 1,920) operations per 1,000 cycles with the phases that the random traffic of ``stalls`` left, and 1,920 with all four lanes of a slice on one link, at 56 entries, against 1,980. The release wait of lanes in step is not removed.
      - serious
-     - The specification gives the round trip as ``L + 8`` and the throughput figures against the testbench's bank. On the committed RTL a 28-cycle round trip gives 2,000 when lanes 0 and 2 of each slice start on one link and lanes 1 and 3 on the other, 1,917 with all four lanes on one link, 1,925 with lanes 0 and 1 on one link and lanes 2 and 3 on the other, and 1,936 (slowest slice 1,918) with the phases that random traffic left (phases-01). Two per cycle at a 28-cycle round trip with the lanes out of step needs allocation out of stamp order, which is not done. The testbench's figure is locked, and the verification plan says what it now measures.
+     - The specification gives the round trip as ``L + 8`` and the throughput figures against the testbench's bank. On the committed RTL a 28-cycle round trip gives 2,000 when lanes 0 and 2 of each slice start on one link and lanes 1 and 3 on the other, 1,917 with all four lanes on one link, 1,925 with lanes 0 and 1 on one link and lanes 2 and 3 on the other, and 1,936 (slowest slice 1,918) with the phases that random traffic left (phases-01). Two per cycle at a 28-cycle round trip with the lanes out of step needs allocation out of stamp order, which is not done. The verification plan says what the testbench's figure now measures.
      - ``stalls`` at 56 entries; the same run with a 20-cycle bank in a copy of the testbench
      - allocation-02; the 28-cycle case open
    * - A2

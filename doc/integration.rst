@@ -113,8 +113,13 @@ A budget is the delay outside the block, counted from the mean arrival of the cl
      - 1300
      - 1300
      - 6
-   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out
+   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out, but for bit 7
      - ``clk_core``
+     - 100
+     - 100
+     - 4
+   * - ``scan_in[7]`` in, ``scan_out[7]`` out
+     - ``clk_fab``
      - 100
      - 100
      - 4
@@ -131,7 +136,7 @@ A budget is the delay outside the block, counted from the mean arrival of the cl
 
 In ``func`` the clocks run at their functional periods with ``scan_en`` and ``test_mode`` held at 0. In ``shift`` both clocks run at the shift period with both pins held at 1 (specification, Clocking and test). In either mode a reset pin must reach every register that it clears within one period of that register's clock.
 
-The scan chain on ``clk_fab`` is timed against ``clk_core`` at its ports, as every ``scan_in`` and ``scan_out`` bit is. The reasons for the scan, test and reset figures and for every exception are in the constraints manual (Top ports, Exceptions, Modes). The constraints of each mode are ``constraints/func_mode.sdc`` or ``constraints/shift_mode.sdc``, read ahead of ``constraints/mou_top_func.sdc``. That file takes the reference register of each budget from ``at_mean_arrival``, a procedure that the sign-off installation provides in ``/opt/signoff/sdc.tcl``, so a chip timing run that reads the block's SDC needs that file or its own procedure of that name.
+``scan_in[7]`` and ``scan_out[7]`` are the ends of the chain on ``clk_fab`` and are timed against that clock. The reasons for the scan, test and reset figures and for every exception are in the constraints manual (Top ports, Exceptions, Modes). The constraints of each mode are ``constraints/func_mode.sdc`` or ``constraints/shift_mode.sdc``, read ahead of ``constraints/mou_top_func.sdc``. That file takes the reference register of each budget from ``at_mean_arrival``, a procedure that the sign-off installation provides in ``/opt/signoff/sdc.tcl``, so a chip timing run that reads the block's SDC needs that file or its own procedure of that name.
 
 Clocks
 ------
@@ -159,9 +164,9 @@ The port budgets count from this mean arrival, not from the edge at the pin. The
 Resets
 ------
 
-``rst_core_n`` resets the ``clk_core`` domain and the cache banks, and ``rst_fab_n`` resets the ``clk_fab`` domain. Both are active low, asserted asynchronously and released inside the block through a synchronizer of their own clock. Either can be asserted alone while the other domain keeps running (specification, Resets). Each must be held low with both clocks running for at least the minimum length of the specification (Reset length), and the behaviour of every port during and after a reset is given in the interface manual (Resets at the ports).
+``rst_core_n`` resets the ``clk_core`` domain and the cache banks, and ``rst_fab_n`` resets the ``clk_fab`` domain and the ``clk_core`` registers that carry error detections to ``ERROR``. Both are active low, asserted asynchronously and released inside the block through a synchronizer on each clock whose registers they clear. Either can be asserted alone while the other domain keeps running (specification, Resets). Each must be held low with both clocks running for at least the minimum length of the specification (Reset length), and the behaviour of every port during and after a reset is given in the interface manual (Resets at the ports).
 
-A reset pin needs no input budget. The constraints bound the path from the pin to every register that it clears to one period of its clock in the mode (see Port timing). With ``test_mode`` high the synchronizers are bypassed, and the resets then act straight from the pins.
+A reset pin needs no input budget. The constraints bound the path from the pin to every register that it clears to one period of that register's clock in the mode (see Port timing). With ``test_mode`` high the synchronizers are bypassed, and the resets then act straight from the pins.
 
 Scan and test mode
 ------------------

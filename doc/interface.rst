@@ -380,7 +380,7 @@ Slice ports
    * - ``status_error``
      - out
      - 5
-     - One-cycle pulse for each detected error, bits as in ``ERROR``; registered
+     - One-cycle pulse for each detected error, bits as in ``ERROR``; registered, without reset
 
 Lane requests
 -------------
@@ -536,7 +536,7 @@ STATUS and ERROR
    * - ``FATAL[s]``
      - Slice ``s`` has had a fatal link error since the last core reset.
 
-An ``ERROR`` bit is set by every detection of its kind, at the latest 12 ``clk_fab`` cycles after the cycle of the return or credit at the link port. No detection is lost: one that arrives after a clear sets the bit again, and detections made while an earlier one of the same kind is still crossing are merged with it. ``ERROR`` is kept through a core reset and cleared by a fabric reset. A detection made less than 12 ``clk_fab`` cycles before a fabric reset ends may still set its bit after the reset.
+An ``ERROR`` bit is set by every detection of its kind, at the latest 12 ``clk_fab`` cycles after the cycle of the return or credit at the link port. No detection is lost: one that arrives after a clear sets the bit again, and detections made while an earlier one of the same kind is still crossing are merged with it. ``ERROR`` is kept through a core reset and cleared by a fabric reset. A detection is kept through a core reset whenever ``rst_core_n`` falls one or more ``clk_core`` cycles after the cycle of the return or credit at the link port. A return or credit in the cycle in which it falls is not taken (Resets at the ports). A detection made less than 12 ``clk_fab`` cycles before a fabric reset ends may still set its bit after the reset.
 
 Resets at the ports
 -------------------

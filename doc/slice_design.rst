@@ -240,6 +240,6 @@ Status
    * - ``status_fatal``
      - A fatal link error was seen since reset
    * - ``status_error``
-     - One-cycle pulse per detected error, bits as in ``ERROR``, both links combined
+     - One-cycle pulse per detected error, bits as in ``ERROR``, both links combined. The register has no reset, so a detection in the cycle before a core reset is passed on.
 
 Scan chains are stitched in the layout, so ``scan_out`` is tied low in the RTL and ``scan_in`` and ``test_mode`` are not read.

@@ -98,7 +98,7 @@ Structure
      - A four-phase request and acknowledge through ``mou_sync2``, with the masks in a transmit register.
    * - Reset synchronizers
      - ``mou_reset_sync``
-     - One per clock, with asynchronous assertion and release through two flops, bypassed when ``test_mode`` is high.
+     - Asynchronous assertion and release through two flops, bypassed when ``test_mode`` is high.
 
 Latency and throughput
 ----------------------
@@ -278,9 +278,9 @@ Resets
 
 Each clock domain has a reset of its own, ``rst_core_n`` for ``clk_core`` and ``rst_fab_n`` for ``clk_fab``. Each is asserted asynchronously and released through ``mou_reset_sync``, which releases the domain's logic on the second or third edge of its clock after the pin rises. All other resets in the design are synchronous, because no ASAP7 scan flop has an asynchronous reset.
 
-A core reset alone clears every ``clk_core`` register and drops every operation held in the unit, and no response is given for them. The cache banks are reset with it, so each link starts again with 24 credits, and ``STATUS.FATAL`` clears. The fabric domain keeps running. AHB transfers go on, registers keep their values and ``ERROR`` is kept. The fabric side drops its request while it sees the core in reset (through a synchronizer), and while it sees that, a configuration write completes at once, including one that was already waiting. After the reset the core side first waits to see the request low, then takes the next request as a full reload of the current register values. No lane accepts until the reload has been applied.
+A core reset alone clears every ``clk_core`` register but those that carry detections to ``ERROR``, and drops every operation held in the unit, and no response is given for them. The cache banks are reset with it, so each link starts again with 24 credits, and ``STATUS.FATAL`` clears. The fabric domain keeps running. AHB transfers go on, registers keep their values and ``ERROR`` is kept. The fabric side drops its request while it sees the core in reset (through a synchronizer), and while it sees that, a configuration write completes at once, including one that was already waiting. After the reset the core side first waits to see the request low, then takes the next request as a full reload of the current register values. No lane accepts until the reload has been applied.
 
-A fabric reset alone returns the registers and ``ERROR`` to their reset values and drops the request, but not the transmit register, so the core cannot sample a half-written set. The core domain keeps running with the masks in force. After the reset the fabric side sends the reset values as a new transfer, raised once the acknowledge is seen low, and the core applies it at a switch point.
+A fabric reset alone returns the registers and ``ERROR`` to their reset values, clears the ``clk_core`` registers that carry detections to ``ERROR`` through a synchronizer of its own on ``clk_core``, and drops the request, but not the transmit register, so the core cannot sample a half-written set. The core domain keeps running with the masks in force. After the reset the fabric side sends the reset values as a new transfer, raised once the acknowledge is seen low, and the core applies it at a switch point.
 
 With both resets together, the reload after the core reset carries the reset values.
 
@@ -312,7 +312,7 @@ Both clocks must run during a reset. The core reset must last until the fabric s
 
 Every ``clk_core`` pipeline register, the lane and link handshakes and the edge registers clear by the second ``clk_core`` edge of the reset (1.904 ns), well inside that total. The minimum core reset is set at 16 ns, 1.7 ns (12%) above the sum.
 
-The fabric reset must clear the AHB slave, the registers and the fabric side of the crossing, which all take their synchronous reset by the second ``clk_fab`` edge (5.714 ns). The request falls with them. The core does not need to see the drop during the reset, because the next request waits for the acknowledge to be low. The minimum fabric reset is also set at 16 ns, more than five ``clk_fab`` cycles, so that one figure serves both resets and the testbench.
+The fabric reset must clear the AHB slave, the registers and the fabric side of the crossing, which all take their synchronous reset by the second ``clk_fab`` edge (5.714 ns). The request falls with them. The core does not need to see the drop during the reset, because the next request waits for the acknowledge to be low. The fabric reset also clears the error toggles on ``clk_core`` at its first ``clk_core`` edge, and the fabric side takes that change as an event at most 5 ``clk_fab`` edges later (3 through the synchronizer and 2 in the edge detector), 15.2 ns after the pin falls, while its own logic is still in reset. The minimum fabric reset is also set at 16 ns, more than five ``clk_fab`` cycles, so that one figure serves both resets and the testbench.
 
 Memories
 --------

@@ -34,7 +34,7 @@ Top-level design
      - ``u_config_sync``
      - Configuration transfer, switch point, and status and error crossing
    * - ``mou_reset_sync``
-     - ``u_reset_sync_core``, ``u_reset_sync_fab``, ``g_port_reset[0..5].u_reset_sync``
+     - ``u_reset_sync_core``, ``u_reset_sync_fab``, ``u_reset_sync_error``, ``g_port_reset[0..5].u_reset_sync``
      - Reset synchronizers
    * - ``mou_sync2``
      - ``u_sync2_*`` inside ``u_config_sync``
@@ -159,12 +159,14 @@ Status and errors
 
 ``STATUS`` bits cross through one ``mou_sync2`` each: ``IDLE`` from ``idle_q`` (all slices idle and no edge register holding anything), ``AGE_HOLD`` from ``age_hold_q``, ``FATAL`` from ``fatal_q`` and ``CORE_RESET`` from the core reset synchronizer's output. Every source is a ``clk_core`` register. The lane close term takes ``status_fatal`` directly from the slices, so ``lane_req_ready`` falls two cycles after a slice raises ``status_fatal``. The slice must raise it within four cycles of the fatal return at the link port to meet the interface's six.
 
-Error pulses from the six slices are ORed per bit and registered, then collected in ``error_pending_q``. Pending bits are sent by toggling ``error_toggle_q`` at most once every four ``clk_core`` cycles (``ERROR_SPACING`` of 3), so each level of a toggle lasts 3.8 ns, longer than one ``clk_fab`` period and its sampling window, and is never missed. Detections that arrive while a send is spaced out are merged into the next one. On the fabric side the edge is taken one flop behind the synchronizer. The core reset clears the toggles, and this delay makes sure that ``CORE_RESET``, which crosses in parallel and changes first, masks that change at the fabric side.
+Error pulses from the six slices are ORed per bit and registered, then collected in ``error_pending_q``. Pending bits are sent by toggling ``error_toggle_q`` at most once every four ``clk_core`` cycles (``ERROR_SPACING`` of 3), so each level of a toggle lasts 3.8 ns, longer than one ``clk_fab`` period and its sampling window, and is never missed. Detections that arrive while a send is spaced out are merged into the next one. On the fabric side the edge is taken between ``error_toggle_delay_q`` and ``error_toggle_last_q``, behind the synchronizer.
+
+The core reset does not touch this path. The slices' ``status_error`` registers have no reset, and ``error_pulse_q``, ``error_pending_q``, ``error_spacing_q`` and ``error_toggle_q`` are cleared by the fabric reset through ``u_reset_sync_error``, a synchronizer of ``rst_fab_n`` on ``clk_core``. A detection made before ``rst_core_n`` falls is therefore sent as usual, and no toggle changes with the core reset. A fabric reset clears the toggles, and the fabric side sees that change while its own logic is still in reset (specification, Reset length).
 
 Resets
 ------
 
-Each clock has a ``mou_reset_sync``: two flops with an asynchronous clear and a synchronous release, bypassed when ``test_mode`` is high. These are the only asynchronous flops in the design. The bypass is written as ``stage2 | (test_mode & rst_in_n)``, which equals the select of the pin in test mode because ``stage2`` is low whenever the pin is low. With ``test_mode`` low the pin then reaches the output only through the asynchronous clear, and no timing arc runs from the pin around the flops.
+Each clock has a ``mou_reset_sync``: two flops with an asynchronous clear and a synchronous release, bypassed when ``test_mode`` is high. A third, ``u_reset_sync_error``, releases the error path's ``clk_core`` registers from the fabric reset (Status and errors). These are the only asynchronous flops in the design. The bypass is written as ``stage2 | (test_mode & rst_in_n)``, which equals the select of the pin in test mode because ``stage2`` is low whenever the pin is low. With ``test_mode`` low the pin then reaches the output only through the asynchronous clear, and no timing arc runs from the pin around the flops.
 
 The gates on ``lane_req_ready``, ``lane_rsp_valid`` and ``link_req_valid`` are driven by six further core synchronizers, ``g_port_reset[s].u_reset_sync``, one for the four lanes and two links of each slice. Each is placed in the lane band over the middle of its slice, so that those outputs close at the fall of ``rst_core_n`` and the path from the synchronizer to each gate is at most about 200 um. The core synchronizers may release one edge apart, which has no effect at the ports because the registers behind the gates are still low then. The fabric synchronizer's output forces ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` to zero in the same way.
 

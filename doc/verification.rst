@@ -1,7 +1,7 @@
 Stonewall-MOU verification
 ==========================
 
-The unit is verified by one self-checking testbench, ``mou_tb``, which drives ``mou_top`` at its ports and judges everything that it sees there against a reference model. The testbench and the model check the unit against the specification and the interface manual alone. They live in ``tb/``: ``mou_ref_pkg.sv`` holds the reference model, ``mou_tb.sv`` the drivers and port checks, and ``mou_tb_tests.svh`` the twelve runs. Directed cases with many rows are kept as tables in ``tests/cases/`` (``latency_pairs.svh``, ``config_writes.svh`` and ``return_errors.svh``).
+The unit is verified by one self-checking testbench, ``mou_tb``, which drives ``mou_top`` at its ports and judges everything that it sees there against a reference model. The testbench and the model check the unit against the specification and the interface manual alone. They live in ``tb/``: ``mou_ref_pkg.sv`` holds the reference model, ``mou_tb.sv`` the drivers and port checks, and ``mou_tb_tests.svh`` the thirteen runs. Directed cases with many rows are kept as tables in ``tests/cases/`` (``latency_pairs.svh``, ``config_writes.svh`` and ``return_errors.svh``).
 
 Testbench
 ---------
@@ -61,14 +61,14 @@ A run prints ``BENCH PASS`` as its last line only when no check failed, and ``BE
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command builds the testbench in Verilator and runs the twelve plusargs of ``design.json``. ``make -f tb/tb.mk bench`` does the same outside it and prints a summary with each run's time and figures. ``OT_ENTRIES=N`` builds the testbench for a table of ``N`` entries (the define ``MOU_OT_ENTRIES``) in ``build/benchN``, and the four-state simulator takes the same variable. The testbench reads the size from ``ID`` and judges every rate against the target of that size. A build takes about ten minutes on three threads. The four-state simulator runs the same testbench through ``make -f tools/sim.mk sim``, which adds a short power-up run (``+test=power_up``) from unknown, random, all-ones and all-zeros start states of ``mou_top``. The Tools manual names the simulator.
+The sign-off command builds the testbench in Verilator and runs the thirteen plusargs of ``design.json``. ``make -f tb/tb.mk bench`` does the same outside it and prints a summary with each run's time and figures. ``OT_ENTRIES=N`` builds the testbench for a table of ``N`` entries (the define ``MOU_OT_ENTRIES``) in ``build/benchN``, and the four-state simulator takes the same variable. The testbench reads the size from ``ID`` and judges every rate against the target of that size. A build takes about ten minutes on three threads. The four-state simulator runs the same testbench through ``make -f tools/sim.mk sim``, which adds a short power-up run (``+test=power_up``) from unknown, random, all-ones and all-zeros start states of ``mou_top``. The Tools manual names the simulator.
 
 Every random choice comes from the testbench's own generator, seeded by ``+seed``. The array and cache models draw from one stream and the test code from another, so a run gives the same stimulus whatever order a simulator runs the processes of one time step in. The clocks are two-state variables, so that a four-state simulator sees no clock edge at time zero.
 
 Comparing two RTL versions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change made for timing alone must leave every event at the ports of ``mou_top`` in the same cycle. ``make compare-rtl BASE=COMMIT`` builds the testbench once with ``rtl/`` of the commit (``d9a3aab``, release 1.3, when ``BASE`` is not given) and once with ``rtl/`` of the working tree, runs the twelve runs of ``design.json`` with the same plusargs and seed in both, and compares the events. The testbench, the memory model and the probe come from the working tree in both builds. Each RTL version is copied into ``build/compare/snapshots``, in a folder named by a hash of the content of everything that the build reads, so an unchanged version is reused.
+A change made for timing alone must leave every event at the ports of ``mou_top`` in the same cycle. ``make compare-rtl BASE=COMMIT`` builds the testbench once with ``rtl/`` of the commit (``d9a3aab``, release 1.3, when ``BASE`` is not given) and once with ``rtl/`` of the working tree, runs every run of ``design.json`` with the same plusargs and seed in both, and compares the events. The testbench, the memory model and the probe come from the working tree in both builds. Each RTL version is copied into ``build/compare/snapshots``, in a folder named by a hash of the content of everything that the build reads, so an unchanged version is reused.
 
 The probe ``mou_port_probe`` in ``tests/compare/`` is bound into ``mou_top`` and writes one line for each event below, with its cycle counted as the testbench counts ``cycle``, from 1 at the first rising edge of the port's clock. Each event is named so that it can be found in the other run.
 
@@ -188,6 +188,9 @@ Every run starts from both resets and the reset masks. The figures are from ``ma
    * - ``case_regression``
      - The counterexamples of the protocol models (see below), and the fifth open class-5 response of lane 3 in every slice, allocated through the third port and returned ahead of the four older ones.
      - One class on one link 1,000 requests per 1,000 cycles
+   * - ``error_reset``
+     - From an idle unit with ``ERROR`` cleared, one load whose return has data parity bit 64 inverted, then one whose return has control parity bit 71 inverted. For each, ``rst_core_n`` falls for 16 ns in the cycle 2 to 14 cycles after the cycle of the return, and ``ERROR`` is read 16 ``clk_fab`` cycles after the lanes have reopened. The bit must be set in every case, and ``STATUS.FATAL`` clear after the reset.
+     -
 
 Every check of the model and the port checks above run in every run. After each run of directed cases a drain and, where masks were changed, an exact check of the masks in force follow (one blocked class per slice with every other class offered behind it).
 
@@ -591,11 +594,12 @@ Weaknesses and what is not checked
 - The slot number is checked only for uniqueness on its link. The interface gives no rule for which free slot is taken.
 - Sizes that are not a multiple of four have not been run. The returns sent twice in ``errors`` fill the table in ``ID``/4 groups of one operation per lane, and at such a size would leave the last entries out.
 - The mutant tables were drawn and argued at 24 entries. From 63 entries every slot of a link can be taken, so slice mutant 23 (a free slot always reported) is no longer equivalent there. The one-link step of ``workload`` reaches that case at 64 and 80 entries, but no mutant run has been made at any size but 24.
+- ``error_reset`` covers data and control parity errors on loads, one detection in each case, at the minimum reset length, with ``rst_core_n`` falling a quarter ``clk_core`` period after an edge and one phase of ``clk_fab`` for each delay. Unknown slots, kinds, credit overflows, merged detections and the 12-cycle bound across the reset are not covered by it. Delays 0 and 1 were run once in the four-state simulator with the loop widened (the bit was kept at both sizes), and are not in the run.
 - The workload mix runs out of step in two ways only, as the random traffic leaves it and with the four lanes of a slice on one link. Other phases give other rates.
-- The two per cycle at 56 entries is measured with the cache model's 18-cycle answer, a round trip of 26 cycles for the present RTL. With a bank answering after 20 cycles (a 28-cycle round trip), a copy of the testbench with that one change gave 1,936 (slowest slice 1,918), 2,000 and 1,917 in the three ``stalls`` cases, and 1,925 with lanes 0 and 1 on one link and lanes 2 and 3 on the other (phases-01). The locked testbench does not run that bank.
-- At 56 entries slice mutant 13 of the draw on ``88c3fc9`` (bit 5 of an entry's response place inverted) survives (signoff-slice56-01). A place of 32 or more needs 32 open responses of one class on one lane, which no run builds. The testbench is locked while the full-rate work runs, so the case waits for its next change.
+- The two per cycle at 56 entries is measured with the cache model's 18-cycle answer, a round trip of 26 cycles for the present RTL. With a bank answering after 20 cycles (a 28-cycle round trip), a copy of the testbench with that one change gave 1,936 (slowest slice 1,918), 2,000 and 1,917 in the three ``stalls`` cases, and 1,925 with lanes 0 and 1 on one link and lanes 2 and 3 on the other (phases-01). The testbench's own bank answers after 18 cycles.
+- At 56 entries slice mutant 13 of the draw on ``88c3fc9`` (bit 5 of an entry's response place inverted) survives (signoff-slice56-01). A place of 32 or more needs 32 open responses of one class on one lane, which no run builds. No case of the testbench builds it yet.
 - At 56 entries the top's draw (signoff-top56-01, on ``cd6c222``'s build) catches 21 of 30 of all mutants (70%, against 85%) and 16 of 20 control mutants. The survivors of the whole draw are 0 (a quarter's exclusion of its registered entry, also a survivor at 24 entries), 3 (a request queue group never free, as at 24 entries), 9 (``u_config_sync.core_edge_empty`` stuck at 1), 10 (``link_rsp_valid`` stuck at 1 in a link port's return acceptance), 13 (a return buffer memory's read enable stuck at 1, as at 24 entries), 19 (an entry's valid stuck at 1 in a candidate's free search), 25 (a constant bit of a return buffer's lane count write), 28 (``picked_valid_q[1]`` dropped from the return buffer's busy term, also a survivor at 24 entries) and 29 (a constant bit in the ordering table's ``new_before``). Sign-off did not try them for differences that no output uses, since the design is too large, so some may be equivalent. They are listed under ``mou_top56:mutants:all`` in ``signoff/pending`` and wait for the testbench's next change, as the slice's survivor above.
-- The testbench's round-trip figure adds 4 cycles to the time from ``link_req_valid`` to the response. With the allocation change the response trails the next allocation of its entry by 3 cycles, not 1, so the figure is ``L + 10`` where the round trip is ``L + 8``, and its check below 28 now checks the cache model's answer time. The testbench is locked, and the figure is reported as it is.
+- The testbench's round-trip figure adds 4 cycles to the time from ``link_req_valid`` to the response. With the allocation change the response trails the next allocation of its entry by 3 cycles, not 1, so the figure is ``L + 10`` where the round trip is ``L + 8``, and its check below 28 now checks the cache model's answer time. The figure is reported as it is.
 - The lane field of a watermark within its own slice cannot be seen at the ports, and the lane of the head entry is not checked.
 - Two operations of one class arriving in different cycles and allocated in one cycle, with another slice's operation between them, are not built on purpose, so a fault in their ranks can go unseen.
 - The cases that aim at one table entry (returns sent twice, the fifth open response) fill the table from empty after a core reset and rely on the order in which the ordering table offers free entries. If that order changed, they would still pass but aim elsewhere. Only the port-visible part of the setup is checked, for example that the fifth operation returned ahead of the older ones.
