@@ -62,7 +62,7 @@ set pdn(source_offset,VDD) $pdn(feed_offset,VDD)
 set pdn(source_offset,VSS) $pdn(feed_offset,VSS)
 
 # placement
-set place(density) 0.72
+set place(density) 0.68
 
 # clock tree
 set cts(memories) fakeregfile_64x64

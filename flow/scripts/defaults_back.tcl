@@ -79,3 +79,7 @@ set eco(delay_stages) 3
 # ECO rounds: a round whose routed, extracted result misses setup or hold is followed by another
 # on that extraction, up to this many in all.
 set eco(rounds) 1
+
+# Where the router leaves a few violations, their nets are taken up and routed afresh, up to
+# this many nets; a layout with more is left to the plain second call.
+set eco(reroute_nets) 100

@@ -366,6 +366,33 @@ proc split_kept_loads {items gap} {
   return $added
 }
 
+# signal nets named in a router violation report
+proc violation_nets {report} {
+  set names [dict create]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $file
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc repair_and_route {insts_before nets_before} {
   global eco flow route report_dir
   # Repair runs only where a check fails, because the sizer may otherwise resize cells all over
@@ -434,8 +461,26 @@ proc repair_and_route {insts_before nets_before} {
     -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter $route(end_iteration) -or_seed $route(seed) -verbose 1]
   detailed_route {*}$route_options
   set violations [detailed_route_num_drvs]
-  if {$violations > 0} {
-    puts "eco: $violations violations after the first call, routing again"
+
+  # A few violations left are taken up with their nets and routed afresh, up to three times. A
+  # layout with more nets in violations than eco(reroute_nets) gets one plain call more.
+  for {set pass 1} {$violations > 0 && $pass <= 3} {incr pass} {
+    set nets [violation_nets [file join $report_dir eco_drc.rpt]]
+    if {[llength $nets] > $eco(reroute_nets)} {
+      puts "eco: $violations violations after the first call, routing again"
+      detailed_route {*}$route_options
+      set violations [detailed_route_num_drvs]
+      break
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    incr touched [llength $nets]
+    puts "eco: $violations violations, [llength $nets] of their nets routed afresh"
     detailed_route {*}$route_options
     set violations [detailed_route_num_drvs]
   }
