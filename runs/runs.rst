@@ -710,3 +710,47 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (router); 18 shorts in LVS, 486 deck markers
      -
      - ``signoff-top56-01.rst``
+   * - error-reset-01
+     - slice
+     - 24
+     - ECO stage, repaired RTL, density 0.68, violations routed afresh
+     - +30 extracted
+     -
+     - +17
+     - none past what detailed routing fills
+     - 0 (24 after routing)
+     - 9,713 at global routing
+     - ``error-reset-01.rst``
+   * - error-reset-01
+     - top
+     - 24
+     - ECO stage on that slice
+     - +6 extracted
+     -
+     - +8
+     - none
+     - 0
+     -
+     - ``error-reset-01.rst``
+   * - signoff-slice-12
+     - slice
+     - 24
+     - sign-off, every check: SIGNOFF PASS (29 checks)
+     - +48.7 extracted
+     -
+     - +16.1
+     - none
+     - 0 (deck and router)
+     - 8,256
+     - ``error-reset-01.rst``
+   * - phases-01
+     - bench
+     - 56
+     - workload phases against a 20-cycle bank, Verilator
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``phases-01.rst``

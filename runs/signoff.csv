@@ -18,18 +18,18 @@ mou_slice,bench_span_release_cycles,10
 mou_slice,bench_span_release_together_cycles,10
 mou_slice,bench_steady_end_ns,2550
 mou_slice,bench_steady_start_ns,646
-mou_slice,cell_area_um2,8210.38
+mou_slice,cell_area_um2,8255.62
 mou_slice,core_area_um2,12724.1
 mou_slice,die_area_um2,13236.7
 mou_slice,excepted_endpoints,0
 mou_slice,exceptions,4
-mou_slice,hold_slack_ns,0.012492
+mou_slice,hold_slack_ns,0.016133
 mou_slice,period_ns,0.952
-mou_slice,power_mw,66.1585
-mou_slice,setup_slack_ns,0.048961
-mou_slice,synth_cells,47001
+mou_slice,power_mw,66.9192
+mou_slice,setup_slack_ns,0.048677
+mou_slice,synth_cells,47360
 mou_slice,timed_endpoints,41920
-mou_slice,wire_length_um,469681
+mou_slice,wire_length_um,478298
 mou_slice56,bench_credit18_ops_per_kcycle_per_slice,2000
 mou_slice56,bench_cross_slice_latency_cycles,10
 mou_slice56,bench_cycles,2987

@@ -1,0 +1,184 @@
+error-reset-01: the error path through a core reset and the clk_fab scan ports, laid out again
+==============================================================================================
+
+Two faults of the released base needed changes to what is laid out. A detection of a return or credit at a link port could be lost when ``rst_core_n`` fell within about nine cycles after it, because every register between the slices' return checks and the crossing's toggles took the core reset and the fabric side masked error events while it saw the core in reset. And the two ports of the top's ``clk_fab`` scan chain, ``scan_in[7]`` and ``scan_out[7]``, were timed against ``clk_core``, so the false hold paths between the asynchronous clocks removed their hold checks in both modes. Both were mended in the sources (RTL ``db5600d``, constraints ``9bdc4d1``, sign-off configuration ``9b49ce1``), and both levels of the base were laid out again from them on commit ``4d2154c``, at 8 threads, in the project's build folder. The full-rate configuration was built from the same sources at 6 threads.
+
+Error path
+----------
+
+The slices' ``status_error_q`` now has no reset, and the crossing's ``error_pulse_q``, ``error_pending_q``, ``error_spacing_q`` and ``error_toggle_q`` are cleared by the fabric reset through a new synchronizer of ``rst_fab_n`` on ``clk_core`` (``u_reset_sync_error``). The fabric side no longer masks events during a core reset, since no toggle moves with it. The testbench's new run ``error_reset`` lets ``rst_core_n`` fall for 16 ns in the cycle 2 to 14 cycles after a return with a data parity error and after one with a control parity error, and reads ``ERROR`` 16 ``clk_fab`` cycles after the lanes reopen.
+
+.. list-table:: ``error_reset``
+   :header-rows: 1
+
+   * - RTL
+     - Simulator, entries
+     - Delays whose bit was lost (data parity, control parity)
+     - Verdict
+   * - before ``db5600d``
+     - Verilator and four-state, 24 and 56
+     - 2 to 8, 2 to 7
+     - FAIL, 13 errors in each of the four
+   * - ``db5600d``
+     - Verilator and four-state, 24 and 56
+     - none
+     - PASS in each of the four
+
+With the loop widened to delays 0 to 3 in a scratch copy of the testbench, the four-state simulator kept both bits at 24 and 56 entries on ``db5600d`` and lost all eight on the RTL before it. The interface manual (STATUS and ERROR) states the window from that: a detection is kept whenever ``rst_core_n`` falls one or more cycles after the cycle of the return or credit. Every other run of the testbench passes in Verilator at 24 and 56 entries and in the four-state simulator at 24.
+
+Scan ports of the clk_fab chain
+-------------------------------
+
+``scan_in[7]`` and ``scan_out[7]`` now take their 100 ps budgets against ``clk_fab``. Their paths in ``shift`` were read with sign-off's netlist, parasitics and mode files of a ``--only crossings,slack`` run on the first top layout of these sources (made on the slice's views before the density change below), with the constraints of ``ee6c91c`` (before) and of ``9bdc4d1`` (after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, shift mode
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - ``scan_in[7]`` setup
+     - +9094.4 ps
+     - +9659.9 ps
+     - +9405.2 ps
+     - +9734.0 ps
+   * - ``scan_in[7]`` hold
+     - no path
+     - +71.9 ps
+     - no path
+     - +29.9 ps
+   * - ``scan_out[7]`` setup
+     - +9691.9 ps
+     - +9607.2 ps
+     - +9799.5 ps
+     - +9714.2 ps
+   * - ``scan_out[7]`` hold
+     - no path
+     - +167.2 ps
+     - no path
+     - +79.0 ps
+
+Before, the setup paths were bounded by the crossing's one-period bound and there was no hold path at either end. After, both ends are timed on the chain's own clock.
+
+The hold path at the input end, FF, after::
+
+   Startpoint: scan_in[7] (input port clocked by clk_fab)
+   Endpoint: u_config_sync.transmit_order_q[3]$_DFFE_PP_
+     0.0   54.0 v scan_in[7] (in)
+    19.0   72.9 v scan_in_7__port_buffer/Y (BUFx4_ASAP7_75t_L)
+    18.8   91.7 v hold66875/Y (BUFx2_ASAP7_75t_R)
+    11.6  103.3 v port_hold_20691128/Y (BUFx2_ASAP7_75t_R)
+          103.3   data arrival time
+           73.4   data required time
+           29.9   slack (MET)
+
+Before, the same query gave "No paths found" for hold at both ends, at SS and FF.
+
+The func-mode crossing entry that took every ``scan_out`` bit as a crossing for this chain matched nothing once the port was timed on ``clk_fab`` (sign-off's crossing check: "matches no crossing that an earlier entry has not taken"), and was removed at both configurations.
+
+Slice layout
+------------
+
+The new netlist has 47,366 cells (the frozen RTL's had 47,007). Placed at the density of 0.72 that the frozen netlist routed at, it did not route: the west edge above the memory column, where the side pins' routes cross the column's three pairs of M5 straps and their via stacks down to the M2 rails, was twice as crowded in global routing as the frozen netlist's with the same flow, and every violation left lay there, most on the strap pair at x 7 to 8.5 um. At a density of 0.68 the global route stays under the point past which detailed routing cannot fill it, and the ECO stage now takes the nets named in the router's report up and routes them afresh, up to three times while no more than 100 nets are named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Global route before repair, edges over (tracks)
+     - After repair
+     - Detailed routing
+     - ECO stage
+   * - Frozen RTL, 0.72
+     - 491 (508)
+     - 780 (881)
+     - not run here (0 in signoff-slice-11)
+     - 
+   * - This RTL, 0.72
+     - 916 (962)
+     - 1,632 (2,018), 18% of the die past what detailed routing fills
+     - 219
+     - 162 (plain second call), extraction refused
+   * - This RTL, 0.68
+     - 590 (602)
+     - 1,178 (1,337)
+     - 24
+     - 6 with a plain second call; with the nets taken up: 7, 3, 1, then 0 (22 nets)
+
+The last row is the layout signed off below. Setup at global routing is +8 ps after repair (-74 ps before), and the ECO stage reads +30 ps and hold +17 ps on its own extraction. Picture: ``runs/pictures/slice_error-reset-01.png``.
+
+Top layout
+----------
+
+The top routed with no violations. Its ECO stage added 2 delay buffers in front of the port registers' subtrees (port offsets -29.0 to +33.9 ps at SS, -23.8 to +26.4 ps at FF) and routed 577 nets again, and reads setup +6 ps and hold +8 ps on its own extraction. Picture: ``runs/pictures/top_error-reset-01.png``.
+
+Sign-off of the slice (signoff-slice-12)
+----------------------------------------
+
+``signoff run signoff/mou_slice.toml -j 6 --record`` on this layout, 78 minutes beside the top's and the full-rate configuration's flows::
+
+   PASS  lock, rebuilt, placement, grid, macros, size, design, structure, lvs, equiv, rtl,
+         crossings, coverage, electrical, parasitics, slack (36 of 36), corners (11 of 11),
+         routing, bench (15 of 15), power, drc, gatesim (24 of 24), ir, mutants (2 of 2),
+         exceptions, clocks (10 of 10), constrained (19 of 19), sdc (20 of 20), goals
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mou_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-slice-12
+     - signoff-slice-11 (frozen RTL)
+   * - Setup, hold
+     - +48.7 ps, +16.1 ps
+     - +49.0 ps, +12.5 ps
+   * - Static drop (VDD)
+     - 1.32%
+     - 1.48%
+   * - Power on the workload
+     - 66.9 mW
+     - 66.2 mW
+   * - Synthesized cells, cell area
+     - 47,360, 8,255.6 um2
+     - 47,001, 8,210.4 um2
+   * - Mutants caught, all and control
+     - 93.3%, 90.0% (survivors 7 and 22, and control 90)
+     - 93.3%, 90.0%
+   * - Lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+   * - Clock skew, port skew, clock slew
+     - 24.2 ps, 15.5 ps, 40.4 ps
+     - 39.6 ps, 29.4 ps, 44.6 ps
+   * - Workload
+     - 923 operations per 1,000 cycles per slice
+     - 923
+
+The project's own checks on these layouts (``make check-slvt check-layer-rc check-xprop check-scan check-correlation``)::
+
+   check-slvt: PASS SLVT 10.46% of 510540 cells (at most 32%)
+   check-layer-rc: PASS worst M3 capacitance -4.7% against extraction (at most 5%)
+   check-xprop: PASS 0 unknown control output bits in 200 core and 70 fabric cycles after reset
+   check-scan: PASS mou_slice 8 chains of 1220 to 1221 flip-flops, each output as predicted for 256 cycles after the chain's length
+   check-scan: PASS mou_top 56 chains of 600 to 2274 flip-flops, each output as predicted for 256 cycles after the chain's length
+   check-correlation: FAIL 40.7 ps between global route and extraction (at most 40 ps)
+
+The correlation check misses by 0.7 ps: global routing after repair reads +8 ps on this slice and sign-off's extraction +48.7 ps. At the lower density the repair at global routing has less room and reads its result more pessimistically than before (+24 ps at 0.72, where the routed result could not be extracted). The miss is listed in the README's open items. The CI's flow checks, floorplan checks, early constraint checks and equivalence proofs of both levels pass on this build (``make flow-checks-slice flow-checks-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top early-slice early-top``), with no router violation at either level.
+
+The top's sign-off on this layout (signoff-top-14) was started after the slice's PASS and is not part of this record.
+
+Full-rate configuration
+-----------------------
+
+The full-rate flow was run on the same sources (``make OT_ENTRIES=56 SYNTH_FAR_MISS=keep THREADS=6``) and had not finished when this record was written, so its figures are not given here.
+
+Not checked
+-----------
+
+- The top's sign-off on this layout, and the flat timing and drop checks that read it (``check-flat-timing``, ``check-ir-blocks``).
+- ``.ci/run`` on a clean clone of the final commit. The CI's own checks of the base ran on this build, as listed above.
+- The full-rate configuration's figures.
+- No other placement density than 0.72 and 0.68 was tried, and the region of the strap pairs was not given less global-routing capacity in a completed run (a run with it was stopped at global routing, where it put 8,284 gcell edges over their adjusted capacity).
