@@ -69,8 +69,7 @@
       "+test=review_cases",
       "+test=stalls",
       "+test=random",
-      "+test=case_regression",
-      "+test=error_reset"
+      "+test=case_regression"
     ]
   },
   "spec": "doc/specification.rst",

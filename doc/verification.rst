@@ -1,7 +1,7 @@
 Stonewall-MOU verification
 ==========================
 
-The unit is verified by one self-checking testbench, ``mou_tb``, which drives ``mou_top`` at its ports and judges everything that it sees there against a reference model. The testbench and the model check the unit against the specification and the interface manual alone. They live in ``tb/``: ``mou_ref_pkg.sv`` holds the reference model, ``mou_tb.sv`` the drivers and port checks, and ``mou_tb_tests.svh`` the thirteen runs. Directed cases with many rows are kept as tables in ``tests/cases/`` (``latency_pairs.svh``, ``config_writes.svh`` and ``return_errors.svh``).
+The unit is verified by one self-checking testbench, ``mou_tb``, which drives ``mou_top`` at its ports and judges everything that it sees there against a reference model. The testbench and the model check the unit against the specification and the interface manual alone. They live in ``tb/``: ``mou_ref_pkg.sv`` holds the reference model, ``mou_tb.sv`` the drivers and port checks, and ``mou_tb_tests.svh`` the twelve runs. Directed cases with many rows are kept as tables in ``tests/cases/`` (``latency_pairs.svh``, ``config_writes.svh`` and ``return_errors.svh``).
 
 Testbench
 ---------
@@ -61,7 +61,7 @@ A run prints ``BENCH PASS`` as its last line only when no check failed, and ``BE
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command builds the testbench in Verilator and runs the thirteen plusargs of ``design.json``. ``make -f tb/tb.mk bench`` does the same outside it and prints a summary with each run's time and figures. ``OT_ENTRIES=N`` builds the testbench for a table of ``N`` entries (the define ``MOU_OT_ENTRIES``) in ``build/benchN``, and the four-state simulator takes the same variable. The testbench reads the size from ``ID`` and judges every rate against the target of that size. A build takes about ten minutes on three threads. The four-state simulator runs the same testbench through ``make -f tools/sim.mk sim``, which adds a short power-up run (``+test=power_up``) from unknown, random, all-ones and all-zeros start states of ``mou_top``. The Tools manual names the simulator.
+The sign-off command builds the testbench in Verilator and runs the twelve plusargs of ``design.json``. ``make -f tb/tb.mk bench`` does the same outside it and prints a summary with each run's time and figures. ``OT_ENTRIES=N`` builds the testbench for a table of ``N`` entries (the define ``MOU_OT_ENTRIES``) in ``build/benchN``, and the four-state simulator takes the same variable. The testbench reads the size from ``ID`` and judges every rate against the target of that size. A build takes about ten minutes on three threads. The four-state simulator runs the same testbench through ``make -f tools/sim.mk sim``, which adds a short power-up run (``+test=power_up``) from unknown, random, all-ones and all-zeros start states of ``mou_top``. The Tools manual names the simulator.
 
 Every random choice comes from the testbench's own generator, seeded by ``+seed``. The array and cache models draw from one stream and the test code from another, so a run gives the same stimulus whatever order a simulator runs the processes of one time step in. The clocks are two-state variables, so that a four-state simulator sees no clock edge at time zero.
 
@@ -171,7 +171,7 @@ Every run starts from both resets and the reset masks. The figures are from ``ma
      - Ten configuration writes from ``config_writes.svh`` under full tables in five slices, with shuffled bank answers and response stalls, and two writes back to back.
      -
    * - ``errors``
-     - Twelve non-fatal corruptions, ``ERROR`` writes of zeros and ones, an excess credit on each link of slice 3, illegal sizes and addresses, IDLE and BUSY transfers, writes to read-only registers, a write behind another slave's wait states, every mask bit written as one and as zero and read back, and six fatal returns of six kinds, one in each slice, each followed by a write, a minimum core reset and a check of the written mask. Then rounds from an empty table (eight at 24 entries, two for every six entries of ``ID``), in which every slice sends the return of one operation a second time in the next cycle and must report it as fatal. Together the rounds cover every entry on both links.
+     - First ``ERROR`` through a core reset (the task ``test_error_reset``, which ``+test=error_reset`` also runs alone): from an idle unit with ``ERROR`` cleared, one load whose return has data parity bit 64 inverted, then one whose return has control parity bit 71 inverted, and for each ``rst_core_n`` falls for 16 ns in the cycle 2 to 14 cycles after the cycle of the return. ``ERROR`` is read 16 ``clk_fab`` cycles after the lanes have reopened, and the bit must be set in every case, with ``STATUS.FATAL`` clear after the reset. Then twelve non-fatal corruptions, ``ERROR`` writes of zeros and ones, an excess credit on each link of slice 3, illegal sizes and addresses, IDLE and BUSY transfers, writes to read-only registers, a write behind another slave's wait states, every mask bit written as one and as zero and read back, and six fatal returns of six kinds, one in each slice, each followed by a write, a minimum core reset and a check of the written mask. Then rounds from an empty table (eight at 24 entries, two for every six entries of ``ID``), in which every slice sends the return of one operation a second time in the next cycle and must report it as fatal. Together the rounds cover every entry on both links.
      -
    * - ``credit_starve``
      - One link starved of credits with a class-3 store at its head and a class-0 load held by the bank, while other lanes offer traffic, past 2^15 cycles. Same-address class-3 stores from slices 0 and 1 every cycle until the lanes close. One held load for each class in each half of the row is accepted, eight open cycles apart, while the stuck store ages, and once the store has completed the loads return one at a time. Each must close the lanes by itself until its return.
@@ -188,9 +188,6 @@ Every run starts from both resets and the reset masks. The figures are from ``ma
    * - ``case_regression``
      - The counterexamples of the protocol models (see below), and the fifth open class-5 response of lane 3 in every slice, allocated through the third port and returned ahead of the four older ones.
      - One class on one link 1,000 requests per 1,000 cycles
-   * - ``error_reset``
-     - From an idle unit with ``ERROR`` cleared, one load whose return has data parity bit 64 inverted, then one whose return has control parity bit 71 inverted. For each, ``rst_core_n`` falls for 16 ns in the cycle 2 to 14 cycles after the cycle of the return, and ``ERROR`` is read 16 ``clk_fab`` cycles after the lanes have reopened. The bit must be set in every case, and ``STATUS.FATAL`` clear after the reset.
-     -
 
 Every check of the model and the port checks above run in every run. After each run of directed cases a drain and, where masks were changed, an exact check of the masks in force follow (one blocked class per slice with every other class offered behind it).
 
@@ -594,7 +591,7 @@ Weaknesses and what is not checked
 - The slot number is checked only for uniqueness on its link. The interface gives no rule for which free slot is taken.
 - Sizes that are not a multiple of four have not been run. The returns sent twice in ``errors`` fill the table in ``ID``/4 groups of one operation per lane, and at such a size would leave the last entries out.
 - The mutant tables were drawn and argued at 24 entries. From 63 entries every slot of a link can be taken, so slice mutant 23 (a free slot always reported) is no longer equivalent there. The one-link step of ``workload`` reaches that case at 64 and 80 entries, but no mutant run has been made at any size but 24.
-- ``error_reset`` covers data and control parity errors on loads, one detection in each case, at the minimum reset length, with ``rst_core_n`` falling a quarter ``clk_core`` period after an edge and one phase of ``clk_fab`` for each delay. Unknown slots, kinds, credit overflows, merged detections and the 12-cycle bound across the reset are not covered by it. Delays 0 and 1 were run once in the four-state simulator with the loop widened (the bit was kept at both sizes), and are not in the run.
+- The core-reset step of ``errors`` covers data and control parity errors on loads, one detection in each case, at the minimum reset length, with ``rst_core_n`` falling a quarter ``clk_core`` period after an edge and one phase of ``clk_fab`` for each delay. Unknown slots, kinds, credit overflows, merged detections and the 12-cycle bound across the reset are not covered by it. Delays 0 and 1 were run once in the four-state simulator with the loop widened (the bit was kept at both sizes), and are not in the step.
 - The workload mix runs out of step in two ways only, as the random traffic leaves it and with the four lanes of a slice on one link. Other phases give other rates.
 - The two per cycle at 56 entries is measured with the cache model's 18-cycle answer, a round trip of 26 cycles for the present RTL. With a bank answering after 20 cycles (a 28-cycle round trip), a copy of the testbench with that one change gave 1,936 (slowest slice 1,918), 2,000 and 1,917 in the three ``stalls`` cases, and 1,925 with lanes 0 and 1 on one link and lanes 2 and 3 on the other (phases-01). The testbench's own bank answers after 18 cycles.
 - At 56 entries slice mutant 13 of the draw on ``88c3fc9`` (bit 5 of an entry's response place inverted) survives (signoff-slice56-01). A place of 32 or more needs 32 open responses of one class on one lane, which no run builds. No case of the testbench builds it yet.

@@ -640,6 +640,9 @@
     int sizes [3] = '{0, 1, 3};
     bit [7:0] bad_addresses [4] = '{8'h50, 8'hfc, 8'h06, 8'h41};
 
+    // ERROR through a core reset
+    test_error_reset();
+
     // data and bank errors: only the response is marked
     random_traffic(40, 16'h00ff);
     step(100);
