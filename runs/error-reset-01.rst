@@ -6,9 +6,9 @@ Two faults of the released base needed changes to what is laid out. A detection 
 Error path
 ----------
 
-The slices' ``status_error_q`` now has no reset, and the crossing's ``error_pulse_q``, ``error_pending_q``, ``error_spacing_q`` and ``error_toggle_q`` are cleared by the fabric reset through a new synchronizer of ``rst_fab_n`` on ``clk_core`` (``u_reset_sync_error``). The fabric side no longer masks events during a core reset, since no toggle moves with it. The testbench's new run ``error_reset`` lets ``rst_core_n`` fall for 16 ns in the cycle 2 to 14 cycles after a return with a data parity error and after one with a control parity error, and reads ``ERROR`` 16 ``clk_fab`` cycles after the lanes reopen.
+The slices' ``status_error_q`` now has no reset, and the crossing's ``error_pulse_q``, ``error_pending_q``, ``error_spacing_q`` and ``error_toggle_q`` are cleared by the fabric reset through a new synchronizer of ``rst_fab_n`` on ``clk_core`` (``u_reset_sync_error``). The fabric side no longer masks events during a core reset, since no toggle moves with it. The testbench's new task ``test_error_reset`` lets ``rst_core_n`` fall for 16 ns in the cycle 2 to 14 cycles after a return with a data parity error and after one with a control parity error, and reads ``ERROR`` 16 ``clk_fab`` cycles after the lanes reopen.
 
-.. list-table:: ``error_reset``
+.. list-table:: ``test_error_reset``, run alone as ``+test=error_reset``
    :header-rows: 1
 
    * - RTL
@@ -24,12 +24,12 @@ The slices' ``status_error_q`` now has no reset, and the crossing's ``error_puls
      - none
      - PASS in each of the four
 
-With the loop widened to delays 0 to 3 in a scratch copy of the testbench, the four-state simulator kept both bits at 24 and 56 entries on ``db5600d`` and lost all eight on the RTL before it. The interface manual (STATUS and ERROR) states the window from that: a detection is kept whenever ``rst_core_n`` falls one or more cycles after the cycle of the return or credit. Every other run of the testbench passes in Verilator at 24 and 56 entries and in the four-state simulator at 24.
+With the loop widened to delays 0 to 3 in a scratch copy of the testbench, the four-state simulator kept both bits at 24 and 56 entries on ``db5600d`` and lost all eight on the RTL before it. The interface manual (STATUS and ERROR) states the window from that: a detection is kept whenever ``rst_core_n`` falls one or more cycles after the cycle of the return or credit. Every other run of the testbench passes in Verilator at 24 and 56 entries and in the four-state simulator at 24. The task now runs at the start of ``errors`` (see the top's sign-off below), which passes in the four-state simulator at 24 and 56 entries and fails with the same 13 errors on the RTL before ``db5600d``.
 
 Scan ports of the clk_fab chain
 -------------------------------
 
-``scan_in[7]`` and ``scan_out[7]`` now take their 100 ps budgets against ``clk_fab``. Their paths in ``shift`` were read with sign-off's netlist, parasitics and mode files of a ``--only crossings,slack`` run on the first top layout of these sources (made on the slice's views before the density change below), with the constraints of ``ee6c91c`` (before) and of ``9bdc4d1`` (after):
+``scan_in[7]`` and ``scan_out[7]`` now take their 100 ps budgets against ``clk_fab``. Their paths in ``shift`` were read on the signed-off layout with the netlist, parasitics and mode files of signoff-top-15, with the constraints of ``ee6c91c`` (before) and of ``9bdc4d1`` (after):
 
 .. list-table::
    :header-rows: 1
@@ -40,41 +40,37 @@ Scan ports of the clk_fab chain
      - FF before
      - FF after
    * - ``scan_in[7]`` setup
-     - +9094.4 ps
-     - +9659.9 ps
-     - +9405.2 ps
-     - +9734.0 ps
+     - +9,132.1 ps
+     - +9,663.3 ps
+     - +9,424.3 ps
+     - +9,737.3 ps
    * - ``scan_in[7]`` hold
      - no path
-     - +71.9 ps
+     - +67.8 ps
      - no path
-     - +29.9 ps
+     - +25.8 ps
    * - ``scan_out[7]`` setup
-     - +9691.9 ps
-     - +9607.2 ps
-     - +9799.5 ps
-     - +9714.2 ps
+     - +9,679.4 ps
+     - +9,594.6 ps
+     - +9,793.6 ps
+     - +9,708.6 ps
    * - ``scan_out[7]`` hold
      - no path
-     - +167.2 ps
+     - +170.4 ps
      - no path
-     - +79.0 ps
+     - +82.4 ps
 
-Before, the setup paths were bounded by the crossing's one-period bound and there was no hold path at either end. After, both ends are timed on the chain's own clock.
-
-The hold path at the input end, FF, after::
+Before, the setup paths were bounded by the crossing's one-period bound and the query found no hold path at either end ("No paths found"). After, both ends are timed on the chain's own clock. The hold path at the input end, FF, after::
 
    Startpoint: scan_in[7] (input port clocked by clk_fab)
-   Endpoint: u_config_sync.transmit_order_q[3]$_DFFE_PP_
-     0.0   54.0 v scan_in[7] (in)
-    19.0   72.9 v scan_in_7__port_buffer/Y (BUFx4_ASAP7_75t_L)
-    18.8   91.7 v hold66875/Y (BUFx2_ASAP7_75t_R)
-    11.6  103.3 v port_hold_20691128/Y (BUFx2_ASAP7_75t_R)
-          103.3   data arrival time
-           73.4   data required time
-           29.9   slack (MET)
-
-Before, the same query gave "No paths found" for hold at both ends, at SS and FF.
+   Endpoint: u_config_sync.transmit_order_q[7]$_DFFE_PP_
+     5.0   54.7 v scan_in[7] (in)
+    19.3   74.0 v scan_in_7__port_buffer/Y (BUFx4_ASAP7_75t_L)
+    17.2   91.2 v hold65789/Y (BUFx2_ASAP7_75t_R)
+    11.7  102.9 v port_hold_2687609/Y (BUFx2_ASAP7_75t_R)
+          103.0   data arrival time
+           77.2   data required time
+           25.8   slack (MET)
 
 The func-mode crossing entry that took every ``scan_out`` bit as a crossing for this chain matched nothing once the port was timed on ``clk_fab`` (sign-off's crossing check: "matches no crossing that an earlier entry has not taken"), and was removed at both configurations.
 
@@ -168,12 +164,43 @@ The project's own checks on these layouts (``make check-slvt check-layer-rc chec
 
 The correlation check misses by 0.7 ps: global routing after repair reads +8 ps on this slice and sign-off's extraction +48.7 ps. At the lower density the repair at global routing has less room and reads its result more pessimistically than before (+24 ps at 0.72, where the routed result could not be extracted). The miss is listed in the README's open items. The CI's flow checks, floorplan checks, early constraint checks and equivalence proofs of both levels pass on this build (``make flow-checks-slice flow-checks-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top early-slice early-top``), with no router violation at either level.
 
-The top's sign-off on this layout (signoff-top-14) was started after the slice's PASS and is not part of this record.
+After the core-reset case moved into ``errors`` (below), the slice's function checks ran again on the final testbench (``signoff run signoff/mou_slice.toml --only design,bench,coverage,mutants,gatesim``): all five pass, with the same figures (923 per 1,000 cycles, 100% of lines and branches, mutants 93.3% and 90.0%, survivors 7 and 22, and control 90 and 106).
+
+Sign-off of the top
+-------------------
+
+signoff-top-14, started after the slice's PASS, was stopped once its ``design`` check had failed: ``bench/runs: 13 runs (at most 12)``. Sign-off allows at most twelve bench runs, and ``error_reset`` was a thirteenth, so the task now runs at the start of ``errors`` (commit ``134d894``), and signoff-top-15 ran every check again.
+
+TOP_RESULT
 
 Full-rate configuration
 -----------------------
 
-The full-rate flow was run on the same sources (``make OT_ENTRIES=56 SYNTH_FAR_MISS=keep THREADS=6``) and had not finished when this record was written, so its figures are not given here.
+The full-rate configuration was built from the same sources as CI builds it (``make OT_ENTRIES=56 SYNTH_FAR_MISS=keep THREADS=6``, 2 hours beside the sign-off runs). Its flow is unchanged but for the ECO stage's new step, which its thousands of violations do not reach, so the figures below moved with the repaired RTL's netlists alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-rate-route-02
+     - error-reset-01
+   * - Slice, global route after repair
+     - 39% of the die past what detailed routing fills
+     - 45%, up to 135% near (27.4, 214.3) um
+   * - Slice, router violations after routing, after the ECO stage
+     - 5,971 (full-rate-route-01), 4,249
+     - 554, 60,171
+   * - Slice, ECO stage on global-route parasitics: setup, hold, nets routed again
+     - -21.1 ps, +12.9 ps
+     - -370.5 ps, -66.0 ps, 42,844
+   * - Top, router violations after routing
+     - 0
+     - 6,293, most in the lane band over the slices' north edge (y 200 to 300 um)
+   * - Top, last stage: setup, hold
+     - ECO stage, -45.8 ps, +3.1 ps (extracted)
+     - 7_final, -43.8 ps, +9.1 ps (global-route parasitics)
+
+The slice's route ends with far fewer violations than before, but its extraction still refuses the shorts, so the ECO stage repairs setup on placement estimates, and on this netlist that resizes cells on 42,844 nets whose new wires leave 60,171 violations. The top's ECO stage, also repairing on estimates, routes 55,053 nets again and stops when extraction refuses the layout after its first round (``eco(rounds)`` is 2 at the top), so CI's flow checks judge its 7_final stage, as they are made to. ``signoff/pending`` carries the new figures, with two new rows, ``flow/mou_slice56/hold_wns_ns`` and ``flow/mou_top56/router_drc``, and ``.ci/flow_checks mou_slice56 mou_top56`` passes on this build with them.
 
 Not checked
 -----------
