@@ -171,7 +171,21 @@ Sign-off of the top
 
 signoff-top-14, started after the slice's PASS, was stopped once its ``design`` check had failed: ``bench/runs: 13 runs (at most 12)``. Sign-off allows at most twelve bench runs, and ``error_reset`` was a thirteenth, so the task now runs at the start of ``errors`` (commit ``134d894``), and signoff-top-15 ran every check again.
 
-TOP_RESULT
+``signoff run signoff/mou_top.toml -j 8 --record``, on all cores beside the full-rate flow. When this record was closed it had reported::
+
+   PASS  lock, rebuilt, placement, size, design (14 of 14), structure, crossings (9 of 9), rtl, equiv,
+         parasitics, electrical, slack (42 of 42), corners, bench, grid, lvs, macros, coverage,
+         power, gatesim (24 of 24), routing
+   FAIL  ir           0 of 2 items passed, 2267 s
+         fail drop/VDD: 4.769 % (at most 1.5), 33.4 mV at u_slice_5 (542.216, 85.05)
+         fail drop/VSS: 5.7904 % (at most 1.5), 40.5 mV at u_slice_4 (444.049, 85.052)
+
+and its mutants, drc, exceptions, clocks, constrained, sdc, levels, goals and record checks had not reported, so there is no verdict here. The drop file ``ir/VDD.voltage.csv`` now holds one terminal at each slice's centre (``u_slice_5`` at 542.216, 85.05 um) and a few beside it, where signoff-top-11 held terminals across each slice, so the tool again puts the slices' current at their centres. The two items are listed in ``signoff/pending`` with reasons that start with 'tool:'. The project's stand-in and flat timing on the same files::
+
+   check-ir-blocks: PASS 6 blocks of 66.91918500504865 mW at 221 and 204 feed points each, 286854 cells powered
+     VDD: worst 0.82% at u_slice_4 (444.5840, 85.0500) (at most 1.5%); ... with the block's own 1.32% 2.14% (at most 3%)
+     VSS: worst 0.87% at ir_sink_u_slice_0_VSS_89 (47.3040, 77.6400) (at most 1.5%); ... with the block's own 1.32% 2.19% (at most 3%)
+   check-flat-timing: PASS worst setup 17.50 ps (func SS), worst hold 7.36 ps (func FF) (no negative slack)
 
 Full-rate configuration
 -----------------------
@@ -205,7 +219,8 @@ The slice's route ends with far fewer violations than before, but its extraction
 Not checked
 -----------
 
-- The top's sign-off on this layout, and the flat timing and drop checks that read it (``check-flat-timing``, ``check-ir-blocks``).
+- The top's sign-off verdict on this layout: signoff-top-15's mutant, DRC, constraint-audit, levels and record checks, and so the top's figures in ``runs/signoff.csv``.
+- Why the tool spread the slices' current over their grids in signoff-top-11 and not here.
 - ``.ci/run`` on a clean clone of the final commit. The CI's own checks of the base ran on this build, as listed above.
 - The full-rate configuration's figures.
 - No other placement density than 0.72 and 0.68 was tried, and the region of the strap pairs was not given less global-routing capacity in a completed run (a run with it was stopped at global routing, where it put 8,284 gcell edges over their adjusted capacity).

@@ -754,3 +754,25 @@ Each run that decided something has a record beside this table. Slack is at the 
      -
      -
      - ``phases-01.rst``
+   * - signoff-top-14
+     - top
+     - 24
+     - sign-off, stopped after design failed on 13 bench runs (at most 12)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``error-reset-01.rst``
+   * - signoff-top-15
+     - top
+     - 24
+     - sign-off, every check, on the repaired base: 21 pass, ir fails as read by the tool (pending 'tool:'), the rest not reported when recorded
+     -
+     -
+     -
+     - none
+     - 0 (router)
+     -
+     - ``error-reset-01.rst``
