@@ -231,9 +231,9 @@ The block's static drop per rail is limited by the specification, which shares t
    * - Top, in sign-off, with each slice's current at one node in its middle
      - 4.69% (VDD), 5.69% (VSS)
      - signoff-top-09 (open as a fault of the tool's model, ``signoff/pending``)
-   * - Top, in sign-off 1.6d, with each slice's current over the slice's grid, frozen RTL
-     - 0.61% (VDD), 0.86% (VSS); full-rate top 0.72% and 0.63%
-     - signoff-top-11, signoff-top56-01 (the tool's rows closed)
+   * - Top's own cells alone, in sign-off with no slice run beside it (the slices at no power)
+     - 0.61% (VDD), 0.86% (VSS) on the frozen RTL; full-rate top 0.72% and 0.63%
+     - signoff-top-11, signoff-top56-01
 
 The workload run at TT draws 42.5 mW in the top's own cells and 65.8 mW in each slice, of which 52.8 mW is in the memories (signoff-top-09 and signoff-slice-07), 437.2 mW for the block. The memory figures rest on the register file's typical-only view and are estimates.
 

@@ -171,16 +171,63 @@ Sign-off of the top
 
 signoff-top-14, started after the slice's PASS, was stopped once its ``design`` check had failed: ``bench/runs: 13 runs (at most 12)``. Sign-off allows at most twelve bench runs, and ``error_reset`` was a thirteenth, so the task now runs at the start of ``errors`` (commit ``134d894``), and signoff-top-15 ran every check again.
 
-``signoff run signoff/mou_top.toml -j 8 --record``, on all cores beside the full-rate flow. When this record was closed it had reported::
+signoff-top-15 (``signoff run signoff/mou_top.toml -j 8 --record``, beside the full-rate flow) had passed 21 checks and failed the static drop as read by the tool when the session that ran it ended, and it has no verdict line.
 
-   PASS  lock, rebuilt, placement, size, design (14 of 14), structure, crossings (9 of 9), rtl, equiv,
-         parasitics, electrical, slack (42 of 42), corners, bench, grid, lvs, macros, coverage,
-         power, gatesim (24 of 24), routing
-   FAIL  ir           0 of 2 items passed, 2267 s
-         fail drop/VDD: 4.769 % (at most 1.5), 33.4 mV at u_slice_5 (542.216, 85.05)
-         fail drop/VSS: 5.7904 % (at most 1.5), 40.5 mV at u_slice_4 (444.049, 85.052)
+signoff-top-16 ran every check again on the same files, alone on the machine: ``signoff run signoff/mou_top.toml -j 12 --record``, 86 minutes (5,140 s), of which the constraint audit of ``exceptions``, ``clocks``, ``constrained`` and ``sdc`` took 85::
 
-and its mutants, drc, exceptions, clocks, constrained, sdc, levels, goals and record checks had not reported, so there is no verdict here. The drop file ``ir/VDD.voltage.csv`` now holds one terminal at each slice's centre (``u_slice_5`` at 542.216, 85.05 um) and a few beside it, where signoff-top-11 held terminals across each slice, so the tool again puts the slices' current at their centres. The two items are listed in ``signoff/pending`` with reasons that start with 'tool:'. The project's stand-in and flat timing on the same files::
+   PASS  rebuilt, lock, size, placement, structure, design (14 of 14), crossings (9 of 9), equiv, rtl,
+         bench (16 of 16), coverage, grid, parasitics, electrical, slack (42 of 42), corners (11 of 11),
+         macros, gatesim (24 of 24), power, lvs, routing, drc, exceptions, clocks (16 of 16),
+         constrained (19 of 19), sdc (21 of 21), levels, goals
+         note: each mou_slice counts with the 66.92 mW of its own run
+   OPEN  ir           0 of 2 items passed, 1174 s
+         fail drop/VDD: 4.769 % (at most 1.5), 33.4 mV at u_slice_5 (542.216, 85.05) [open: tool: ...]
+         fail drop/VSS: 5.7904 % (at most 1.5), 40.5 mV at u_slice_4 (444.049, 85.052) [open: tool: ...]
+   OPEN  mutants      1 of 2 items passed, 2535 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent) [open: testbench: ...]
+   N/A   record       33 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mou_top (not signed off): 28 passed; open: mutants, ir; not applicable: frozen, antenna, faults, record
+
+Nothing fails: the drop is open as a fault of the tool and the mutant score under its testbench row, both in ``signoff/pending``. The survivors are 0, 2, 3, 13 and 30, the same changes as on the frozen RTL (signoff-top-11).
+
+.. list-table:: Figures of signoff-top-16
+   :header-rows: 1
+
+   * - Figure
+     - signoff-top-16
+     - signoff-top-11 (frozen RTL)
+   * - Setup slack, worst mode and corner
+     - +6.1 ps (func SS)
+     - +13.0 ps
+   * - Hold slack
+     - +7.4 ps (FF)
+     - +8.1 ps
+   * - Static drop as the tool reads it, VDD / VSS
+     - 4.77% / 5.79%, each slice's 66.92 mW at one node
+     - 0.61% / 0.86%, the slices counted with no power (below)
+   * - Power on the workload: all, the top's own cells
+     - 443.9 mW, 42.4 mW
+     - 41.1 mW, the top's own cells alone
+   * - Clock skew, port skew, clock slew at TT
+     - 69.3 ps, 34.3 ps, 48.9 ps
+     - 61.6 ps, 26.6 ps, 51.6 ps
+   * - Synthesized cells at the top, cell area
+     - 51,690, 13,608 um2
+     - 51,560, 12,701 um2
+   * - Mutants caught, all / control
+     - 83.3% (25 of 30) / 100%
+     - 83.3% / 100%
+   * - Lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+   * - Workload, per 1,000 cycles per slice
+     - 923, 1.077 of ``min(2, 24/28)`` x 1,000
+     - 923
+
+The drop
+--------
+
+Sign-off puts each slice's current at one node: ``ir/VDD.voltage.csv`` holds one terminal for each slice, ``u_slice_5`` at its centre (542.216, 85.05 um), and the solver's input gives each ``u_slice_N`` its 66.92 mW as one instance. The other terminals whose names start with ``u_slice_0_`` are tie cells of the top (``u_slice_0_29471`` is a ``TIELOx1_ASAP7_75t_L`` at 11.394, 162.810 um, north of the slice), not points of the slice's grid. signoff-top-11's record read such names as the slice's current spread over its grid, which they are not. Its low drop had another cause: its ``levels`` check found no run of the slice on that GDS (signoff-slice-10 ran beside it), and its power figure, 41.1 mW, is the top's own cells alone, so the slices were counted with no current at all. signoff-top-16 counts them ("each mou_slice counts with the 66.92 mW of its own run", 443.9 mW in all) and reads 4.77% and 5.79%, as the tool's one-node model gave on release 1.3 (4.69% and 5.69%, signoff-top-09). The two items stay open with reasons that start with 'tool:'. The project's stand-in and flat timing on the same files::
 
    check-ir-blocks: PASS 6 blocks of 66.91918500504865 mW at 221 and 204 feed points each, 286854 cells powered
      VDD: worst 0.82% at u_slice_4 (444.5840, 85.0500) (at most 1.5%); ... with the block's own 1.32% 2.14% (at most 3%)
@@ -219,8 +266,6 @@ The slice's route ends with far fewer violations than before, but its extraction
 Not checked
 -----------
 
-- The top's sign-off verdict on this layout: signoff-top-15's mutant, DRC, constraint-audit, levels and record checks, and so the top's figures in ``runs/signoff.csv``.
-- Why the tool spread the slices' current over their grids in signoff-top-11 and not here.
-- ``.ci/run`` on a clean clone of the final commit. The CI's own checks of the base ran on this build, as listed above.
+- ``.ci/run`` on a clean clone was not run here. CI's run of commit ``fe37fa3`` left its build folder on this machine: the base's ``make ci`` took 4,153 s and the full-rate one 5,306 s beside it, and the folder's files span 07:56 to 09:25 UTC, 89 minutes, with the top's mutant score open under its row; CI kept no output of it, which it keeps only for a failed run.
 - The full-rate configuration's figures.
 - No other placement density than 0.72 and 0.68 was tried, and the region of the strap pairs was not given less global-routing capacity in a completed run (a run with it was stopped at global routing, where it put 8,284 gcell edges over their adjusted capacity).

@@ -29,7 +29,7 @@ The project's checks (``make checks``) were run with ``OT_ENTRIES=56`` on the fu
      - the slice's extracted parasitics (signoff-slice56-01) leave 10 nets only partly joined to their drivers (121 loads), so the flat timing of func at SS stops before a verdict
    * - ``check-ir-blocks``
      - not run
-     - it takes the slice's power and drop from the full-rate slice's sign-off run, which the new build does not have. Sign-off's own drop check now spreads each slice's current and reads 0.72% (VDD) and 0.63% (VSS) on the full-rate top (signoff-top56-01), so the stand-in no longer judges it
+     - it takes the slice's power and drop from the full-rate slice's sign-off run, which the new build does not have. Sign-off's own drop check now spreads each slice's current and reads 0.72% (VDD) and 0.63% (VSS) on the full-rate top (signoff-top56-01), so the stand-in no longer judges it (correction, error-reset-01: those figures counted the slices at no power, so the stand-in is still the judge of the slices' share)
    * - Floorplan checks
      - PASS with the starting-utilization row pending
      - CI's ``check-floorplan`` at both full-rate levels on the same clone

@@ -768,11 +768,22 @@ Each run that decided something has a record beside this table. Slack is at the 
    * - signoff-top-15
      - top
      - 24
-     - sign-off, every check, on the repaired base: 21 pass, ir fails as read by the tool (pending 'tool:'), the rest not reported when recorded
+     - sign-off, every check, on the repaired base: 21 pass, ir fails as read by the tool (pending 'tool:'), ended with the session before the rest reported
      -
      -
      -
      - none
      - 0 (router)
      -
+     - ``error-reset-01.rst``
+   * - signoff-top-16
+     - top
+     - 24
+     - sign-off, every check, on the repaired base: SIGNOFF OPEN (28 pass; ir open as the tool's, mutants open)
+     - +6.1 extracted
+     -
+     - +7.4
+     - none
+     - 0 (deck and router)
+     - 13,608
      - ``error-reset-01.rst``

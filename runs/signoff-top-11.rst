@@ -24,6 +24,8 @@ signoff-top-11
 
 The drop is now judged by sign-off itself. Sign-off 1.6d spreads each slice's current over the slice's grid (``ir/VDD.voltage.csv`` holds terminals across each slice, such as ``u_slice_0_29411`` at 11.421, 163.350 um, where the earlier versions gave each slice one terminal at its centre) and reads 0.61% on VDD and 0.86% on VSS against the top's 1.5% share, in line with the project's stand-in (``check-ir-blocks``, 0.83% and 0.86% on release 1.3's layout). The check notes that nothing fails under the two rows ``mou_top:ir:drop/VDD`` and ``VSS``, whose reason was the tool's one-node model, so both rows were removed.
 
+Correction (error-reset-01): the terminals named ``u_slice_0_29411`` and the like are tie cells of the top beside the slice, not points of the slice's grid, and sign-off still puts each slice's current at one node. This run's drop counted the slices at no power, since ``levels`` found no run of the slice on this GDS (its power figure, 41.1 mW, is the top's own cells alone). With the slices' 66.92 mW counted, signoff-top-16 reads 4.77% and 5.79% on the repaired base, and the two rows are open again.
+
 .. list-table:: Figures of signoff-top-11
    :header-rows: 1
 

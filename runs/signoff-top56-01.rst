@@ -34,7 +34,7 @@ Figures: setup -62.2 ps, hold -13.5 ps (FF), drop 0.72%, the top's own cells 56.
 
 Causes, as far as they were traced:
 
-* Drop: sign-off 1.6d spreads each slice's current over the slice's grid and reads 0.72% on VDD and 0.63% on VSS against the top's 1.5% share. It notes that nothing fails under the rows ``mou_top56:ir:drop/VDD`` and ``VSS``, whose reason was the tool's one-node model (6.77% and 4.64% in full-rate-floorplan-01), so both rows were removed.
+* Drop: sign-off 1.6d spreads each slice's current over the slice's grid and reads 0.72% on VDD and 0.63% on VSS against the top's 1.5% share. It notes that nothing fails under the rows ``mou_top56:ir:drop/VDD`` and ``VSS``, whose reason was the tool's one-node model (6.77% and 4.64% in full-rate-floorplan-01), so both rows were removed. Correction (error-reset-01): this run had no run of the full-rate slice beside it and counted the slices at no power (the top's own cells, 56.5 mW), so 0.72% and 0.63% are the drop of the top's own cells alone; sign-off does not spread a slice's current.
 * Slack: setup misses on ``scan_in[7]`` into a scan input at the top, 62 ps on extracted parasitics against 39.8 ps in the flow's ECO stage, behind the full-rate top's clock tree of about 845 ps to its edge registers. Hold misses at FF and TT on the top's link edge registers fed from the slices' ``link_req_payload`` outputs: the slice's timing view comes from a slice database that does not route, so its outputs' fast clock-to-output is that of global-route parasitics.
 * Slew: the scan enable's buffers at the top (``scan_enable_0_48`` and its neighbours) see 0.42 to 0.49 ns at their inputs, on the longer spine of the larger full-rate top; the base top's spine passes.
 * LVS: 18 shorts between nets of the top, which the router counted as clean. The named pairs repeat from one slice copy to the next (the net numbers step by 512), and ``_08603_`` is driven by ``g_lane[9].u_lane_edge`` into a slice's lane input, so the shorts most likely lie in the slice's own GDS at its lane pins, where the unrouted slice is crowded (signoff-slice56-01 found 379 shorts in the slice). Not traced further in this run.

@@ -73,17 +73,17 @@ mou_top,bench_span_release_cycles,10
 mou_top,bench_span_release_together_cycles,10
 mou_top,bench_steady_end_ns,2550
 mou_top,bench_steady_start_ns,646
-mou_top,cell_area_um2,12701.2
+mou_top,cell_area_um2,13608.4
 mou_top,core_area_um2,195873
 mou_top,die_area_um2,197876
-mou_top,excepted_endpoints,3670
-mou_top,exceptions,11
-mou_top,hold_slack_ns,0.008097
+mou_top,excepted_endpoints,3692
+mou_top,exceptions,12
+mou_top,hold_slack_ns,0.00743
 mou_top,max_delays_ns,13.809
 mou_top,period_ns,0.952
-mou_top,power_mw,41.1258
-mou_top,setup_slack_ns,0.012987
-mou_top,synth_cells,51560
+mou_top,power_mw,443.923
+mou_top,setup_slack_ns,0.006102
+mou_top,synth_cells,51690
 mou_top,throughput_of_target,1.07683
-mou_top,timed_endpoints,88608
-mou_top,wire_length_um,2.09044e+06
+mou_top,timed_endpoints,88614
+mou_top,wire_length_um,2.12516e+06
