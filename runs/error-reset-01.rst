@@ -263,9 +263,13 @@ The full-rate configuration was built from the same sources as CI builds it (``m
 
 The slice's route ends with far fewer violations than before, but its extraction still refuses the shorts, so the ECO stage repairs setup on placement estimates, and on this netlist that resizes cells on 42,844 nets whose new wires leave 60,171 violations. The top's ECO stage, also repairing on estimates, routes 55,053 nets again and stops when extraction refuses the layout after its first round (``eco(rounds)`` is 2 at the top), so CI's flow checks judge its 7_final stage, as they are made to. ``signoff/pending`` carries the new figures, with two new rows, ``flow/mou_slice56/hold_wns_ns`` and ``flow/mou_top56/router_drc``, and ``.ci/flow_checks mou_slice56 mou_top56`` passes on this build with them.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit ``789e0f3`` (this record's sign-off results) with an empty home folder and nothing else on the machine, and passed all 6 steps in 84 minutes (5,018 s): the base's ``make ci`` took 3,918 s and the full-rate one 4,971 s beside it, with the top's mutant score open under its row and the full-rate flow checks' figures as above (60,171 and 6,293 router violations, setup -43.8 ps at the full-rate top). CI's own run of ``fe37fa3``, whose build folder stayed on this machine, took 4,153 s and 5,306 s.
+
 Not checked
 -----------
 
-- ``.ci/run`` on a clean clone was not run here. CI's run of commit ``fe37fa3`` left its build folder on this machine: the base's ``make ci`` took 4,153 s and the full-rate one 5,306 s beside it, and the folder's files span 07:56 to 09:25 UTC, 89 minutes, with the top's mutant score open under its row; CI kept no output of it, which it keeps only for a failed run.
-- The full-rate configuration's figures.
+- Sign-off of the full-rate configuration on the repaired sources; its figures above are the flow's.
 - No other placement density than 0.72 and 0.68 was tried, and the region of the strap pairs was not given less global-routing capacity in a completed run (a run with it was stopped at global routing, where it put 8,284 gcell edges over their adjusted capacity).
