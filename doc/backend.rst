@@ -111,8 +111,6 @@ A global route that ends with overflow stops the stage, with the congestion map 
 
 On the global routes the parasitics are estimated again. The stage repairs design rules, then setup with the global route margin and hold with its hold margin, legalizes the cells, and routes again only the nets that moved (``global_route -start_incremental`` and ``-end_incremental``). Hold repair here and at the clock tree may add buffers up to ``cts(hold_buffer_percent)`` of the instances. Before each legalization after repair, every cell that stands in a fence joins it (``join_fences``), because the placer would otherwise push repair buffers out of the fences, far from their nets.
 
-Closing the session routes the repaired nets again, and the router's passes round the congestion lengthen some of them, so the final routes can read setup below the margin that the repair met on its own routes. A level that sets ``grt(repair_rounds)`` repairs again on the final routes, setup then hold, legalizes and closes a new session, until setup meets the margin or the rounds are spent. The slice sets three rounds: on its placement setup fell from +29 ps on the repair's own routes to +8 ps on the final ones, 40.7 ps from the extracted figure, and one round more gave +19 ps (correlation-09). The top and the full-rate slice repair once.
-
 ``grt_timing.rpt`` begins with the figures that later checks read:
 
 .. list-table::
@@ -128,8 +126,6 @@ Closing the session routes the repaired nets again, and the router's passes roun
      - Worst hold slack at the fast corner, in ns
    * - ``before_repair``
      - The same three figures before the repair at global route
-   * - ``first_pass``
-     - Setup and hold slack on the final routes after the first repair, and the number of further rounds (``repair_rounds``)
    * - ``global_route_seconds``
      - Wall time of global routing and its repair
 

@@ -383,7 +383,7 @@ Each stage that repairs timing aims past zero by a margin, which covers what the
      - 10 ps
      - 10 ps
      - ``grt(setup_margin)``, ``grt(hold_margin)``
-     - Global-route parasitics must fall within 40 ps of extraction. 10 ps keeps the usual half of that error on the safe side without paying for the full spread. The slice repairs again on the final global routes until they meet it (back-end manual, Global route).
+     - Global-route parasitics must fall within 40 ps of extraction. 10 ps keeps the usual half of that error on the safe side without paying for the full spread.
    * - ECO
      - 5 ps
      - 5 ps, 10 ps in the slice

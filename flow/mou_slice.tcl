@@ -81,13 +81,6 @@ set scan(sync_first_stage) {^$}
 set cts(hold_margin) 20
 set grt(hold_margin) 20
 
-# global route
-# Closing the repair's incremental session routes its nets again round the congestion. On the
-# placement of error-reset-01 setup fell from +29 ps on the repair's own routes to +8 ps on the
-# final ones, where extraction read +48.7 ps, 40.7 ps apart against the 40 ps that the
-# specification allows; one more round of repair on the final routes gave +19 ps (correlation-09).
-set grt(repair_rounds) 3
-
 # ECO
 # Without sign-off's parasitics the ECO repairs on the flow's own extraction, which read hold at
 # scan_in[0] 4.7 ps better than sign-off did (signoff-slice-04), so hold keeps a 10 ps pad.

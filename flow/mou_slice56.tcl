@@ -30,11 +30,6 @@ set route(allow_congestion) 1
 set route(end_iteration) 16
 set route(second_call) 0
 
-# The full-rate slice repairs once at global routing, as before: further rounds would add cells to
-# a die whose routes already overflow, and its correlation cannot be judged while it does not
-# route.
-set grt(repair_rounds) 0
-
 # placement's wire estimate
 # Placed at the default estimate, the 300 worst endpoints at global routing read 93.6 ps better
 # than global routing's parasitics of the same placement give them (rms 105 ps; worst -2.4 ps

@@ -69,10 +69,6 @@ set grt(adjustment) 0.25
 set grt(setup_margin) 10
 set grt(hold_margin) 10
 
-# Rounds of repair on the final global routes when they read setup below the margin (route.tcl);
-# none unless a level asks.
-set grt(repair_rounds) 0
-
 # finish
 # Each threshold flavour needs fillers of its own implant.
 set finish(fill_cells) {}

@@ -65,35 +65,11 @@ if {[catch {global_route -end_incremental {*}$congestion_options -congestion_rep
   exit 1
 }
 
-estimate_parasitics -global_routing
-
-# Closing the session routes the repaired nets again, and the router's passes round the congestion
-# lengthen some of them, so the final routes can read setup below the margin that the repair met
-# on its own routes. A level may repair again on the final routes, up to grt(repair_rounds) times,
-# until setup meets grt(setup_margin) there.
-set first_pass [format "first_pass wns_ns %.3f hold_ns %.3f" [slack_ns -max SS] [slack_ns -min FF]]
-set rounds 0
-while {$rounds < $grt(repair_rounds) && [worst_slack -max -scene SS] < $grt(setup_margin)} {
-  incr rounds
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $grt(setup_margin)
-  repair_timing -hold -hold_margin $grt(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-  join_fences
-  detailed_placement
-  check_placement
-  if {[catch {global_route -end_incremental {*}$congestion_options \
-      -congestion_report_file [file join $report_dir congestion_round$rounds.rpt]} message]} {
-    puts "route: global routing after repair round $rounds ends with overflow: $message"
-    exit 1
-  }
-  estimate_parasitics -global_routing
-  puts [format "route: repair round %d wns_ns %.3f hold_ns %.3f" $rounds [slack_ns -max SS] [slack_ns -min FF]]
-}
-
 # Worst setup slack at the slow corner on the final global routes, not clipped at zero, for the
 # correlation with extraction.
-set text [format "wns_ns %.3f\ntns_ns %.3f\nhold_wns_ns %.3f\n%s\n%s repair_rounds %d\nglobal_route_seconds %d\n\n" \
-  [slack_ns -max SS] [tns_ns SS] [slack_ns -min FF] $before $first_pass $rounds [expr {[clock seconds] - $start}]]
+estimate_parasitics -global_routing
+set text [format "wns_ns %.3f\ntns_ns %.3f\nhold_wns_ns %.3f\n%s\nglobal_route_seconds %d\n\n" \
+  [slack_ns -max SS] [tns_ns SS] [slack_ns -min FF] $before [expr {[clock seconds] - $start}]]
 foreach command {
   report_design_area
   {report_clock_latency -digits 1}
