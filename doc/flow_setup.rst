@@ -380,10 +380,10 @@ Each stage that repairs timing aims past zero by a margin, which covers what the
      - ``cts(setup_margin)``, ``cts(hold_margin)``
      - Setup: the routed wires are still unknown, and 20 ps covers their detours and the coupling that global routing sees on long nets. Hold: flat timing across the hierarchy read hold inside a block 4 to 6 ps worse than the block alone, and the rest covers the router's detours on short paths.
    * - Global route
-     - 10 ps
-     - 10 ps
+     - 10 ps, 20 ps in the base slice
+     - 10 ps, 20 ps in the slice
      - ``grt(setup_margin)``, ``grt(hold_margin)``
-     - Global-route parasitics must fall within 40 ps of extraction. 10 ps keeps the usual half of that error on the safe side without paying for the full spread.
+     - Global-route parasitics must fall within 40 ps of extraction. 10 ps keeps the usual half of that error on the safe side without paying for the full spread. Closing the repair's incremental session routes the repaired nets again round the congestion, and on the base slice that took setup from +29 ps on the repair's own routes to +8 ps on the final ones, so the base slice aims at 20 ps and keeps +26 ps (correlation-09).
    * - ECO
      - 5 ps
      - 5 ps, 10 ps in the slice

@@ -81,6 +81,13 @@ set scan(sync_first_stage) {^$}
 set cts(hold_margin) 20
 set grt(hold_margin) 20
 
+# global route
+# Closing the repair's incremental session routes the repaired nets again round the congestion.
+# On this placement setup fell from +29 ps on the repair's own routes to +8 ps on the final ones,
+# 40.7 ps below the extracted +48.7 ps, where the specification allows 40 (error-reset-01).
+# Aimed at 20 ps, the repair leaves +26 ps on the final routes (correlation-09).
+set grt(setup_margin) 20
+
 # ECO
 # Without sign-off's parasitics the ECO repairs on the flow's own extraction, which read hold at
 # scan_in[0] 4.7 ps better than sign-off did (signoff-slice-04), so hold keeps a 10 ps pad.

@@ -30,6 +30,11 @@ set route(allow_congestion) 1
 set route(end_iteration) 16
 set route(second_call) 0
 
+# The full-rate slice keeps the flow's global-route margin of 10 ps, not the base slice's 20: its
+# routes already overflow, more repair would add cells to them, and its correlation cannot be
+# judged while it does not route.
+set grt(setup_margin) 10
+
 # placement's wire estimate
 # Placed at the default estimate, the 300 worst endpoints at global routing read 93.6 ps better
 # than global routing's parasitics of the same placement give them (rms 105 ps; worst -2.4 ps
