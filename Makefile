@@ -181,11 +181,15 @@ FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 ABSTRACT_STAGE ?= 8_eco
 VIEWS := lef SS TT FF
 SLICE_VIEWS := $(BUILD_mou_slice)/mou_slice.lef $(foreach corner,SS TT FF,$(BUILD_mou_slice)/mou_slice_$(corner).lib)
+# The top's stages that time the design read the slice's views, so each is redone when they change.
 EXTRA_INPUTS_mou_top_floorplan := $(SLICE_VIEWS)
+EXTRA_INPUTS_mou_top_place := $(SLICE_VIEWS)
+EXTRA_INPUTS_mou_top_cts := $(SLICE_VIEWS)
+EXTRA_INPUTS_mou_top_route := $(SLICE_VIEWS)
 EXTRA_INPUTS_mou_slice_finish := flow/scripts/gds.py
-EXTRA_INPUTS_mou_top_finish := flow/scripts/gds.py $(BUILD_mou_slice)/eco.gds
+EXTRA_INPUTS_mou_top_finish := flow/scripts/gds.py $(BUILD_mou_slice)/eco.gds $(SLICE_VIEWS)
 EXTRA_INPUTS_mou_slice_eco := flow/scripts/gds.py
-EXTRA_INPUTS_mou_top_eco := flow/scripts/gds.py $(BUILD_mou_slice)/eco.gds
+EXTRA_INPUTS_mou_top_eco := flow/scripts/gds.py $(BUILD_mou_slice)/eco.gds $(SLICE_VIEWS)
 
 stage_env = env DESIGN=$(1) BUILD_DIR=$(BUILD_$(1)) TECH_DIR=$(TECH_DIR) NETLIST=$(BUILD_$(1))/synth.v \
     SDC="$(strip $(call sdc_of,$(1)))" THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=tools/hooks \
