@@ -184,14 +184,14 @@ The stage then:
 4. locks every instance that kept its cell, legalizes, so that only new and resized cells move, and unlocks them again;
 5. removes the wires of every net whose pins changed or whose cells moved or changed, and closes the incremental global route;
 6. routes in detail as the route stage does, with a second call where violations are left, and writes ``eco_drc.rpt``;
-7. where ``eco(rounds)`` allows another round and the routed layout, extracted again, misses setup or hold, repeats steps 1 to 6 on that extraction;
+7. where ``eco(rounds)`` allows another round and the routed layout, extracted again, misses setup or hold or leaves a kept buffer over ``eco(kept_slew)``, repeats steps 1 to 6 on that extraction;
 8. fills the rows again, connects the supplies and writes ``8_eco`` and the netlist ``eco.v`` without physical cells.
 
 A round repairs on parasitics in which the wires that it adds are still unknown. At the top the port-register balance below is followed by some 4,800 hold buffers, and setup that the first round had repaired read -4 ps once routed and extracted; the second round (``eco(rounds)`` 2 at the top, 1 by default) brought it to +7 ps (route-top-09).
 
 Port registers. Sign-off holds every register on a port path within 5% of the period (47.6 ps) of the mean clock arrival at every corner. The tree is balanced on placement estimates, and the routes change its branches unevenly: on route-top-08 the west end of the top's tree came some 45 ps earlier against the rest than the estimate had it, and on route-top-09 a trunk net to the east half came 29 ps later, so that port registers lay from -81 to +35 ps off the mean. The flow's extraction reads these offsets within 7 ps of sign-off's, so they are mended here. ``eco(port_skew)`` names the clock and the limit (top: ``clk_core`` and 30 ps). The port registers are the edge-triggered registers in the fan-out of an input or the fan-in of an output, clock ports and hardened blocks aside. From the root down, the first subtree whose port registers lie more than the limit early at a corner, and whose range a delay can bring within the limit on both sides, gets up to ``eco(delay_stages)`` buffers in a row in front of it, each of the cell in ``eco(delay_cells)`` that brings the registers nearest the mean at both corners, counting the shift of the mean that the subtree's share of the registers makes. A subtree whose range is too wide is split into its children; a leaf that is still too wide is listed and left. Delaying whole subtrees keeps the paths among their registers as they were, where delaying each leaf on its own had added about 5,700 hold buffers (route-top-09, trials). Late registers are left, since only a later tree above them could help. A second pass with the new mean follows. ``eco.rpt`` lists each delay with the subtree's range before and after, and the port registers' range at both corners before, after, and on the extracted layout (``port_offsets_extracted_ps``).
 
-Kept buffers. The port buffers and the top's planned ``test_mode`` and scan enable trees are kept from repair, so the ECO mends their slews itself. A kept buffer whose loads see more than ``eco(kept_slew)`` at the slow corner on the flow's extraction takes a stronger buffer (BUFx12f, or BUFx16f above that). Where its loads lie on both sides of an empty band wider than ``eco(kept_gap)``, they are cut in two at the widest such band, each side of more than one load gets a buffer (``eco(kept_split_cell)``) at the middle of its loads, and each side is cut again below its buffer, so that the net's buffers follow the bands. Buffers on one level fed from the kept buffer left it a star of 394 um to eight loads, which the flow read at 226 ps (scratch build). The scan enable's clusters are cut by count at placement, and some took loads from both the lane band and the link band, across the slices: on route-top-10 a second-level net ran 430 um to 16 loads and leaf nets of 32 loads spanned 156 um, and sign-off read up to 0.37 ns of slew (limit 0.32 ns) behind a BUFx12f (signoff-top-06). Cutting the clusters at the gaps at placement was tried on a scratch build: it changed the clock tree so much that port registers came out up to 51 ps late after the ECO, so the nets are cut in the ECO instead. The stage's log lists each buffer that it upsized or split.
+Kept buffers. The port buffers and the top's planned ``test_mode`` and scan enable trees are kept from repair, so the ECO mends their slews itself. A kept buffer whose loads see more than ``eco(kept_slew)`` at the slow corner on the flow's extraction takes a stronger buffer (BUFx12f, or BUFx16f above that). Where its loads lie on both sides of an empty band wider than ``eco(kept_gap)``, they are cut in two at the widest such band, each side of more than one load gets a buffer (``eco(kept_split_cell)``) at the middle of its loads, and each side is cut again below its buffer, so that the net's buffers follow the bands. Buffers on one level fed from the kept buffer left it a star of 394 um to eight loads, which the flow read at 226 ps (scratch build). The scan enable's clusters are cut by count at placement, and some took loads from both the lane band and the link band, across the slices: on route-top-10 a second-level net ran 430 um to 16 loads and leaf nets of 32 loads spanned 156 um, and sign-off read up to 0.37 ns of slew (limit 0.32 ns) behind a BUFx12f (signoff-top-06). Cutting the clusters at the gaps at placement was tried on a scratch build: it changed the clock tree so much that port registers came out up to 51 ps late after the ECO, so the nets are cut in the ECO instead. A stronger buffer loads the kept net that drives it, so the buffers are looked at again, up to three passes, until a pass mends none, and again in each later round on that round's extraction, since the nets of mended buffers are routed anew: on correlation-09's top a lane-band buffer of the scan enable was left while two of its loads took the stronger buffer, its net grew from 67 to 83 fF when routed again, and sign-off read 0.373 ns at its four loads in the link band (signoff-top-17). The stage's log lists each buffer that it upsized or split, with its pass, and ``eco.rpt`` counts the kept buffers still over the limit after each round and on the final extraction (``kept_buffers_over``).
 
 Input hold. Flat timing across both levels counts the input budgets from the register nearest the mean clock arrival of both levels' registers. At FF that lay about 8 ps before the top's own reference, and the flow's extraction read hold on input paths about 6 ps better than sign-off's: the worst input, ``link_rsp_valid[0]``, read 14.7 ps in the flow, +8.5 ps at sign-off and -0.15 ps flat (route-top-09). Where ``eco(port_hold_margin)`` is set, each round ends its repair by putting delay buffers (the first of ``eco(delay_cells)``) in front of every endpoint of an input port whose hold slack lies below it, one at a time and kept from repair, while the endpoint keeps ``eco(port_hold_setup)`` of setup slack. The inputs below 22 ps had 200 ps or more of setup.
 

@@ -548,10 +548,15 @@ if {[info exists ::env(ECO_EDITS)]} {
 # loads see more than eco(kept_slew) ps at the slow corner takes a stronger buffer here, and where
 # its loads lie on both sides of an empty band wider than eco(kept_gap) um, they get a tree of
 # eco(kept_split_cell) that follows the bands (split_kept_loads).
-set upsized {}
-set kept_splits 0
-if {[info exists eco(kept_slew)] && $eco(kept_slew) > 0} {
-  set kept_gap [expr {[info exists eco(kept_gap)] ? round($eco(kept_gap) * [[block] getDbUnitsPerMicron]) : 0}]
+# A stronger buffer loads the kept net that drives it, so the buffers are looked at again, up to
+# three passes, until a pass mends none, and again in every later round on that round's
+# extraction, since the nets of mended buffers are routed anew. In one pass before routing,
+# scan_enable_1_25 of the top's scan enable tree, in the lane band, read its loads within the
+# limit while two of them took the stronger buffer; its net, routed again, grew from 67 to 83 fF,
+# and sign-off read 0.373 ns at its four loads in the link band, against 0.32 (signoff-top-17).
+proc kept_buffers_over {} {
+  global eco
+  set over {}
   foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![$inst isDoNotTouch] || ![regexp {^BUFx(\d+)} $master -> drive]} {
@@ -569,24 +574,54 @@ if {[info exists eco(kept_slew)] && $eco(kept_slew) > 0} {
       set load_inst [[block] findInst [get_full_name [get_cells -of_objects $load]]]
       lappend items [list {*}[inst_centre $load_inst] [get_full_name $load]]
     }
-    if {$worst <= $eco(kept_slew)} {
-      continue
+    if {$worst > $eco(kept_slew)} {
+      lappend over [list $inst $drive $worst $items]
     }
-    set split 0
-    if {$kept_gap > 0} {
-      set split [split_kept_loads $items $kept_gap]
-    }
-    set stronger [expr {$drive >= 12 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster $stronger]
-    $inst setDoNotTouch 1
-    lappend upsized "[$inst getName] $master $stronger [format %.0f $worst][expr {$split ? ", $split buffers below it" : ""}]"
   }
+  return $over
 }
-puts "eco: [llength $upsized] kept buffers upsized"
-foreach line $upsized {
-  puts "eco: upsized $line"
+
+proc mend_kept_buffers {} {
+  global eco
+  set upsized {}
+  if {![info exists eco(kept_slew)] || $eco(kept_slew) <= 0} {
+    return $upsized
+  }
+  set kept_gap [expr {[info exists eco(kept_gap)] ? round($eco(kept_gap) * [[block] getDbUnitsPerMicron]) : 0}]
+  set mended {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set mended_in_pass 0
+    foreach entry [kept_buffers_over] {
+      lassign $entry inst drive worst items
+      if {[dict exists $mended [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set split 0
+      if {$kept_gap > 0} {
+        set split [split_kept_loads $items $kept_gap]
+      }
+      set stronger [expr {$drive >= 12 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      $inst setDoNotTouch 1
+      lappend upsized "[$inst getName] $master $stronger [format %.0f $worst][expr {$split ? ", $split buffers below it" : ""}] (pass $pass)"
+      dict set mended [$inst getName] 1
+      incr mended_in_pass
+    }
+    if {$mended_in_pass == 0} {
+      break
+    }
+  }
+  puts "eco: [llength $upsized] kept buffers upsized"
+  foreach line $upsized {
+    puts "eco: upsized $line"
+  }
+  return $upsized
 }
+
+set kept_splits 0
+set upsized [mend_kept_buffers]
 
 # Port registers against the mean clock arrival
 # The tree is balanced on placement estimates, and the routes change its branches unevenly: on
@@ -696,12 +731,15 @@ for {set round 2} {$round <= $eco(rounds)} {incr round} {
   }
   set setup [slack_ns -max SS]
   set hold [slack_ns -min FF]
-  append rounds_text [format "round %d routed wns_ns %.3f hold_wns_ns %.3f\n" [expr {$round - 1}] $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  set kept_over [expr {[info exists eco(kept_slew)] && $eco(kept_slew) > 0 ? [llength [kept_buffers_over]] : 0}]
+  append rounds_text [format "round %d routed wns_ns %.3f hold_wns_ns %.3f kept_buffers_over %d\n" \
+    [expr {$round - 1}] $setup $hold $kept_over]
+  if {$setup >= 0 && $hold >= 0 && $kept_over == 0} {
     break
   }
   lassign [layout_state] insts_before nets_before
   global_route -start_incremental
+  mend_kept_buffers
   lassign [repair_and_route $insts_before $nets_before] round_touched violations
   incr touched $round_touched
 }
@@ -728,6 +766,9 @@ if {[catch {extract_parasitics -ext_model_file [file join $platform_dir rcx_patt
   read_constraints
   read_spef [file join $build_dir 8_eco.spef]
   append text [format "wns_ns %.3f\nhold_wns_ns %.3f\n" [slack_ns -max SS] [slack_ns -min FF]]
+  if {[info exists eco(kept_slew)] && $eco(kept_slew) > 0} {
+    append text [format "kept_buffers_over %d\n" [llength [kept_buffers_over]]]
+  }
   if {[info exists eco(port_skew)]} {
     set means [clock_means $skew_clock $corners]
     set port_pins [port_register_pins $skew_clock]
