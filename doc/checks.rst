@@ -135,7 +135,7 @@ The check reads the top's last database in the router and adds, for each slice i
 
 The files and figures follow the configuration (``make OT_ENTRIES=56 check-ir-blocks`` judges the full-rate top with ``signoff/mou_slice56.feed_points.toml`` and ``signoff/mou_top56.feed_points.toml``). Before the levels have sign-off runs, ``IR_TOP_DB``, ``IR_TOP_POWERS``, ``IR_SLICE_MW`` and ``IR_SLICE_DROP_PCT`` name a placed database, the instance powers of ``make power-estimate-top`` and the slice's estimated figures instead.
 
-Sign-off 1.6d still puts each slice's current at one node, and reads 4.77% (VDD) and 5.79% (VSS) on the repaired base top (signoff-top-16), so the base top's two drop rows are open with reasons that start with 'tool:' and this check stands in. The lower figures of signoff-top-11 (0.61% and 0.86%, frozen RTL) and signoff-top56-01 (0.72% and 0.63%, full-rate top) came from runs with no slice run beside them, which count the slices at no power: they are the drop of the top's own cells alone. The terminals named ``u_slice_0_29411`` and the like in their voltage files are tie cells of the top beside the slices, not points of a slice's grid.
+Sign-off 1.6d still puts each slice's current at one node, and reads 4.77% (VDD) and 5.79% (VSS) on the repaired base top (signoff-top-16, and signoff-top-18 on the top laid out again), so the base top's two drop rows are open with reasons that start with 'tool:' and this check stands in. The lower figures of signoff-top-11 (0.61% and 0.86%, frozen RTL) and signoff-top56-01 (0.72% and 0.63%, full-rate top) came from runs with no slice run beside them, which count the slices at no power: they are the drop of the top's own cells alone. The terminals named ``u_slice_0_29411`` and the like in their voltage files are tie cells of the top beside the slices, not points of a slice's grid.
 
 On route-top-09 with signoff-slice-06 and signoff-top-04 the check fails: VDD 1.90% at a feed point of ``u_slice_3`` and VSS 2.80% at one of ``u_slice_0``, 3.38% and 4.29% with the slice's 1.48%. It took 5 s.
 

@@ -787,3 +787,91 @@ Each run that decided something has a record beside this table. Slack is at the 
      - 0 (deck and router)
      - 13,608
      - ``error-reset-01.rst``
+   * - correlation-09
+     - slice
+     - 24
+     - global routes only, error-reset-01's clock tree, repair margin 10, 20 and 30 ps: final routes +8, +26 and +6 ps
+     - +8, +26, +6 (global route)
+     -
+     - +20
+     -
+     -
+     -
+     - ``correlation-09.rst``
+   * - correlation-09
+     - slice
+     - 24
+     - ECO stage, repair rounds on the final global routes sizing every cell (``2563e6b``)
+     - +19 (global route)
+     -
+     - +19
+     -
+     - 84 (106 after routing), extraction refused
+     -
+     - ``correlation-09.rst``
+   * - correlation-09
+     - slice
+     - 24
+     - ECO stage, repair rounds on the final global routes, failing paths only
+     - +29 (global route)
+     -
+     - +20
+     -
+     - 1 (52 after routing), extraction refused
+     -
+     - ``correlation-09.rst``
+   * - correlation-09
+     - slice
+     - 24
+     - ECO stage, repair at global routing aimed at 20 ps (``adab2b8``)
+     - +26 global route, +46 extracted
+     -
+     - +17
+     - none past what detailed routing fills
+     - 0 (0 after routing)
+     - 9,759 at global routing
+     - ``correlation-09.rst``
+   * - correlation-09
+     - top
+     - 24
+     - ECO stage on that slice, placed again on its views (``0e50f17``)
+     - +5 extracted
+     -
+     - +7
+     - none
+     - 0
+     - 92,716 at global routing
+     - ``correlation-09.rst``
+   * - signoff-slice-13
+     - slice
+     - 24
+     - sign-off, every check: SIGNOFF PASS (29 checks)
+     - +62.7 extracted
+     -
+     - +14.3
+     - none
+     - 0 (deck and router)
+     - 8,302
+     - ``correlation-09.rst``
+   * - signoff-top-17
+     - top
+     - 24
+     - sign-off, stopped after 13 minutes: electrical failed on the scan enable's slew (0.373 ns against 0.32), 20 checks passed, ir open as the tool's
+     - 
+     -
+     -
+     - none
+     - 0 (router)
+     -
+     - ``correlation-09.rst``
+   * - signoff-top-18
+     - top
+     - 24
+     - sign-off, every check, on the mended ECO: SIGNOFF OPEN (28 pass; ir open as the tool's, mutants open)
+     - +8.0 extracted
+     -
+     - +8.6
+     - none
+     - 0 (deck and router)
+     - 13,567
+     - ``correlation-09.rst``
