@@ -69,7 +69,7 @@ Attempts on the layout
      - nothing to repair (flow's extraction +46 ps setup, +17 ps hold)
      - +62.7 ps (sign-off's slack check)
 
-In the first two, every violation lay at the west edge between x 5 and 15 um and y 90 and 130 um, where the side pins' routes cross the memory column's M5 straps, the place where error-reset-01 left its 24. The rounds were taken out again (``7eb9d40``): both times they made that edge worse, and a step that is not used has no place in the flow. The third is the layout of this run. Its global route reads +26 ps and sign-off's slack check +62.7 ps, 36.7 ps apart: the margin lifts the paths that extract as the worst as well as those that the global routes price worst. A margin of 30 ps was not laid out, since its final routes read +6 ps.
+In the first two, every violation lay at the west edge between x 5 and 15 um and y 90 and 130 um, where the side pins' routes cross the memory column's M5 straps, the place where error-reset-01 left its 24. The rounds were taken out again (``78c580a``): both times they made that edge worse, and a step that is not used has no place in the flow. The third is the layout of this run. Its global route reads +26 ps and sign-off's slack check +62.7 ps, 36.7 ps apart: the margin lifts the paths that extract as the worst as well as those that the global routes price worst. A margin of 30 ps was not laid out, since its final routes read +6 ps.
 
 The full-rate slice keeps the margin of 10 ps (``flow/mou_slice56.tcl``), so its flow is unchanged.
 
