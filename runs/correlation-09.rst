@@ -277,4 +277,4 @@ The project's own checks on these layouts, with sign-off's parasitics of signoff
 
 The SLVT share rose from 10.46% to 12.34%: the slice's repair aimed at 20 ps swapped more cells to SLVT. Flat timing reads setup 5.48 ps, against +17.50 ps on error-reset-01's layouts, with the same worst mode and corner; hold reads 7.49 ps (7.36 ps before). Layer RC: the slice's M2 to M5 within 4.3% (M5 capacitance), the top's M6 and M7 within 1.2%.
 
-The CI's flow checks, floorplan checks, equivalence proofs (both EQUIVALENT) and early constraint checks of both levels pass on this build (``make flow-checks-slice flow-checks-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top early-slice early-top``). ``.ci/run`` was not run on a clean clone of these commits; the full-rate configuration was not built again. Its slice keeps the margin of 10 ps, and its top's ECO stage, which stops when extraction refuses the layout after its first round, reaches the kept-buffer passes before that round with one change: each pass now reads every kept buffer's loads before it mends any, where one pass read them as it went. CI judges that top's 7_final stage, which the change does not reach.
+The CI's flow checks, floorplan checks, equivalence proofs (both EQUIVALENT) and early constraint checks of both levels pass on this build (``make flow-checks-slice flow-checks-top check-floorplan-slice check-floorplan-top equiv-slice equiv-top early-slice early-top``). ``.ci/run`` on a clean clone of ``3b19fe8`` with an empty home folder passed 6 of 6 steps in 62 minutes (base ``make ci`` 2,479 s, full rate 3,683 s). Its base slice and top (``8_eco.def``, ``eco.gds``) equal the layouts signed off here, byte for byte. Its full-rate figures did not move: the slice's ECO stage at -370.5 ps setup, -66.0 ps hold and 60,171 router violations, the top's 7_final at -43.8 ps, +9.1 ps and 6,293, as in error-reset-01. Its slice keeps the margin of 10 ps, and its top's ECO stage, which stops when extraction refuses the layout after its first round, reaches the kept-buffer passes before that round with one change: each pass now reads every kept buffer's loads before it mends any, where one pass read them as it went. CI judges that top's 7_final stage, which the change does not reach.
